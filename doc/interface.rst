@@ -160,17 +160,17 @@ ahb_hresp       out  1
 The request flit is laid out as below. Reserved bits are sent as 0 and
 ignored.
 
-=========  ======  ==========================================================
-Bits       Field   Content
-=========  ======  ==========================================================
-3:0        opcode  Request kind (section 3.2)
-9:4        tile    Requesting tile, 0 to 63
-15:10      tag     Tile's own transaction tag, returned in the grant
-18:16      word    Word within the line, for FETCH_ADD and CAS
-23:19      \-      Reserved
-63:24      line    Line address
-127:64     operand Addend, compare value, swap value or participant count
-=========  ======  ==========================================================
+=========  =======  =========================================================
+Bits       Field    Content
+=========  =======  =========================================================
+3:0        opcode   Request kind (section 3.2)
+9:4        tile     Requesting tile, 0 to 63
+15:10      tag      Tile's own transaction tag, returned in the grant
+18:16      word     Word within the line, for FETCH_ADD and CAS
+23:19      \-       Reserved
+63:24      line     Line address
+127:64     operand  Addend, compare value, swap value or participant count
+=========  =======  =========================================================
 
 The grant flit is laid out as below.
 
@@ -293,7 +293,7 @@ contention.
 ---------
 
 A request that misses allocates a tracker entry and sends RdOwn with the entry
-number as CQID. The host answers with exactly one GO (state E or M) and exactly
+number as CQID (bit 11 clear). The host answers with exactly one GO (state E or M) and exactly
 one H2D data message with the same CQID, in either order and at any distance.
 The line is installed and the parked request executed only when both have
 arrived.
@@ -303,7 +303,8 @@ arrived.
 
 A victim in E is dropped without a message. A victim in M is copied into the
 entry's line buffer and written back with DirtyEvict, whose CQID is the entry
-number. The host answers with GO_WritePull, and the agent sends the line on the
+number with bit 11 set, so that it never shares a CQID with the entry's RdOwn.
+The host answers with GO_WritePull carrying that CQID, and the agent sends the line on the
 D2H data channel with the UQID from rspdata. Until that data has been sent, a
 snoop to the victim is answered from the line buffer with RspIFwdM and the line,
 and a tile request to the victim is refused.
@@ -314,9 +315,11 @@ and a tile request to the victim is refused.
 The agent answers every snoop with one D2H response carrying its UQID. A line in
 M is answered with RspIFwdM, followed by the line on the D2H data channel with
 the same UQID. A line in E is answered with RspIHitSE, and a line that is not
-held with RspIHitI. A snoop to a line that is being fetched waits until the
-line is installed and the parked request has executed, and is then answered as
-above. A snooped line with waiters keeps its tag and queue in state I, and the
+held with RspIHitI. A snoop to a line whose RdOwn has not yet received its GO
+is answered with RspIHitI at once, because the host has not yet given the line
+to the agent. A snoop that arrives after the GO waits until the data has also
+arrived, the line is installed and the parked request has executed, and is
+then answered as above. A snooped line with waiters keeps its tag and queue in state I, and the
 next request on it fetches it again into the same way.
 
 A message that the agent does not expect (a GO, data or GO_WritePull whose CQID
@@ -392,5 +395,7 @@ rst_half_n and rst_fab_n are synchronized in their own domains for both
 assertion and release, so a partial reset never corrupts the clk_core state
 that must survive it. While a reset or the clearing pass is in effect, no port
 behind it accepts a transfer and no output of it shows one: valids are 0,
-readys are 0 and no credit is returned. The first transfer after a reset ends
+readys are 0 and no credit is returned. ahb_hreadyout is the exception, as
+AHB-Lite requires: it stays 1 during reset, and a transfer started then is
+ignored (a write changes nothing and a read returns 0). The first transfer after a reset ends
 is accepted normally.

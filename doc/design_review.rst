@@ -1,0 +1,253 @@
+.. -----------------------------------------------------------------------------
+.. design_review.rst: architecture review findings and their fixes
+.. -----------------------------------------------------------------------------
+
+===========================
+Goldfinch-LBA design review
+===========================
+
+1 Review
+========
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and were given only the requirements and the architecture. They worked
+concrete cases through it, recomputed its budgets, and reported only faults
+that they could show with a failing case. Findings DR1 to DR16 came from that
+review. The changes that followed were reviewed in the same way, and that
+second review gave cases R1 to R6.
+
+Every fix below is in the design. Severity is serious unless the row says
+minor. The last column names the bench run (``+test=...``), the model run by
+``make model``, a project script, or the run recorded in ``runs/`` that covers
+the row.
+
+2 Findings
+==========
+
+The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR1
+     - A bank write replaces the whole 128-bit row, but only one word was
+       forwarded, and only to an atomic exactly one cycle behind. Two
+       fetch-adds on one word one clk_half cycle apart both read the bank
+       before the first P5 write, so both tiles get 5 and the counter ends at
+       6. Words 2 and 3 one cycle apart, two compare-and-swaps on a free lock
+       two cycles apart, a SnpInv one cycle after an acquire, and a victim copy
+       behind an atomic fail the same way.
+     - Serious
+     - The row is the hazard unit. B1 forwards the newest pending row from P3
+       to P5 to every later bank read, and S2 holds snoops, fills, victim
+       copies and refetches while the line has a pending write.
+     - ``issue_pipeline``, ``+test=hazards`` (all five sequences),
+       ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - DR2
+     - The queue table is read in P2 and written in P5. Two acquires of a held
+       lock one cycle apart both read the same tail, so the second waiter is
+       orphaned, the count is one short and its tile is never granted. A
+       barrier loses an arrival the same way. Stalling issue instead would cap
+       a contended lock at 333 permille.
+     - Serious
+     - B2 forwards the pending head, tail, count and pool link from P3 to P5.
+     - ``issue_pipeline``, ``+test=hazards`` (two acquires one cycle apart, 16
+       tiles on one lock)
+   * - DR3
+     - With the waiter and dirty state in the tag macros, the P5 writes of
+       waiter flags and of E to M meet the P1 tag reads, so an alternating
+       acquire and release stream runs at 857 permille.
+     - Serious
+     - The dirty and waiter bits of all 256 lines are flops. Only fills,
+       evictions and snoops write the tag macros.
+     - ``+test=workload`` (``hit_rate_permille`` on the alternating stream),
+       workload run in ``runs/``
+   * - DR4
+     - A miss on X evicts dirty V. Before the write pull, a snoop on V reads
+       X's fill data as V's, or misses both the tag and the tracker. A tile
+       request on V fetches it again while the DirtyEvict is pending, reads
+       the old memory value and grants a held lock twice.
+     - Serious
+     - The tracker entry keeps V's address and state and matches it in P1. A
+       snoop to V is answered from the line buffer, a tile request to V gets
+       RETRY, and V's tag is unhittable from the moment V is chosen.
+     - ``host_protocol``, ``+test=host``, ``+test=random +seed=1``,
+       ``+test=random +seed=2``
+   * - DR5
+     - GO and data arrive on separate, unordered channels. A GO 20 cycles
+       ahead of its data let the parked fetch-add replay on the victim's old
+       row, and released a waiting snoop with stale data.
+     - Serious
+     - Separate GO and data flags. The tag is set, the request replayed and
+       the snoop released only when both have arrived.
+     - ``host_protocol`` (both orders), ``+test=host`` (GO 20 cycles before
+       the data, and the data before the GO)
+   * - DR6
+     - A snoop waiting on a fetch could win issue over that fetch's replay,
+       so two agents could take a line from each other forever.
+     - Serious
+     - When a fill completes, its replay issues ahead of the waiting snoop.
+     - ``host_protocol``, ``+test=host`` (host snoops every fetched line as
+       soon as it may), ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - DR7
+     - A barrier at 7 of 8 with seven waiters is snooped away. The eighth
+       arrival misses and LRU skips the way with waiters. Either the line is
+       fetched into the other way with an empty queue, stranding seven waiters
+       and holding the line twice, or no way can be evicted and the arrival
+       retries forever.
+     - Serious
+     - A request that matches a tag in state I with waiters fetches the line
+       back into the same way and keeps its queue.
+     - ``host_protocol``, ``+test=limits`` (other way free, and other way
+       holding waiters)
+   * - DR8
+     - With both ways of a set holding lines with waiters, a holder that needs
+       a third line in that set got RETRY forever.
+     - Serious
+     - Such a request runs in a tracker entry without taking a way, and gets
+       RETRY only if it would have to wait.
+     - ``host_protocol`` (three lines in one set), ``+test=limits`` (a holder
+       acquires a third lock in a full set)
+   * - DR9
+     - With the grant credit withheld while a 512-waiter barrier completes, or
+       with host ready low during snoops, a grant or snoop response formed in
+       P4 had nowhere to go and was lost.
+     - Serious
+     - S3 reserves an egress-queue slot with a grant credit, or a D2H buffer
+       slot, before issue. The release walk pauses otherwise.
+     - ``+test=limits`` (tile_gnt_credit withheld during a full barrier
+       release, host ready low for eight cycles during snoops)
+   * - DR10
+     - rst_half_n asserted while a handoff grant sat in the egress buffer
+       cleared it, although the lock already belonged to the waiter, so every
+       later waiter hung. An accepted release was lost the same way, and the
+       credit counts of the two ends could disagree.
+     - Serious
+     - Accepted requests and undelivered grants are held in clk_core queues
+       that rst_half_n does not clear. The stop restarts its credit counters
+       on the same reset (see R3).
+     - ``+test=resets`` (rst_half_n in each core cycle 0 to 10 of a handoff,
+       every waiter granted exactly once)
+   * - DR11
+     - No reset reaches the tag, queue-table and pool contents, so lines and
+       waiters from before rst_core_n reappear after it.
+     - Serious
+     - A clearing pass of 256 core cycles follows rst_core_n, and no port
+       accepts a transfer until it ends.
+     - ``+test=resets`` (reset in mid-traffic, first access after the pass),
+       four-state reset simulation
+   * - DR12
+     - The tag pair stacked (43.2 um) over the south macro row (42 um) needs
+       85.2 um against the 84.24 um minimum core, and a south-row pin edge
+       facing a neighbour's body leaves no room for its hold buffers.
+     - Serious
+     - The tags stand side by side at the north edge, and each pin edge has
+       its own channel.
+     - Floorplan check at the minimum height, and
+       ``signoff run --only macros,placement`` with a global route, in
+       ``runs/``
+   * - DR13
+     - Port registers must lie within 5% of the period or 30 ps of the mean
+       clock arrival, about 300 ps into the clk_core tree, so an align
+       register clocked at the root misses by about 250 ps.
+     - Serious
+     - align is captured by a flop on the clk_core tree near its mean arrival,
+       which then feeds the root-clocked dividers. The divider registers are
+       left out of the skew figure, with the reason written in the clock
+       script.
+     - ``signoff run --only clocks`` (port skew on the align register), in
+       ``runs/``
+   * - DR14
+     - The SRAM Liberty charges 1.345 pJ on each clock edge whatever the
+       enable, about 2.4 mW a macro at 850 MHz. With the 2.0 and 1.0 mW
+       budgets added, the SRAMs draw about 35 mW against the 13 mW for which
+       the grid was sized.
+     - Serious
+     - Each SRAM clock is gated by its enable in the wrapper, and the straps
+       are sized for the Liberty power plus the budgets.
+     - ``signoff run --only power,ir`` on the workload, in ``runs/``
+   * - DR15
+     - The SRAM input hold buffers (826 inputs, about five each), the scan
+       hold buffers (about 0.28 a flop) and the trees add 16% or more, so a
+       netlist of 50,000 cells places at 58,000 or more.
+     - Serious
+     - ``TRACKER_ENTRIES`` is set from the placed count after the clock tree
+       and hold repair, aiming first at about 42,000 synthesized cells.
+     - Synthesized cells against placed cells of the first run through clock
+       tree and hold repair, in ``runs/``
+   * - DR16
+     - A 128-bit flit cannot carry an address and two 64-bit operands, so a
+       compare-and-swap takes two flits and a stream of them runs at 500
+       permille.
+     - Minor
+     - No fix, because the port width sets it. The rate of one request a
+       clk_half cycle is held on one-flit requests, and the specification
+       says so.
+     - ``+test=workload`` (``cas_rate_permille`` beside
+       ``hit_rate_permille``)
+   * - R1
+     - A fetch-add issued two cycles behind a SnpInv of the same line reads
+       the old tag (still M) and hits in P2. It executes after the snoop has
+       sent the line, so the increment is lost and a grant leaves for a line
+       that is not held. Two close misses to one line can both allocate
+       tracker entries.
+     - Serious
+     - B3. The P2 compare takes the pending tag state and the tracker
+       allocations of P3 to P5 on the same set.
+     - ``issue_pipeline``, ``+test=hazards``, ``+test=random +seed=1``,
+       ``+test=random +seed=2``
+   * - R2
+     - A barrier walk, which takes at least 126 core cycles for 64 tiles at
+       one grant per two core cycles, reaches a tile that has already arrived
+       again for the next generation and grants it early.
+     - Serious
+     - The queue count is saved when the barrier completes, and the walk ends
+       after that many grants.
+     - ``+test=barrier``
+   * - R3
+     - The tile-port credits disagree with the queues after either reset
+       alone. rst_half_n with a full ingress queue lets the stop send eight
+       more flits. rst_core_n clears the queue but returns no credits, so the
+       port hangs. A stop that kept full credits could send during the
+       clearing pass.
+     - Serious
+     - The stop resets its counters on either reset and both senders start at
+       zero. Each receiver returns one credit for each free slot once it is
+       ready, and queued grants reserve credits again.
+     - ``+test=resets``
+   * - R4
+     - An asynchronous assertion of rst_half_n (or rst_fab_n) just before a
+       clk_half (or clk_fab) edge can leave a flit-valid flop metastable, and
+       the clk_core ingress queue samples it on a timed path without a
+       synchronizer.
+     - Serious
+     - Both partial resets are synchronized in their own domains for
+       assertion and release, by flops without asynchronous reset. The
+       minimum lengths include the added cycles.
+     - ``+test=resets`` (minimum lengths, assertion in each clk_core cycle of
+       a divided cycle), ``signoff run --only crossings``
+   * - R5
+     - A grant waiting in the egress queue can leave after a snoop has taken
+       its line, because the grant's operation has left P5 and S2 no longer
+       holds the snoop. While rst_half_n is asserted the gap has no bound.
+     - Serious
+     - S4. A snoop waits at issue while the egress queue or the grant flit
+       register holds a grant for its line, and no new tile request or walk
+       step on that line issues meanwhile.
+     - ``issue_pipeline``, ``+test=hazards``, ``+test=resets``,
+       ``+test=random +seed=1``, ``+test=random +seed=2``
+   * - R6
+     - With the free list inside a single-port waiter pool, an acquire and a
+       release need five pool accesses against four in two clk_half cycles,
+       so a contended lock runs at 800 permille at most.
+     - Serious
+     - The free list is in flops. Pool writes go through a small write buffer
+       that drains in cycles without a pool read, and B2 covers it. The rate
+       workload includes locks whose acquires queue.
+     - ``issue_pipeline``, ``+test=workload``
