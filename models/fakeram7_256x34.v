@@ -1,0 +1,27 @@
+// -----------------------------------------------------------------------------
+// fakeram7_256x34.v: simulation model of the 256x34 SRAM macro
+// -----------------------------------------------------------------------------
+
+module fakeram7_256x34 (
+  output reg  [33:0]  rd_out,
+  input  wire [7:0]   addr_in,
+  input  wire         we_in,
+  input  wire [33:0]  wd_in,
+  input  wire         clk,
+  input  wire         ce_in
+);
+
+  reg [33:0] memory [0:255];
+
+  // A write replaces the word, and rd_out takes the old word on every enabled
+  // edge (a write too) and holds while ce_in is 0.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule

@@ -1,0 +1,217 @@
+// -----------------------------------------------------------------------------
+// atomic_unit.v: word execute, row forwarding and bank write
+// -----------------------------------------------------------------------------
+
+`include "goldfinch_defs.vh"
+
+module atomic_unit (
+  input  wire         core_clk,
+  input  wire         core_rst_n,
+
+  // P3 operands
+  input  wire [511:0] line_data,
+  input  wire [127:0] buffer_row,
+  input  wire         use_buffer,
+  input  wire [7:0]   slot,
+  input  wire [7:0]   next_slot,
+  input  wire [1:0]   next_bank,
+  input  wire [3:0]   opcode,
+  input  wire [5:0]   tile,
+  input  wire [2:0]   word,
+  input  wire [63:0]  operand,
+  input  wire [63:0]  swap,
+
+  // P3 results
+  output wire [511:0] line_forwarded,
+  output wire [127:0] new_row,
+  output reg  [63:0]  result,
+  output wire         word_zero,
+  output wire         holder,
+  output wire         barrier_last,
+  input  wire         commit,
+  input  wire         handoff,
+
+  // P4 handoff owner
+  input  wire [5:0]   handoff_tile,
+
+  // P5 bank write
+  output reg          row_write,
+  output reg  [1:0]   row_write_bank,
+  output reg  [7:0]   row_write_slot,
+  output reg  [127:0] row_write_data
+);
+
+  // ===========================================================================
+  // Pending row records
+  // ===========================================================================
+
+  reg         pending_write;
+  reg         pending_handoff;
+  reg [1:0]   pending_bank;
+  reg [7:0]   pending_slot;
+  reg [127:0] pending_row;
+
+  // A handoff learns the new owner from the pool in P4 and replaces word 0 of
+  // its row on the way to P5. Issue keeps a same-line request out of the cycle
+  // right behind a release, so a pending handoff row is never forwarded from
+  // P4 and the pool read does not reach the execute logic.
+  wire [6:0]   owner;
+  wire [127:0] pending_row_final;
+
+  assign owner             = {1'b0, handoff_tile} + 7'd1;
+  assign pending_row_final = pending_handoff ? {pending_row[127:64], 57'b0, owner} : pending_row;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pending_write <= 1'b0;
+      row_write     <= 1'b0;
+    end else begin
+      pending_write <= commit;
+      row_write     <= pending_write;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    pending_handoff <= handoff;
+    pending_bank    <= word[2:1];
+    pending_slot    <= slot;
+    pending_row     <= new_row;
+    row_write_bank  <= pending_bank;
+    row_write_slot  <= pending_slot;
+    row_write_data  <= pending_row_final;
+  end
+
+  // ===========================================================================
+  // B1 row forwarding
+  // ===========================================================================
+
+  // The row compares are made in P2 against the slot of the operation that
+  // enters P3 next, so only the commit of the operation ahead is late.
+  reg  [3:0] match_pending;
+  reg  [3:0] match_write;
+  reg        execute_pending;
+  reg        execute_write;
+
+  always @(posedge core_clk) begin
+    execute_pending <= (word[2:1] == next_bank) & (slot == next_slot);
+    execute_write   <= pending_write & (pending_bank == next_bank) & (pending_slot == next_slot);
+  end
+
+  genvar bank;
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_forward
+      wire from_pending;
+      wire from_write;
+
+      always @(posedge core_clk) begin
+        match_pending[bank] <= (word[2:1] == bank) & (slot == next_slot);
+        match_write[bank]   <= pending_write & (pending_bank == bank) & (pending_slot == next_slot);
+      end
+
+      assign from_pending = pending_write & !pending_handoff & match_pending[bank];
+      assign from_write   = row_write & match_write[bank];
+
+      assign line_forwarded[128*bank+127:128*bank] = from_pending ? pending_row :
+                                                     from_write   ? row_write_data :
+                                                                    line_data[128*bank+127:128*bank];
+    end
+  endgenerate
+
+  // ===========================================================================
+  // Word execute
+  // ===========================================================================
+
+  // Kogge-Stone carries for the 64-bit add and the barrier compare. A plain
+  // '+' reaches synthesis as a carry chain, which is too slow for P3 behind
+  // the bank macro.
+  function [64:0] prefix_carry;
+    input [63:0] a;
+    input [63:0] b;
+    input        carry_in;
+    reg   [63:0] generate_bits;
+    reg   [63:0] propagate_bits;
+    integer      span;
+    integer      bit_index;
+    begin
+      generate_bits    = a & b;
+      propagate_bits   = a ^ b;
+      generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
+      for (span = 1; span < 64; span = span * 2) begin
+        for (bit_index = 63; bit_index >= span; bit_index = bit_index - 1) begin
+          generate_bits[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
+          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+        end
+      end
+      prefix_carry = {generate_bits, carry_in};
+    end
+  endfunction
+
+  // The executed row takes its own path from the one bank it needs, with
+  // the forward choice made in P2. A request without a way runs on its
+  // tracker line buffer row.
+  wire [127:0] bank_row;
+  wire [127:0] row;
+  wire [63:0]  old_word;
+  wire         row_from_pending;
+  wire         row_from_write;
+
+  assign bank_row         = line_data[128*word[2:1] +: 128];
+  assign row_from_pending = pending_write & !pending_handoff & execute_pending;
+  assign row_from_write   = row_write & execute_write;
+  assign row              = use_buffer       ? buffer_row :
+                            row_from_pending ? pending_row :
+                            row_from_write   ? row_write_data :
+                                               bank_row;
+  assign old_word         = word[0] ? row[127:64] : row[63:0];
+
+  // lock word
+  wire [63:0] tile_owner;
+
+  assign tile_owner = {57'b0, {1'b0, tile} + 7'd1};
+  assign word_zero  = (old_word == 64'b0);
+  assign holder     = (old_word == tile_owner);
+
+  // barrier word: arrivals in 15:0, generation in 63:32
+  wire [16:0] arrivals;
+  wire [31:0] generation;
+
+  wire [64:0] arrival_borrow;
+
+  assign arrivals       = {1'b0, old_word[15:0]} + 17'd1;
+  assign generation     = old_word[63:32];
+  assign arrival_borrow = prefix_carry({47'b0, arrivals}, ~{48'b0, operand[15:0]}, 1'b1);
+  assign barrier_last   = arrival_borrow[64];
+
+  // fetch-add sum
+  wire [64:0] sum_carry;
+  wire [63:0] sum;
+
+  assign sum_carry = prefix_carry(old_word, operand, 1'b0);
+  assign sum       = old_word ^ operand ^ sum_carry[63:0];
+
+  // new word
+  reg [63:0] new_word;
+
+  always @(*) begin
+    case (opcode)
+      `GF_OP_LOCK_ACQUIRE:   new_word = tile_owner;
+      `GF_OP_LOCK_RELEASE:   new_word = 64'b0;
+      `GF_OP_BARRIER_ARRIVE: new_word = barrier_last ? {generation + 32'd1, old_word[31:16], 16'b0} : {old_word[63:16], arrivals[15:0]};
+      `GF_OP_FETCH_ADD:      new_word = sum;
+      `GF_OP_CAS:            new_word = (old_word == operand) ? swap : old_word;
+      default:               new_word = old_word;
+    endcase
+  end
+
+  always @(*) begin
+    case (opcode)
+      `GF_OP_BARRIER_ARRIVE: result = {32'b0, generation};
+      `GF_OP_FETCH_ADD:      result = old_word;
+      `GF_OP_CAS:            result = old_word;
+      default:               result = 64'b0;
+    endcase
+  end
+
+  assign new_row = word[0] ? {new_word, row[63:0]} : {row[127:64], new_word};
+
+endmodule

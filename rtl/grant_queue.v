@@ -1,0 +1,85 @@
+// -----------------------------------------------------------------------------
+// grant_queue.v: eight-grant egress queue with slot reservations
+// -----------------------------------------------------------------------------
+
+module grant_queue (
+  input  wire        clk,
+  input  wire        rst_n,
+  input  wire        reserve,
+  input  wire        unreserve,
+  input  wire        push,
+  input  wire [95:0] push_flit,
+  input  wire [39:0] push_line,
+  input  wire        pop,
+  output wire        can_reserve,
+  output wire        filled_next,
+  output wire [95:0] head_flit,
+  output wire [39:0] head_line,
+  input  wire [39:0] guard_line,
+  output wire        guard_hit
+);
+
+  reg [95:0] flit [0:7];
+  reg [39:0] line [0:7];
+  reg [7:0]  filled;
+  reg [2:0]  read_pointer;
+  reg [2:0]  write_pointer;
+  reg [3:0]  used;
+  reg [7:0]  line_match;
+  integer    index;
+  integer    slot;
+
+  wire [7:0] push_select = push ? (8'd1 << write_pointer) : 8'd0;
+  wire [7:0] pop_select  = pop ? (8'd1 << read_pointer) : 8'd0;
+  wire [7:0] filled_new  = (filled | push_select) & ~pop_select;
+
+  // Storage
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      for (index = 0; index < 8; index = index + 1) begin
+        flit[index] <= 96'd0;
+        line[index] <= 40'd0;
+      end
+    end else if (push) begin
+      flit[write_pointer] <= push_flit;
+      line[write_pointer] <= push_line;
+    end
+  end
+
+  // Pointers and occupancy
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      filled        <= 8'd0;
+      read_pointer  <= 3'd0;
+      write_pointer <= 3'd0;
+    end else begin
+      filled        <= filled_new;
+      read_pointer  <= read_pointer + {2'd0, pop};
+      write_pointer <= write_pointer + {2'd0, push};
+    end
+  end
+
+  // Queued grants plus reservations not yet pushed. A push turns a
+  // reservation into a queued grant, so it leaves the sum unchanged.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      used <= 4'd0;
+    end else begin
+      used <= used + {3'd0, reserve} - {3'd0, unreserve} - {3'd0, pop};
+    end
+  end
+
+  // Snoop guard
+  always @(*) begin
+    for (slot = 0; slot < 8; slot = slot + 1) begin
+      line_match[slot] = filled[slot] && (line[slot] == guard_line);
+    end
+  end
+
+  assign can_reserve = ~used[3];
+  assign filled_next = |filled_new;
+  assign head_flit   = flit[read_pointer];
+  assign head_line   = line[read_pointer];
+  assign guard_hit   = |line_match;
+
+endmodule

@@ -1,0 +1,128 @@
+// -----------------------------------------------------------------------------
+// release_ctrl.v: lock handoff decision and barrier release walk
+// -----------------------------------------------------------------------------
+
+`include "goldfinch_defs.vh"
+
+module release_ctrl (
+  input  wire         core_clk,
+  input  wire         core_rst_n,
+
+  // P3 request outcome
+  input  wire         decide,
+  input  wire [3:0]   opcode,
+  input  wire         noway,
+  input  wire         word_zero,
+  input  wire         holder,
+  input  wire         barrier_last,
+  input  wire [9:0]   queue_count,
+  input  wire         pool_full,
+  output wire         commit,
+  output wire         enqueue,
+  output wire         dequeue,
+  output wire         grant,
+  output wire         retry,
+  output wire         release_error,
+
+  // completed barrier
+  input  wire [39:0]  complete_line,
+  input  wire [31:0]  complete_generation,
+
+  // release walk
+  output wire         walk_valid,
+  output wire [39:0]  walk_line,
+  output wire [31:0]  walk_generation,
+  input  wire         walk_step,
+  input  wire         walk_end,
+  output wire [2:0]   walk_room
+);
+
+  // ===========================================================================
+  // Request outcome
+  // ===========================================================================
+
+  wire acquire;
+  wire release_lock;
+  wire barrier;
+  wire atomic;
+  wire has_waiters;
+  wire must_wait;
+  wire cannot_wait;
+  wire complete;
+
+  assign acquire      = (opcode == `GF_OP_LOCK_ACQUIRE);
+  assign release_lock = (opcode == `GF_OP_LOCK_RELEASE);
+  assign barrier      = (opcode == `GF_OP_BARRIER_ARRIVE);
+  assign atomic       = (opcode == `GF_OP_FETCH_ADD) | (opcode == `GF_OP_CAS);
+  assign has_waiters  = (queue_count != 10'd0);
+  assign must_wait    = (acquire & !word_zero) | (barrier & !barrier_last);
+
+  // A request without a way cannot queue, and is refused if it would.
+  assign cannot_wait  = noway | pool_full;
+
+  assign commit        = decide & ((acquire & word_zero) |
+                                   (release_lock & holder) |
+                                   (barrier & (barrier_last | !cannot_wait)) |
+                                   atomic);
+  assign enqueue       = decide & must_wait & !cannot_wait;
+  assign dequeue       = decide & release_lock & holder & has_waiters;
+  assign grant         = decide & ((acquire & word_zero) |
+                                   (release_lock & holder & has_waiters) |
+                                   (barrier & barrier_last) |
+                                   atomic);
+  assign retry         = decide & must_wait & cannot_wait;
+  assign release_error = decide & release_lock & !holder;
+  assign complete      = decide & barrier & barrier_last;
+
+  // ===========================================================================
+  // Walk records
+  // ===========================================================================
+
+  // Each completed barrier with waiters saves its queue count and generation.
+  // The walk grants exactly that many head waiters, so later arrivals stay
+  // queued for the next generation.
+  reg  [39:0] record_line       [0:3];
+  reg  [31:0] record_generation [0:3];
+  reg  [9:0]  record_remaining  [0:3];
+  reg  [1:0]  read_pointer;
+  reg  [1:0]  write_pointer;
+  reg  [2:0]  record_count;
+  wire        push;
+  wire        pop;
+
+  assign push = complete & has_waiters;
+  assign pop  = walk_end | (walk_step & (record_remaining[read_pointer] == 10'd1));
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      read_pointer  <= 2'd0;
+      write_pointer <= 2'd0;
+      record_count  <= 3'd0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      record_count <= record_count + {2'b0, push} - {2'b0, pop};
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (push) begin
+      record_line[write_pointer]       <= complete_line;
+      record_generation[write_pointer] <= complete_generation;
+      record_remaining[write_pointer]  <= queue_count;
+    end
+    if (walk_step) begin
+      record_remaining[read_pointer] <= record_remaining[read_pointer] - 10'd1;
+    end
+  end
+
+  assign walk_valid      = (record_count != 3'd0);
+  assign walk_line       = record_line[read_pointer];
+  assign walk_generation = record_generation[read_pointer];
+  assign walk_room       = 3'd4 - record_count;
+
+endmodule

@@ -1,0 +1,667 @@
+// -----------------------------------------------------------------------------
+// tracker.v: host-request tracker entries and line buffers
+// -----------------------------------------------------------------------------
+
+`include "goldfinch_defs.vh"
+
+module tracker #(
+  parameter ENTRIES = 16
+) (
+  input  wire         core_clk,
+  input  wire         core_rst_n,
+  input  wire         test_enable,
+
+  // P0 snoop check
+  input  wire [39:0]  snoop_line,
+  output wire         snoop_fetching,
+
+  // P1 address match
+  input  wire [39:0]  match_line,
+  output wire         match_fetch,
+  output wire         match_victim,
+  output reg  [4:0]   match_victim_entry,
+
+  // P2 allocation
+  output wire         alloc_ready,
+  output reg  [4:0]   alloc_entry,
+  input  wire         alloc_take,
+
+  // P3 entry write
+  input  wire         alloc_write,
+  input  wire [4:0]   alloc_write_entry,
+  input  wire [39:0]  alloc_line,
+  input  wire [7:0]   alloc_slot,
+  input  wire         alloc_noway,
+  input  wire         alloc_victim,
+  input  wire [39:0]  alloc_victim_line,
+  input  wire [511:0] alloc_victim_data,
+  input  wire         alloc_parked,
+  input  wire [3:0]   alloc_opcode,
+  input  wire [5:0]   alloc_tile,
+  input  wire [5:0]   alloc_tag,
+  input  wire [2:0]   alloc_word,
+  input  wire [63:0]  alloc_operand,
+  input  wire [63:0]  alloc_swap,
+
+  // replay of a completed fetch
+  output wire         replay_valid,
+  output reg  [4:0]   replay_entry,
+  output wire [39:0]  replay_line,
+  output wire [7:0]   replay_slot,
+  output wire         replay_noway,
+  output wire         replay_dirty,
+  output wire         replay_parked,
+  output wire [3:0]   replay_opcode,
+  output wire [5:0]   replay_tile,
+  output wire [5:0]   replay_tag,
+  output wire [2:0]   replay_word,
+  output wire [63:0]  replay_operand,
+  output wire [63:0]  replay_swap,
+  input  wire         replay_issue,
+
+  // line buffer row of an entry without a way
+  input  wire         buffer_read_next,
+  input  wire [4:0]   buffer_read_next_entry,
+  input  wire [1:0]   buffer_read_bank,
+  output wire [127:0] buffer_read_row,
+  input  wire         buffer_write,
+  input  wire         buffer_write_commit,
+  input  wire [4:0]   buffer_write_entry,
+  input  wire [1:0]   buffer_write_bank,
+  input  wire [127:0] buffer_write_row,
+
+  // fill of a way from the H2D data head
+  output wire         fill_valid,
+  output wire [7:0]   fill_slot,
+  output wire [39:0]  fill_line,
+  input  wire         fill_issue,
+  input  wire         fill_done,
+
+  // D2H data register
+  output wire         d2h_data_free,
+  input  wire         d2h_reserve,
+  input  wire         d2h_release,
+  input  wire         d2h_load_line,
+  input  wire         d2h_load_entry,
+  input  wire [4:0]   d2h_load_next_index,
+  input  wire [11:0]  d2h_load_uqid,
+  input  wire [511:0] d2h_load_data,
+
+  // write pull waiting for its line's grants to leave
+  output wire         pull_waiting,
+  output wire [39:0]  pull_line,
+  input  wire         pull_guarded,
+
+  // host channels
+  output reg          d2h_req_valid,
+  input  wire         d2h_req_ready,
+  output reg  [4:0]   d2h_req_opcode,
+  output reg  [39:0]  d2h_req_addr,
+  output reg  [11:0]  d2h_req_cqid,
+  output wire         d2h_data_valid,
+  input  wire         d2h_data_ready,
+  output reg  [11:0]  d2h_data_uqid,
+  output reg  [511:0] d2h_data_data,
+  input  wire         h2d_rsp_valid,
+  output wire         h2d_rsp_ready,
+  input  wire [3:0]   h2d_rsp_opcode,
+  input  wire [11:0]  h2d_rsp_rspdata,
+  input  wire [11:0]  h2d_rsp_cqid,
+  input  wire         h2d_data_valid,
+  output wire         h2d_data_ready,
+  input  wire [11:0]  h2d_data_cqid,
+  input  wire [511:0] h2d_data_data,
+
+  // events
+  output wire         ev_fetch,
+  output wire         ev_protocol_error
+);
+
+  // entry index width inside the tracker
+  localparam         INDEX      = (ENTRIES > 16) ? 5 : (ENTRIES > 8) ? 4 : 3;
+  localparam integer LAST       = ENTRIES - 1;
+  localparam [4:0]   LAST_ENTRY = LAST[4:0];
+
+  // ===========================================================================
+  // Entry state
+  // ===========================================================================
+
+  reg [ENTRIES-1:0] reserved;
+  reg [ENTRIES-1:0] fetch;
+  reg [ENTRIES-1:0] noway;
+  reg [ENTRIES-1:0] go;
+  reg [ENTRIES-1:0] go_dirty;
+  reg [ENTRIES-1:0] data_in;
+  reg [ENTRIES-1:0] read_own;
+  reg [ENTRIES-1:0] victim;
+  reg [ENTRIES-1:0] evict;
+  reg [ENTRIES-1:0] evict_sent;
+  reg [ENTRIES-1:0] pull;
+  reg [ENTRIES-1:0] parked;
+
+  reg  [39:0]  victim_line [0:ENTRIES-1];
+  reg  [11:0]  pull_uqid   [0:ENTRIES-1];
+  wire [39:0]  line        [0:ENTRIES-1];
+  wire [7:0]   slot        [0:ENTRIES-1];
+  wire [3:0]   opcode      [0:ENTRIES-1];
+  wire [5:0]   tile        [0:ENTRIES-1];
+  wire [5:0]   tag         [0:ENTRIES-1];
+  wire [2:0]   word        [0:ENTRIES-1];
+  wire [63:0]  operand     [0:ENTRIES-1];
+  wire [63:0]  swap        [0:ENTRIES-1];
+  wire [511:0] buffer      [0:ENTRIES-1];
+
+  wire [ENTRIES-1:0] in_use;
+
+  assign in_use = reserved | fetch | victim;
+
+  // ===========================================================================
+  // Address match
+  // ===========================================================================
+
+  reg [ENTRIES-1:0] fetch_hit;
+  reg [ENTRIES-1:0] victim_hit;
+  reg [ENTRIES-1:0] snoop_hit;
+
+  integer match_index;
+
+  always @(*) begin
+    for (match_index = 0; match_index < ENTRIES; match_index = match_index + 1) begin
+      fetch_hit[match_index]  = fetch[match_index] & (line[match_index] == match_line);
+      victim_hit[match_index] = victim[match_index] & (victim_line[match_index] == match_line);
+      snoop_hit[match_index]  = fetch[match_index] & (line[match_index] == snoop_line);
+    end
+  end
+
+  integer victim_index;
+
+  always @(*) begin
+    match_victim_entry = 5'd0;
+    for (victim_index = ENTRIES - 1; victim_index >= 0; victim_index = victim_index - 1) begin
+      if (victim_hit[victim_index]) begin
+        match_victim_entry = victim_index[4:0];
+      end
+    end
+  end
+
+  assign match_fetch    = |fetch_hit;
+  assign match_victim   = |victim_hit;
+  assign snoop_fetching = |snoop_hit;
+
+  // ===========================================================================
+  // Allocation
+  // ===========================================================================
+
+  integer free_index;
+
+  always @(*) begin
+    alloc_entry = 5'd0;
+    for (free_index = ENTRIES - 1; free_index >= 0; free_index = free_index - 1) begin
+      if (!in_use[free_index]) begin
+        alloc_entry = free_index[4:0];
+      end
+    end
+  end
+
+  assign alloc_ready = !(&in_use);
+
+  // ===========================================================================
+  // Replay selection
+  // ===========================================================================
+
+  wire [ENTRIES-1:0] complete;
+
+  assign complete = fetch & go & data_in;
+
+  integer complete_index;
+
+  always @(*) begin
+    replay_entry = 5'd0;
+    for (complete_index = ENTRIES - 1; complete_index >= 0; complete_index = complete_index - 1) begin
+      if (complete[complete_index]) begin
+        replay_entry = complete_index[4:0];
+      end
+    end
+  end
+
+  wire [INDEX-1:0] replay_index;
+
+  assign replay_index   = replay_entry[INDEX-1:0];
+  assign replay_valid   = |complete;
+  assign replay_line    = line[replay_index];
+  assign replay_slot    = slot[replay_index];
+  assign replay_noway   = noway[replay_index];
+  assign replay_dirty   = go_dirty[replay_index];
+  assign replay_parked  = parked[replay_index];
+  assign replay_opcode  = opcode[replay_index];
+  assign replay_tile    = tile[replay_index];
+  assign replay_tag     = tag[replay_index];
+  assign replay_word    = word[replay_index];
+  assign replay_operand = operand[replay_index];
+  assign replay_swap    = swap[replay_index];
+
+  // ===========================================================================
+  // H2D responses
+  // ===========================================================================
+
+  wire       rsp_index_ok;
+  wire [4:0] rsp_entry;
+  wire [INDEX-1:0] rsp_index;
+  wire       rsp_go;
+  wire       rsp_pull;
+  wire       rsp_go_ok;
+  wire       rsp_pull_ok;
+  wire       rsp_error;
+
+  assign rsp_entry     = h2d_rsp_cqid[4:0];
+  assign rsp_index     = h2d_rsp_cqid[INDEX-1:0];
+  assign rsp_index_ok  = (h2d_rsp_cqid[11:5] == 7'd0) & (h2d_rsp_cqid[4:0] <= LAST_ENTRY);
+  assign rsp_go        = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO);
+  assign rsp_pull      = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO_WRITE_PULL);
+  assign rsp_go_ok     = rsp_go & rsp_index_ok & fetch[rsp_index] & !read_own[rsp_index] & !go[rsp_index];
+  assign rsp_pull_ok   = rsp_pull & rsp_index_ok & victim[rsp_index] & evict_sent[rsp_index] & !pull[rsp_index];
+  assign rsp_error     = h2d_rsp_valid & !rsp_go_ok & !rsp_pull_ok;
+  assign h2d_rsp_ready = 1'b1;
+
+  // ===========================================================================
+  // H2D data
+  // ===========================================================================
+
+  // A fill for a way stays at the channel head until its pipeline pass writes
+  // the banks in P5. A fill for an entry without a way goes to the buffer.
+  reg        fill_in_flight;
+  wire       data_index_ok;
+  wire [4:0] data_entry;
+  wire [INDEX-1:0] data_index;
+  wire       data_expected;
+  wire       data_to_buffer;
+  wire       data_error;
+  wire       buffer_bus_busy;
+
+  assign data_entry      = h2d_data_cqid[4:0];
+  assign data_index      = h2d_data_cqid[INDEX-1:0];
+  assign data_index_ok   = (h2d_data_cqid[11:5] == 7'd0) & (h2d_data_cqid[4:0] <= LAST_ENTRY);
+  assign data_expected   = data_index_ok & fetch[data_index] & !read_own[data_index] & !data_in[data_index];
+  assign buffer_bus_busy = (alloc_write & alloc_victim) | (buffer_write & buffer_write_commit);
+  assign data_to_buffer  = h2d_data_valid & data_expected & noway[data_index] & !buffer_bus_busy;
+  assign data_error      = h2d_data_valid & !data_expected;
+  assign fill_valid      = h2d_data_valid & data_expected & !noway[data_index] & !fill_in_flight;
+  assign fill_slot       = slot[data_index];
+  assign fill_line       = line[data_index];
+  assign h2d_data_ready  = fill_done | data_to_buffer | data_error;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fill_in_flight <= 1'b0;
+    end else if (fill_issue) begin
+      fill_in_flight <= 1'b1;
+    end else if (fill_done) begin
+      fill_in_flight <= 1'b0;
+    end
+  end
+
+  assign ev_protocol_error = rsp_error | data_error;
+
+  // ===========================================================================
+  // D2H requests
+  // ===========================================================================
+
+  reg  [4:0] evict_entry;
+  reg  [4:0] read_own_entry;
+  wire       request_any;
+  wire       request_load;
+  wire       request_evict;
+
+  integer request_index;
+
+  always @(*) begin
+    evict_entry    = 5'd0;
+    read_own_entry = 5'd0;
+    for (request_index = ENTRIES - 1; request_index >= 0; request_index = request_index - 1) begin
+      if (evict[request_index]) begin
+        evict_entry = request_index[4:0];
+      end
+      if (read_own[request_index]) begin
+        read_own_entry = request_index[4:0];
+      end
+    end
+  end
+
+  assign request_any   = (|evict) | (|read_own);
+  assign request_evict = |evict;
+  assign request_load  = request_any & (!d2h_req_valid | d2h_req_ready);
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      d2h_req_valid <= 1'b0;
+    end else if (request_load) begin
+      d2h_req_valid <= 1'b1;
+    end else if (d2h_req_ready) begin
+      d2h_req_valid <= 1'b0;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (request_load) begin
+      d2h_req_opcode <= request_evict ? `GF_D2H_DIRTY_EVICT : `GF_D2H_RDOWN;
+      d2h_req_addr   <= request_evict ? victim_line[evict_entry[INDEX-1:0]] : line[read_own_entry[INDEX-1:0]];
+      d2h_req_cqid   <= {7'd0, request_evict ? evict_entry : read_own_entry};
+    end
+  end
+
+  assign ev_fetch = d2h_req_valid & d2h_req_ready & (d2h_req_opcode == `GF_D2H_RDOWN);
+
+  // ===========================================================================
+  // D2H data register
+  // ===========================================================================
+
+  localparam DATA_FREE     = 2'd0;
+  localparam DATA_RESERVED = 2'd1;
+  localparam DATA_FULL     = 2'd2;
+
+  reg  [1:0]   data_state;
+  reg  [4:0]   pull_entry;
+  reg          pull_load;
+  reg  [4:0]   pull_load_entry;
+  wire         pull_any;
+  wire         pull_start;
+  wire         snoop_load;
+  wire [4:0]   read_next_index;
+  reg  [ENTRIES-1:0] read_select;
+  reg  [511:0] read_line;
+
+  integer pull_index;
+
+  always @(*) begin
+    pull_entry = 5'd0;
+    for (pull_index = ENTRIES - 1; pull_index >= 0; pull_index = pull_index - 1) begin
+      if (pull[pull_index]) begin
+        pull_entry = pull_index[4:0];
+      end
+    end
+  end
+
+  // A waiting write pull goes ahead of the next snoop, so it cannot starve.
+  // Its data leaves only once no grant for the line is queued, because the
+  // line is no longer held after it.
+  assign pull_any       = |pull;
+  assign pull_waiting   = pull_any;
+  assign pull_line      = victim_line[pull_entry[INDEX-1:0]];
+  // The pull is decided one cycle ahead, so the buffer read select comes from
+  // flops. It stays clear of a request without a way entering P3.
+  assign pull_start     = (data_state == DATA_FREE) & pull_any & !pull_guarded & !buffer_read_next & !pull_load;
+  assign snoop_load     = (data_state == DATA_RESERVED) & (d2h_load_line | d2h_load_entry);
+  assign d2h_data_free  = (data_state == DATA_FREE) & !pull_any;
+  assign d2h_data_valid = (data_state == DATA_FULL);
+  // One buffer read port serves the D2H data register and a request without
+  // a way in P3. They never meet, except a write pull, which then waits. The
+  // port's entry is chosen a cycle ahead and held one-hot, so the 512-bit
+  // read starts at flops.
+  assign read_next_index = buffer_read_next ? buffer_read_next_entry :
+                           pull_start       ? pull_entry :
+                                              d2h_load_next_index;
+
+  integer select_index;
+
+  always @(posedge core_clk) begin
+    for (select_index = 0; select_index < ENTRIES; select_index = select_index + 1) begin
+      read_select[select_index] <= (read_next_index == select_index[4:0]);
+    end
+  end
+
+  integer read_index;
+
+  always @(*) begin
+    read_line = 512'b0;
+    for (read_index = 0; read_index < ENTRIES; read_index = read_index + 1) begin
+      read_line = read_line | (buffer[read_index] & {512{read_select[read_index]}});
+    end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pull_load <= 1'b0;
+    end else begin
+      pull_load <= pull_start;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    pull_load_entry <= pull_entry;
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      data_state <= DATA_FREE;
+    end else begin
+      case (data_state)
+        DATA_FREE: begin
+          if (pull_load) begin
+            data_state <= DATA_FULL;
+          end else if (d2h_reserve) begin
+            data_state <= DATA_RESERVED;
+          end
+        end
+        DATA_RESERVED: begin
+          if (snoop_load) begin
+            data_state <= DATA_FULL;
+          end else if (d2h_release) begin
+            data_state <= DATA_FREE;
+          end
+        end
+        default: begin
+          if (d2h_data_ready) begin
+            data_state <= DATA_FREE;
+          end
+        end
+      endcase
+    end
+  end
+
+  wire data_load;
+  wire data_clk;
+
+  assign data_load = pull_load | snoop_load;
+
+  clock_gate u_data_gate (
+    .clk         (core_clk),
+    .enable      (data_load),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always @(posedge data_clk) begin
+    d2h_data_uqid <= pull_load ? pull_uqid[pull_load_entry[INDEX-1:0]] : d2h_load_uqid;
+    d2h_data_data <= (snoop_load & d2h_load_line) ? d2h_load_data : read_line;
+  end
+
+  // ===========================================================================
+  // Entry flags
+  // ===========================================================================
+
+  integer flag_index;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reserved   <= {ENTRIES{1'b0}};
+      fetch      <= {ENTRIES{1'b0}};
+      noway      <= {ENTRIES{1'b0}};
+      go         <= {ENTRIES{1'b0}};
+      go_dirty   <= {ENTRIES{1'b0}};
+      data_in    <= {ENTRIES{1'b0}};
+      read_own   <= {ENTRIES{1'b0}};
+      victim     <= {ENTRIES{1'b0}};
+      evict      <= {ENTRIES{1'b0}};
+      evict_sent <= {ENTRIES{1'b0}};
+      pull       <= {ENTRIES{1'b0}};
+      parked     <= {ENTRIES{1'b0}};
+    end else begin
+      for (flag_index = 0; flag_index < ENTRIES; flag_index = flag_index + 1) begin
+        // allocation
+        if (alloc_take & (alloc_entry == flag_index[4:0])) begin
+          reserved[flag_index] <= 1'b1;
+        end
+        if (alloc_write & (alloc_write_entry == flag_index[4:0])) begin
+          reserved[flag_index] <= 1'b0;
+          fetch[flag_index]    <= 1'b1;
+          noway[flag_index]    <= alloc_noway;
+          go[flag_index]       <= 1'b0;
+          data_in[flag_index]  <= 1'b0;
+          read_own[flag_index] <= 1'b1;
+          victim[flag_index]   <= alloc_victim;
+          evict[flag_index]    <= alloc_victim;
+          parked[flag_index]   <= alloc_parked;
+        end
+
+        // requests leaving for the host
+        if (request_load & request_evict & (evict_entry == flag_index[4:0])) begin
+          evict[flag_index]      <= 1'b0;
+          evict_sent[flag_index] <= 1'b1;
+        end
+        if (request_load & !request_evict & (read_own_entry == flag_index[4:0])) begin
+          read_own[flag_index] <= 1'b0;
+        end
+
+        // responses and data
+        if (rsp_go_ok & (rsp_entry == flag_index[4:0])) begin
+          go[flag_index]       <= 1'b1;
+          go_dirty[flag_index] <= (h2d_rsp_rspdata[3:0] == `GF_GO_STATE_M);
+        end
+        if (rsp_pull_ok & (rsp_entry == flag_index[4:0])) begin
+          pull[flag_index] <= 1'b1;
+        end
+        if ((fill_done | data_to_buffer) & (data_entry == flag_index[4:0])) begin
+          data_in[flag_index] <= 1'b1;
+        end
+
+        // The line of an entry without a way is written back once its
+        // request has run in the buffer.
+        if (replay_issue & (replay_entry == flag_index[4:0])) begin
+          fetch[flag_index] <= 1'b0;
+          if (noway[flag_index]) begin
+            victim[flag_index] <= 1'b1;
+          end
+        end
+        if (buffer_write & (buffer_write_entry == flag_index[4:0])) begin
+          evict[flag_index] <= 1'b1;
+        end
+
+        // write pull data sent
+        if (pull_load & (pull_load_entry == flag_index[4:0])) begin
+          pull[flag_index]       <= 1'b0;
+          victim[flag_index]     <= 1'b0;
+          evict_sent[flag_index] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  wire [511:0] bus_data;
+
+  // ===========================================================================
+  // Entry fields
+  // ===========================================================================
+
+  integer field_index;
+
+  always @(posedge core_clk) begin
+    for (field_index = 0; field_index < ENTRIES; field_index = field_index + 1) begin
+      if (alloc_write & (alloc_write_entry == field_index[4:0])) begin
+        victim_line[field_index] <= alloc_victim_line;
+      end
+      if (replay_issue & (replay_entry == field_index[4:0]) & noway[field_index]) begin
+        victim_line[field_index] <= line[field_index];
+      end
+      if (rsp_pull_ok & (rsp_entry == field_index[4:0])) begin
+        pull_uqid[field_index] <= h2d_rsp_rspdata;
+      end
+    end
+  end
+
+  // The fields written only at allocation and the line buffers sit behind
+  // clock gates, because a hold multiplexer on each of their flops would
+  // cost more than the flop.
+  genvar entry;
+  genvar bank;
+  generate
+    for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+      wire         fields_enable;
+      wire         fields_clk;
+      reg  [39:0]  entry_line;
+      reg  [7:0]   entry_slot;
+      reg  [3:0]   entry_opcode;
+      reg  [5:0]   entry_tile;
+      reg  [5:0]   entry_tag;
+      reg  [2:0]   entry_word;
+      reg  [63:0]  entry_operand;
+      reg  [63:0]  entry_swap;
+      wire [511:0] entry_buffer;
+
+      assign fields_enable = alloc_write & (alloc_write_entry == entry);
+
+      clock_gate u_fields_gate (
+        .clk         (core_clk),
+        .enable      (fields_enable),
+        .test_enable (test_enable),
+        .gated_clk   (fields_clk)
+      );
+
+      always @(posedge fields_clk) begin
+        entry_line    <= alloc_line;
+        entry_slot    <= alloc_slot;
+        entry_opcode  <= alloc_opcode;
+        entry_tile    <= alloc_tile;
+        entry_tag     <= alloc_tag;
+        entry_word    <= alloc_word;
+        entry_operand <= alloc_operand;
+        entry_swap    <= alloc_swap;
+      end
+
+      assign line[entry]    = entry_line;
+      assign slot[entry]    = entry_slot;
+      assign opcode[entry]  = entry_opcode;
+      assign tile[entry]    = entry_tile;
+      assign tag[entry]     = entry_tag;
+      assign word[entry]    = entry_word;
+      assign operand[entry] = entry_operand;
+      assign swap[entry]    = entry_swap;
+      assign buffer[entry]  = entry_buffer;
+
+      // line buffer, one gate per 128-bit bank
+      for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
+        wire        row_enable;
+        wire        row_clk;
+        reg [127:0] row;
+
+        assign row_enable = (alloc_write & alloc_victim & (alloc_write_entry == entry)) |
+                            (buffer_write & buffer_write_commit & (buffer_write_entry == entry) & (buffer_write_bank == bank)) |
+                            (data_to_buffer & (data_entry == entry));
+
+        clock_gate u_row_gate (
+          .clk         (core_clk),
+          .enable      (row_enable),
+          .test_enable (test_enable),
+          .gated_clk   (row_clk)
+        );
+
+        always @(posedge row_clk) begin
+          row <= bus_data[128*bank+127:128*bank];
+        end
+
+        assign entry_buffer[128*bank+127:128*bank] = row;
+      end
+    end
+  endgenerate
+
+  // ===========================================================================
+  // Line buffers
+  // ===========================================================================
+
+  // One shared write bus: victim copy, buffer row or fill without a way.
+  assign bus_data = (alloc_write & alloc_victim) ? alloc_victim_data :
+                    buffer_write_commit          ? {4{buffer_write_row}} :
+                                                   h2d_data_data;
+
+  assign buffer_read_row = read_line[128*buffer_read_bank +: 128];
+
+endmodule

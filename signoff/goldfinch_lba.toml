@@ -1,0 +1,54 @@
+# -----------------------------------------------------------------------------
+# goldfinch_lba.toml: sign-off configuration of the goldfinch_lba level
+# -----------------------------------------------------------------------------
+
+include = "signoff/goldfinch_lba.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/goldfinch_lba/synth.v"
+odb   = "build/goldfinch_lba/final.odb"
+gds   = "build/goldfinch_lba/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/goldfinch_lba_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/goldfinch_lba_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros, with the project's own behavioural models
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+# ------------------------------------------------------------------------------
+# Test inputs
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
