@@ -134,7 +134,9 @@ tile_gnt_credit  in   1      One grant credit returned to the agent
 
 The register block is an AHB-Lite slave on clk_fab. It accepts 32-bit
 transfers (ahb_hsize of 3'b010) at word-aligned addresses. ahb_hresp is always
-0 (OKAY). A transfer is extended by at most two wait states.
+0 (OKAY). A read is extended by one wait state and a write by none, so no
+transfer takes more than two. A transfer of another size or at an address
+that is not word-aligned completes with OKAY, changes nothing and reads 0.
 
 ==============  ===  =====
 Port            Dir  Width
@@ -223,7 +225,9 @@ Value   Request         Effect and grant
                         word.
 ======  ==============  ====================================================
 
-A release by a tile that does not hold the lock changes nothing and sets
+A request with an opcode outside 1 to 6, a CAS_SWAP that does not follow its
+CAS, and a CAS whose next flit is not its CAS_SWAP are refused with RETRY. A
+release by a tile that does not hold the lock changes nothing and sets
 STATUS.RELEASE_ERROR. An arrival that queues after its barrier has completed
 belongs to the next generation, however soon it arrives, and is not released
 by the walk that is in progress.
@@ -263,7 +267,7 @@ again before its next grant.
 
 Each end holds a credit for every free slot at the other end. The agent has an
 ingress queue of eight flits and the stop has a grant buffer whose size is its
-own. Whenever rst_core_n or rst_half_n is asserted, the agent's grant credit
+own, at most 255 grants. Whenever rst_core_n or rst_half_n is asserted, the agent's grant credit
 count is 0, and the stop must clear its request credit count as well. Once the
 agent is ready it returns one request credit (one pulse of tile_req_credit) for
 each free ingress slot, at most one a clk_half cycle, and the stop returns one
@@ -369,7 +373,8 @@ in steady state (one clk_core period for clk_half, two for clk_fab), because the
 dividers reach the new phase only by holding their state. After rst_core_n is
 released, let R be the first rising edge of clk_core at which it reads 1. The
 dividers then take the phase that an align pulse sampled on edge R + 1 gives.
-align is ignored while rst_core_n is asserted.
+align is ignored while rst_core_n is asserted and on edges R and R + 1.
+Successive align pulses must be at least eight clk_core cycles apart.
 
 6.2 Resets
 ----------
@@ -397,5 +402,12 @@ that must survive it. While a reset or the clearing pass is in effect, no port
 behind it accepts a transfer and no output of it shows one: valids are 0,
 readys are 0 and no credit is returned. ahb_hreadyout is the exception, as
 AHB-Lite requires: it stays 1 during reset, and a transfer started then is
-ignored (a write changes nothing and a read returns 0). The first transfer after a reset ends
+ignored (a write changes nothing and a read returns 0).
+
+Because rst_half_n and rst_fab_n are synchronized for release too, a reset
+ends, and its port accepts transfers again, on the second rising edge of the
+domain's clock after the pin reads 1 (clk_half for rst_half_n, clk_fab for
+rst_fab_n). The first AHB-Lite address phase that may be sent after rst_fab_n
+rises is therefore the one sampled on that second clk_fab edge. For rst_core_n
+the clearing pass ends the reset, as the table gives. The first transfer after a reset ends
 is accepted normally.

@@ -52,3 +52,12 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Power activity
+# ------------------------------------------------------------------------------
+
+[power]
+workload = "test=workload"
+from_ns  = "activity_start_ns"
+to_ns    = "activity_end_ns"
