@@ -16,10 +16,12 @@ that they could show with a failing case. Findings DR1 to DR16 came from that
 review. The changes that followed were reviewed in the same way, and that
 second review gave cases R1 to R6.
 
-Every fix below is in the design. Severity is serious unless the row says
-minor. The last column names the bench run (``+test=...``), the model run by
-``make model``, a project script, or the run recorded in ``runs/`` that covers
-the row.
+Every fix below is in the RTL. Severity is serious unless the row says
+minor. The last column names the testbench run (``+test=...``), the model run
+by ``make model``, a project script, or the run recorded in ``runs/`` that
+covers the row. The results of the testbench runs and scripts are given in the
+Goldfinch-LBA verification plan, section 7. The models and the flow runs have
+not yet been run in this revision.
 
 2 Findings
 ==========
@@ -44,9 +46,11 @@ The findings and their fixes are listed below.
        two cycles apart, a SnpInv one cycle after an acquire, and a victim copy
        behind an atomic fail the same way.
      - Serious
-     - The row is the hazard unit. B1 forwards the newest pending row from P3
-       to P5 to every later bank read, and S2 holds snoops, fills, victim
-       copies and refetches while the line has a pending write.
+     - The row is the hazard unit. B1 forwards the row pending in P4 or P5 to
+       the P3 execute of every later operation on that row. A handoff row is
+       known only in P4, so a request on the line of a release in P1 waits
+       one cycle. S1 holds a tile request or snoop while P3 writes any bank,
+       and S2 holds a snoop while its line is in P1 to P5.
      - ``issue_pipeline``, ``+test=hazards`` (all five sequences),
        ``+test=random +seed=1``, ``+test=random +seed=2``
    * - DR2
@@ -56,9 +60,10 @@ The findings and their fixes are listed below.
        barrier loses an arrival the same way. Stalling issue instead would cap
        a contended lock at 333 permille.
      - Serious
-     - B2 forwards the pending head, tail, count and pool link from P3 to P5.
-     - ``issue_pipeline``, ``+test=hazards`` (two acquires one cycle apart, 16
-       tiles on one lock)
+     - B2 forwards the queue-table row pending in P4 or P5, and the pool entry
+       from the newest matching write-buffer entry.
+     - ``issue_pipeline``, ``+test=hazards`` (two acquires one cycle apart,
+       two barrier arrivals one cycle apart, 16 tiles on one lock)
    * - DR3
      - With the waiter and dirty state in the tag macros, the P5 writes of
        waiter flags and of E to M meet the P1 tag reads, so an alternating
@@ -66,8 +71,9 @@ The findings and their fixes are listed below.
      - Serious
      - The dirty and waiter bits of all 256 lines are flops. Only fills,
        evictions and snoops write the tag macros.
-     - ``+test=workload`` (``hit_rate_permille`` on the alternating stream),
-       workload run in ``runs/``
+     - ``+test=workload`` (``hit_rate_permille``), ``+test=waiters``
+       (``handoff_stream_rate_permille`` on the alternating stream), workload
+       run in ``runs/``
    * - DR4
      - A miss on X evicts dirty V. Before the write pull, a snoop on V reads
        X's fill data as V's, or misses both the tag and the tracker. A tile
@@ -77,7 +83,8 @@ The findings and their fixes are listed below.
      - The tracker entry keeps V's address and state and matches it in P1. A
        snoop to V is answered from the line buffer, a tile request to V gets
        RETRY, and V's tag is unhittable from the moment V is chosen.
-     - ``host_protocol``, ``+test=host``, ``+test=random +seed=1``,
+     - ``host_protocol``, ``+test=protocol`` (snoop and request on the victim
+       between DirtyEvict and write pull), ``+test=random +seed=1``,
        ``+test=random +seed=2``
    * - DR5
      - GO and data arrive on separate, unordered channels. A GO 20 cycles
@@ -86,15 +93,16 @@ The findings and their fixes are listed below.
      - Serious
      - Separate GO and data flags. The tag is set, the request replayed and
        the snoop released only when both have arrived.
-     - ``host_protocol`` (both orders), ``+test=host`` (GO 20 cycles before
-       the data, and the data before the GO)
+     - ``host_protocol`` (both orders), ``+test=protocol`` (GO 20 cycles
+       before the data, and the data 20 cycles before the GO)
    * - DR6
      - A snoop waiting on a fetch could win issue over that fetch's replay,
        so two agents could take a line from each other forever.
      - Serious
      - When a fill completes, its replay issues ahead of the waiting snoop.
-     - ``host_protocol``, ``+test=host`` (host snoops every fetched line as
-       soon as it may), ``+test=random +seed=1``, ``+test=random +seed=2``
+     - ``host_protocol``, ``+test=protocol`` (every line snooped at its RdOwn
+       and again at its GO), ``+test=random +seed=1``,
+       ``+test=random +seed=2``
    * - DR7
      - A barrier at 7 of 8 with seven waiters is snooped away. The eighth
        arrival misses and LRU skips the way with waiters. Either the line is
@@ -104,25 +112,27 @@ The findings and their fixes are listed below.
      - Serious
      - A request that matches a tag in state I with waiters fetches the line
        back into the same way and keeps its queue.
-     - ``host_protocol``, ``+test=limits`` (other way free, and other way
+     - ``host_protocol``, ``+test=waiters`` (other way free, and other way
        holding waiters)
    * - DR8
      - With both ways of a set holding lines with waiters, a holder that needs
        a third line in that set got RETRY forever.
      - Serious
      - Such a request runs in a tracker entry without taking a way, and gets
-       RETRY only if it would have to wait.
-     - ``host_protocol`` (three lines in one set), ``+test=limits`` (a holder
-       acquires a third lock in a full set)
+       RETRY only if it would have to wait. The same holds when one way is
+       being fetched and the other holds waiters.
+     - ``host_protocol`` (a nested lock on a full set), ``+test=waiters`` (a
+       holder acquires a third lock in a pinned set)
    * - DR9
      - With the grant credit withheld while a 512-waiter barrier completes, or
        with host ready low during snoops, a grant or snoop response formed in
        P4 had nowhere to go and was lost.
      - Serious
-     - S3 reserves an egress-queue slot with a grant credit, or a D2H buffer
-       slot, before issue. The release walk pauses otherwise.
-     - ``+test=limits`` (tile_gnt_credit withheld during a full barrier
-       release, host ready low for eight cycles during snoops)
+     - S3 reserves an egress-queue slot, or a snoop response slot and the D2H
+       data register, before issue. The release walk pauses otherwise.
+     - ``+test=waiters`` (tile_gnt_credit withheld during the release of a
+       64-tile and a 512-arrival barrier), ``+test=credits`` (host readys low
+       for eight cycles while snoops are answered)
    * - DR10
      - rst_half_n asserted while a handoff grant sat in the egress buffer
        cleared it, although the lock already belonged to the waiter, so every
@@ -132,16 +142,17 @@ The findings and their fixes are listed below.
      - Accepted requests and undelivered grants are held in clk_core queues
        that rst_half_n does not clear. The stop restarts its credit counters
        on the same reset (see R3).
-     - ``+test=resets`` (rst_half_n in each core cycle 0 to 10 of a handoff,
-       every waiter granted exactly once)
+     - ``+test=handoff_reset`` (rst_half_n in each core cycle 0 to 10 of a
+       handoff, every waiter granted exactly once)
    * - DR11
      - No reset reaches the tag, queue-table and pool contents, so lines and
        waiters from before rst_core_n reappear after it.
      - Serious
      - A clearing pass of 256 core cycles follows rst_core_n, and no port
        accepts a transfer until it ends.
-     - ``+test=resets`` (reset in mid-traffic, first access after the pass),
-       four-state reset simulation
+     - ``+test=resets`` (each reset in random traffic, first access after
+       each reset), ``+test=credits`` (rst_core_n alone, first access
+       refetches), four-state reset simulation
    * - DR12
      - The tag pair stacked (43.2 um) over the south macro row (42 um) needs
        85.2 um against the 84.24 um minimum core, and a south-row pin edge
@@ -178,7 +189,9 @@ The findings and their fixes are listed below.
        netlist of 50,000 cells places at 58,000 or more.
      - Serious
      - ``TRACKER_ENTRIES`` is set from the placed count after the clock tree
-       and hold repair, aiming first at about 42,000 synthesized cells.
+       and hold repair. The synthesized count is 61,247 cells at 8 entries,
+       so no allowed value reaches the first aim of about 42,000, and 8 is
+       the value nearest to 50,000 placed.
      - Synthesized cells against placed cells of the first run through clock
        tree and hold repair, in ``runs/``
    * - DR16
@@ -198,9 +211,11 @@ The findings and their fixes are listed below.
        that is not held. Two close misses to one line can both allocate
        tracker entries.
      - Serious
-     - B3. The P2 compare takes the pending tag state and the tracker
-       allocations of P3 to P5 on the same set.
-     - ``issue_pipeline``, ``+test=hazards``, ``+test=random +seed=1``,
+     - B3. The P2 compare takes the tag state pending in P3 to P5, the
+       tracker allocations and dirty victims of P3 and P4, and the waiter bit
+       of a queue operation in P3.
+     - ``issue_pipeline``, ``+test=hazards`` (a fetch-add 0 to 6 cycles behind
+       an invalidating snoop, two close misses), ``+test=random +seed=1``,
        ``+test=random +seed=2``
    * - R2
      - A barrier walk, which takes at least 126 core cycles for 64 tiles at
@@ -209,7 +224,8 @@ The findings and their fixes are listed below.
      - Serious
      - The queue count is saved when the barrier completes, and the walk ends
        after that many grants.
-     - ``+test=barrier``
+     - ``+test=waiters`` (tile 1 arrives again 40 cycles after its grant from
+       a 64-tile barrier and waits for all 64 again)
    * - R3
      - The tile-port credits disagree with the queues after either reset
        alone. rst_half_n with a full ingress queue lets the stop send eight
@@ -219,8 +235,9 @@ The findings and their fixes are listed below.
      - Serious
      - The stop resets its counters on either reset and both senders start at
        zero. Each receiver returns one credit for each free slot once it is
-       ready, and queued grants reserve credits again.
-     - ``+test=resets``
+       ready, and queued grants wait for new credits.
+     - ``+test=credits`` (full ingress queue, then rst_half_n alone, then
+       rst_core_n alone)
    * - R4
      - An asynchronous assertion of rst_half_n (or rst_fab_n) just before a
        clk_half (or clk_fab) edge can leave a flit-valid flop metastable, and
@@ -230,8 +247,10 @@ The findings and their fixes are listed below.
      - Both partial resets are synchronized in their own domains for
        assertion and release, by flops without asynchronous reset. The
        minimum lengths include the added cycles.
-     - ``+test=resets`` (minimum lengths, assertion in each clk_core cycle of
-       a divided cycle), ``signoff run --only crossings``
+     - ``+test=handoff_reset`` (rst_half_n at 12 random offsets with flits in
+       flight, rst_fab_n during an AHB-Lite transfer), ``+test=resets``
+       (resets at minimum length, and in each cycle of a flit, grant and
+       register-write crossing), ``signoff run --only crossings``
    * - R5
      - A grant waiting in the egress queue can leave after a snoop has taken
        its line, because the grant's operation has left P5 and S2 no longer
@@ -240,14 +259,15 @@ The findings and their fixes are listed below.
      - S4. A snoop waits at issue while the egress queue or the grant flit
        register holds a grant for its line, and no new tile request or walk
        step on that line issues meanwhile.
-     - ``issue_pipeline``, ``+test=hazards``, ``+test=resets``,
+     - ``issue_pipeline``, ``+test=protocol`` (a grant queued at 12 depths of
+       the grant queue while the host snoops its line),
        ``+test=random +seed=1``, ``+test=random +seed=2``
    * - R6
      - With the free list inside a single-port waiter pool, an acquire and a
        release need five pool accesses against four in two clk_half cycles,
        so a contended lock runs at 800 permille at most.
      - Serious
-     - The free list is in flops. Pool writes go through a small write buffer
-       that drains in cycles without a pool read, and B2 covers it. The rate
-       workload includes locks whose acquires queue.
-     - ``issue_pipeline``, ``+test=workload``
+     - The free list is in flops. Pool writes go through an eight-entry write
+       buffer that drains in cycles without a pool read, and B2 covers it.
+     - ``issue_pipeline``, ``+test=waiters`` (alternating acquire and release
+       stream, ``handoff_stream_rate_permille``), ``+test=workload``

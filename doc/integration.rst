@@ -58,8 +58,8 @@ block on M8 and above. The supply pins are described in section 8.
 
 .. note::
 
-   Open. The pin order file, with the edge, layer and position of every pin,
-   is written by the flow and named here when it exists.
+   Not yet run in this revision. The pin order file, with the edge, layer and
+   position of every pin, is written by the flow and named here from its run.
 
 3 Clocks and align
 ==================
@@ -107,19 +107,27 @@ across all resets.
 - Both senders start at zero credits. The agent holds no grant credit after
   either reset. The stop returns one grant credit (a tile_gnt_credit pulse) for
   each free slot of its grant buffer once it is out of reset, at most one a
-  clk_half cycle.
+  clk_half cycle. The agent counts grant credits in 8 bits, so the grant
+  buffer may hold at most 255 grants.
+- After rst_half_n alone the stop starts returning its grant credits 8
+  clk_half cycles after the release, or at the agent's first request credit if
+  that comes sooner. After rst_core_n it waits for the agent's first request
+  credit. This is the stop behaviour that the testbench checks, and a stop
+  that returns credits earlier is not covered by it.
 - The agent returns one request credit for each free ingress slot once it is
   ready, at most one a clk_half cycle. After rst_core_n it is ready when the
   clearing pass (256 clk_core cycles) has ended and rst_half_n is released,
-  and it then returns eight. After
-  rst_half_n alone it returns credits only for the free slots, and one more as
-  each queued request is taken.
+  and it then returns eight. After rst_half_n alone it returns credits only
+  for the free slots, and one more as each queued request is taken.
 - Grants that were queued at a reset of rst_half_n alone answer requests that
   were accepted before it. The agent sends them after the reset as grant
   credits arrive, and the stop must deliver them.
 - The stop synchronizes rst_half_n on its clk_half, as the agent does. A flit
-  that crosses the port on an edge where either end is already in reset is
-  lost, together with the rest of the stop's state.
+  that is valid on the port on a clk_half edge at which rst_half_n still reads
+  1 at the pin is accepted by the agent, and the stop must expect its grant
+  after the reset. The stop must send no flit once its own pin reads 0,
+  because the agent may or may not take such a flit. Anything on the port
+  while rst_core_n is asserted is void.
 - Grant credits must not wait for any progress on the host port. A snoop
   waits while a grant for its line sits in the agent's egress queue, so a stop
   that withheld grant credits until the host answered would stall snoop
@@ -132,24 +140,34 @@ across all resets.
 
 The agent uses a subset of CXL.cache, whose messages and encodings are given
 in the Goldfinch-LBA port and register guide, sections 2.2 and 4. The design
-relies on the host behaviour below, and the protocol model checks the agent
-under exactly these assumptions.
+relies on the host behaviour below, and the testbench's host model follows
+it.
 
 - Each RdOwn is answered by one GO (state E or M) and one H2D data message
   with its CQID, in either order and at any distance.
-- Each DirtyEvict is answered by one GO_WritePull. The host accepts the
+- Each DirtyEvict is answered by one GO_WritePull, with the DirtyEvict's
+  CQID. That CQID is the entry number with bit 11 set. The host accepts the
   write-back data even for a line that a snoop has already taken from the
-  agent, and drops it as a copy.
+  agent (the data then equals the snoop data), and for a line that the agent
+  held in E and did not modify, which happens for a line that ran without a
+  cache way.
 - No snoop passes a GO to the same line. A snoop that the host sends after a
   GO arrives after that GO.
 - The host may hold a RdOwn while a snoop or a write pull of the same line is
-  open. The agent answers a snoop that arrives before the GO of the fetch at
-  once, with RspIHitI.
+  open. The agent answers a snoop that it takes before the GO of the fetch at
+  once, with RspIHitI. A snoop that crosses that GO, for example while the GO
+  waits in the agent's input buffer, may therefore be answered with RspIHitI,
+  or after the install with the line's state, and the link controller must
+  accept either.
 - Ready on any channel may be low for any time. The agent holds its messages
   and loses none.
 
-The agent has at most ``TRACKER_ENTRIES`` entries, whose numbers are the CQIDs
-(0 to ``TRACKER_ENTRIES`` - 1). The TRACKER register gives the value.
+The agent has ``TRACKER_ENTRIES`` entries (8), whose numbers are the RdOwn
+CQIDs (0 to 7). The DirtyEvict CQIDs are 0x800 to 0x807. The TRACKER register
+gives the number of entries. A GO or data that arrives before its RdOwn has
+left the agent, or a GO_WritePull before its DirtyEvict, is dropped and sets
+STATUS.PROTOCOL_ERROR, so the link controller must not answer ahead of the
+request.
 
 Two properties of the agent need care at the chip level. A snoop response can
 be delayed without bound while a grant for the snooped line waits at the tile
@@ -165,6 +183,12 @@ The register block is an AHB-Lite slave on clk_fab with 32-bit word
 transfers. Its register map is given in the Goldfinch-LBA port and register
 guide, section 5. The registers are held in clk_core, so rst_fab_n resets only
 the transfer in progress and leaves the registers as they are.
+
+ahb_hreadyout is 1 during every reset, and a transfer started then is ignored.
+After rst_fab_n the first address phase that the agent acts on is the one
+sampled on the second clk_fab edge after the pin reads 1. The fabric must
+hold off until then, or expect that transfer to be ignored. ahb_hresp is
+always OKAY, and ahb_haddr bits 31 to 12 and ahb_htrans bit 0 are not used.
 
 7 Resets and test
 =================
@@ -224,5 +248,5 @@ figures are estimates.
 
 .. note::
 
-   Open. The make targets that build each view and the file names of the views
-   are entered here when the flow writes them.
+   Not yet run in this revision. The make targets that build each view and
+   the file names of the views are entered here from the flow's run.

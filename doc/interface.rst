@@ -107,9 +107,9 @@ H2D response          GO_WritePull     4'h5    Observation of DirtyEvict
 ====================  ===============  ======  =============================
 
 For GO, rspdata bits 3 to 0 give the granted state: 4'b0010 for E and 4'b0110
-for M. For GO_WritePull, rspdata is the UQID that the agent puts on the D2H data
-channel with the victim's line. The agent keeps no line in S, so every snoop
-leaves the line in I.
+for M. For GO_WritePull, rspdata is the UQID that the agent puts on the D2H
+data channel with the victim's line. The agent keeps no line in S, so every
+snoop leaves the line in I.
 
 2.3 Tile port
 -------------
@@ -267,13 +267,14 @@ again before its next grant.
 
 Each end holds a credit for every free slot at the other end. The agent has an
 ingress queue of eight flits and the stop has a grant buffer whose size is its
-own, at most 255 grants. Whenever rst_core_n or rst_half_n is asserted, the agent's grant credit
-count is 0, and the stop must clear its request credit count as well. Once the
-agent is ready it returns one request credit (one pulse of tile_req_credit) for
-each free ingress slot, at most one a clk_half cycle, and the stop returns one
-grant credit for each free slot of its buffer. Requests that were accepted
-before a reset of rst_half_n alone stay queued and keep their slots, and grants
-that were not sent stay queued until new credits arrive.
+own, at most 255 grants. Whenever rst_core_n or rst_half_n is asserted, the
+agent's grant credit count is 0, and the stop must clear its request credit
+count as well. Once the agent is ready it returns one request credit (one pulse
+of tile_req_credit) for each free ingress slot, at most one a clk_half cycle,
+and the stop returns one grant credit for each free slot of its buffer.
+Requests that were accepted before a reset of rst_half_n alone stay queued and
+keep their slots, and grants that were not sent stay queued until new credits
+arrive.
 
 The stop may send a flit only while it holds a credit, and each flit uses one.
 A compare-and-swap uses two. The agent sends a grant only while it holds a
@@ -297,10 +298,10 @@ contention.
 ---------
 
 A request that misses allocates a tracker entry and sends RdOwn with the entry
-number as CQID (bit 11 clear). The host answers with exactly one GO (state E or M) and exactly
-one H2D data message with the same CQID, in either order and at any distance.
-The line is installed and the parked request executed only when both have
-arrived.
+number as CQID (bit 11 clear). The host answers with exactly one GO (state E or
+M) and exactly one H2D data message with the same CQID, in either order and at
+any distance. The line is installed and the parked request executed only when
+both have arrived.
 
 4.2 Eviction
 ------------
@@ -308,23 +309,23 @@ arrived.
 A victim in E is dropped without a message. A victim in M is copied into the
 entry's line buffer and written back with DirtyEvict, whose CQID is the entry
 number with bit 11 set, so that it never shares a CQID with the entry's RdOwn.
-The host answers with GO_WritePull carrying that CQID, and the agent sends the line on the
-D2H data channel with the UQID from rspdata. Until that data has been sent, a
-snoop to the victim is answered from the line buffer with RspIFwdM and the line,
-and a tile request to the victim is refused.
+The host answers with GO_WritePull carrying that CQID, and the agent sends the
+line on the D2H data channel with the UQID from rspdata. Until that data has
+been sent, a snoop to the victim is answered from the line buffer with RspIFwdM
+and the line, and a tile request to the victim is refused.
 
 4.3 Snoops
 ----------
 
-The agent answers every snoop with one D2H response carrying its UQID. A line in
-M is answered with RspIFwdM, followed by the line on the D2H data channel with
-the same UQID. A line in E is answered with RspIHitSE, and a line that is not
-held with RspIHitI. A snoop to a line whose RdOwn has not yet received its GO
-is answered with RspIHitI at once, because the host has not yet given the line
-to the agent. A snoop that arrives after the GO waits until the data has also
-arrived, the line is installed and the parked request has executed, and is
-then answered as above. A snooped line with waiters keeps its tag and queue in state I, and the
-next request on it fetches it again into the same way.
+The agent answers every snoop with one D2H response carrying its UQID. A line
+in M is answered with RspIFwdM, followed by the line on the D2H data channel
+with the same UQID. A line in E is answered with RspIHitSE, and a line that is
+not held with RspIHitI. A snoop to a line whose RdOwn has not yet received its
+GO is answered with RspIHitI at once, because the host has not yet given the
+line to the agent. A snoop that arrives after the GO waits until the data has
+also arrived, the line is installed and the parked request has executed, and is
+then answered as above. A snooped line with waiters keeps its tag and queue in
+state I, and the next request on it fetches it again into the same way.
 
 A message that the agent does not expect (a GO, data or GO_WritePull whose CQID
 names no waiting entry) is dropped and sets STATUS.PROTOCOL_ERROR.
@@ -368,13 +369,13 @@ the status bits or the counters.
 clk_half and clk_fab are divided from clk_core on the block. Number the rising
 edges of clk_core. After align is sampled at 1 on edge E, clk_half rises on
 edges E + 4 + 2k and clk_fab on edges E + 4 + 4k, for every k of 1 or more.
-Between E and E + 8 no high or low phase of either divided clock is shorter than
-in steady state (one clk_core period for clk_half, two for clk_fab), because the
-dividers reach the new phase only by holding their state. After rst_core_n is
-released, let R be the first rising edge of clk_core at which it reads 1. The
-dividers then take the phase that an align pulse sampled on edge R + 1 gives.
-align is ignored while rst_core_n is asserted and on edges R and R + 1.
-Successive align pulses must be at least eight clk_core cycles apart.
+Between E and E + 8 no high or low phase of either divided clock is shorter
+than in steady state (one clk_core period for clk_half, two for clk_fab),
+because the dividers reach the new phase only by holding their state. After
+rst_core_n is released, let R be the first rising edge of clk_core at which it
+reads 1. The dividers then take the phase that an align pulse sampled on edge
+R + 1 gives. align is ignored while rst_core_n is asserted and on edges R and
+R + 1. Successive align pulses must be at least eight clk_core cycles apart.
 
 6.2 Resets
 ----------
@@ -409,5 +410,5 @@ ends, and its port accepts transfers again, on the second rising edge of the
 domain's clock after the pin reads 1 (clk_half for rst_half_n, clk_fab for
 rst_fab_n). The first AHB-Lite address phase that may be sent after rst_fab_n
 rises is therefore the one sampled on that second clk_fab edge. For rst_core_n
-the clearing pass ends the reset, as the table gives. The first transfer after a reset ends
-is accepted normally.
+the clearing pass ends the reset, as the table gives. The first transfer after
+a reset ends is accepted normally.

@@ -21,11 +21,11 @@ agent does not hold in M or E, and a snooped line that still has waiters is
 fetched again before its next grant.
 
 The block is one flat level, ``goldfinch_lba``, in the ASAP7 PDK at 850 MHz.
-It holds about 50,000 placed cells and nine SRAM macros, and it divides
-clk_half (by 2) and clk_fab (by 4) from clk_core on the block. It is not
-partitioned, because a partition would add boundary budgets and a second tree
-level to an 80 ps crossing skew target. Cell counts in this document are
-estimates until the first synthesis (section 13.2).
+It has nine SRAM macros and a target of about 50,000 placed cells, and it
+divides clk_half (by 2) and clk_fab (by 4) from clk_core on the block. It is
+not partitioned, because a partition would add boundary budgets and a second
+tree level to an 80 ps crossing skew target. The synthesized count is above
+the target even with the smallest tracker, as section 13 shows.
 
 The ports, flit formats, host messages and registers are specified in the
 Goldfinch-LBA port and register guide, which is the external contract of the
@@ -44,12 +44,14 @@ Unit                 Clock           Function
 ===================  ==============  ============================================
 ``host_port``        clk_core        Six CXL.cache channels, each valid/ready
                                      with a registered skid buffer on both sides
-``tracker``          clk_core        ``TRACKER_ENTRIES`` entries (16 planned, 8
-                                     to 24 allowed). Each holds the fetched
+                                     (``skid_buffer``)
+``tracker``          clk_core        ``TRACKER_ENTRIES`` entries (8, within the
+                                     allowed 8 to 24). Each holds the fetched
                                      line's address, its cache slot, separate GO
                                      and data flags, the parked request, the
                                      victim's address and state, and a 512-bit
-                                     line buffer. The entry number is the CQID
+                                     line buffer. The entry number is the RdOwn
+                                     CQID
 ``line_cache``       clk_core        256 lines in 128 sets of two ways. Tags in
                                      two 128x64 macros, data in four 256x128
                                      macros. LRU, dirty and waiter bits of all
@@ -64,12 +66,15 @@ Unit                 Clock           Function
 ``agent_pipeline``   clk_core        Issue arbitration and stages P0 to P5,
                                      shared by all operations
 ``tile_port``        clk_half and    Flit registers and credit counters on
-                     clk_core        clk_half. The 8-flit ingress queue and the
-                                     egress queue on clk_core
+                     clk_core        clk_half. The 8-flit ingress queue
+                                     (``request_queue``) and the 8-grant egress
+                                     queue (``grant_queue``) on clk_core
 ``reg_block``        clk_fab and     AHB-Lite slave on clk_fab. The registers
                      clk_core        are held in clk_core
-``clock_reset``      all             Dividers, clock muxes, clock gates and reset
-                                     synchronizers, each behind a wrapper
+``clock_reset``      all             Dividers and align capture. Clock muxes,
+                                     clock gates and reset synchronizers behind
+                                     the ``clock_mux``, ``clock_gate`` and
+                                     ``reset_sync`` wrappers
 ``sram_*``           clk_core        One wrapper for each macro type, with its
                                      clock gate
 ===================  ==============  ============================================
@@ -94,7 +99,7 @@ guide, sections 3.2 and 3.3.
 One in-order pipeline on clk_core serves tile requests, snoops, fills, replays
 of parked requests and steps of the barrier walk. The issue stage starts at
 most one operation a core cycle. Each SRAM is read and written in a fixed
-stage, so that the issue rule alone keeps two operations off one macro in the
+stage, and the stalls of section 3.3 keep two operations off one macro in the
 same cycle.
 
 The stages are listed below.
@@ -102,68 +107,155 @@ The stages are listed below.
 =====  =========  =============================================================
 Stage  Name       Work
 =====  =========  =============================================================
-P0     Issue      Arbitration among snoop, fill, replay, release walk and tile
-                  request
+P0     Issue      Arbitration among replay, fill, snoop, walk step and tile
+                  request, in that order. Egress or response slot reserved
 P1     Tag read   Both tag macros read, tracker address match
 P2     Compare    Hit and way, line state, data-bank read and queue-table read
-                  issued
-P3     Execute    Atomic unit, queue head taken, pool read issued
-P4     Grant      Pool entry taken, grant or host message formed
-P5     Write      Data bank, tag, queue table and pool written
+                  issued, tracker entry reserved on a miss
+P3     Execute    Atomic unit, release decision, queue head taken and pool
+                  read issued, tracker entry written on a miss
+P4     Grant      Pool entry taken, grant or host message pushed, unused
+                  reservation returned. Pool writes enter the write buffer
+P5     Write      Data bank, tag and queue table written
 =====  =========  =============================================================
 
 The data banks have no write mask, so a bank write replaces a whole 128-bit
 row (words 2k and 2k+1 of bank k), and the row is the unit of every data
-hazard. The tag macros are written only by fills, evictions and snoops,
-because the dirty and waiter bits are flops.
+hazard. The tag macros are written only by fills, evictions, snoops and the
+clearing pass, because the dirty and waiter bits are flops.
 
-3.2 Stalls and bypasses
------------------------
+3.2 Operations
+--------------
 
-The pipeline has exactly the stalls and bypasses below, and the
-``issue_pipeline`` model holds it to them.
+The work of each kind of operation in each stage is given below.
 
-====  ======  =================================================================
-Name  Kind    Rule
-====  ======  =================================================================
-S1    Stall   Issue waits while an operation's fixed-stage access to a macro
-              would meet another operation's access to the same macro.
-S2    Stall   A snoop, a fill, a victim copy or a refetch waits at issue while
-              an operation in P1 to P5 will write the same line's data, tag or
-              queue.
-S3    Stall   An operation that makes a grant or a host message issues only
-              after it has reserved a slot in the egress queue (with a grant
-              credit) or in the D2H channel's buffer. The release walk pauses
-              otherwise.
-S4    Stall   A snoop waits at issue while the egress queue or the grant flit
-              register holds a grant for its line. No tile request or walk
-              step on that line issues meanwhile.
-B1    Bypass  A data-bank read takes the newest pending row from any operation
-              in P3 to P5 that will write the same row.
-B2    Bypass  A queue-table read takes the pending head, tail and count, and a
-              pool read the pending link, from any operation in P3 to P5 and
-              from the pool write buffer that will write the same slot or
-              entry.
-B3    Bypass  The P2 compare takes the pending tag state and the tracker
-              allocations of the operations in P3 to P5 on the same set.
-====  ======  =================================================================
+=========  ====================================================================
+Operation  Stages
+=========  ====================================================================
+Tile       P0 pops the ingress queue (both flits of a compare-and-swap) and
+request    reserves an egress slot. P1 reads the tags and matches the tracker.
+           P2 compares and reads one bank on a hit, and the queue table. P3
+           executes and decides a release, takes the queue head and reads
+           the pool (the tail entry for an enqueue, the head for a dequeue),
+           and writes the tracker entry on a miss. P4 pushes the grant, or
+           returns the reservation. P5 writes the bank, tag and queue table
+Miss       P2 reserves a tracker entry, sets the way busy, updates LRU and
+           reads all four banks of the victim's way. P3 writes the entry and
+           copies a dirty victim into its line buffer. The entry sends
+           DirtyEvict before RdOwn when both are pending
+Fill       Issues when its data is at the head of the H2D data channel. P5
+           writes all four banks and pops the data
+Replay     Issues when both the GO and the data of its entry are in, ahead
+           of every other operation. P2 clears busy. P3 executes and sets
+           dirty if the GO granted M or the request wrote. P5 sets the tag
+           valid
+Snoop      P0 reserves a response slot (four-entry queue) and the single D2H
+           data register. P2 releases the data register if no data is
+           needed. P3 pushes the response, loads the data from the banks or
+           the victim's line buffer and clears dirty. P5 invalidates the tag
+           and keeps the address
+Walk step  P3 takes the head waiter. P4 grants it with the waiter's opcode,
+           tile and tag and the saved generation
+=========  ====================================================================
 
-B1 lets back-to-back atomics on one line forward in one core cycle. B3 covers
+A snoop to a line whose RdOwn has had no GO yet is answered RspIHitI at once,
+decided at issue. A snoop that arrives after the GO waits at the head of the
+H2D request channel until the line is installed and the parked request has
+executed.
+
+3.3 Stalls
+----------
+
+The stalls at issue are listed below. S1 to S3 are the stalls of the same
+names in the ``issue_pipeline`` model, and S4 is its grant guard.
+
+====  ============  ===========================================================
+Name  Cause         Rule
+====  ============  ===========================================================
+S1    Macro ports   A tag reader waits if the operation in P4 writes a tag. A
+                    tile request or snoop waits if P3 writes any bank, because
+                    it may read all four. A replay waits only for its own
+                    bank. A queue reader waits if P3 has a queue operation
+S2    Snoop line    A snoop waits while its line is in P1 to P5, or is being
+                    fetched after its GO
+S3    Slots         A tile request, walk step or replay needs an egress
+                    reservation. A snoop needs a response slot and a free D2H
+                    data register
+S4    Queued grant  A snoop waits while a grant for its line is in the egress
+                    queue or the grant flit register and not yet sampled by
+                    the stop. While a snoop or a write pull is held at issue,
+                    no tile request or walk step on its line issues
+====  ============  ===========================================================
+
+The other stalls are these:
+
+- The pool write buffer must have room for two entries for each operation in
+  P1 to P4 that can enqueue, plus two for the new one.
+- A barrier that completes needs a free walk record. The four records are a
+  FIFO, each holding the line, the generation and the queue count at
+  completion.
+- A compare-and-swap waits until its second flit is in the ingress queue.
+- Only one walk step is in P1 to P3 at a time.
+- A request or replay on the line of a release in P1 waits one cycle, because
+  a handoff learns its new row only in P4.
+- Nothing issues in the cycle behind a replay without a way in P1.
+
+Every grant for a line must leave before the line's write-back data, which
+matters most for a line that runs without a way (section 3.6) and is written
+back right after its grant. The tile port's grant guard serves a waiting write
+pull ahead of the H2D snoop, and the write-back data is held while a grant for
+that line is queued or in P1 to P4. New requests on the line wait at issue
+meanwhile.
+
+3.4 Bypasses
+------------
+
+The bypasses are listed below. Each compare is made in P2 and the value is
+used in P3.
+
+====  ==============  =========================================================
+Name  Value           Sources
+====  ==============  =========================================================
+B1    Data row        The row pending in P4, unless it is a handoff row, or
+                      in P5
+B2    Queue and pool  Queue-table rows from P4 and P5. Pool entries from the
+                      newest matching entry of the write buffer
+B3    Line state      Tag state from P3 to P5, tracker allocations and dirty
+                      victims from P3 and P4, and the waiter bit from a queue
+                      operation in P3
+====  ==============  =========================================================
+
+B1 lets back-to-back atomics on one row forward in one core cycle. B3 covers
 an operation issued one or two cycles behind a snoop or a miss of the same
 line. Without it a fetch-add behind a SnpInv reads the old tag in P1, hits on
 a line that the snoop is taking, and loses its increment. Two close misses to
 one line would likewise both allocate tracker entries. S4 covers a grant that
-has left P5 but not the port, and that S2 therefore no longer protects.
+has left P5 but not the port, which S2 no longer protects.
 
-3.3 Misses, fills and victims
+The forwarded row runs through the 64-bit add of the atomic unit to the new
+row within P3. This is the longest logic path, and it stays in one cycle so
+that dependent atomics issue back to back. The 64-bit adder and the barrier
+compare are written as explicit Kogge-Stone trees, because a plain ``+`` maps
+to a carry chain of about 1.9 ns.
+
+.. note::
+
+   The synthesis estimate before placement gives about 1.35 ns on this path,
+   on top of the bank macro's 240 ps clock to data, against the budgets of
+   section 11.2. The path is not yet closed, and placed timing at SS has not
+   been run in this revision.
+
+3.5 Misses, fills and victims
 -----------------------------
 
-A request that misses allocates a tracker entry, picks the LRU way that has no
-waiters and no fetch in progress, and is parked in the entry, which sends
-RdOwn. The victim's tag becomes unhittable at once. A clean victim is dropped.
-A dirty victim is copied into the entry's line buffer and written back with
-DirtyEvict. Until its write pull ends, the entry answers a snoop to the victim
-from the line buffer, and a tile request to the victim is refused.
+A request that misses reserves a tracker entry and is parked in it, and the
+entry sends RdOwn. The victim is the invalid way of the set if there is one,
+and the LRU way otherwise. A way that has waiters or a fetch in progress is
+never chosen. The victim's tag becomes unhittable at once. A clean victim is
+dropped. A dirty victim is copied into the entry's line buffer and written
+back with DirtyEvict, whose CQID is the entry number with bit 11 set. Until
+its write pull ends, the entry answers a snoop to the victim from the line
+buffer, and a tile request to the victim is refused.
 
 The fill is written to the data banks as it arrives. The tag is set, the
 parked request replayed and a snoop waiting on the line released only when
@@ -171,41 +263,56 @@ both the GO and all the data have arrived, and the replay issues ahead of that
 snoop. A request to a line that is being fetched, and a miss with no free
 entry, get a RETRY grant.
 
-3.4 Lines with waiters
+A GO or data message is accepted only after its RdOwn has left, and a
+GO_WritePull only after its DirtyEvict. Any other H2D response or data is
+dropped and sets STATUS.PROTOCOL_ERROR.
+
+3.6 Lines with waiters
 ----------------------
 
 A snooped line with waiters keeps its tag and queue in state I. Any request
 that matches such a tag, including the release walk before its next grant,
 fetches the line back into the same way and keeps its queue.
 
-When both ways of a set hold lines with waiters, a request for a third line in
-that set runs in a tracker entry without taking a way. The line is fetched
-into the entry's line buffer, the request executes there, and the line is
-written back at once (or dropped, if it is clean). Such a request that would
-have to wait is refused, so nested locks cannot deadlock on a set.
+A request runs in a tracker entry without a way whenever no way of its set is
+free of waiters and fetches. This covers both ways holding waiters, and one
+way fetching while the other holds waiters. The line is fetched into the
+entry's line buffer, the request executes there, and the line is always
+written back with DirtyEvict afterwards. Such a request is refused only if it
+would have to wait, so nested locks cannot deadlock on a set.
 
-3.5 Waiter queues, handoff and barrier walk
+3.7 Waiter queues, handoff and barrier walk
 -------------------------------------------
 
-Each cache slot (a way of a set) has a queue, whose head, tail and count are
-kept in the queue table. The waiters are entries of the 512-entry pool, linked
-from head to tail, and the free list of the pool is kept in flops. Queueing a
-waiter writes its pool entry and the link of the old tail, and a handoff reads
-the head entry. Pool writes go through a small write buffer that drains in
-cycles in which the pool is not read, because a P5 write would otherwise meet
-the P3 read of the operation issued two cycles later. B2 covers the entries
-that wait in the buffer.
+Each cache slot has a queue, whose head, tail and count are kept in the queue
+table. The waiters are entries of the 512-entry pool, linked from head to
+tail. Queueing a waiter writes its pool entry and the link of the old tail,
+and a handoff reads the head entry. Pool writes enter an eight-entry write
+buffer at the end of P4, which drains in cycles in which the pool is not read,
+because a P5 write would otherwise meet the P3 read of the operation issued
+two cycles later. B2 covers the entries that wait in the buffer.
 
 A release that hits an owned line with waiters removes the head waiter, writes
 its tile number plus one to word 0 and forms its DONE grant in one pass
 through the pipeline.
 
-When a barrier completes, its queue count is saved and the release controller
-walks the queue in arrival order, one grant a walk step. The walk ends after
-the saved number of grants. A tile that has been released and arrives again
-therefore joins the next generation behind the walk, and is not granted by
-it. Each step issues like any other operation, and S3 pauses the walk while no
-grant credit is free.
+When a barrier completes, its line, generation and queue count are saved in a
+walk record, and the release controller walks the queue in arrival order, one
+grant a walk step. The walk ends after the saved number of grants. A tile that
+has been released and arrives again therefore joins the next generation
+behind the walk, and is not granted by it. Each step issues like any other
+operation, and S3 pauses the walk while no egress slot is free.
+
+3.8 Refusals and errors
+-----------------------
+
+A request is refused with a RETRY grant in the cases of the Goldfinch-LBA port
+and register guide, sections 3.2 and 3.3. The set rule there also covers a set
+in which one way is being fetched and the other holds waiters, since such a
+request runs without a way as well.
+
+CTRL.ENABLE is checked at issue, so a request parked in a tracker entry before
+ENABLE falls to 0 is still replayed and granted.
 
 4 Memories
 ==========
@@ -214,8 +321,7 @@ grant credit is free.
 -------------
 
 Every memory is a single-port ASAP7 fake SRAM behind an ``sram_*`` wrapper on
-clk_core. The instances are listed below. A cache slot number is the way and
-the set (8 bits).
+clk_core. The instances are listed below.
 
 ==================  ================  =============  ===========  ===========================
 Instance            Macro             Size (um)      Address      Content of a word
@@ -224,38 +330,89 @@ Tag way 0 and 1     fakeram7_128x64   16.72 x 21.60  Set          Line address b
                                                                   and a valid flag
 Data bank 0 to 3    fakeram_256x128   16.72 x 84.00  Cache slot   Words 2k and 2k+1 of the
                                                                   line, for bank k
-Queue table         fakeram7_256x34   8.93 x 42.00   Cache slot   Head and tail entry (9 bits
-                                                                  each) and count (10 bits,
-                                                                  0 to 512) of the queue
+Queue table         fakeram7_256x34   8.93 x 42.00   Cache slot   Head, tail and count of the
+                                                                  queue
 Waiter pool 0, 1    fakeram7_256x32   8.36 x 42.00   Entry        Waiting tile, its tag and
                                                                   opcode, and the link to the
-                                                                  next entry (9 bits). Pool k
-                                                                  holds entries 256k to
-                                                                  256k+255
+                                                                  next entry. Pool k holds
+                                                                  entries 256k to 256k+255
 ==================  ================  =============  ===========  ===========================
 
 The macros take 7,417.5 um2 together. Their pins all lie on the left edge, on
 M4, and they block M1 to M4 over their whole area.
 
-4.2 Wrappers and timing views
------------------------------
+4.2 Word formats
+----------------
+
+The set of a line is bits 6 to 0 of its line address, and its cache slot is
+the way and the set ({way, set}, 8 bits). The word formats are given below.
+
+===============  ========  ====================================================
+Memory           Bits      Field
+===============  ========  ====================================================
+Tag              33        Valid
+Tag              32:0      Line address bits 39 to 7
+Data bank k      63:0      Word 2k
+Data bank k      127:64    Word 2k+1
+Queue table      27:18     Count, 0 to 512
+Queue table      17:9      Tail entry
+Queue table      8:0       Head entry
+Waiter pool      24:21     Opcode of the waiting request
+Waiter pool      20:15     Tile
+Waiter pool      14:9      Tag
+Waiter pool      8:0       Next entry
+===============  ========  ====================================================
+
+4.3 State in flops
+------------------
+
+The state below is held in flops rather than in the macros.
+
+=================  ============================================================
+State              Content
+=================  ============================================================
+Per-line bits      Dirty, waiter and busy for each of the 256 lines, and LRU
+                   for each of the 128 sets
+Pool free list     A 512-bit vector that feeds a two-entry prefetch queue. The
+                   pool is full when the queue is empty
+Tracker entry      Line address, victim line address, cache slot, no-way
+                   flag, GO, GO-in-M and data flags, RdOwn, DirtyEvict, sent
+                   and write-pull flags, the parked request with 128 bits of
+                   operands, the write-pull UQID and the 512-bit line buffer
+Walk records       Four, each with the line, the generation and the queue
+                   count at completion
+Pool write buffer  Eight pool writes waiting for a cycle without a pool read
+=================  ============================================================
+
+The line buffers, the allocation fields and the D2H data register sit behind
+81 clock gates, which cut the synthesized tracker from about 56,500 to 32,500
+cells.
+
+4.4 Wrappers, models and timing views
+-------------------------------------
 
 The SRAM Liberty is typical-only, with 218 ps from clock to data and 50 ps of
 setup and of hold. Sign-off derates the macros by 10%, and the figures that
 rest on them are estimates. The Liberty charges 1.345 pJ on each clock edge
 whatever the chip enable, so each wrapper gates its macro's clock with the
-enable through the clock-gate wrapper. The kit has no usable simulation model
-for fakeram7_128x64, so the project writes a model for each macro type.
+enable through the clock-gate wrapper, and the macro sees an edge only when it
+is enabled. Read data is valid in the cycle after an enabled read, and is not
+used otherwise.
 
-4.3 Clearing pass
+The kit has no usable simulation model for fakeram7_128x64, so the project
+writes a behavioural model for each macro type, with the kit's module and pin
+names. A write replaces the whole word. On every enabled edge, read or write,
+rd_out takes the addressed word's old content, and it holds while ce_in is 0.
+
+4.5 Clearing pass
 -----------------
 
-No reset reaches the SRAM contents. After rst_core_n a clearing pass writes
-all 256 queue-table entries, one a core cycle, and all tags of both ways in
-the first 128 of those cycles. The pool free list and the per-line flops take
-their reset directly. The data banks and the pool are not
-cleared, because no row or entry is read before it has been written. No port
-accepts a transfer until the pass ends, and STATUS.CLEARING reads 1 meanwhile.
+No reset reaches the SRAM contents. After rst_core_n a clearing pass of 256
+core cycles writes every tag entry of both ways and every queue-table entry,
+and fills the pool free list. The per-line flops take their reset directly.
+The data banks and the pool are not cleared, because no row or entry is read
+before it has been written. No port accepts a transfer until the pass ends,
+and STATUS.CLEARING reads 1 meanwhile.
 
 5 Host protocol subset
 ======================
@@ -285,7 +442,8 @@ A fetch sends RdOwn with the tracker entry number as CQID. The host answers
 with one GO, whose rspdata gives the state (E or M), and one H2D data message
 with the same CQID, in either order and at any distance.
 
-An eviction of a line in M sends DirtyEvict with the entry number as CQID. The
+An eviction of a line in M sends DirtyEvict with the entry number plus 0x800
+as CQID (bit 11 set), so that it never shares a CQID with a RdOwn. The
 host answers with GO_WritePull, whose rspdata is the UQID under which the
 agent sends the line on the D2H data channel. The data is sent even when a
 snoop has taken the victim from the line buffer in the meantime, and the host
@@ -318,14 +476,23 @@ them.
 - The line buffer of an evicted dirty line stays the only valid copy until the
   write pull. A snoop takes the data from it, and the entry is freed only
   after the write-back data has been sent.
-- A line that runs in a tracker entry without a way is written back with
-  DirtyEvict if the request modified it or the GO granted M, and dropped
-  otherwise.
+- A line that runs in a tracker entry without a way must be written back with
+  DirtyEvict if the request modified it or the GO granted M. The design
+  writes it back in every case, which costs a write pull for a clean line
+  and keeps the entry logic simpler.
 - The agent does not order the locks that one tile takes. Tiles must take
   nested locks in a fixed order to avoid deadlock among themselves.
 
-6 Tile port
-===========
+5.4 Host port
+-------------
+
+Each of the six channels has one two-entry skid buffer at the pins, with a
+registered ready, so every host input and output is registered and no ready
+depends on a valid. Until the clearing pass has ended, the H2D readys and the
+D2H valids at the pins are held at 0.
+
+6 Tile port and register block
+==============================
 
 6.1 Flit formats
 ----------------
@@ -354,18 +521,45 @@ Grant    result    64     Result of the request, 0 for RETRY
 ----------------------
 
 The flit registers and the credit counters run on clk_half. Accepted requests
-wait in the 8-flit ingress queue and undelivered grants in the egress queue,
-both on clk_core, so that rst_half_n does not clear them. S3 reserves an
-egress slot and a grant credit for each grant before its operation issues, so
-the depth of the egress queue does not affect correctness.
+wait in the 8-flit ingress queue and undelivered grants in the 8-grant egress
+queue, both on clk_core, so that rst_half_n does not clear them. S3 reserves
+an egress slot for each grant before its operation issues, and a queued grant
+leaves only with a grant credit, so the depth of the egress queue does not
+affect correctness. The head of the ingress queue is visible to clk_core one
+core cycle after its capture, and a grant leaves on the first clk_half edge
+after its push.
 
 Both senders start with zero credits after either rst_core_n or rst_half_n.
-Each receiver returns one credit for each free slot once it is ready, at most
-one a clk_half cycle. After rst_half_n alone the queued requests keep their
-slots, so the agent returns credits only for the free ones, and each queued
-grant reserves a new grant credit before it leaves. The tile network stop
-restarts its counters on either reset, as the Goldfinch-LBA integration
-notes, section 4, require.
+The credit logic is listed below.
+
+==================  ===========================================================
+Item                Implementation
+==================  ===========================================================
+Free slots          A clk_core register holding 8 less the ingress queue
+                    count, and 0 until the clearing pass has ended. It changes
+                    only on clk_core edges where clk_half does not rise
+Request credits     The clk_half side returns one credit whenever the credits
+                    it has returned since the reset fall short of the free
+                    slots, at most one a clk_half cycle
+Grant credits       An 8-bit counter, so the stop's grant buffer may hold at
+                    most 255 grants. A credit sampled on one clk_half edge can
+                    be used on the next
+Grant count         gnt_sent pulses when the flit register loads a grant. The
+                    grant stays under the S4 guard until the stop samples it
+==================  ===========================================================
+
+After rst_half_n alone the queued requests keep their slots, so the agent
+returns credits only for the free ones, and the queued grants wait for new
+grant credits. The tile network stop restarts its counters on either reset,
+as the Goldfinch-LBA integration notes, section 4, require.
+
+6.3 Register block
+------------------
+
+The AHB-Lite slave runs on clk_fab and the registers are held in clk_core. A
+read takes one wait state and a write none. A write takes effect on the first
+clk_core edge after its data phase ends. ahb_hresp is tied to OKAY, and
+ahb_haddr bits 31 to 12 and ahb_htrans bit 0 are not used.
 
 7 Latency and throughput
 ========================
@@ -385,7 +579,7 @@ Hit            At most 10  From the capture of a request's last flit to its
                            grant on the port, without contention
 Forwarding     1           From the issue of an atomic to the issue of a
                            dependent atomic on the same row (B1)
-Barrier walk   2           From grant to grant, with grant credits free
+Barrier walk   4           From walk step to walk step, with egress slots free
 Clearing pass  256         After rst_core_n
 =============  ==========  ====================================================
 
@@ -403,32 +597,39 @@ Cycle    Step
 8 or 9   Grant flit registered on the next clk_half edge
 =======  ======================================================================
 
-A walk over the 63 waiters of a 64-tile barrier takes at least 126 core
-cycles, and one over 512 waiters at least 1,024, because the port carries one
-grant a clk_half cycle.
+Only one walk step is in P1 to P3 at a time, so a walk over the 63 waiters of
+a 64-tile barrier takes at least 252 core cycles, and one over 512 waiters at
+least 2,048. The walk uses half of the port's grant rate, and grants of other
+lines fill the rest.
 
 7.2 Throughput
 --------------
 
 The tile port carries one flit a clk_half cycle, which is one every two core
 cycles, while the pipeline can issue one operation every core cycle. The rates
-below are held, and the workload run measures them (the Goldfinch-LBA
+below are held, and the testbench measures them (the Goldfinch-LBA
 verification plan, section 2.4).
 
-================  =============  =======================  =====================
-Stream            Rate           FIGURE line              Content
-================  =============  =======================  =====================
-Hits              1000 permille  hit_rate_permille        One-flit requests that
-                                                          hit, without snoops,
-                                                          including lock
-                                                          acquires that queue
-                                                          and releases that
-                                                          hand off
-Hits with snoops  500 permille   snoop_hit_rate_permille  The same, with a snoop
-                                                          to other lines every
-                                                          four clk_core cycles
-Compare-and-swap  500 permille   cas_rate_permille        Two flits a request
-================  =============  =======================  =====================
+================  =============  ============================  ================
+Stream            Rate           FIGURE line                   Content
+================  =============  ============================  ================
+Hits              1000 permille  hit_rate_permille             One-flit
+                                                               requests that
+                                                               hit, without
+                                                               snoops
+Handoffs          1000 permille  handoff_stream_rate_permille  Lock acquires
+                                                               that queue and
+                                                               releases that
+                                                               hand off, all
+                                                               hits
+Hits with snoops  500 permille   snoop_hit_rate_permille       Hits, with a
+                                                               snoop to other
+                                                               lines every
+                                                               four clk_core
+                                                               cycles
+Compare-and-swap  500 permille   cas_rate_permille             Two flits a
+                                                               request
+================  =============  ============================  ================
 
 Rates are tile requests accepted per 1,000 clk_half cycles. A stream of
 compare-and-swaps runs at half rate because each takes two flits. A snoop of a
@@ -483,14 +684,40 @@ Goldfinch-LBA port and register guide, section 6.1.
 The divider registers sit beside the clock entry and are clocked from the
 clk_core root, ahead of the clk_core tree. align is captured by a flop on the
 clk_core tree near the tree's mean arrival, so that it meets the skew rule for
-port registers, and that flop drives the dividers directly. The path from the
-capture flop to the root-clocked dividers loses about the insertion delay from
-its period, so it holds no more than a gate or two.
+port registers. The path from the phase logic on the tree to the root-clocked
+divider flops loses about the insertion delay from its period, so it holds no
+more than a gate or two.
 
 The dividers run during reset. The release of rst_core_n loads the stated
-phase, and align is ignored while rst_core_n is asserted. An align pulse moves
-both dividers to the new phase by holding their state for up to three core
-cycles, which lengthens divided phases and never shortens one.
+phase. align is ignored while rst_core_n is asserted and on the edges up to
+R + 1 of the guide's numbering, because the pulse on R + 1 would give the
+reset phase anyway. An align pulse moves both dividers to the new phase by
+holding their state for up to three core cycles, which lengthens divided
+phases and never shortens one. During such a hold clk_half rises at most five
+core cycles apart and clk_fab at most seven.
+
+The divider flops are listed below, all in ``u_clock_reset``.
+
+====================  =========================================================
+Flop                  Function
+====================  =========================================================
+``u_align_capture``   align captured on the clk_core tree. A capture, or the
+                      release of rst_core_n, restarts a 2-bit reference
+                      counter
+``phase``             Divider phase on the clk_core tree. It advances only
+                      when its next value equals the reference counter's, and
+                      holds otherwise. half_edge and fab_edge are decoded
+                      from it
+``half_divider``      Root-clocked copy of the clk_half bit of ``phase``.
+                      Drives only ``u_mux_half``
+``fab_divider``       Root-clocked copy of the clk_fab bit of ``phase``.
+                      Drives only ``u_mux_fab``
+====================  =========================================================
+
+Because the root flops drive nothing but the clock muxes, no data path starts
+at the clock root, and none needs hold repair against the tree. ``phase`` has
+no reset value, as it must run through reset. It is written as a case
+statement so that a four-state simulation settles from unknown.
 
 8.3 Clock trees
 ---------------
@@ -559,15 +786,29 @@ output shows one. Valids and readys are 0 and no credit is returned.
 rst_core_n is asserted asynchronously at its reset synchronizer and released
 through two stages. rst_half_n and rst_fab_n are synchronized in their own
 domains for assertion as well as release, by two flops without asynchronous
-reset. An asynchronous assertion just before a clk_half edge could otherwise
-leave a flit-valid flop metastable where the clk_core ingress queue samples it
-on a timed path. All other flops take their reset synchronously, because the
-ASAP7 scan flops have no reset pin.
+reset, and take effect on the second edge of their own clock. rst_core_n clears
+those two synchronizers asynchronously as well. An asynchronous assertion just
+before a clk_half edge could otherwise leave a flit-valid flop metastable where
+the clk_core ingress queue samples it on a timed path. All other flops take
+their reset synchronously, because the ASAP7 scan flops have no reset pin.
+
+The synchronizers are listed below. Each has the flops ``stage1`` and
+``stage2``.
+
+=================  ===========  ============================================
+Instance           Clock        Output
+=================  ===========  ============================================
+``u_core_reset``   clk_core     Reset of every clk_core flop
+``u_half_reset``   clk_half     Reset of the tile port's clk_half side
+``u_fab_reset``    clk_fab      Reset of the AHB-Lite slave
+=================  ===========  ============================================
 
 Each minimum length is four cycles of the slowest clock that the reset
 reaches. One cycle covers the sampling of the asynchronous edge, two cover the
-synchronizer stages, and one is the edge that applies the reset. The table
-below gives the result.
+synchronizer stages, and one is the edge that applies the reset. Because an
+align hold spaces clk_half edges at most five core cycles apart and clk_fab
+edges at most seven, 8 and 16 core cycles always span one clean sample. The
+table below gives the result.
 
 ==========  ==============  ===============================
 Reset       Slowest clock   Minimum length
@@ -619,11 +860,14 @@ by scan_en or test_mode, so that gated clocks run in shift mode.
 10.3 Chain assignment
 ---------------------
 
+The 8-entry synthesis has 15,575 flops, so the 16 chains average about 970
+flops each.
+
 .. note::
 
-   Open. The number of chains on each tree and the chain lengths follow from
-   the flop count of each clock domain in the first scan netlist, and are
-   entered here then.
+   Not yet run in this revision. The number of chains on each tree and the
+   chain lengths are set from the flop count of each clock domain in the
+   first scan netlist.
 
 11 Timing targets
 =================
@@ -710,13 +954,14 @@ Macro area                         7,417.5 um2     Section 4.1
 Standard-cell area needed          7,626.8 um2     The difference
 =================================  ==============  ============================
 
-With a standard-cell area S from synthesis, the core area is
-(S + 7,417.5 um2) / 0.53, and the height is the square root of a quarter of
-it, rounded up to a multiple of eight rows (2.16 um). Eight rows are the
-common pitch of the rows and of M4, so that an SRAM flush with either core edge
-keeps its pins on track. The width is four times the height in whole sites. If S falls short of 7,626.8 um2, the outline keeps 4:1 and 312
-rows, and the starting utilization stands as a listed miss with its figure.
-The figures below are for the minimum outline, and scale with the width.
+With a standard-cell area S from synthesis, the core area is (S + 7,417.5 um2)
+/ 0.53, and the height is the square root of a quarter of it, rounded up to a
+multiple of eight rows (2.16 um). Eight rows are the common pitch of the rows
+and of M4, so that an SRAM flush with either core edge keeps its pins on track.
+The width is four times the height in whole sites. If S falls short of 7,626.8
+um2, the outline keeps 4:1 and 312 rows, and the starting utilization stands as
+a listed miss with its figure. The figures below are for the minimum outline,
+and scale with the width.
 
 12.2 Zones
 ----------
@@ -846,30 +1091,46 @@ workload.
 13.1 Tracker entries
 --------------------
 
-Synthesis counts the cells first. The SRAM input hold buffers (826 inputs,
-about five each), the scan hold buffers (about 0.28 for each flop), the clock
-trees and timing repair then add about 16% or more. ``TRACKER_ENTRIES`` is
-therefore set, within 8 to 24, to bring the placed count after the clock tree
-and hold repair nearest to 50,000, which is about 42,000 synthesized cells as
-a first aim. Each entry adds 128 line-buffer bits to each data slice. The
-design is neither padded nor cut to reach a size.
+The SRAM input hold buffers (826 inputs, about five each), the scan hold
+buffers (about 0.28 for each flop), the clock trees and timing repair add
+about 16% or more to the synthesized cell count. ``TRACKER_ENTRIES`` is set,
+within 8 to 24, to bring the placed count after the clock tree and hold repair
+nearest to 50,000. The design is neither padded nor cut to reach a size.
 
-13.2 Figures from the first synthesis
--------------------------------------
+The synthesized counts of an ASAP7 RVT map at SS are given below for two
+values.
+
+=====================  ==========  ==========
+Figure                 8 entries   16 entries
+=====================  ==========  ==========
+Synthesized cells      61,247      75,642
+Flops                  15,575      21,753
+=====================  ==========  ==========
+
+Each entry adds about 1,800 cells, most of them for its 512-bit line buffer.
+Even at 8 entries the placed count will be above 50,000, so 8 is the value
+nearest to it, and ``TRACKER_ENTRIES`` is 8. No allowed value reaches the
+first aim of about 42,000 synthesized cells while every entry holds a whole
+line.
+
+13.2 Figures from the flow
+--------------------------
+
+The figures below come from the flow's synthesis and its first run through
+clock tree and hold repair, and set the outline of section 12.1.
 
 .. note::
 
-   Open. The values below are entered from the first synthesis and the first
-   run through clock tree and hold repair, with the outline that section 12.1
-   derives from them.
+   Not yet run in this revision. The flow's figures are entered from its
+   run record in ``runs/``.
 
-====================================================  =======
+====================================================  ===========
 Figure                                                Value
-====================================================  =======
-``TRACKER_ENTRIES``                                   Open
-Synthesized cells                                     Open
-Standard-cell area S (um2)                            Open
-Core height and width (um)                            Open
-Starting utilization                                  Open
-Placed cells after clock tree and hold repair         Open
-====================================================  =======
+====================================================  ===========
+``TRACKER_ENTRIES``                                   8
+Synthesized cells                                     Not yet run
+Standard-cell area S (um2)                            Not yet run
+Core height and width (um)                            Not yet run
+Starting utilization                                  Not yet run
+Placed cells after clock tree and hold repair         Not yet run
+====================================================  ===========

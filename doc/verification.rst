@@ -1,5 +1,5 @@
 .. -----------------------------------------------------------------------------
-.. verification.rst: test plan for the goldfinch_lba block
+.. verification.rst: test plan and results for the goldfinch_lba block
 .. -----------------------------------------------------------------------------
 
 =================================
@@ -10,12 +10,11 @@ Goldfinch-LBA verification plan
 ==========
 
 Goldfinch-LBA is verified against the Goldfinch-LBA specification and the
-Goldfinch-LBA port and register guide, which were written before the RTL. The
-host protocol and the issue pipeline are model-checked in Murphi before their
-RTL is written. The self-checking top-level testbench is written from the two
-documents by an engineer other than the RTL's author, and it holds a reference
-model. One of its runs is a sustained workload that measures the stated
-throughput and gives the switching activity for power.
+Goldfinch-LBA port and register guide. The host protocol and the issue
+pipeline are model-checked in Murphi. The self-checking top-level testbench is
+written from the two documents by an engineer other than the RTL's author, and
+it holds a reference model. One of its runs is a sustained workload that
+measures the stated throughput and gives the switching activity for power.
 
 The installed ``signoff`` command judges the testbench on the RTL and on both
 netlists, coverage and mutants, equivalence, crossings, timing, layout and the
@@ -29,33 +28,46 @@ and a check that cannot run counts as failed.
 2.1 Structure
 -------------
 
-The testbench is one SystemVerilog top built by Verilator with ``--binary
---timing``. It drives the block only at its ports, and it contains the parts
-below.
+The testbench is a SystemVerilog top (``tb/goldfinch_lba_tb.sv``) built by
+Verilator with ``--binary --timing``. It drives the block only at its ports,
+and it contains the parts below.
 
-=====================  =========================================================
-Part                   Function
-=====================  =========================================================
-Clocks and resets      clk_core at the period that the run is given, the three
-                       resets and align
-Tile network model     A stop for 64 tiles that divides clk_half from
-                       clk_core by the rule of the Goldfinch-LBA port and
-                       register guide, section 6.1. It keeps both credit counts, can withhold
-                       grant credits, and sends request flits
-Host model             A link controller with a memory image. It answers
-                       RdOwn with GO and data in either order and at a set
-                       distance, answers DirtyEvict with GO_WritePull, sends
-                       snoops at a set rate or to each fetched line as soon as
-                       it may, and holds ready low when told
-AHB-Lite master        Register reads and writes on clk_fab
-Reference model        The value of each word, the holder and waiter queue of
-                       each lock, the arrival count and generation of each
-                       barrier, and the grants that each line owes, in order
-Watchdog               Ends a run that stops making progress, with BENCH FAIL
-=====================  =========================================================
+=====================  =======================  ================================
+Part                   File                     Function
+=====================  =======================  ================================
+Clocks and resets      goldfinch_lba_tb.sv      clk_core at ``+period_ns``
+                                                (1.176 ns by default), the
+                                                three resets, align and a
+                                                watchdog of 200,000 core
+                                                cycles
+Tile network model     lba_tile_stop.sv         A stop for 64 tiles on its own
+                                                clk_half, divided by the rule
+                                                of the guide, section 6.1. It
+                                                keeps both credit counts and a
+                                                grant buffer of set size, and
+                                                can withhold grant credits
+Host model             lba_host_model.sv        A link controller with a
+                                                directory and a memory image.
+                                                It answers RdOwn with GO and
+                                                data in either order and at a
+                                                set distance, answers
+                                                DirtyEvict with GO_WritePull,
+                                                sends snoops and holds readys
+                                                low when told
+AHB-Lite master        lba_ahb_master.sv        Register reads and writes on
+                                                its own clk_fab
+Reference model        lba_tb_pkg.sv            Each word, the holder and
+                                                waiters of each lock, the
+                                                count and generation of each
+                                                barrier, and the grants that
+                                                each line owes
+Tests                  lba_tests_pkg.sv         The runs of section 2.3
+=====================  =======================  ================================
 
-The tile network model takes its divided clocks by the stated rule, as a
-neighbour would, so a divider in the wrong phase fails all runs.
+The run is chosen with ``+test=NAME`` and the random runs take ``+seed=N``. A
+run ends with BENCH PASS or BENCH FAIL. The tile network model takes its
+divided clocks by the stated rule, as a neighbour would, so a divider in the
+wrong phase fails all runs.
 
 2.2 Checks on every run
 -----------------------
@@ -63,88 +75,162 @@ neighbour would, so a divider in the wrong phase fails all runs.
 Each run makes the checks below, and ends with BENCH PASS only if all of them
 held.
 
-- Each grant matches the reference model in status, opcode, tile, tag and
-  result.
-- Grants on one line leave in arrival order, and a handoff grant leaves after
-  all earlier grants on its line.
-- No grant leaves for a line that the host model does not show as owned by
-  the agent at that moment.
-- Each snoop gets one response, and forwarded and written-back data equal
-  the reference value. A snoop and a request on one line give the outcome of
-  one of the two orders.
-- The agent sends a grant only with a credit, returns no more request credits
-  than it has free slots, and shows no valid, ready or credit during a reset
-  or the clearing pass.
-- At the end of the run the counters read over AHB-Lite equal the testbench's
-  counts.
+- The host model checks every message: CQIDs, UQIDs, the directory state, and
+  fields held while ready is low.
+- A monitor fails the run on any host valid or ready, request credit or grant
+  while rst_core_n is asserted or the clearing pass runs.
+- The reference model checks each grant's status, opcode, tile, tag and
+  result, mutual exclusion on every lock, and that every barrier releases all
+  of its waiters.
+- No DONE grant leaves for a line that the host model does not show as held
+  by the agent in M or E.
+- The agent sends a grant only with a credit and returns no more request
+  credits than it has free slots.
+- At the end of the run the counters read over AHB-Lite equal the
+  testbench's counts, every line is snooped back, and memory is compared with
+  the reference model.
 
 2.3 Runs
 --------
 
-The runs are listed below. Together they take under 40 seconds, because the
-gate-level simulations and the mutants repeat them many times.
+The runs are listed below with the review findings that each one covers. The
+findings are given in the Goldfinch-LBA design review.
 
-==========================  ====================================================
-Run                         Content
-==========================  ====================================================
-``+test=directed``          Every request kind on hits, misses and retries, CAS
-                            pairs, a release by a tile that does not hold the
-                            lock, CTRL.ENABLE at 0, every register, and a GO
-                            whose CQID names no waiting entry
-``+test=hazards``           The five stale-row sequences, two acquires one cycle
-                            apart, 16 tiles on one lock, a fetch-add two cycles
-                            behind a SnpInv of its line, two close misses to one
-                            line, and a snoop to a line whose grant waits in the
-                            egress queue
-``+test=host``              A snoop and a request on a victim between DirtyEvict
-                            and its write pull, GO 20 cycles before the data and
-                            the data before the GO, a snoop to each fetched line
-                            as soon as the host may, and a snoop before the GO
-``+test=limits``            A full tracker, a full waiter pool, a barrier snooped
-                            at 7 of 8 with the other way free and with it holding
-                            waiters, a third lock in a full set, tile_gnt_credit
-                            withheld during a 512-waiter release, and host ready
-                            low for eight cycles during snoops
-``+test=resets``            Each reset alone in mid-traffic at its minimum
-                            length, an access in the first cycle after each reset
-                            ends, the resets together from random traffic,
-                            assertion in each clk_core cycle of a divided cycle,
-                            rst_half_n in each core cycle 0 to 10 of a handoff,
-                            a snoop whose line has a grant queued while
-                            rst_half_n is asserted, and the credits after each
-                            reset with full and empty queues
-``+test=barrier``           A 64-tile barrier whose tiles arrive again during the
-                            walk, successive generations, and a barrier line
-                            snooped away during its walk
-``+test=random +seed=1``    Mixed traffic from 64 tiles on few lines in few sets,
-                            with snoops, back-pressure and random GO and data
-                            order
-``+test=random +seed=2``    The same with another seed
-``+test=workload``          The sustained streams of section 2.4, which give the
-                            FIGURE lines and the activity for power
-==========================  ====================================================
+=========================  ============  ======================================
+Run                        Findings      Content
+=========================  ============  ======================================
+``+test=hazards``          DR1           Fetch-adds on one word one clk_half
+                                         cycle apart, on words 2 and 3 one
+                                         cycle apart, two CAS on a free lock, a
+                                         SnpInv 0 to 7 cycles around an
+                                         acquire, and a victim copy right
+                                         behind an atomic. Results and final
+                                         memory are checked
+``+test=hazards``          DR2           Two acquires of a held lock one cycle
+                                         apart, two barrier arrivals one cycle
+                                         apart, and 16 tiles on one lock for
+                                         three rounds. Every waiter is granted
+                                         exactly once
+``+test=hazards``          R1            A fetch-add 0 to 6 cycles behind an
+                                         invalidating snoop of its line must
+                                         refetch and keep its increment. Two
+                                         close misses to one line make exactly
+                                         one RdOwn
+``+test=protocol``         DR4           A snoop and a request on the victim
+                                         between DirtyEvict and write pull,
+                                         while the new fill is open and after
+                                         the install. The snoop gets RspIFwdM
+                                         with the write-back data and the
+                                         request gets RETRY
+``+test=protocol``         DR5           GO 20 cycles before the data and data
+                                         20 cycles before the GO, both orders
+                                         across concurrent fetches, fills with
+                                         a waiting snoop and dirty victims
+``+test=protocol``         DR6           Every line snooped at its RdOwn and
+                                         again at its GO, with the GO held
+                                         while a snoop is open. All requests
+                                         must finish
+``+test=protocol``         R5, tracker   A grant queued at 12 depths of the
+                                         grant queue while the host snoops its
+                                         line. All tracker entries busy with
+                                         dirty victims, each snooped and
+                                         requested, and misses with no free
+                                         entry refused
+``+test=waiters``          DR7           A barrier at 7 of 8 snooped away,
+                                         with the other way free and with it
+                                         holding waiters. The 8th arrival
+                                         refetches and all 8 are granted
+``+test=waiters``          DR8           A holder acquires a third lock in a
+                                         pinned set and is granted, a request
+                                         that would wait gets RETRY, and
+                                         fetch-adds on every word of that line
+                                         at five tracker occupancies
+``+test=waiters``          DR9           Grant credits withheld during the
+                                         release of a 64-tile and a
+                                         512-arrival barrier
+``+test=waiters``          R2, R6, pool  512 waiters and a refused 513th, a
+                                         64-tile barrier whose tile 1 arrives
+                                         again 40 cycles after its grant, the
+                                         alternating acquire and release
+                                         stream, and a release followed at
+                                         once by a request on its line behind
+                                         a full grant queue
+``+test=credits``          DR9, R3       Host readys low for 8 cycles while
+                                         snoops are answered. A full ingress
+                                         queue, then rst_half_n alone, then
+                                         rst_core_n alone, after which the
+                                         first access refetches
+``+test=handoff_reset``    DR10, R4      rst_half_n in each core cycle 0 to 10
+                                         of a handoff, and at 12 random
+                                         offsets with flits in flight.
+                                         rst_fab_n at random offsets during an
+                                         AHB-Lite transfer, registers kept
+``+test=resets``           DR11, R4      Each reset alone and all together at
+                                         minimum length in random traffic,
+                                         resets in each cycle of a flit, grant
+                                         and register-write crossing, and the
+                                         first access after each reset
+``+test=registers``        Registers     ID, CTRL, STATUS write-one-to-clear,
+                                         SCRATCH, unused addresses, exact
+                                         counters, ENABLE at 0 refusing every
+                                         request, RELEASE_ERROR,
+                                         PROTOCOL_ERROR for each unexpected
+                                         message, and align pulses at the four
+                                         phases
+``+test=random +seed=1``   All           32 tiles mixing fetch-add, CAS, locks
+                                         and barriers, with random snoops,
+                                         readys, GO and data order and credit
+                                         drain
+``+test=random +seed=2``   All           The same with another seed
+``+test=workload``         DR3, DR16     The streams of section 2.4, then mixed
+                                         traffic across all units for the
+                                         power activity
+=========================  ============  ======================================
 
-2.4 Workload figures
---------------------
+2.4 Figures
+-----------
 
-The workload run prints the FIGURE lines below. Each rate is measured over at
-least 1,000 clk_half cycles in steady state, once all lines of the stream are
-installed. Sign-off reads a line ``FIGURE name value`` as the figure
-``bench_name``.
+The runs print the FIGURE lines below. Sign-off reads a line ``FIGURE name
+value`` as the figure ``bench_name``. Rates are tile requests accepted per
+1,000 clk_half cycles, measured once all lines of the stream are installed.
 
-=========================  ===================================================  ============
-FIGURE line                Stream                                               Goal
-=========================  ===================================================  ============
-hit_rate_permille          One-flit hits from 64 tiles without snoops. The mix  At least
-                           holds fetch-adds and alternating acquires and        1000
-                           releases on contended locks, in which each acquire
-                           queues and each release hands off
-snoop_hit_rate_permille    The same, with a snoop to other lines every four     At least 500
-                           clk_core cycles
-handoff_core_cycles        Longest release-to-grant latency without             At most 10
-                           contention, in clk_core cycles
-cas_rate_permille          A stream of compare-and-swaps                        Reported
-=========================  ===================================================  ============
+============================  =========  ======================================  ============
+FIGURE line                   Run        Stream                                  Goal
+============================  =========  ======================================  ============
+hit_rate_permille             workload   Fetch-adds from 48 tiles on 32          At least
+                                         installed lines, without snoops, over   1000
+                                         1,000 clk_half cycles
+snoop_hit_rate_permille       workload   The same, with a snoop to other lines   At least 500
+                                         every four clk_core cycles
+cas_rate_permille             workload   Compare-and-swaps, over 600 clk_half    Reported
+                                         cycles
+handoff_core_cycles           workload   Longest release-to-grant latency, one   At most 10
+                                         lock at a time
+handoff_stream_rate_permille  waiters    Alternating waiting acquires and        At least
+                                         handing-over releases on one lock from  1000, checked
+                                         16 tiles, all hits, over 300 flits      by the run
+============================  =========  ======================================  ============
+
+2.5 Rules chosen by the testbench
+---------------------------------
+
+The guide leaves the points below open, and the testbench holds the agent and
+its own models to these choices.
+
+- A compare-and-swap grant is accepted with opcode CAS or CAS_SWAP.
+- After rst_half_n alone the stop returns its grant credits 8 clk_half cycles
+  after the release, or at the first request credit if that comes sooner.
+  After rst_core_n it waits for the first request credit.
+- A flit that is valid on the port while rst_half_n still reads 1 at the pin
+  counts as accepted and must be answered. Anything on the port while
+  rst_core_n is asserted is void.
+- A RETRY grant leaves before any later DONE grant on the same line.
+- The set of a line is bits 6 to 0 of its line address.
+- A DirtyEvict may reach the host after a RspIFwdM snoop of the same line.
+  The host then answers with GO_WritePull and checks that the data equals the
+  snoop data.
+- A snoop taken before its line's GO may be answered with RspIHitI, or after
+  the install.
 
 3 Models
 ========
@@ -152,112 +238,118 @@ cas_rate_permille          A stream of compare-and-swaps                        
 3.1 Host protocol model
 -----------------------
 
-``host_protocol`` checks the CXL.cache subset and the line rules of the agent,
-with each agent action atomic. It runs at the smallest size at which requests
-collide: three tiles, three lines in one set of two ways, two tracker entries
-and a fetch-add count taken modulo 2. It checks that no line is held in two
-ways, that each line has at most one valid copy and only while the host has
-granted it, that the lock word agrees with its holder, that host memory is
-current while the agent holds nothing, that each atomic reads the newest
-value, that no lock is granted to two tiles, that waiters are granted in
-order, and that each request completes.
+``model/host_protocol.m`` checks the CXL.cache subset and the line rules of
+the agent, with each agent action atomic. ``make model`` checks it at three
+sizes: one way with two lines (evictions, the victim rules and a nested lock
+on a full set), two ways with two lines (a refetch while the other way is
+free), and three tiles on one line (two waiters in order). It checks that no
+line is held in two ways, that the agent holds valid data only while the host
+has granted the line, that each atomic reads the newest value, that no lock
+is granted to two tiles, that waiters are granted in order, and, as a
+liveness property, that every request completes.
 
 It leaves out barriers and compare-and-swap (a lock acquire stands for both),
-writers of the lines on the host side, clean or shared grants from the host,
-credits and back-pressure, and the clearing pass. A snoop response and its
-data travel as one message.
+writers of the lines on the host side, credits and back-pressure, and the
+clearing pass. The host grants E or M only and snoops only lines that it has
+granted, and a snoop response and its data travel as one message.
 
 3.2 Issue pipeline model
 ------------------------
 
-``issue_pipeline`` models stages P0 to P5 cycle by cycle, with the tag macros,
-the data rows, the queue table, the pool and its write buffer, the free list,
-the tracker entries and the egress queue. It has exactly the stalls S1 to S4,
-the bypasses B1 to B3 and the saved walk count of the Goldfinch-LBA
-specification, section 3, and nothing else. It checks that no grant leaves
-for a line that is not held in M or E, that each atomic reads the newest row,
-that grants on a line leave in arrival order and waiters in queue order, and
-that the pipeline cannot deadlock.
+``model/issue_pipeline.m`` models stages P0 to P5 cycle by cycle, one rule a
+clk_core cycle, with the tag macros, the data rows, the queue table, the pool
+and its write buffer, the tracker entries and the egress queue. It checks that
+no grant leaves for a line that is not held in M or E, that each atomic reads
+the newest row, that no two accesses meet on one macro, and that every grant
+has an egress slot. ``make model`` checks it in three parts: lock operations
+with three tiles, compare-and-swap and fetch-add with four tiles, and
+fetch-adds on two lines with misses, victims and fills.
+
+It leaves out barriers and so the release walk, the second way and the line
+run without a way (both are in the host protocol model), data rows other than
+words 0, 2 and 3, the ingress queue, the two flits of a compare-and-swap, and
+the order of GO and data.
 
 3.3 Running the models
 ----------------------
 
-``make model`` runs both models with rumur, and compiles the generated C with
-``-O2 -mcx16``. It is run outside CI. Each model must finish in under five
-minutes, and idle fields are undefined to keep the state count down. ``make
-model`` also builds each model with each of its rule switches off, and expects
-the error named beside that switch.
+``make model`` runs ``scripts/run_models.sh``, which generates each case with
+rumur, compiles it with gcc at ``-O2 -mcx16`` and runs it for at most five
+minutes. It is run outside CI. Besides the passing cases, it runs each model
+with each rule switched off and expects the error named for that switch. The
+switches are listed below with the testbench run that repeats the case.
 
-Each counterexample that a model has shown becomes a bench case. The
-switches of ``host_protocol`` are listed below with the error that each one
-gives when it is off and the run that repeats the case.
-
-==========================  ================================================  ================
-Switch                      Error when off                                    Bench run
-==========================  ================================================  ================
-VICTIM_MATCH                "snoop on a victim answered without its data"     ``+test=host``
-FILL_NEEDS_GO_AND_DATA      "replay reads a row that the fill has not         ``+test=host``
-                            written"
-REPLAY_BEFORE_SNOOP         "snoop takes a fetched line before its replay"    ``+test=host``
-REFETCH_INTO_SAME_WAY       "line held in two ways"                           ``+test=limits``
-THIRD_LINE_WITHOUT_WAY      Liveness "every request completes"                ``+test=limits``
-==========================  ================================================  ================
+==========================  ==============  ============================================  ======================
+Switch                      Model           Error when off                                Testbench run
+==========================  ==============  ============================================  ======================
+VICTIM_MATCH                host_protocol   "snoop on victim answered without its data"   ``+test=protocol``
+FILL_NEEDS_GO_AND_DATA      host_protocol   "replay reads a row that the fill has not     ``+test=protocol``
+                                            written"
+REPLAY_BEFORE_SNOOP         host_protocol   "snoop takes a fetched line before its        ``+test=protocol``
+                                            replay"
+REFETCH_INTO_SAME_WAY       host_protocol   "line held in two ways"                       ``+test=waiters``
+THIRD_LINE_WITHOUT_WAY      host_protocol   Deadlock                                      ``+test=waiters``
+VICTIM_SKIPS_REPLAY         host_protocol   "replay reads a row that the fill has not     ``+test=protocol``
+                                            written"
+PENDING_TAG_BYPASS (B3)     issue_pipeline  "atomic on a line that the host has taken"    ``+test=hazards``
+GRANT_HOLDS_SNOOP (S4)      issue_pipeline  "grant leaves for a line not held in M or E"  ``+test=protocol``
+PORT_STALL (S1)             issue_pipeline  "two accesses to one macro in a cycle"        All runs
+LINE_STALL (S2)             issue_pipeline  "grant leaves for a line not held in M or E"  ``+test=hazards``
+SLOT_RESERVE (S3)           issue_pipeline  "grant formed with no egress slot"            ``+test=waiters``
+ROW_BYPASS (B1)             issue_pipeline  "atomic reads a stale row"                    ``+test=hazards``
+QUEUE_BYPASS (B2)           issue_pipeline  "queue read is stale"                         ``+test=hazards``
+==========================  ==============  ============================================  ======================
 
 3.4 Model results
 -----------------
 
 .. note::
 
-   Open. The sizes and switches of ``issue_pipeline``, the state counts and
-   run times of both models, and any further counterexample are entered here
-   from the first runs of ``make model``.
-
-=================  =======  ==========  ========  ===========================
-Model              States   Rules       Time      Result
-=================  =======  ==========  ========  ===========================
-host_protocol      Open     Open        Open      Open
-issue_pipeline     Open     Open        Open      Open
-=================  =======  ==========  ========  ===========================
+   Not yet run in this revision. The state counts, run times and outcome of
+   every case of ``make model`` are entered here from its log.
 
 4 Project scripts
 =================
 
 The project's scripts cover the targets below, which the ``signoff`` command
-does not measure. The block is flat, so no flat-timing script across a
-hierarchy is needed.
+does not measure. Each has a bad case that it must fail once. The block is
+flat, so no flat-timing script across a hierarchy is needed.
 
-=============================  =================================================  ==============
-Script                         Check                                              Bad input
-=============================  =================================================  ==============
-Divider phase simulation       Both dividers in the stated phase after            A divider that
-                               rst_core_n and after an align pulse in each of     shortens a
-                               the four phases, with no divided phase shorter     phase
-                               than in steady state
-Four-state reset simulation    No control output is unknown after reset, in       A valid flop
-                               Icarus. The outputs are the host valids and        without reset
-                               readys, tile_req_credit, tile_gnt_valid,
-                               ahb_hreadyout and ahb_hresp
-Scan shift simulation          A pattern shifted through every chain of the       A broken
-                               final netlist in shift mode comes out with the     chain
-                               chain's length and inversion
-Floorplan and scan check (CI)  Utilization, keep-outs, pin sides, macro           A macro in
-                               orientation, chains and routing layers of the      R180
-                               placed design and the flow's settings
-Clock measurement              Insertion delay, skew within each clock and at     A tree over
-                               each crossing register pair, and the slew at       its insertion
-                               each clock-tree pin at each corner and mode        target
-                               against the constraints' limit
-SLVT share                     At most 28% of the cells of the final layout       A layout over
-                                                                                  28%
-=============================  =================================================  ==============
+================================  ================================================  ========================================
+Script                            Check                                             Bad case
+================================  ================================================  ========================================
+``scripts/phase_sim.sh``          Verilator simulation of the RTL with the kit's    ``tests/cases/phase_wrong_expectation.args``
+                                  clock cells. Both divided clocks in the stated    expects the phase one clk_core edge late
+                                  phase after rst_core_n and after align pulses at
+                                  every offset and the closest spacing, and no
+                                  high or low phase shorter than in steady state
+``scripts/reset_xcheck.sh``       Four-state simulation in Icarus from power-up.    ``tests/cases/reset_xcheck_unreset_valid.v``
+                                  The host valids and readys, tile_req_credit,      is a stand-in top with an unreset grant
+                                  tile_gnt_valid, ahb_hreadyout, ahb_hresp and      valid
+                                  scan_out are known on every edge after the
+                                  minimum reset, through all resets together and
+                                  each partial reset alone
+``scripts/scan_shift_sim.sh``     A pattern shifted through every chain of the      A broken chain
+                                  final netlist comes out with the chain's length
+                                  and inversion
+``scripts/check_floorplan.tcl``   Utilization, keep-outs, pin sides, macro          ``tests/cases/floorplan/``
+                                  orientation, chains and routing layers of the
+                                  placed design
+``scripts/check_clocks.tcl``      Insertion delay, skew within each clock and at    A tree over its insertion target
+                                  each crossing register pair, and the clock slew
+                                  at each corner and mode
+SLVT share                        At most 28% of the cells of the final layout      A layout over 28%
+================================  ================================================  ========================================
 
-Each script must fail on its bad input once, and the record of that failure is
-kept with the run that showed it.
+Each script is run with no argument for the design, and with its bad case as
+the only argument. The record of the bad case's failure is kept with the run
+that showed it.
 
 5 Sign-off checks
 =================
 
-The checks of the ``signoff`` command are run as listed below.
+The checks of the ``signoff`` command are run as listed below, with
+``signoff run signoff/goldfinch_lba.toml --only GROUPS`` while working.
 
 ====================================  =========================================
 When                                  Checks
@@ -268,8 +360,8 @@ Every landing, in CI                  lock, design and bench. ``signoff run
                                       fails on an unconstrained endpoint, a
                                       constraint that matches nothing, an
                                       illegal macro or an unconnected supply
-From the first passing bench, in CI   mutants, caught at 26 of 30 over all
-                                      modules and 14 of 20 in control logic
+From the first passing testbench, in  mutants, caught at 26 of 30 over all
+CI                                    modules and 14 of 20 in control logic
 From RTL freeze, in CI                coverage, 90% of lines and of branches
 ``make signoff``, outside CI          Every check from a clean checkout, with
                                       gatesim, equiv, rtl, crossings, timing,
@@ -281,19 +373,18 @@ A mutant that survives is answered with a better test, not an exclusion.
 6 Test against finding
 ======================
 
-The tests are listed below with the review findings that each one covers. The
-findings are given in the Goldfinch-LBA design review.
+The tests are listed below with the review findings that each one covers.
 
 ======================================  =======================================
 Test                                    Findings
 ======================================  =======================================
-``+test=directed``                      None (function of every request kind,
-                                        register and message)
-``+test=hazards``                       DR1, DR2, R1, R5
-``+test=host``                          DR4, DR5, DR6
-``+test=limits``                        DR7, DR8, DR9
-``+test=resets``                        DR10, DR11, R3, R4, R5
-``+test=barrier``                       R2
+``+test=hazards``                       DR1, DR2, R1
+``+test=protocol``                      DR4, DR5, DR6, R5
+``+test=waiters``                       DR7, DR8, DR9, R2, R6
+``+test=credits``                       DR9, DR11, R3
+``+test=handoff_reset``                 DR10, R4
+``+test=resets``                        DR11, R4
+``+test=registers``                     None (every register and counter)
 ``+test=random +seed=1``                DR1, DR4, DR6, R1, R5
 ``+test=random +seed=2``                DR1, DR4, DR6, R1, R5
 ``+test=workload``                      DR3, DR16, R6
@@ -312,23 +403,107 @@ Workload run in ``runs/``               DR3
 7 Results
 =========
 
-.. note::
+7.1 Testbench runs
+------------------
 
-   Open. The result of each run, model and script above, the measured
-   figures and what was not run are entered here from the first complete
-   ``make signoff`` run.
+The runs below are from ``signoff run --only
+lock,design,bench,coverage,mutants`` of the RTL at commit 6724edc. Every run
+ended with BENCH PASS. The times are those that the bench check reports for
+each run.
 
-==============================  ==========  ==================================
-Item                            Result      Figure
-==============================  ==========  ==================================
-Bench runs on the RTL           Open
-hit_rate_permille               Open        Open
-snoop_hit_rate_permille         Open        Open
-handoff_core_cycles             Open        Open
-cas_rate_permille               Open        Open
-Coverage                        Open        Open
-Mutants                         Open        Open
-Gate-level runs                 Open
-Models                          Open
-Project scripts                 Open
-==============================  ==========  ==================================
+=========================  ========  ===============
+Run                        Time (s)  clk_core cycles
+=========================  ========  ===============
+``+test=workload``         0.22      13,270
+``+test=hazards``          0.06      3,177
+``+test=protocol``         0.12      6,545
+``+test=waiters``          0.23      17,113
+``+test=credits``          0.04      3,317
+``+test=handoff_reset``    0.06      4,696
+``+test=resets``           0.14      7,125
+``+test=registers``        0.03      2,464
+``+test=random +seed=1``   0.11      4,040
+``+test=random +seed=2``   0.10      4,258
+=========================  ========  ===============
+
+7.2 Figures
+-----------
+
+The figures of the same run are given below against their goals.
+
+============================  ======  =============  ======
+Figure                        Value   Goal           Result
+============================  ======  =============  ======
+hit_rate_permille             1000    At least 1000  Met
+snoop_hit_rate_permille       750     At least 500   Met
+cas_rate_permille             500     Reported
+handoff_core_cycles           10      At most 10     Met
+handoff_stream_rate_permille  1000    At least 1000  Met
+============================  ======  =============  ======
+
+handoff_core_cycles sits exactly on its limit, so any added stage on the
+handoff path fails the goal.
+
+7.3 Coverage and mutants
+------------------------
+
+The coverage and mutant results of the same run are given below.
+
+===================================  ===============  ===========  ======
+Item                                 Value            Bar          Result
+===================================  ===============  ===========  ======
+Line coverage                        100%             90%          Met
+Branch coverage                      467 of 468       90%          Met
+Mutants over all modules             27 of 30 caught  26 of 30     Met
+Mutants in control logic             17 of 20 caught  14 of 20     Met
+===================================  ===============  ===========  ======
+
+The bars are met, but six mutants survive. Each is listed below with the
+check that the testbench does not yet make, and each is a weakness to be
+closed with a test or shown to be equivalent.
+
+======================================  =======================================
+Mutant                                  Weakness
+======================================  =======================================
+``victim_match_p2`` stuck at 1          A snoop to a victim chosen one or two
+(``agent_pipeline.v``)                  cycles earlier, whose data comes from
+                                        the entry allocated in P3 or P4, is
+                                        not checked
+Ingress entry reset removed             Likely equivalent. The queue count
+(``request_queue.v``)                   alone marks valid entries, and the
+                                        reset is kept because every flop has
+                                        one
+``buffer_bus_busy`` stuck at 0          No run delivers fill data for a line
+(``tracker.v``)                         without a way in the cycle of a victim
+                                        copy or a line-buffer write
+``tile_known`` lower compare stuck at   No run sends opcode 0, so its refusal
+1 (``agent_pipeline.v``)                is not checked
+``release_ahead`` compare stuck at 0    No run issues a request on the line of
+(``agent_pipeline.v``)                  a release exactly one cycle behind it,
+                                        so the hold for the handoff row is not
+                                        checked
+``lookup_valid`` reset removed          Likely equivalent. The flag is
+(``waiter_manager.v``)                  reloaded every cycle and is not read
+                                        during the clearing pass
+======================================  =======================================
+
+7.4 Project scripts
+-------------------
+
+The results of the scripts on the same RTL are given below.
+
+=============================  =============================  ==================
+Script                         Design                         Bad case
+=============================  =============================  ==================
+``scripts/phase_sim.sh``       PASS, 856 phase checks         FAIL (exit 1)
+``scripts/reset_xcheck.sh``    PASS, 5,093 checks             FAIL (exit 1)
+=============================  =============================  ==================
+
+7.5 Not yet run
+---------------
+
+The items below have not been run in this revision, and nothing is claimed for
+them: the models of section 3, gate-level simulation of the testbench, the
+scan shift simulation, the floorplan and clock checks, the SLVT share, and
+every check of ``make signoff`` after the bench (equiv, crossings, timing,
+layout, decks and the flow-based goals).
