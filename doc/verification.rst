@@ -303,10 +303,33 @@ QUEUE_BYPASS (B2)           issue_pipeline  "queue read is stale"               
 3.4 Model results
 -----------------
 
-.. note::
+``make model`` was run on the models as committed. All 21 cases passed in 9.5
+minutes with eight threads: the six passing configurations below and the 15
+cases that switch a rule off, each of which reported its expected error. The
+passing configurations are listed below.
 
-   Not yet run in this revision. The state counts, run times and outcome of
-   every case of ``make model`` are entered here from its log.
+==============  ==============================================  ===========  =======
+Model           Configuration                                   States       Time
+==============  ==============================================  ===========  =======
+host_protocol   1 way, 2 lines, 2 tiles, 2 entries              4.08M        112 s
+host_protocol   2 ways, 2 lines, 2 tiles, 1 entry               5.86M        153 s
+host_protocol   1 way, 1 line, 3 tiles                          4,152        0 s
+issue_pipeline  Locks on one line, 3 tiles                      3.01M        32 s
+issue_pipeline  CAS and fetch-add on one line, 4 tiles          6.02M        93 s
+issue_pipeline  Misses, victims and fills, 2 lines, 2 tiles     7.36M        59 s
+==============  ==============================================  ===========  =======
+
+Liveness is checked in the host protocol model only, because the pipeline
+model leaves arbitration free. Locks and counters on one line together were
+not run within five minutes (47M states after 460 s with no error), so they
+are checked only in separate configurations. The host protocol model answers
+a release that finds no waiter with an acknowledgement, where the block sends
+none. No property that the model checks depends on that grant.
+
+The models found one case that the review of the plan did not: a second miss
+can choose as its victim a way whose fill has completed and whose parked
+request has not yet replayed. The block pins the way from allocation until the
+replay, and ``VICTIM_SKIPS_REPLAY`` shows the failure without that rule.
 
 4 Project scripts
 =================
@@ -458,34 +481,32 @@ Mutants over all modules             27 of 30 caught  26 of 30     Met
 Mutants in control logic             17 of 20 caught  14 of 20     Met
 ===================================  ===============  ===========  ======
 
-The bars are met, but six mutants survive. Each is listed below with the
-check that the testbench does not yet make, and each is a weakness to be
-closed with a test or shown to be equivalent.
+The bars are met. Six mutants survived that run, and tests were then added
+for four of them: refused opcodes (``+test=registers``), a request one cycle
+behind a release on its line, and fill data for a line without a way at 16
+offsets around a victim copy (``+test=waiters``), and a snoop to a dirty
+victim at 16 offsets while another entry holds a victim copy
+(``+test=protocol``). A later mutant run caught all four. Two survivors remain,
+and no test at the ports can reach them, for the reasons below. Neither is a
+proof of equivalence.
 
 ======================================  =======================================
-Mutant                                  Weakness
+Mutant                                  Reason no port-visible test reaches it
 ======================================  =======================================
-``victim_match_p2`` stuck at 1          A snoop to a victim chosen one or two
-(``agent_pipeline.v``)                  cycles earlier, whose data comes from
-                                        the entry allocated in P3 or P4, is
-                                        not checked
-Ingress entry reset removed             Likely equivalent. The queue count
-(``request_queue.v``)                   alone marks valid entries, and the
-                                        reset is kept because every flop has
-                                        one
-``buffer_bus_busy`` stuck at 0          No run delivers fill data for a line
-(``tracker.v``)                         without a way in the cycle of a victim
-                                        copy or a line-buffer write
-``tile_known`` lower compare stuck at   No run sends opcode 0, so its refusal
-1 (``agent_pipeline.v``)                is not checked
-``release_ahead`` compare stuck at 0    No run issues a request on the line of
-(``agent_pipeline.v``)                  a release exactly one cycle behind it,
-                                        so the hold for the handoff row is not
-                                        checked
-``lookup_valid`` reset removed          Likely equivalent. The flag is
-(``waiter_manager.v``)                  reloaded every cycle and is not read
-                                        during the clearing pass
+Ingress entry reset removed             The queue pointers and count are reset,
+(``request_queue.v``)                   so an entry is read as a request only
+                                        after a push has written it
+``lookup_valid`` reset removed          The flag reloads every cycle from
+(``waiter_manager.v``)                  ``valid_p2``, which is cleared on the
+                                        first reset edge, and rst_core_n lasts
+                                        at least 16 cycles
 ======================================  =======================================
+
+A split compare-and-swap is also open: ``+test=resets`` with seeds 8 and 14,
+which are not among the committed runs, fails when rst_half_n falls between
+the two flits of a compare-and-swap ("grant with no request waiting"). The port
+guide does not yet say what the stop and the agent do with the first flit in
+that case.
 
 7.4 Project scripts
 -------------------
@@ -503,7 +524,7 @@ Script                         Design                         Bad case
 ---------------
 
 The items below have not been run in this revision, and nothing is claimed for
-them: the models of section 3, gate-level simulation of the testbench, the
+them: gate-level simulation of the testbench, the
 scan shift simulation, the floorplan and clock checks, the SLVT share, and
 every check of ``make signoff`` after the bench (equiv, crossings, timing,
 layout, decks and the flow-based goals).
