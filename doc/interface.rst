@@ -279,6 +279,9 @@ arrive.
 The stop may send a flit only while it holds a credit, and each flit uses one.
 A compare-and-swap uses two. The agent sends a grant only while it holds a
 grant credit. The two flits of a compare-and-swap are consecutive on the port.
+A reset of rst_half_n alone clears no flit held by the stop, so a
+compare-and-swap whose CAS was accepted before the reset is completed by its
+CAS_SWAP as the next flit after the reset.
 
 3.6 Throughput and latency
 --------------------------
@@ -302,6 +305,12 @@ number as CQID (bit 11 clear). The host answers with exactly one GO (state E or
 M) and exactly one H2D data message with the same CQID, in either order and at
 any distance. The line is installed and the parked request executed only when
 both have arrived.
+
+Messages that depend on each other leave in order. A RdOwn is sent only after
+every snoop that the agent took before it has been answered at the pins.
+Write-pull data leaves after the responses to earlier snoops, and a
+DirtyEvict is sent only once no earlier line data is left in the agent, so that
+no CQID is reused while its data is in flight.
 
 4.2 Eviction
 ------------

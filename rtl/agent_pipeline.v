@@ -36,6 +36,7 @@ module agent_pipeline (
   input  wire         d2h_rsp_ready,
   output wire [4:0]   d2h_rsp_opcode,
   output wire [11:0]  d2h_rsp_uqid,
+  output wire         snoop_pending,
   input  wire [511:0] h2d_data_data,
 
   // line cache
@@ -126,7 +127,7 @@ module agent_pipeline (
 
   // tracker
   output wire [39:0]  snoop_line,
-  input  wire         snoop_fetching,
+  input  wire         snoop_after_go,
   output wire [39:0]  match_line,
   input  wire         match_fetch,
   input  wire         match_victim,
@@ -416,7 +417,7 @@ module agent_pipeline (
                              {2'b0, valid_p3 & barrier_op_p3};
   assign walk_short        = (walk_room <= barrier_in_flight);
 
-  // S2: a snoop waits while its line is fetched or in flight.
+  // S2: a snoop waits while its line is in flight.
   wire snoop_line_busy;
 
   assign snoop_line_busy = (valid_p1 & (line_p1 == h2d_req_addr)) |
@@ -496,11 +497,13 @@ module agent_pipeline (
 
   assign fill_ready   = fill_valid;
 
+  // A snoop to a line whose RdOwn still waits for its GO is answered RspIHitI
+  // at once. The host may hold that GO until the snoop is answered.
   assign snoop_ready  = h2d_req_valid &
                         response_room &
                         d2h_data_free &
                         !guard_hit &
-                        !snoop_fetching &
+                        !snoop_after_go &
                         !snoop_line_busy &
                         !tag_busy &
                         !banks_busy;
@@ -1035,6 +1038,9 @@ module agent_pipeline (
   assign d2h_rsp_valid  = (response_count != 3'd0);
   assign d2h_rsp_opcode = response_entry[response_read][16:12];
   assign d2h_rsp_uqid   = response_entry[response_read][11:0];
+
+  // snoops issued and not yet handed to the host port
+  assign snoop_pending  = (response_count != 3'd0) | (response_reserved != 3'd0);
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin

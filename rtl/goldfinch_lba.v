@@ -3,7 +3,7 @@
 // -----------------------------------------------------------------------------
 
 module goldfinch_lba #(
-  parameter TRACKER_ENTRIES = 16
+  parameter TRACKER_ENTRIES = 8
 ) (
   // clocks, resets, align
   input  wire          clk_core,
@@ -389,6 +389,7 @@ module goldfinch_lba #(
   wire [63:0]  exec_operand;
   wire [63:0]  exec_swap;
   wire [511:0] exec_line_forwarded;
+  wire [127:0] buffer_read_row;
   wire [127:0] exec_new_row;
   wire [63:0]  exec_result;
   wire         exec_word_zero;
@@ -522,7 +523,7 @@ module goldfinch_lba #(
   // ===========================================================================
 
   wire [39:0]  snoop_line;
-  wire         snoop_fetching;
+  wire         snoop_after_go;
   wire [39:0]  match_line;
   wire         match_fetch;
   wire         match_victim;
@@ -561,7 +562,6 @@ module goldfinch_lba #(
   wire         buffer_read_next;
   wire [4:0]   buffer_read_next_entry;
   wire [1:0]   buffer_read_bank;
-  wire [127:0] buffer_read_row;
   wire         buffer_write;
   wire         buffer_write_commit;
   wire [4:0]   buffer_write_entry;
@@ -582,6 +582,11 @@ module goldfinch_lba #(
   wire         pull_waiting;
   wire [39:0]  pull_line;
   wire         pull_guarded;
+  wire         snoop_pending;
+  wire         response_pending;
+
+  // A response still in the host port counts until it leaves at the pins.
+  assign response_pending = snoop_pending | host_d2h_rsp_valid;
 
   tracker #(
     .ENTRIES (TRACKER_ENTRIES)
@@ -590,7 +595,7 @@ module goldfinch_lba #(
     .core_rst_n         (core_rst_n),
     .test_enable        (scan_en),
     .snoop_line         (snoop_line),
-    .snoop_fetching     (snoop_fetching),
+    .snoop_after_go     (snoop_after_go),
     .match_line         (match_line),
     .match_fetch        (match_fetch),
     .match_victim       (match_victim),
@@ -641,6 +646,8 @@ module goldfinch_lba #(
     .fill_line          (fill_line),
     .fill_issue         (fill_issue),
     .fill_done          (fill_done),
+    .response_pending   (response_pending),
+    .data_pending       (host_d2h_data_valid),
     .d2h_data_free      (d2h_data_free),
     .d2h_reserve        (d2h_reserve),
     .d2h_release        (d2h_release),
@@ -706,6 +713,7 @@ module goldfinch_lba #(
     .d2h_rsp_ready        (d2h_rsp_ready),
     .d2h_rsp_opcode       (d2h_rsp_opcode),
     .d2h_rsp_uqid         (d2h_rsp_uqid),
+    .snoop_pending        (snoop_pending),
     .h2d_data_data        (h2d_data_data),
     .tag_read             (tag_read),
     .tag_read_set         (tag_read_set),
@@ -786,7 +794,7 @@ module goldfinch_lba #(
     .walk_end             (walk_end),
     .walk_room            (walk_room),
     .snoop_line           (snoop_line),
-    .snoop_fetching       (snoop_fetching),
+    .snoop_after_go       (snoop_after_go),
     .match_line           (match_line),
     .match_fetch          (match_fetch),
     .match_victim         (match_victim),

@@ -13,7 +13,7 @@ module tracker #(
 
   // P0 snoop check
   input  wire [39:0]  snoop_line,
-  output wire         snoop_fetching,
+  output wire         snoop_after_go,
 
   // P1 address match
   input  wire [39:0]  match_line,
@@ -76,6 +76,10 @@ module tracker #(
   output wire [39:0]  fill_line,
   input  wire         fill_issue,
   input  wire         fill_done,
+
+  // snoop responses and line data not yet sent at the pins
+  input  wire         response_pending,
+  input  wire         data_pending,
 
   // D2H data register
   output wire         d2h_data_free,
@@ -169,7 +173,7 @@ module tracker #(
     for (match_index = 0; match_index < ENTRIES; match_index = match_index + 1) begin
       fetch_hit[match_index]  = fetch[match_index] & (line[match_index] == match_line);
       victim_hit[match_index] = victim[match_index] & (victim_line[match_index] == match_line);
-      snoop_hit[match_index]  = fetch[match_index] & (line[match_index] == snoop_line);
+      snoop_hit[match_index]  = fetch[match_index] & go[match_index] & (line[match_index] == snoop_line);
     end
   end
 
@@ -186,7 +190,7 @@ module tracker #(
 
   assign match_fetch    = |fetch_hit;
   assign match_victim   = |victim_hit;
-  assign snoop_fetching = |snoop_hit;
+  assign snoop_after_go = |snoop_hit;
 
   // ===========================================================================
   // Allocation
@@ -255,9 +259,10 @@ module tracker #(
 
   assign rsp_entry     = h2d_rsp_cqid[4:0];
   assign rsp_index     = h2d_rsp_cqid[INDEX-1:0];
-  assign rsp_index_ok  = (h2d_rsp_cqid[11:5] == 7'd0) & (h2d_rsp_cqid[4:0] <= LAST_ENTRY);
-  assign rsp_go        = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO);
-  assign rsp_pull      = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO_WRITE_PULL);
+  // CQID bit 11 tells a DirtyEvict from the RdOwn of the same entry.
+  assign rsp_index_ok  = (h2d_rsp_cqid[10:5] == 6'd0) & (h2d_rsp_cqid[4:0] <= LAST_ENTRY);
+  assign rsp_go        = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO) & !h2d_rsp_cqid[11];
+  assign rsp_pull      = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO_WRITE_PULL) & h2d_rsp_cqid[11];
   assign rsp_go_ok     = rsp_go & rsp_index_ok & fetch[rsp_index] & !read_own[rsp_index] & !go[rsp_index];
   assign rsp_pull_ok   = rsp_pull & rsp_index_ok & victim[rsp_index] & evict_sent[rsp_index] & !pull[rsp_index];
   assign rsp_error     = h2d_rsp_valid & !rsp_go_ok & !rsp_pull_ok;
@@ -308,6 +313,8 @@ module tracker #(
 
   reg  [4:0] evict_entry;
   reg  [4:0] read_own_entry;
+  wire       evict_ready;
+  wire       read_own_ready;
   wire       request_any;
   wire       request_load;
   wire       request_evict;
@@ -327,9 +334,17 @@ module tracker #(
     end
   end
 
-  assign request_any   = (|evict) | (|read_own);
-  assign request_evict = |evict;
-  assign request_load  = request_any & (!d2h_req_valid | d2h_req_ready);
+  // A RdOwn waits until every snoop taken before it has been answered at the
+  // pins. The host then never sees a refetch ahead of the response of the
+  // snoop that took the line.
+  // A DirtyEvict waits until the line data ahead of it has left, because an
+  // entry is free again once its write-pull data is loaded, and the host
+  // holds the CQID until that data arrives.
+  assign read_own_ready = (|read_own) & !response_pending;
+  assign evict_ready    = (|evict) & !d2h_data_valid & !data_pending;
+  assign request_any    = evict_ready | read_own_ready;
+  assign request_evict  = evict_ready;
+  assign request_load   = request_any & (!d2h_req_valid | d2h_req_ready);
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -345,7 +360,7 @@ module tracker #(
     if (request_load) begin
       d2h_req_opcode <= request_evict ? `GF_D2H_DIRTY_EVICT : `GF_D2H_RDOWN;
       d2h_req_addr   <= request_evict ? victim_line[evict_entry[INDEX-1:0]] : line[read_own_entry[INDEX-1:0]];
-      d2h_req_cqid   <= {7'd0, request_evict ? evict_entry : read_own_entry};
+      d2h_req_cqid   <= {request_evict, 6'd0, request_evict ? evict_entry : read_own_entry};
     end
   end
 
@@ -388,8 +403,10 @@ module tracker #(
   assign pull_waiting   = pull_any;
   assign pull_line      = victim_line[pull_entry[INDEX-1:0]];
   // The pull is decided one cycle ahead, so the buffer read select comes from
-  // flops. It stays clear of a request without a way entering P3.
-  assign pull_start     = (data_state == DATA_FREE) & pull_any & !pull_guarded & !buffer_read_next & !pull_load;
+  // flops. It stays clear of a request without a way entering P3, and it
+  // waits for the response of a snoop that took the victim from the buffer.
+  assign pull_start     = (data_state == DATA_FREE) & pull_any & !pull_guarded & !buffer_read_next & !pull_load &
+                          !response_pending;
   assign snoop_load     = (data_state == DATA_RESERVED) & (d2h_load_line | d2h_load_entry);
   assign d2h_data_free  = (data_state == DATA_FREE) & !pull_any;
   assign d2h_data_valid = (data_state == DATA_FULL);

@@ -75,3 +75,14 @@ reason = "every transfer completes with OKAY, so the error response is never dri
 what   = "unread_input"
 names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "ahb_haddr[16]", "ahb_haddr[17]", "ahb_haddr[18]", "ahb_haddr[19]", "ahb_haddr[20]", "ahb_haddr[21]", "ahb_haddr[22]", "ahb_haddr[23]", "ahb_haddr[24]", "ahb_haddr[25]", "ahb_haddr[26]", "ahb_haddr[27]", "ahb_haddr[28]", "ahb_haddr[29]", "ahb_haddr[30]", "ahb_haddr[31]", "ahb_htrans[0]"]
 reason = "registers decode address bits 11 to 0, and a sequential transfer is treated as a non-sequential one"
+
+# ------------------------------------------------------------------------------
+# Port budgets in shift mode, set by the project
+# ------------------------------------------------------------------------------
+
+# Every port is timed against scan_clk with 40% of its period in shift mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
