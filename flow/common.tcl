@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# common.tcl: session setup shared by the OpenROAD stages
+# -----------------------------------------------------------------------------
+
+source flow/settings.tcl
+source flow/libs.tcl
+source flow/checks.tcl
+
+set build    $::env(FLOW_BUILD)
+set lib_dir  $::env(FLOW_LIB_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set reports  $build/reports
+file mkdir $reports
+
+set_thread_count $::env(FLOW_THREADS)
+
+# =============================================================================
+# Kit views
+# =============================================================================
+
+# Standard cells are read before the SRAMs, whose Liberty is in ns and pF,
+# so that the session and the SDC work in ps and fF.
+proc read_liberty_views {corner} {
+    foreach lib [cell_libraries $::lib_dir $::libs(vt) $corner] {
+        read_liberty $lib
+    }
+    foreach macro $::libs(macros) {
+        read_liberty $::platform/lib/NLDM/$macro.lib
+    }
+}
+
+proc read_lef_views {} {
+    read_lef $::platform/lef/asap7_tech_1x_201209.lef
+    foreach lef [cell_lefs $::platform $::libs(vt)] {
+        read_lef $lef
+    }
+    foreach macro $::libs(macros) {
+        read_lef $::platform/lef/$macro.lef
+    }
+}
+
+# =============================================================================
+# Stage databases
+# =============================================================================
+
+proc read_stage {name} {
+    read_liberty_views $::libs(timing_corner)
+    read_db $::build/$name.odb
+}
+
+proc write_stage {name} {
+    write_db $::build/$name.odb
+}
+
+# =============================================================================
+# Layout queries
+# =============================================================================
+
+proc block {} {
+    return [ord::get_db_block]
+}
+
+proc microns {dbu} {
+    return [expr {double($dbu) / [[block] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+    return [expr {round($microns * [[block] getDbUnitsPerMicron])}]
+}
+
+proc macro_instances {master} {
+    set found {}
+    foreach inst [[block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master} {
+            dict set found [$inst getName] $inst
+        }
+    }
+    set sorted {}
+    foreach name [lsort -dictionary [dict keys $found]] {
+        lappend sorted [dict get $found $name]
+    }
+    return $sorted
+}
+
+proc core_box {} {
+    set core [[block] getCoreArea]
+    return [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+}
+
+proc die_box {} {
+    set die [[block] getDieArea]
+    return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+}
+
+# West to east edges of the zones and data slices, in microns
+proc zone_edges {} {
+    lassign [core_box] x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set west  [expr {$x0 + $::floorplan(zone_w) * $width}]
+    set east  [expr {$west + $::floorplan(zone_c) * $width}]
+    set slice [expr {($x1 - $east) / $::pins(data_slices)}]
+    return [list $x0 $west $east $x1 $slice]
+}

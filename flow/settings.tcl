@@ -1,0 +1,130 @@
+# -----------------------------------------------------------------------------
+# settings.tcl: goldfinch_lba implementation settings by flow stage
+# -----------------------------------------------------------------------------
+
+# Plain Tcl only: Yosys, OpenROAD and the floorplan check all source it.
+
+# =============================================================================
+# Design
+# =============================================================================
+
+set design(top)              goldfinch_lba
+set design(tracker_entries)  8
+set design(core_period_ps)   1176
+
+# =============================================================================
+# Libraries
+# =============================================================================
+
+# The first threshold flavour gives the flops and the clock cells.
+set libs(vt)                 {R L}
+set libs(synth_vt)           {R}
+set libs(corners)            {SS FF TT}
+set libs(timing_corner)      SS
+set libs(macros)             {fakeram7_128x64 fakeram_256x128 fakeram7_256x34 fakeram7_256x32}
+set libs(groups)             {AO_211120 INVBUF_220122 OA_211120 SIMPLE_211120 SEQ_220123}
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so every flop maps to a QN flop.
+set synth(dont_use)          {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+set synth(tie_high)          {TIEHIx1_ASAP7_75t_R H}
+set synth(tie_low)           {TIELOx1_ASAP7_75t_R L}
+set synth(abc_driver)        BUFx2_ASAP7_75t_R
+set synth(abc_load_ff)       4.0
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set floorplan(utilization)   53.0
+set floorplan(aspect)        4.0
+set floorplan(min_rows)      312
+set floorplan(row_height)    0.270
+set floorplan(site_width)    0.054
+set floorplan(core_margin)   2.160
+set floorplan(zone_w)        0.08
+set floorplan(zone_c)        0.37
+set floorplan(zone_d)        0.55
+
+# =============================================================================
+# Macro placement
+# =============================================================================
+
+# Halo is the keep-out on every side that is not a core edge; channel is the
+# free width kept in front of each zone C pin edge for SRAM hold buffers.
+set macros(halo)             2.160
+set macros(channel)          6.480
+set macros(orientations)     {R0 MY}
+set macros(tag)              fakeram7_128x64
+set macros(data)             fakeram_256x128
+set macros(queue)            fakeram7_256x34
+set macros(pool)             fakeram7_256x32
+
+# =============================================================================
+# Pin placement
+# =============================================================================
+
+set pins(north_layers)       {M5 M7}
+set pins(south_layers)       {M5 M7}
+set pins(west_layers)        {M4 M6}
+set pins(length)             0.240
+set pins(north)              {host_*}
+set pins(south)              {tile_*}
+set pins(west)               {clk_core scan_clk rst_core_n rst_half_n rst_fab_n align test_mode scan_en scan_in* scan_out* ahb_*}
+set pins(data_slices)        4
+set pins(data_slice_bits)    128
+set pins(data_buses)         {host_h2d_data_data host_d2h_data_data}
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set pdn(rail_width)          0.018
+set pdn(m5_width)            0.120
+set pdn(m5_spacing)          0.072
+set pdn(m5_pitch)            5.400
+set pdn(m5_offset)           0.300
+set pdn(m6_width)            0.288
+set pdn(m6_spacing)          0.096
+set pdn(m6_pitch)            5.400
+set pdn(m6_offset)           0.513
+set pdn(m7_width)            0.544
+set pdn(m7_spacing)          0.544
+set pdn(m7_pitch)            10.800
+set pdn(m7_offset)           2.000
+set pdn(v6_cut_pitch)        0.078
+set pdn(pin_layer)           M7
+set pdn(top_layer)           M7
+
+# =============================================================================
+# Tap cells
+# =============================================================================
+
+set taps(cell)               TAPCELL_ASAP7_75t_R
+set taps(distance)           25
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place(density)           0.60
+set place(reweight_overflow) 30
+set place(repair_tns_pct)    0
+set place(pad_left)          1
+set place(pad_right)         1
+set place(min_layer)         M2
+set place(max_layer)         M7
+set place(clock_min_layer)   M4
+set place(signal_layers)     {M1 M2 M3 M4 M5 M6 M7}
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan(chains)             16
+set scan(in_port)            scan_in
+set scan(out_port)           scan_out
+set scan(enable_port)        scan_en
