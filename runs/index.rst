@@ -1,0 +1,23 @@
+.. -----------------------------------------------------------------------------
+.. index.rst: table of implementation runs
+.. -----------------------------------------------------------------------------
+
+=============
+Run table
+=============
+
+Every run that decided something is listed below, with its record where it has
+one. WNS and TNS are clk_core setup at SS with 5% derates and the setup
+uncertainty, with ideal clocks before the clock tree. Hold, overflow and DRC
+counts wait for the clock tree and routing, which no run has reached yet.
+
+====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
+Run   Entries     Stage         Cells              WNS (ps)  TNS (ns)   Hold  Overflow  DRC  Area (um2)   Record
+====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
+1     16          Synthesis     112,026            \-        \-         \-    \-        \-   15,427       ``r01_first_synthesis.rst``
+2     16          Placement     89,806 placed      -568.3    -3,805     \-    \-        \-   13,441       ``r02_first_placement.rst``
+3     8           Placement     72,518 placed      -513.0    -2,843     \-    \-        \-   10,328       ``r03_ci_placement.rst``
+====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
+
+Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
+is the placement that ``make ci`` produced on a clean checkout.
