@@ -13,15 +13,18 @@ The architecture was reviewed before design work by reviewers who had no part
 in it and were given only the requirements and the architecture. They worked
 concrete cases through it, recomputed its budgets, and reported only faults
 that they could show with a failing case. Findings DR1 to DR16 came from that
-review. The changes that followed were reviewed in the same way, and that
-second review gave cases R1 to R6.
+review. A second reading of the plan against the requirements gave cases R1
+to R6, each a failing case worked through by hand.
 
 Every fix below is in the RTL. Severity is serious unless the row says
 minor. The last column names the testbench run (``+test=...``), the model run
 by ``make model``, a project script, or the run recorded in ``runs/`` that
 covers the row. The results of the testbench runs and scripts are given in the
-Goldfinch-LBA verification plan, section 7. The models and the flow runs have
-not yet been run in this revision.
+Goldfinch-LBA verification plan, sections 3.4 and 7, and the flow runs in
+``runs/``. The global route of DR12, the clock, power and drop runs of DR13
+and DR14, and the placed count after the clock tree of DR15 have not been made
+yet. The floorplan check passes at 336 rows (run 3), not at the 312-row
+minimum.
 
 2 Findings
 ==========
@@ -189,8 +192,9 @@ The findings and their fixes are listed below.
        netlist of 50,000 cells places at 58,000 or more.
      - Serious
      - ``TRACKER_ENTRIES`` is set from the placed count after the clock tree
-       and hold repair. The synthesized count is 61,247 cells at 8 entries,
-       so no allowed value reaches the first aim of about 42,000, and 8 is
+       and hold repair. The flow synthesizes 66,231 cells at 8 entries and
+       places 72,518 before the clock tree (run 3), so no allowed value
+       reaches the first aim of about 42,000, and 8 is
        the value nearest to 50,000 placed.
      - Synthesized cells against placed cells of the first run through clock
        tree and hold repair, in ``runs/``

@@ -1097,40 +1097,36 @@ about 16% or more to the synthesized cell count. ``TRACKER_ENTRIES`` is set,
 within 8 to 24, to bring the placed count after the clock tree and hold repair
 nearest to 50,000. The design is neither padded nor cut to reach a size.
 
-The synthesized counts of an ASAP7 RVT map at SS are given below for two
-values.
+The synthesized counts of the flow's synthesis are given below for two
+values (runs 2 and 3 in ``runs/``).
 
 =====================  ==========  ==========
 Figure                 8 entries   16 entries
 =====================  ==========  ==========
-Synthesized cells      61,247      75,642
-Flops                  15,575      21,753
+Synthesized cells      66,231      81,242
+Placed cells           72,518      89,806
 =====================  ==========  ==========
 
 Each entry adds about 1,800 cells, most of them for its 512-bit line buffer.
-Even at 8 entries the placed count will be above 50,000, so 8 is the value
-nearest to it, and ``TRACKER_ENTRIES`` is 8. No allowed value reaches the
-first aim of about 42,000 synthesized cells while every entry holds a whole
-line.
+Even at 8 entries the placed count is above 50,000 before the clock tree, so
+8 is the value nearest to it, and ``TRACKER_ENTRIES`` is 8. No allowed value
+reaches the first aim of about 42,000 synthesized cells while every entry
+holds a whole line.
 
 13.2 Figures from the flow
 --------------------------
 
-The figures below come from the flow's synthesis and its first run through
-clock tree and hold repair, and set the outline of section 12.1.
+The figures below come from the flow's synthesis and placement on a clean
+checkout (run 3), and set the outline of section 12.1. The placed count after
+the clock tree and hold repair waits for the first run through those steps.
 
-.. note::
-
-   Not yet run in this revision. The flow's figures are entered from its
-   run record in ``runs/``.
-
-====================================================  ===========
+====================================================  ===================
 Figure                                                Value
-====================================================  ===========
+====================================================  ===================
 ``TRACKER_ENTRIES``                                   8
-Synthesized cells                                     Not yet run
-Standard-cell area S (um2)                            Not yet run
-Core height and width (um)                            Not yet run
-Starting utilization                                  Not yet run
+Synthesized cells                                     66,231
+Standard-cell area S (um2)                            9,646.9
+Core height and width (um)                            90.720 x 361.044
+Starting utilization                                  52.1%
 Placed cells after clock tree and hold repair         Not yet run
-====================================================  ===========
+====================================================  ===================

@@ -1,0 +1,88 @@
+# -----------------------------------------------------------------------------
+# backend.mk: scan, clock tree, routing, finishing and hand-off views
+# -----------------------------------------------------------------------------
+
+# Included by the Makefile after its stage variables.
+
+BACKEND_LIBRARY := $(OR_LIBRARY) flow/backend_settings.tcl flow/backend_common.tcl
+VIEW_CORNERS    := SS FF TT
+VIEWS_DIR       := $(BUILD_DIR)/views
+FINAL_FILES     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
+                   $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds
+
+# =============================================================================
+# Stages
+# =============================================================================
+
+.PHONY: scan cts groute route finish gds views
+scan:   $(BUILD_DIR)/4_1_scan.odb
+cts:    $(BUILD_DIR)/4_2_cts.odb
+groute: $(BUILD_DIR)/5_1_groute.odb
+route:  $(BUILD_DIR)/5_2_route.odb
+finish: $(FINAL_FILES)
+gds:    $(BUILD_DIR)/final.gds
+views:  $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(STAMPS)/scan.sha: FORCE $(BUILD_DIR)/3_place.odb
+	@$(STAMP) $@ $(BUILD_DIR)/3_place.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/scan.tcl
+
+$(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/4_1_scan.odb
+	@$(STAMP) $@ $(BUILD_DIR)/4_1_scan.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/cts.tcl
+
+$(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/4_2_cts.odb
+	@$(STAMP) $@ $(BUILD_DIR)/4_2_cts.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/route.tcl
+
+$(STAMPS)/route.sha: FORCE $(BUILD_DIR)/5_1_groute.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_1_groute.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/route.tcl
+
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_2_route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_2_route.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/finish.tcl flow/stream_gds.py
+
+$(STAMPS)/views.sha: FORCE $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BACKEND_LIBRARY) $(SDC_FILES) flow/views.tcl
+
+$(BUILD_DIR)/4_1_scan.odb $(BUILD_DIR)/scan_chains.txt &: $(STAMPS)/scan.sha
+	$(OPENROAD) -log $(LOGS)/4_1_scan.log flow/scan.tcl
+
+$(BUILD_DIR)/4_2_cts.odb: $(STAMPS)/cts.sha
+	$(OPENROAD) -log $(LOGS)/4_2_cts.log flow/cts.tcl
+
+$(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha
+	FLOW_ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_groute.log flow/route.tcl
+
+$(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
+	FLOW_ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+
+$(FINAL_FILES) &: $(STAMPS)/finish.sha
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl
+
+# Each view is written in a session of its own, since a session with several
+# corners gives the fast view the slow clock-to-output.
+$(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sha
+	FLOW_VIEW=lef $(OPENROAD) -log $(LOGS)/7_view_lef.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
+	FLOW_VIEW=$* $(OPENROAD) -log $(LOGS)/7_view_$*.log flow/views.tcl
+
+# =============================================================================
+# Own checks on the final layout
+# =============================================================================
+
+.PHONY: check-clocks check-clocks-cases scan-sim scan-sim-cases backend-checks
+
+CLOCK_CHECK := CLOCKS_ODB=$(BUILD_DIR)/final.odb CLOCKS_SPEF=$(BUILD_DIR)/final.spef \
+               CLOCKS_OUT=$(REPORTS)/clocks
+
+check-clocks: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	$(CLOCK_CHECK) $(OPENROAD) scripts/check_clocks.tcl
+
+check-clocks-cases: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	$(CLOCK_CHECK) sh tests/cases/clocks/run_cases.sh "$(OPENROAD)" $(BUILD_DIR)/cases/clocks
+
+scan-sim: $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
+	sh scripts/scan_shift_sim.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/scan_sim
+
+scan-sim-cases: $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
+	sh tests/cases/scan/run_cases.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/cases/scan
+
+backend-checks: check-clocks check-clocks-cases scan-sim scan-sim-cases

@@ -1,0 +1,81 @@
+# -----------------------------------------------------------------------------
+# backend_common.tcl: session setup shared by the backend stages
+# -----------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/backend_settings.tcl
+
+# =============================================================================
+# Corners and stage databases
+# =============================================================================
+
+# Every corner gets the standard cells of each flavour and the SRAMs' single
+# typical view. The SRAMs come after the cells, as in read_liberty_views.
+proc read_corner_views {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [cell_libraries $::lib_dir $::libs(vt) $corner] {
+            read_liberty -corner $corner $lib
+        }
+        foreach macro $::libs(macros) {
+            read_liberty -corner $corner $::platform/lib/NLDM/$macro.lib
+        }
+    }
+}
+
+proc read_corner_stage {name corners} {
+    read_corner_views $corners
+    read_db $::build/$name.odb
+}
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The functional SDC holds scan_en at 0. The flow frees it again, so that the
+# shift paths between scan flops get hold repair in the same pass.
+proc read_flow_constraints {} {
+    read_checked_sdc constraints/$::design(top)_func.sdc
+    unset_case_analysis [get_ports $::scan(enable_port)]
+}
+
+proc set_backend_rc {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer $::cts(wire_layer)
+    set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
+}
+
+proc set_repair_cells {} {
+    set_dont_use $::synth(dont_use)
+    foreach pattern $::repair(hold_cells) {
+        unset_dont_use [get_lib_cells */$pattern]
+    }
+}
+
+# =============================================================================
+# Stage figures
+# =============================================================================
+
+# Appends one line of figures for the stage to the status file, in ps.
+proc stage_status {stage {extra {}}} {
+    set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_wns  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set hold_tns  [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+    set cells 0
+    set area 0.0
+    foreach inst [[block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} continue
+        incr cells
+        set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    set line [format "%s %-12s %-12s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %7.1f hold_tns_ps %9.1f cells %d area_um2 %.1f %s" \
+        [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S}] [file tail $::build] $stage \
+        $setup_wns $setup_tns $hold_wns $hold_tns $cells $area $extra]
+    set file [expr {[info exists ::env(FLOW_STATUS)] ? $::env(FLOW_STATUS) : "$::reports/backend_status.txt"}]
+    set handle [open $file a]
+    puts $handle $line
+    close $handle
+    puts "status: $line"
+}

@@ -1,0 +1,78 @@
+# -----------------------------------------------------------------------------
+# backend_settings.tcl: scan, clock tree, routing and finishing settings
+# -----------------------------------------------------------------------------
+
+# Plain Tcl only, read after flow/settings.tcl.
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+# Repair sees both corners in one session, the clock check one at a time.
+set backend(repair_corners)  {SS FF}
+set backend(check_corners)   {SS FF TT}
+set backend(modes)           {func shift}
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan(flop_map)           {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan(lockup_cell)        DLLx1
+set scan(port_buffer)        BUFx2
+set scan(trees)              {clk_core u_clock_reset.u_mux_core clk_half u_clock_reset.u_mux_half clk_fab u_clock_reset.u_mux_fab}
+set scan(tree_cells)         {BUF* INV* HB* ICG*}
+set scan(non_scan)           {u_clock_reset.half_divider* u_clock_reset.fab_divider*}
+set scan(first_stages)       {u_clock_reset.*reset*.stage1*}
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# LVT clock buffers keep the insertion delay under the specification's 350 ps.
+set cts(wire_layer)          M5
+set cts(root_buffer)         BUFx16f_ASAP7_75t_L
+set cts(buffers)             {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(dividers)            {u_clock_reset.half_divider* u_clock_reset.fab_divider*}
+set cts(cluster_offset)      3.0
+set cts(sram_clock_pin)      clk
+set cts(sram_gate)           ICGx4_ASAP7_75t_L
+set cts(trunk_buffer)        BUFx16f_ASAP7_75t_L
+set cts(trunk_segment)       100
+set cts(shift_delay_cell)    BUFx4f_ASAP7_75t_R
+set cts(shift_delay_limit)   16
+set cts(shift_tolerance)     10
+set cts(cluster_size)        50
+set cts(cluster_diameter)    60
+
+# =============================================================================
+# Timing repair
+# =============================================================================
+
+# HB delay cells are freed for hold repair; the synthesis list bars every xp cell.
+set repair(hold_cells)       {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
+set repair(setup_margin)     10
+set repair(tns_end_pct)      20
+set repair(setup_passes)     50
+set repair(hold_margin)      15
+set repair(max_buffer_pct)   20
+set repair(max_utilization)  80
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set route(signal_layers)     M2-M7
+set route(clock_layers)      M4-M7
+set route(adjustment)        {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
+set route(congestion_iterations) 100
+set route(threads)           8
+set route(end_iteration)     64
+
+# =============================================================================
+# Finishing
+# =============================================================================
+
+set finish(fill_cells)       {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+set finish(rcx_rules)        rcx_patterns.rules
+set finish(empty_gds_cells)  {fakeram*}

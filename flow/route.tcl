@@ -1,0 +1,101 @@
+# -----------------------------------------------------------------------------
+# route.tcl: global route with repair, or detailed route
+# -----------------------------------------------------------------------------
+
+source flow/backend_common.tcl
+
+set step $::env(FLOW_ROUTE_STEP)
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+if {$step eq "global"} {
+    read_corner_stage 4_2_cts $backend(repair_corners)
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_backend_rc
+    set_repair_cells
+
+    # The stock 0.25 on every layer crowds M2 and M3 with the pin escapes of
+    # the scan flops, so the lower layers give up more of their tracks.
+    foreach {layer adjustment} $route(adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+
+    pin_access
+    global_route \
+        -congestion_iterations $route(congestion_iterations) \
+        -congestion_report_file $reports/5_1_congestion.rpt \
+        -verbose
+    estimate_parasitics -global_routing
+    stage_status groute_built
+
+    # Repair on global-route parasitics
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup \
+        -setup_margin $repair(setup_margin) \
+        -repair_tns $repair(tns_end_pct) \
+        -max_passes $repair(setup_passes) \
+        -max_utilization $repair(max_utilization) \
+        -verbose
+    repair_timing -hold \
+        -setup_margin $repair(setup_margin) \
+        -hold_margin $repair(hold_margin) \
+        -max_buffer_percent $repair(max_buffer_pct) \
+        -max_utilization $repair(max_utilization) \
+        -verbose
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+
+    check_placement -verbose
+    global_connect
+    check_supplies
+
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 \
+        > $reports/5_1_groute_setup.rpt
+    report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 \
+        > $reports/5_1_groute_hold.rpt
+    stage_status groute "overflow 0"
+    write_stage 5_1_groute
+    exit
+}
+
+# =============================================================================
+# Detailed route
+# =============================================================================
+
+if {$step ne "detailed"} {
+    error "FLOW_ROUTE_STEP must be global or detailed, not $step"
+}
+
+read_stage 5_1_groute
+set ::clock_tree_built 1
+read_flow_constraints
+set_backend_rc
+set_thread_count $route(threads)
+
+detailed_route \
+    -output_drc $reports/5_2_route_drc.rpt \
+    -output_maze $build/5_2_route_maze.log \
+    -droute_end_iter $route(end_iteration) \
+    -drc_report_iter_step 10 \
+    -verbose 1
+
+# The kit's technology LEF has no antenna rules, so check_antennas finds
+# nothing by construction and no diode is inserted.
+check_antennas -report_file $reports/5_2_antennas.rpt
+
+set violations 0
+if {[file exists $reports/5_2_route_drc.rpt]} {
+    set violations [regexp -all -line {^\s*violation type:} [read [open $reports/5_2_route_drc.rpt]]]
+}
+if {![design_is_routed]} {
+    error "nets remain unrouted after detailed routing"
+}
+
+estimate_parasitics -global_routing
+stage_status route "drc $violations"
+write_stage 5_2_route

@@ -64,7 +64,14 @@ Open:
 - Size: the synthesized count at TRACKER_ENTRIES of 8 is above the plan's
   42,000 first aim, because every tracker entry holds a 512-bit line buffer.
 - Scan insertion, clock trees, routing, GDS, the hand-off views and a whole
-  `signoff run` have not been run to completion.
+  `signoff run` have not been run to completion. The stage scripts for scan,
+  clock tree, routing and finishing are in `flow/` with their make fragment
+  `flow/backend.mk`, which the Makefile does not include yet. Of these, only
+  scan insertion has been run, on a copy of a placed database at 8 entries
+  (15,133 scan flops, setup WNS -584 ps, hold WNS +20 ps before the clock
+  tree). The clock check (`scripts/check_clocks.tcl`) and the scan shift
+  simulation (`scripts/scan_shift_sim.sh`) have not been run on a final
+  layout.
 - The bench's stop model does not yet complete a compare-and-swap split by
   rst_half_n as the port guide states; random reset seeds other than the
   committed one can fail there.
