@@ -76,6 +76,8 @@
       "+test=credits",
       "+test=handoff_reset",
       "+test=resets",
+      "+test=resets +seed=8",
+      "+test=resets +seed=14",
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2"

@@ -45,7 +45,11 @@ Tile network model     lba_tile_stop.sv         A stop for 64 tiles on its own
                                                 of the guide, section 6.1. It
                                                 keeps both credit counts and a
                                                 grant buffer of set size, and
-                                                can withhold grant credits
+                                                can withhold grant credits. A
+                                                CAS_SWAP still owed when
+                                                rst_half_n alone is asserted
+                                                is its first flit after the
+                                                reset
 Host model             lba_host_model.sv        A link controller with a
                                                 directory and a memory image.
                                                 It answers RdOwn with GO and
@@ -169,7 +173,18 @@ Run                        Findings      Content
                                          minimum length in random traffic,
                                          resets in each cycle of a flit, grant
                                          and register-write crossing, and the
-                                         first access after each reset
+                                         first access after each reset.
+                                         rst_half_n alone in the first or
+                                         second core cycle after a CAS leaves
+                                         the stop (splitting it from its
+                                         CAS_SWAP) and in the third or fourth,
+                                         on a hit and on a miss, with a
+                                         fetch-add on the same word queued
+                                         behind
+``+test=resets +seed=8``   DR11, R4      The same with a seed whose random
+                                         traffic splits a compare-and-swap
+                                         with rst_half_n alone
+``+test=resets +seed=14``  DR11, R4      The same with a second such seed
 ``+test=registers``        Registers     ID, CTRL, STATUS write-one-to-clear,
                                          SCRATCH, unused addresses, exact
                                          counters, ENABLE at 0 refusing every
@@ -407,6 +422,8 @@ Test                                    Findings
 ``+test=credits``                       DR9, DR11, R3
 ``+test=handoff_reset``                 DR10, R4
 ``+test=resets``                        DR11, R4
+``+test=resets +seed=8``                DR11, R4
+``+test=resets +seed=14``               DR11, R4
 ``+test=registers``                     None (every register and counter)
 ``+test=random +seed=1``                DR1, DR4, DR6, R1, R5
 ``+test=random +seed=2``                DR1, DR4, DR6, R1, R5
@@ -429,40 +446,44 @@ Workload run in ``runs/``               DR3
 7.1 Testbench runs
 ------------------
 
-The runs below are from ``signoff run --only
-lock,design,bench,coverage,mutants`` of the RTL at commit 6724edc. Every run
-ended with BENCH PASS. The times are those that the bench check reports for
-each run.
+The runs below are from ``signoff run signoff/goldfinch_lba.toml --only
+design,bench,coverage,mutants`` of the RTL as committed at 4d8737d, with the
+testbench of this revision. Every run ended with BENCH PASS. The times are the
+wall-clock times that each run's log reports, 2.5 s for all twelve.
 
 =========================  ========  ===============
 Run                        Time (s)  clk_core cycles
 =========================  ========  ===============
-``+test=workload``         0.22      13,270
-``+test=hazards``          0.06      3,177
-``+test=protocol``         0.12      6,545
-``+test=waiters``          0.23      17,113
-``+test=credits``          0.04      3,317
-``+test=handoff_reset``    0.06      4,696
-``+test=resets``           0.14      7,125
-``+test=registers``        0.03      2,464
-``+test=random +seed=1``   0.11      4,040
-``+test=random +seed=2``   0.10      4,258
+``+test=workload``         0.25      13,270
+``+test=hazards``          0.09      3,177
+``+test=protocol``         0.32      12,385
+``+test=waiters``          0.63      23,067
+``+test=credits``          0.07      3,317
+``+test=handoff_reset``    0.11      4,696
+``+test=resets``           0.18      7,208
+``+test=resets +seed=8``   0.22      7,382
+``+test=resets +seed=14``  0.20      7,548
+``+test=registers``        0.06      2,924
+``+test=random +seed=1``   0.19      4,339
+``+test=random +seed=2``   0.19      4,224
 =========================  ========  ===============
 
 7.2 Figures
 -----------
 
-The figures of the same run are given below against their goals.
+The figures of the same sign-off run are given below against their goals,
+with the testbench run that printed each one.
 
-============================  ======  =============  ======
-Figure                        Value   Goal           Result
-============================  ======  =============  ======
-hit_rate_permille             1000    At least 1000  Met
-snoop_hit_rate_permille       750     At least 500   Met
-cas_rate_permille             500     Reported
-handoff_core_cycles           10      At most 10     Met
-handoff_stream_rate_permille  1000    At least 1000  Met
-============================  ======  =============  ======
+============================  =========  ======  =============  ======
+Figure                        Run        Value   Goal           Result
+============================  =========  ======  =============  ======
+hit_rate_permille             workload   1000    At least 1000  Met
+snoop_hit_rate_permille       workload   750     At least 500   Met
+cas_rate_permille             workload   500     Reported
+handoff_core_cycles           workload   10      At most 10     Met
+handoff_stream_rate_permille  waiters    1000    At least 1000  Met
+cycles                        workload   13,270  Reported
+============================  =========  ======  =============  ======
 
 handoff_core_cycles sits exactly on its limit, so any added stage on the
 handoff path fails the goal.
@@ -470,48 +491,83 @@ handoff path fails the goal.
 7.3 Coverage and mutants
 ------------------------
 
-The coverage and mutant results of the same run are given below.
+The coverage and mutant results of the same sign-off run are given below. No
+coverage exclusion is used.
 
 ===================================  ===============  ===========  ======
 Item                                 Value            Bar          Result
 ===================================  ===============  ===========  ======
-Line coverage                        100%             90%          Met
+Line coverage                        859 of 859       90%          Met
 Branch coverage                      467 of 468       90%          Met
-Mutants over all modules             27 of 30 caught  26 of 30     Met
-Mutants in control logic             17 of 20 caught  14 of 20     Met
+Mutants over all modules             29 of 30 caught  26 of 30     Met
+Mutants in control logic             19 of 20 caught  14 of 20     Met
 ===================================  ===============  ===========  ======
 
-The bars are met. Six mutants survived that run, and tests were then added
-for four of them: refused opcodes (``+test=registers``), a request one cycle
-behind a release on its line, and fill data for a line without a way at 16
-offsets around a victim copy (``+test=waiters``), and a snoop to a dirty
-victim at 16 offsets while another entry holds a victim copy
-(``+test=protocol``). A later mutant run caught all four. Two survivors remain,
-and no test at the ports can reach them, for the reasons below. Neither is a
-proof of equivalence.
+The branch that is not reached is the else arm of ``if (d2h_data_ready)`` in
+``tracker.v`` (line 470). In the control draw, one mutant (a stuck term of the
+arrival borrow chain in ``atomic_unit.v``) was proved equivalent and replaced.
+Two mutants survived, and no test at the ports can reach them, for the reasons
+below. Neither is a proof of equivalence.
 
 ======================================  =======================================
 Mutant                                  Reason no port-visible test reaches it
 ======================================  =======================================
 Ingress entry reset removed             The queue pointers and count are reset,
 (``request_queue.v``)                   so an entry is read as a request only
-                                        after a push has written it
-``lookup_valid`` reset removed          The flag reloads every cycle from
-(``waiter_manager.v``)                  ``valid_p2``, which is cleared on the
-                                        first reset edge, and rst_core_n lasts
+                                        after a push has written it, and every
+                                        use of the head and second flit is
+                                        qualified by their valids
+``lookup_valid`` reset removed          The flag reloads every cycle from the
+(``waiter_manager.v``)                  P2 queue read, which is 0 from the
+                                        first reset edge on because its stage
+                                        valid is reset, and rst_core_n lasts
                                         at least 16 cycles
 ======================================  =======================================
 
-A split compare-and-swap is also open: ``+test=resets`` with seeds 8 and 14,
-which are not among the committed runs, fails when rst_half_n falls between
-the two flits of a compare-and-swap ("grant with no request waiting"). The port
-guide does not yet say what the stop and the agent do with the first flit in
-that case.
+7.4 Compare-and-swap split by rst_half_n
+----------------------------------------
 
-7.4 Project scripts
+The previous revision of the testbench failed ``+test=resets`` with seeds 8,
+14 and 24 ("grant for tile 11 tag 13 with no request waiting" for seed 8).
+In each case rst_half_n alone fell between the two flits of a
+compare-and-swap. The stop model then sent the whole compare-and-swap again
+after the reset, but the agent had kept the accepted CAS, as the port guide
+(section 3.5) requires. The agent refused the kept CAS with RETRY, because
+its next flit was the repeated CAS, and executed the repeated pair. The stop
+model sent the refused request once more, and its second DONE grant found no
+request waiting. The fault was in the testbench, not in the RTL.
+
+The stop model now keeps the CAS_SWAP that is owed across a reset of
+rst_half_n alone and sends it as its first flit after the reset, once it holds
+a new request credit. A reset that involves rst_core_n still drops it. The
+split is now a directed phase of ``+test=resets``, which counts the splits and
+fails if the planned ones do not happen, and seeds 8 and 14 are committed
+runs. The table below compares the two stop models on the same RTL, both with
+the directed phase.
+
+=========================  ===================  ==============
+Run                        Previous stop model  Corrected stop
+=========================  ===================  ==============
+``+test=resets``           FAIL (split phase)   PASS
+``+test=resets +seed=8``   FAIL                 PASS
+``+test=resets +seed=14``  FAIL                 PASS
+=========================  ===================  ==============
+
+7.5 Seed sweep
+--------------
+
+Outside CI, ``+test=random`` and ``+test=resets`` were run with seeds 1 to
+200 each on the same RTL and the corrected testbench. All 400 runs passed.
+Before the correction, seeds 1 to 30 of both runs gave the three failures of
+``+test=resets`` named in section 7.4 and no other, so the sweep found no
+fault in the RTL. Seed 24 is not committed, because the directed phase covers
+its case and the testbench has twelve runs, which is the limit.
+
+7.6 Project scripts
 -------------------
 
-The results of the scripts on the same RTL are given below.
+The results of the scripts on the RTL of commit 6724edc are given below. They
+were not repeated in this revision.
 
 =============================  =============================  ==================
 Script                         Design                         Bad case
@@ -520,7 +576,7 @@ Script                         Design                         Bad case
 ``scripts/reset_xcheck.sh``    PASS, 5,093 checks             FAIL (exit 1)
 =============================  =============================  ==================
 
-7.5 Not yet run
+7.7 Not yet run
 ---------------
 
 The items below have not been run in this revision, and nothing is claimed for
