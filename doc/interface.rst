@@ -365,7 +365,8 @@ Offset   Name             Type  Reset        Content
 0x024    TRACKER          RO    entries      TRACKER_ENTRIES
 =======  ===============  ====  ===========  =================================
 
-The counters are 32 bits wide, wrap, and count in clk_core. A CAS and its
+The counters are 32 bits wide, wrap, and count in clk_core. An event is
+counted on the second clk_core edge after it occurs. A CAS and its
 CAS_SWAP count as one request. rst_fab_n alone does not reset CTRL, SCRATCH,
 the status bits or the counters.
 

@@ -287,7 +287,8 @@ would have to wait, so nested locks cannot deadlock on a set.
 Each cache slot has a queue, whose head, tail and count are kept in the queue
 table. The waiters are entries of the 512-entry pool, linked from head to
 tail. Queueing a waiter writes its pool entry and the link of the old tail,
-and a handoff reads the head entry. Pool writes enter an eight-entry write
+and a handoff reads the head entry. The pool is read for every head or tail
+lookup, also of an empty queue, whose entry is then not used. Pool writes enter an eight-entry write
 buffer at the end of P4, which drains in cycles in which the pool is not read,
 because a P5 write would otherwise meet the P3 read of the operation issued
 two cycles later. B2 covers the entries that wait in the buffer.
@@ -301,7 +302,9 @@ walk record, and the release controller walks the queue in arrival order, one
 grant a walk step. The walk ends after the saved number of grants. A tile that
 has been released and arrives again therefore joins the next generation
 behind the walk, and is not granted by it. Each step issues like any other
-operation, and S3 pauses the walk while no egress slot is free.
+operation, and S3 pauses the walk while no egress slot is free. A record is
+written in the cycle after its barrier completes, and until then the walk reads
+the line and generation from the completion registers.
 
 3.8 Refusals and errors
 -----------------------
@@ -373,14 +376,18 @@ State              Content
 =================  ============================================================
 Per-line bits      Dirty, waiter and busy for each of the 256 lines, and LRU
                    for each of the 128 sets
-Pool free list     A 512-bit vector that feeds a two-entry prefetch queue. The
-                   pool is full when the queue is empty
+Pool free list     A 512-bit vector, searched as a tree of groups of eight,
+                   that feeds a two-entry prefetch queue. A found entry is
+                   cleared from the vector one cycle later, and the search
+                   leaves it out meanwhile. The pool is full when the queue
+                   is empty
 Tracker entry      Line address, victim line address, cache slot, no-way
                    flag, GO, GO-in-M and data flags, RdOwn, DirtyEvict, sent
                    and write-pull flags, the parked request with 128 bits of
                    operands, the write-pull UQID and the 512-bit line buffer
 Walk records       Four, each with the line, the generation and the queue
-                   count at completion
+                   count at completion, written one cycle after the
+                   completion
 Pool write buffer  Eight pool writes waiting for a cycle without a pool read
 =================  ============================================================
 

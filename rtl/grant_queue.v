@@ -26,21 +26,15 @@ module grant_queue (
   reg [2:0]  write_pointer;
   reg [3:0]  used;
   reg [7:0]  line_match;
-  integer    index;
   integer    slot;
 
   wire [7:0] push_select = push ? (8'd1 << write_pointer) : 8'd0;
   wire [7:0] pop_select  = pop ? (8'd1 << read_pointer) : 8'd0;
   wire [7:0] filled_new  = (filled | push_select) & ~pop_select;
 
-  // Storage
+  // Storage. A slot is read only while it is filled, so it has no reset.
   always @(posedge clk) begin
-    if (!rst_n) begin
-      for (index = 0; index < 8; index = index + 1) begin
-        flit[index] <= 96'd0;
-        line[index] <= 40'd0;
-      end
-    end else if (push) begin
+    if (push) begin
       flit[write_pointer] <= push_flit;
       line[write_pointer] <= push_line;
     end
@@ -60,12 +54,16 @@ module grant_queue (
   end
 
   // Queued grants plus reservations not yet pushed. A push turns a
-  // reservation into a queued grant, so it leaves the sum unchanged.
+  // reservation into a queued grant, so it leaves the sum unchanged. The
+  // reservation is decided late at issue, so it only picks the result.
+  wire [3:0] used_kept     = used - {3'd0, unreserve} - {3'd0, pop};
+  wire [3:0] used_reserved = used_kept + 4'd1;
+
   always @(posedge clk) begin
     if (!rst_n) begin
       used <= 4'd0;
     end else begin
-      used <= used + {3'd0, reserve} - {3'd0, unreserve} - {3'd0, pop};
+      used <= reserve ? used_reserved : used_kept;
     end
   end
 

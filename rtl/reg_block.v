@@ -185,7 +185,30 @@ module reg_block #(
     end
   end
 
-  // Event counters
+  // Event counters. Each event is registered first and counted on the next
+  // core edge, so the increment starts from flops.
+  reg request_seen;
+  reg grant_seen;
+  reg retry_seen;
+  reg snoop_seen;
+  reg fetch_seen;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      request_seen <= 1'b0;
+      grant_seen   <= 1'b0;
+      retry_seen   <= 1'b0;
+      snoop_seen   <= 1'b0;
+      fetch_seen   <= 1'b0;
+    end else begin
+      request_seen <= ev_request;
+      grant_seen   <= gnt_sent;
+      retry_seen   <= ev_retry;
+      snoop_seen   <= ev_snoop;
+      fetch_seen   <= ev_fetch;
+    end
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       requests <= 32'd0;
@@ -194,19 +217,19 @@ module reg_block #(
       snoops   <= 32'd0;
       fetches  <= 32'd0;
     end else begin
-      if (ev_request) begin
+      if (request_seen) begin
         requests <= requests + 32'd1;
       end
-      if (gnt_sent) begin
+      if (grant_seen) begin
         grants <= grants + 32'd1;
       end
-      if (ev_retry) begin
+      if (retry_seen) begin
         retries <= retries + 32'd1;
       end
-      if (ev_snoop) begin
+      if (snoop_seen) begin
         snoops <= snoops + 32'd1;
       end
-      if (ev_fetch) begin
+      if (fetch_seen) begin
         fetches <= fetches + 32'd1;
       end
     end

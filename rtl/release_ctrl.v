@@ -89,9 +89,45 @@ module release_ctrl (
   reg  [2:0]  record_count;
   wire        push;
   wire        pop;
+  wire        head_last;
 
-  assign push = complete & has_waiters;
-  assign pop  = walk_end | (walk_step & (record_remaining[read_pointer] == 10'd1));
+  assign push      = complete & has_waiters;
+  assign head_last = (record_remaining[read_pointer] == 10'd1);
+  assign pop       = walk_end | (walk_step & head_last);
+
+  // A completion is written into its record one cycle late, from registers
+  // loaded on every cycle, so the late barrier compare does not drive the
+  // record enables. Until then the walk reads the pending record directly.
+  reg         push_pending;
+  reg  [39:0] pending_line;
+  reg  [31:0] pending_generation;
+  reg  [9:0]  pending_remaining;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      push_pending <= 1'b0;
+    end else begin
+      push_pending <= push;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    pending_line       <= complete_line;
+    pending_generation <= complete_generation;
+    pending_remaining  <= queue_count;
+  end
+
+  // A step that leaves its record open counts down one cycle late. The next
+  // step on that record reaches P3 three cycles later at the earliest.
+  reg step_pending;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      step_pending <= 1'b0;
+    end else begin
+      step_pending <= walk_step & !head_last;
+    end
+  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -99,30 +135,33 @@ module release_ctrl (
       write_pointer <= 2'd0;
       record_count  <= 3'd0;
     end else begin
-      if (push) begin
+      if (push_pending) begin
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      record_count <= record_count + {2'b0, push} - {2'b0, pop};
+      record_count <= record_count + {2'b0, push_pending} - {2'b0, pop};
     end
   end
 
   always @(posedge core_clk) begin
-    if (push) begin
-      record_line[write_pointer]       <= complete_line;
-      record_generation[write_pointer] <= complete_generation;
-      record_remaining[write_pointer]  <= queue_count;
+    if (push_pending) begin
+      record_line[write_pointer]       <= pending_line;
+      record_generation[write_pointer] <= pending_generation;
+      record_remaining[write_pointer]  <= pending_remaining;
     end
-    if (walk_step) begin
+    if (step_pending) begin
       record_remaining[read_pointer] <= record_remaining[read_pointer] - 10'd1;
     end
   end
 
-  assign walk_valid      = (record_count != 3'd0);
-  assign walk_line       = record_line[read_pointer];
-  assign walk_generation = record_generation[read_pointer];
-  assign walk_room       = 3'd4 - record_count;
+  wire head_pending;
+
+  assign head_pending    = (record_count == 3'd0);
+  assign walk_valid      = !head_pending | push_pending;
+  assign walk_line       = head_pending ? pending_line : record_line[read_pointer];
+  assign walk_generation = head_pending ? pending_generation : record_generation[read_pointer];
+  assign walk_room       = 3'd4 - record_count - {2'b0, push_pending};
 
 endmodule

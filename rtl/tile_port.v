@@ -80,7 +80,7 @@ module tile_port (
   // ---------------------------------------------------------------------------
 
   wire       request_push = half_rose & capture_valid;
-  wire [3:0] request_count_next;
+  wire [3:0] request_free_next;
   reg  [3:0] free_slots;
 
   request_queue u_request_queue (
@@ -94,14 +94,14 @@ module tile_port (
     .head_flit    (req_flit),
     .second_valid (req_second_valid),
     .second_flit  (req_second_flit),
-    .count_next   (request_count_next)
+    .free_next    (request_free_next)
   );
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       free_slots <= 4'd0;
     end else if (!half_edge) begin
-      free_slots <= accept ? 4'd8 - request_count_next : 4'd0;
+      free_slots <= accept ? request_free_next : 4'd0;
     end
   end
 
@@ -170,11 +170,10 @@ module tile_port (
     end
   end
 
-  // A popped grant stays guarded until the stop has sampled it.
+  // A popped grant stays guarded until the stop has sampled it. The line is
+  // compared only while grant_valid is set, so it needs no reset.
   always @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      sent_line <= 40'd0;
-    end else if (grant_pop) begin
+    if (grant_pop) begin
       sent_line <= head_line;
     end
   end

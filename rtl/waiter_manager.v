@@ -121,8 +121,18 @@ module waiter_manager (
   wire [8:0]  queue_head;
   wire [8:0]  queue_tail;
 
-  assign forward_step   = step_valid & (step_slot == lookup_slot);
-  assign forward_update = update_valid & (update_slot == lookup_slot);
+  // The slot compares are made against the P2 slot one cycle ahead, so the
+  // forward selects come from flops when the macro's row arrives.
+  reg match_step;
+  reg match_update;
+
+  always @(posedge core_clk) begin
+    match_step   <= (queue_lookup_slot == lookup_slot);
+    match_update <= (queue_lookup_slot == step_slot);
+  end
+
+  assign forward_step   = step_valid & match_step;
+  assign forward_update = update_valid & match_update;
   assign queue_row      = forward_step   ? step_row :
                           forward_update ? update_row :
                                            queue_read_data[27:0];
@@ -136,68 +146,121 @@ module waiter_manager (
 
   // Two free entries wait in a short queue filled from the vector by
   // registered state alone, so an enqueue decided late in P3 only takes the
-  // head and never reaches the vector or its priority encoder.
+  // head and never reaches the vector or its search.
   reg  [511:0] free;
   reg  [8:0]   ready_entry [0:1];
   reg  [1:0]   ready_count;
+  reg          refilled;
   wire         allocate;
   wire         refill;
   wire         release_entry;
 
-  // 512-bit first-set search in two levels of 32 groups
-  wire [31:0]  group_any;
-  wire [3:0]   group_first [0:31];
-  reg  [4:0]   first_group;
-  wire [8:0]   first_free;
+  // An entry found by the search is cleared from the vector one cycle later,
+  // from ready_entry[1], which every refill loads. The search leaves it out
+  // meanwhile, so the 512 vector flops never wait for the search.
+  wire [7:0]   taken_low;
+  wire [7:0]   taken_middle;
+  wire [7:0]   taken_high;
+  wire [511:0] available;
+  wire [511:0] released;
 
-  genvar group;
+  assign taken_low    = refilled ? (8'd1 << ready_entry[1][2:0]) : 8'd0;
+  assign taken_middle = 8'd1 << ready_entry[1][5:3];
+  assign taken_high   = 8'd1 << ready_entry[1][8:6];
+
+  genvar entry;
+
   generate
-    for (group = 0; group < 32; group = group + 1) begin : g_group
-      reg [3:0] first;
-      integer   bit_index;
-
-      assign group_any[group]   = |free[16*group+15:16*group];
-      assign group_first[group] = first;
-
-      always @(*) begin
-        first = 4'd0;
-        for (bit_index = 15; bit_index >= 0; bit_index = bit_index - 1) begin
-          if (free[16*group+bit_index]) begin
-            first = bit_index[3:0];
-          end
-        end
-      end
+    for (entry = 0; entry < 512; entry = entry + 1) begin : g_entry
+      assign available[entry] = free[entry] & !(taken_high[entry/64] & taken_middle[(entry/8)%8] & taken_low[entry%8]);
+      assign released[entry]  = release_entry & (step_head == entry);
     end
   endgenerate
 
-  integer group_index;
+  // Lowest set bit of eight, one-hot
+  function [7:0] first_of_eight;
+    input [7:0] bits;
+    integer     position;
+    begin
+      for (position = 0; position < 8; position = position + 1) begin
+        first_of_eight[position] = bits[position] & ((bits & ((8'd1 << position) - 8'd1)) == 8'd0);
+      end
+    end
+  endfunction
+
+  // Index of a one-hot byte
+  function [2:0] encode_eight;
+    input [7:0] select;
+    begin
+      encode_eight[0] = select[1] | select[3] | select[5] | select[7];
+      encode_eight[1] = select[2] | select[3] | select[6] | select[7];
+      encode_eight[2] = select[4] | select[5] | select[6] | select[7];
+    end
+  endfunction
+
+  // First-set search as a tree of eight blocks of eight octets, so the depth
+  // grows with the log of the pool size and not with the pool size.
+  wire [63:0] octet_any;
+  wire [7:0]  block_any;
+  wire [7:0]  block_select;
+  wire [63:0] octet_select;
+  wire [2:0]  block_middle [0:7];
+  wire [2:0]  block_low    [0:7];
+  reg  [8:0]  first_free;
+
+  genvar octet;
+  genvar block;
+  genvar member;
+
+  generate
+    for (octet = 0; octet < 64; octet = octet + 1) begin : g_octet
+      assign octet_any[octet] = |available[8*octet+7:8*octet];
+    end
+
+    for (block = 0; block < 8; block = block + 1) begin : g_block
+      wire [2:0] octet_low [0:7];
+      wire [2:0] low_index;
+
+      assign block_any[block]                = |octet_any[8*block+7:8*block];
+      assign octet_select[8*block+7:8*block] = first_of_eight(octet_any[8*block+7:8*block]);
+      assign block_middle[block]             = encode_eight(octet_select[8*block+7:8*block]);
+      assign block_low[block]                = low_index;
+
+      for (member = 0; member < 8; member = member + 1) begin : g_member
+        assign octet_low[member] = {3{octet_select[8*block+member]}} &
+                                   encode_eight(first_of_eight(available[64*block+8*member+7:64*block+8*member]));
+      end
+
+      assign low_index = octet_low[0] | octet_low[1] | octet_low[2] | octet_low[3] |
+                         octet_low[4] | octet_low[5] | octet_low[6] | octet_low[7];
+    end
+  endgenerate
+
+  assign block_select = first_of_eight(block_any);
+
+  integer block_index;
 
   always @(*) begin
-    first_group = 5'd0;
-    for (group_index = 31; group_index >= 0; group_index = group_index - 1) begin
-      if (group_any[group_index]) begin
-        first_group = group_index[4:0];
-      end
+    first_free[8:6] = encode_eight(block_select);
+    first_free[5:0] = 6'd0;
+    for (block_index = 0; block_index < 8; block_index = block_index + 1) begin
+      first_free[5:0] = first_free[5:0] | ({6{block_select[block_index]}} & {block_middle[block_index], block_low[block_index]});
     end
   end
 
-  assign first_free    = {first_group, group_first[first_group]};
   assign allocate      = enqueue;
-  assign refill        = (ready_count != 2'd2) & (|group_any);
+  assign refill        = (ready_count != 2'd2) & (|block_any);
   assign release_entry = step_valid & step_dequeue;
   assign pool_full     = (ready_count == 2'd0);
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       free        <= {512{1'b1}};
+      refilled    <= 1'b0;
       ready_count <= 2'd0;
     end else begin
-      if (refill) begin
-        free[first_free] <= 1'b0;
-      end
-      if (release_entry) begin
-        free[step_head] <= 1'b1;
-      end
+      free        <= available | released;
+      refilled    <= refill;
       ready_count <= ready_count + {1'b0, refill} - {1'b0, allocate};
     end
   end
@@ -218,10 +281,13 @@ module waiter_manager (
   // P3 to P4 step register and pool read
   // ===========================================================================
 
+  // The pool is read for every head or tail lookup, also of an empty queue
+  // whose entry goes unused, so that the macro address and the drain choice
+  // do not wait for the count.
   wire       pool_read;
   wire [8:0] pool_read_address;
 
-  assign pool_read         = (pool_read_head | pool_read_tail) & (queue_count != 10'd0);
+  assign pool_read         = pool_read_head | pool_read_tail;
   assign pool_read_address = pool_read_head ? queue_head : queue_tail;
 
   always @(posedge core_clk) begin
@@ -251,6 +317,7 @@ module waiter_manager (
   // Pool writes wait here and drain into a macro in a cycle when that macro
   // is not read, so a read in P3 never waits for a write. Entry 0 is oldest.
   reg  [BUFFER_DEPTH-1:0] buffer_valid;
+  reg  [BUFFER_DEPTH-1:0] buffer_match;
   reg  [8:0]              buffer_address [0:BUFFER_DEPTH-1];
   reg  [31:0]             buffer_data    [0:BUFFER_DEPTH-1];
   reg  [3:0]              buffer_count;
@@ -271,12 +338,48 @@ module waiter_manager (
   assign push_count    = (step_valid & step_enqueue) ? (push_link ? 2'd2 : 2'd1) : 2'd0;
   assign pool_room     = BUFFER_DEPTH[3:0] - buffer_count;
 
-  wire [3:0] kept_count;
-  wire [3:0] pushed_count;
+  // Both outcomes of the drain are formed from registered state, and the
+  // drain, which waits for the P3 pool address, only picks one.
+  wire [3:0] held_count;
+  wire [3:0] drained_count;
 
-  assign kept_count   = buffer_count - {3'b0, drain};
-  assign pushed_count = kept_count + {2'b0, push_count};
+  assign held_count    = buffer_count + {2'b0, push_count};
+  assign drained_count = held_count - 4'd1;
 
+  reg [8:0]  next_address [0:BUFFER_DEPTH-1];
+  reg [31:0] next_data    [0:BUFFER_DEPTH-1];
+
+  integer slot;
+
+  always @(*) begin
+    for (slot = 0; slot < BUFFER_DEPTH; slot = slot + 1) begin
+      next_address[slot] = buffer_address[slot];
+      next_data[slot]    = buffer_data[slot];
+      if (drain) begin
+        if (slot + 1 < buffer_count) begin
+          next_address[slot] = buffer_address[(slot + 1) % BUFFER_DEPTH];
+          next_data[slot]    = buffer_data[(slot + 1) % BUFFER_DEPTH];
+        end else if (slot + 1 == buffer_count) begin
+          next_address[slot] = push_address0;
+          next_data[slot]    = push_data0;
+        end else if (slot == buffer_count) begin
+          next_address[slot] = push_address1;
+          next_data[slot]    = push_data1;
+        end
+      end else begin
+        if (slot == buffer_count) begin
+          next_address[slot] = push_address0;
+          next_data[slot]    = push_data0;
+        end else if (slot == buffer_count + 1) begin
+          next_address[slot] = push_address1;
+          next_data[slot]    = push_data1;
+        end
+      end
+    end
+  end
+
+  // buffer_match marks the entries that hold the address read in P3, for the
+  // P4 forward below, so that P4 does not compare addresses again.
   integer valid_index;
 
   always @(posedge core_clk) begin
@@ -285,28 +388,19 @@ module waiter_manager (
       buffer_count <= 4'd0;
     end else begin
       for (valid_index = 0; valid_index < BUFFER_DEPTH; valid_index = valid_index + 1) begin
-        buffer_valid[valid_index] <= (valid_index < pushed_count);
+        buffer_valid[valid_index] <= drain ? (valid_index < drained_count) : (valid_index < held_count);
       end
-      buffer_count <= pushed_count;
+      buffer_count <= drain ? drained_count : held_count;
     end
   end
 
-  integer shift_index;
+  integer write_index;
 
   always @(posedge core_clk) begin
-    for (shift_index = 0; shift_index < BUFFER_DEPTH; shift_index = shift_index + 1) begin
-      if (shift_index < kept_count) begin
-        if (drain) begin
-          buffer_address[shift_index] <= buffer_address[(shift_index + 1) % BUFFER_DEPTH];
-          buffer_data[shift_index]    <= buffer_data[(shift_index + 1) % BUFFER_DEPTH];
-        end
-      end else if (shift_index[3:0] == kept_count) begin
-        buffer_address[shift_index] <= push_address0;
-        buffer_data[shift_index]    <= push_data0;
-      end else if (shift_index[3:0] == kept_count + 4'd1) begin
-        buffer_address[shift_index] <= push_address1;
-        buffer_data[shift_index]    <= push_data1;
-      end
+    for (write_index = 0; write_index < BUFFER_DEPTH; write_index = write_index + 1) begin
+      buffer_address[write_index] <= next_address[write_index];
+      buffer_data[write_index]    <= next_data[write_index];
+      buffer_match[write_index]   <= (next_address[write_index] == pool_read_address);
     end
   end
 
@@ -315,6 +409,7 @@ module waiter_manager (
   // ===========================================================================
 
   wire        drain_macro;
+  wire [1:0]  pool_select;
   wire [1:0]  pool_enable;
   wire [1:0]  pool_write;
   wire [7:0]  pool_address0;
@@ -322,14 +417,16 @@ module waiter_manager (
   wire [31:0] pool_read_data0;
   wire [31:0] pool_read_data1;
 
-  assign drain_macro   = buffer_address[0][8];
-  assign drain         = buffer_valid[0] & !(pool_read & (pool_read_address[8] == drain_macro));
-  assign pool_write[0] = drain & !drain_macro;
-  assign pool_write[1] = drain & drain_macro;
-  assign pool_enable[0] = pool_write[0] | (pool_read & !pool_read_address[8]);
-  assign pool_enable[1] = pool_write[1] | (pool_read & pool_read_address[8]);
-  assign pool_address0 = pool_write[0] ? buffer_address[0][7:0] : pool_read_address[7:0];
-  assign pool_address1 = pool_write[1] ? buffer_address[0][7:0] : pool_read_address[7:0];
+  assign drain_macro    = buffer_address[0][8];
+  assign pool_select[0] = pool_read & !pool_read_address[8];
+  assign pool_select[1] = pool_read & pool_read_address[8];
+  assign drain          = buffer_valid[0] & !pool_select[drain_macro];
+  assign pool_write[0]  = drain & !drain_macro;
+  assign pool_write[1]  = drain & drain_macro;
+  assign pool_enable[0] = pool_write[0] | pool_select[0];
+  assign pool_enable[1] = pool_write[1] | pool_select[1];
+  assign pool_address0  = pool_select[0] ? pool_read_address[7:0] : buffer_address[0][7:0];
+  assign pool_address1  = pool_select[1] ? pool_read_address[7:0] : buffer_address[0][7:0];
 
   sram_256x32 u_pool0 (
     .clk         (core_clk),
@@ -356,19 +453,26 @@ module waiter_manager (
   // ===========================================================================
 
   // The newest buffered write to the entry replaces the macro's old word.
-  reg [31:0] buffered_entry;
-  reg        buffered_hit;
+  wire [BUFFER_DEPTH-1:0] buffered_match;
+  reg  [BUFFER_DEPTH-1:0] buffered_newest;
+  reg  [31:0]             buffered_entry;
+  wire                    buffered_hit;
+  reg                     newer;
 
   integer search_index;
 
+  assign buffered_match = buffer_valid & buffer_match;
+  assign buffered_hit   = |buffered_match;
+
   always @(*) begin
+    newer = 1'b0;
+    for (search_index = BUFFER_DEPTH - 1; search_index >= 0; search_index = search_index - 1) begin
+      buffered_newest[search_index] = buffered_match[search_index] & !newer;
+      newer                         = newer | buffered_match[search_index];
+    end
     buffered_entry = 32'b0;
-    buffered_hit   = 1'b0;
     for (search_index = 0; search_index < BUFFER_DEPTH; search_index = search_index + 1) begin
-      if (buffer_valid[search_index] & (buffer_address[search_index] == step_pool_address)) begin
-        buffered_entry = buffer_data[search_index];
-        buffered_hit   = 1'b1;
-      end
+      buffered_entry = buffered_entry | ({32{buffered_newest[search_index]}} & buffer_data[search_index]);
     end
   end
 
