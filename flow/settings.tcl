@@ -16,9 +16,11 @@ set design(core_period_ps)   1176
 # Libraries
 # =============================================================================
 
-# The first threshold flavour gives the flops and the clock cells.
-set libs(vt)                 {R L}
-set libs(synth_vt)           {R}
+# The first threshold flavour gives the flops and the clock cells. Synthesis
+# maps to LVT alone, and placement and repair may also take RVT and SLVT.
+# With RVT alone the logic missed clk_core by 460 ps after placement.
+set libs(vt)                 {L R SL}
+set libs(synth_vt)           {L}
 set libs(corners)            {SS FF TT}
 set libs(timing_corner)      SS
 set libs(macros)             {fakeram7_128x64 fakeram_256x128 fakeram7_256x34 fakeram7_256x32}
