@@ -119,6 +119,10 @@ P4     Grant      Pool entry taken, grant or host message pushed, unused
 P5     Write      Data bank, tag and queue table written
 =====  =========  =============================================================
 
+At issue, the fields that P1 does not use are registered for each source and
+chosen by the P1 kind on the way to P2. A handoff grant's result is cleared in
+P4.
+
 The data banks have no write mask, so a bank write replaces a whole 128-bit
 row (words 2k and 2k+1 of bank k), and the row is the unit of every data
 hazard. The tag macros are written only by fills, evictions, snoops and the
@@ -234,16 +238,19 @@ has left P5 but not the port, which S2 no longer protects.
 
 The forwarded row runs through the 64-bit add of the atomic unit to the new
 row within P3. This is the longest logic path, and it stays in one cycle so
-that dependent atomics issue back to back. The 64-bit adder and the barrier
-compare are written as explicit Kogge-Stone trees, because a plain ``+`` maps
-to a carry chain of about 1.9 ns.
+that dependent atomics issue back to back. The old word is picked in one level
+from the bank word, the rows pending in P4 and P5 and the line-buffer row. The
+64-bit adder and the increments are written as explicit Kogge-Stone trees,
+because a plain ``+`` maps to a carry chain of about 1.9 ns. The barrier test
+compares the arrival count with N - 1, which is formed in P2.
 
-.. note::
-
-   The synthesis estimate before placement gives about 1.35 ns on this path,
-   on top of the bank macro's 240 ps clock to data, against the budgets of
-   section 11.2. The path is not yet closed, and placed timing at SS has not
-   been run in this revision.
+Each update of the busy, LRU, dirty and waiter flops is held in a register for
+one cycle and written from there. The set is read in P1 and registered, and the
+update held in P2 is laid over the registered value, and over the victim's
+dirty bit in P3, so every read sees every earlier update. The B3 compares
+against the tag state, allocations and victims in P3 to P5 are made one cycle
+ahead, against the operation then in P1, and registered. No stall or bypass is
+added by either.
 
 3.5 Misses, fills and victims
 -----------------------------

@@ -77,6 +77,7 @@ module agent_pipeline (
   output wire [7:0]   exec_slot,
   output wire [7:0]   exec_next_slot,
   output wire [1:0]   exec_next_bank,
+  output wire [15:0]  exec_next_count,
   output wire [3:0]   exec_opcode,
   output wire [5:0]   exec_tile,
   output wire [2:0]   exec_word,
@@ -228,15 +229,9 @@ module agent_pipeline (
   reg         valid_p1;
   reg [2:0]   kind_p1;
   reg [3:0]   opcode_p1;
-  reg [5:0]   tile_p1;
-  reg [5:0]   tag_p1;
-  reg [2:0]   word_p1;
   reg [39:0]  line_p1;
-  reg [63:0]  operand_p1;
-  reg [63:0]  swap_p1;
   reg         refuse_p1;
   reg [4:0]   entry_p1;
-  reg [7:0]   slot_p1;
   reg         noway_p1;
   reg         dirty_p1;
   reg         parked_p1;
@@ -314,6 +309,7 @@ module agent_pipeline (
   reg         grant_p4;
   reg         retry_p4;
   reg         waiter_grant_p4;
+  reg         handoff_p4;
   reg [63:0]  result_p4;
   reg         alloc_p4;
   reg [4:0]   alloc_entry_p4;
@@ -551,46 +547,70 @@ module agent_pipeline (
   // P0 to P1
   // ===========================================================================
 
-  // The snoop UQID and the walk generation travel in the operand field.
-  reg [2:0]  kind_p0;
-  reg [3:0]  opcode_p0;
-  reg [5:0]  tile_p0;
-  reg [5:0]  tag_p0;
-  reg [2:0]  word_p0;
-  reg [39:0] line_p0;
-  reg [63:0] operand_p0;
-  reg [63:0] swap_p0;
+  // The other sources are chosen first and the replay last, because
+  // replay_ready settles late behind the tracker's replay fields. The fields
+  // matter only when an operation issues, and then replay_ready selects
+  // exactly as issue_replay does.
+  reg [2:0]  kind_other;
+  reg [39:0] line_other;
 
   always @(*) begin
-    kind_p0    = `GF_KIND_TILE;
-    opcode_p0  = tile_opcode;
-    tile_p0    = req_flit[`GF_REQ_TILE];
-    tag_p0     = req_flit[`GF_REQ_TAG];
-    word_p0    = tile_lock_word ? 3'd0 : req_flit[`GF_REQ_WORD];
-    line_p0    = tile_line;
-    operand_p0 = req_flit[`GF_REQ_OPERAND];
-    swap_p0    = req_second_flit[`GF_REQ_OPERAND];
-    if (issue_replay) begin
-      kind_p0    = `GF_KIND_REPLAY;
-      opcode_p0  = replay_opcode;
-      tile_p0    = replay_tile;
-      tag_p0     = replay_tag;
-      word_p0    = replay_word;
-      line_p0    = replay_line;
-      operand_p0 = replay_operand;
-      swap_p0    = replay_swap;
-    end else if (issue_fill) begin
-      kind_p0    = `GF_KIND_FILL;
-      line_p0    = fill_line;
-    end else if (issue_snoop) begin
-      kind_p0    = `GF_KIND_SNOOP;
-      line_p0    = h2d_req_addr;
-      operand_p0 = {52'b0, h2d_req_uqid};
-    end else if (issue_walk) begin
-      kind_p0    = `GF_KIND_WALK;
-      line_p0    = walk_line;
-      operand_p0 = {32'b0, walk_generation};
+    kind_other = `GF_KIND_TILE;
+    line_other = tile_line;
+    if (fill_ready) begin
+      kind_other = `GF_KIND_FILL;
+      line_other = fill_line;
+    end else if (snoop_ready) begin
+      kind_other = `GF_KIND_SNOOP;
+      line_other = h2d_req_addr;
+    end else if (walk_ready) begin
+      kind_other = `GF_KIND_WALK;
+      line_other = walk_line;
     end
+  end
+
+  wire [2:0]  kind_p0;
+  wire [3:0]  opcode_p0;
+  wire [39:0] line_p0;
+
+  assign kind_p0   = replay_ready ? `GF_KIND_REPLAY : kind_other;
+  assign opcode_p0 = replay_ready ? replay_opcode : tile_opcode;
+  assign line_p0   = replay_ready ? replay_line : line_other;
+
+  // Fields that P1 does not use are held for every source and chosen by the
+  // P1 kind on the way to P2, so that the late issue choice drives only the
+  // fields that P1 needs. The snoop UQID and the walk generation travel in
+  // the operand field.
+  reg [5:0]  replay_tile_p1;
+  reg [5:0]  replay_tag_p1;
+  reg [2:0]  replay_word_p1;
+  reg [63:0] replay_operand_p1;
+  reg [63:0] replay_swap_p1;
+  reg [7:0]  replay_slot_p1;
+  reg [5:0]  other_tile_p1;
+  reg [5:0]  other_tag_p1;
+  reg [2:0]  other_word_p1;
+  reg [63:0] other_operand_p1;
+  reg [63:0] other_swap_p1;
+  reg [11:0] snoop_uqid_p1;
+  reg [31:0] walk_generation_p1;
+  reg [7:0]  fill_slot_p1;
+
+  always @(posedge core_clk) begin
+    replay_tile_p1     <= replay_tile;
+    replay_tag_p1      <= replay_tag;
+    replay_word_p1     <= replay_word;
+    replay_operand_p1  <= replay_operand;
+    replay_swap_p1     <= replay_swap;
+    replay_slot_p1     <= replay_slot;
+    other_tile_p1      <= req_flit[`GF_REQ_TILE];
+    other_tag_p1       <= req_flit[`GF_REQ_TAG];
+    other_word_p1      <= tile_lock_word ? 3'd0 : req_flit[`GF_REQ_WORD];
+    other_operand_p1   <= req_flit[`GF_REQ_OPERAND];
+    other_swap_p1      <= req_second_flit[`GF_REQ_OPERAND];
+    snoop_uqid_p1      <= h2d_req_uqid;
+    walk_generation_p1 <= walk_generation;
+    fill_slot_p1       <= fill_slot;
   end
 
   always @(posedge core_clk) begin
@@ -604,18 +624,12 @@ module agent_pipeline (
   always @(posedge core_clk) begin
     kind_p1       <= kind_p0;
     opcode_p1     <= opcode_p0;
-    tile_p1       <= tile_p0;
-    tag_p1        <= tag_p0;
-    word_p1       <= word_p0;
     line_p1       <= line_p0;
-    operand_p1    <= operand_p0;
-    swap_p1       <= swap_p0;
     refuse_p1     <= issue_tile & tile_refuse;
     entry_p1      <= replay_entry;
-    slot_p1       <= issue_replay ? replay_slot : fill_slot;
-    noway_p1      <= issue_replay & replay_noway;
+    noway_p1      <= replay_noway;
     dirty_p1      <= replay_dirty;
-    parked_p1     <= issue_replay & replay_parked;
+    parked_p1     <= replay_parked;
     reserved_p1   <= gnt_reserve;
     queue_op_p1   <= (issue_tile & tile_queue_op) | (issue_replay & replay_queue_op) | issue_walk;
     enqueue_op_p1 <= (issue_tile & tile_enqueue_op) | (issue_replay & replay_enqueue_op);
@@ -634,6 +648,46 @@ module agent_pipeline (
   assign tag_read          = valid_p1 & kind_reads_tag_p1;
   assign tag_read_set      = line_p1[6:0];
   assign match_line        = line_p1;
+  assign state_set         = line_p1[6:0];
+
+  // Compares against the operations that will be in P3 to P5 when this one
+  // is in P2, made a cycle early so that P2 takes them from flops.
+  wire [6:0]  op_set_p2;
+  wire [39:0] victim_line_p2;
+  wire        victim_same_next;
+  wire        tag_next_p3;
+  wire        tag_next_p4;
+  wire        tag_next_p5;
+
+  assign tag_next_p3 = (line_p3[39:7] == line_p1[39:7]);
+  assign tag_next_p4 = (line_p4[39:7] == line_p1[39:7]);
+  assign tag_next_p5 = (line_p5[39:7] == line_p1[39:7]);
+
+  reg        tag_same_p3;
+  reg        tag_same_p4;
+  reg        tag_same_p5;
+  reg        slot_set_same_p3;
+  reg [1:0]  tag_from_p4;
+  reg [1:0]  tag_from_p5;
+  reg        line_set_same_p3;
+  reg        line_set_same_p4;
+  reg        victim_same_p3;
+  reg        victim_same_p4;
+
+  always @(posedge core_clk) begin
+    tag_same_p3      <= (line_p2[39:7] == line_p1[39:7]);
+    tag_same_p4      <= tag_next_p3;
+    tag_same_p5      <= tag_next_p4;
+    slot_set_same_p3 <= (op_set_p2 == line_p1[6:0]);
+    tag_from_p4[0]   <= valid_p3 & tag_write_p3 & (slot_p3 == {1'b0, line_p1[6:0]});
+    tag_from_p4[1]   <= valid_p3 & tag_write_p3 & (slot_p3 == {1'b1, line_p1[6:0]});
+    tag_from_p5[0]   <= valid_p4 & tag_write_p4 & (slot_p4 == {1'b0, line_p1[6:0]});
+    tag_from_p5[1]   <= valid_p4 & tag_write_p4 & (slot_p4 == {1'b1, line_p1[6:0]});
+    line_set_same_p3 <= (line_p2[6:0] == line_p1[6:0]);
+    line_set_same_p4 <= (line_p3[6:0] == line_p1[6:0]);
+    victim_same_p3   <= victim_same_next;
+    victim_same_p4   <= (victim_line_p3 == line_p1);
+  end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -643,18 +697,32 @@ module agent_pipeline (
     end
   end
 
+  wire        replay_p1;
+  reg  [63:0] operand_next_p1;
+
+  assign replay_p1 = (kind_p1 == `GF_KIND_REPLAY);
+
+  always @(*) begin
+    case (kind_p1)
+      `GF_KIND_REPLAY: operand_next_p1 = replay_operand_p1;
+      `GF_KIND_SNOOP:  operand_next_p1 = {52'b0, snoop_uqid_p1};
+      `GF_KIND_WALK:   operand_next_p1 = {32'b0, walk_generation_p1};
+      default:         operand_next_p1 = other_operand_p1;
+    endcase
+  end
+
   always @(posedge core_clk) begin
     kind_p2         <= kind_p1;
     opcode_p2       <= opcode_p1;
-    tile_p2         <= tile_p1;
-    tag_p2          <= tag_p1;
-    word_p2         <= word_p1;
+    tile_p2         <= replay_p1 ? replay_tile_p1 : other_tile_p1;
+    tag_p2          <= replay_p1 ? replay_tag_p1 : other_tag_p1;
+    word_p2         <= replay_p1 ? replay_word_p1 : other_word_p1;
     line_p2         <= line_p1;
-    operand_p2      <= operand_p1;
-    swap_p2         <= swap_p1;
+    operand_p2      <= operand_next_p1;
+    swap_p2         <= replay_p1 ? replay_swap_p1 : other_swap_p1;
     refuse_p2       <= refuse_p1;
     entry_p2        <= entry_p1;
-    slot_p2         <= slot_p1;
+    slot_p2         <= replay_p1 ? replay_slot_p1 : fill_slot_p1;
     noway_p2        <= noway_p1;
     dirty_p2        <= dirty_p1;
     parked_p2       <= parked_p1;
@@ -676,13 +744,13 @@ module agent_pipeline (
 
   assign set_p2         = line_p2[6:0];
   assign address_tag_p2 = line_p2[39:7];
-  assign state_set      = set_p2;
 
   // The compare takes the tag state that P3 to P5 will write on this set, so
   // a request behind a snoop or a fill sees the line as that write leaves it.
   wire [1:0]  tag_valid_p2;
   wire [32:0] tag_address_p2 [0:1];
   wire [1:0]  tag_match_p2;
+  wire [1:0]  tag_next_p2;
   wire [1:0]  waiter_p2;
   wire [1:0]  hit_way_p2;
   wire [1:0]  refetch_way_p2;
@@ -696,10 +764,15 @@ module agent_pipeline (
       wire        from_p4;
       wire        from_p5;
 
-      assign macro_tag = (way == 0) ? tag_read_data0 : tag_read_data1;
-      assign from_p3   = valid_p3 & tag_write_p3 & (slot_p3 == {way[0], set_p2});
-      assign from_p4   = valid_p4 & tag_write_p4 & (slot_p4 == {way[0], set_p2});
-      assign from_p5   = valid_p5 & tag_write_p5 & (slot_p5 == {way[0], set_p2});
+      wire        macro_match;
+      wire        macro_next;
+
+      assign macro_tag   = (way == 0) ? tag_read_data0 : tag_read_data1;
+      assign macro_match = (macro_tag[`GF_TAG_ADDR] == address_tag_p2);
+      assign macro_next  = (macro_tag[`GF_TAG_ADDR] == line_p1[39:7]);
+      assign from_p3     = valid_p3 & tag_write_p3 & slot_set_same_p3 & (slot_p3[7] == way[0]);
+      assign from_p4     = tag_from_p4[way];
+      assign from_p5     = tag_from_p5[way];
 
       assign tag_valid_p2[way]   = from_p3 ? tag_valid_p3 :
                                    from_p4 ? tag_valid_p4 :
@@ -712,9 +785,18 @@ module agent_pipeline (
 
       // A queue operation in P3 updates the waiter flop only at its end.
       assign waiter_p2[way]      = state_waiter[way] |
-                                   (valid_p3 & queue_write_p3 & (slot_p3 == {way[0], set_p2}));
+                                   (valid_p3 & queue_write_p3 & slot_set_same_p3 & (slot_p3[7] == way[0]));
 
-      assign tag_match_p2[way]   = (tag_address_p2[way] == address_tag_p2);
+      assign tag_match_p2[way]   = from_p3 ? tag_same_p3 :
+                                   from_p4 ? tag_same_p4 :
+                                   from_p5 ? tag_same_p5 :
+                                             macro_match;
+
+      // this way's tag against the next operation's line, for the victim
+      assign tag_next_p2[way]    = from_p3 ? tag_next_p3 :
+                                   from_p4 ? tag_next_p4 :
+                                   from_p5 ? tag_next_p5 :
+                                             macro_next;
       assign hit_way_p2[way]     = tag_match_p2[way] & tag_valid_p2[way] & !state_busy[way];
       assign refetch_way_p2[way] = tag_match_p2[way] & !tag_valid_p2[way] & waiter_p2[way] & !state_busy[way];
       assign free_way_p2[way]    = !state_busy[way] & !waiter_p2[way];
@@ -758,11 +840,11 @@ module agent_pipeline (
   wire victim_from_p3;
   wire victim_from_p4;
 
-  assign victim_from_p3 = valid_p3 & alloc_p3 & victim_valid_p3 & victim_dirty & (victim_line_p3 == line_p2);
-  assign victim_from_p4 = valid_p4 & alloc_p4 & victim_dirty_p4 & (victim_line_p4 == line_p2);
+  assign victim_from_p3 = valid_p3 & alloc_p3 & victim_valid_p3 & victim_dirty & victim_same_p3;
+  assign victim_from_p4 = valid_p4 & alloc_p4 & victim_dirty_p4 & victim_same_p4;
   assign fetching_p2    = fetch_match_p2 |
-                          (valid_p3 & alloc_p3 & (line_p3 == line_p2)) |
-                          (valid_p4 & alloc_p4 & (line_p4 == line_p2));
+                          (valid_p3 & alloc_p3 & tag_same_p3 & line_set_same_p3) |
+                          (valid_p4 & alloc_p4 & tag_same_p4 & line_set_same_p4);
   assign victim_p2      = victim_match_p2 | victim_from_p3 | victim_from_p4;
 
   // operation classes
@@ -799,6 +881,11 @@ module agent_pipeline (
   assign alloc_noway_p2  = tile_alloc & !refetch_p2 & !victim_found;
   assign alloc_way_p2    = refetch_p2 ? refetch_way : victim_way;
   assign alloc_victim_p2 = tile_alloc & !refetch_p2 & victim_found & tag_valid_p2[victim_way];
+  assign victim_line_p2  = {tag_address_p2[victim_way], set_p2};
+
+  // The victim compare for the next operation picks between the two ways'
+  // compares, so that the late victim way comes last.
+  assign victim_same_next = (set_p2 == line_p1[6:0]) & tag_next_p2[victim_way];
 
   // snoop outcome
   wire snoop_dirty_p2;
@@ -819,15 +906,19 @@ module agent_pipeline (
   assign buffer_read_next_entry = entry_p2;
 
   // slot of the operation
+  // The way is taken from the hit, else from the allocation choice, without
+  // waiting for the allocation decision. The slot is used only when the
+  // operation hits or allocates.
   wire       slot_way_p2;
   wire [7:0] op_slot_p2;
   wire [3:0] word_bank_p2;
   wire       alloc_p2;
 
-  assign slot_way_p2  = is_replay_p2 ? slot_p2[7] : (tile_alloc | walk_alloc) ? alloc_way_p2 : hit_way;
+  assign slot_way_p2  = is_replay_p2 ? slot_p2[7] : hit_p2 ? hit_way : alloc_way_p2;
   assign op_slot_p2   = is_replay_p2 ? slot_p2 : is_fill_p2 ? slot_p2 : {slot_way_p2, set_p2};
   assign word_bank_p2 = 4'b0001 << word_p2[2:1];
   assign alloc_p2     = tile_alloc | walk_alloc;
+  assign op_set_p2    = op_slot_p2[6:0];
 
   // data-bank and queue-table reads
   wire replay_with_way_p2;
@@ -889,7 +980,7 @@ module agent_pipeline (
     alloc_p3        <= alloc_p2;
     alloc_entry_p3  <= alloc_entry;
     victim_valid_p3 <= alloc_victim_p2;
-    victim_line_p3  <= {tag_address_p2[victim_way], set_p2};
+    victim_line_p3  <= victim_line_p2;
     retry_p3        <= tile_retry;
     pool_head_p3    <= queue_read_p2 & ((opcode_p2 == `GF_OP_LOCK_RELEASE) | is_walk_p2);
     pool_tail_p3    <= queue_read_p2 & (opcode_p2 != `GF_OP_LOCK_RELEASE) & !is_walk_p2;
@@ -924,6 +1015,7 @@ module agent_pipeline (
   assign exec_slot         = slot_p3;
   assign exec_next_slot    = op_slot_p2;
   assign exec_next_bank    = word_p2[2:1];
+  assign exec_next_count   = operand_p2[15:0];
   assign exec_opcode       = opcode_p3;
   assign exec_tile         = tile_p3;
   assign exec_word         = word_p3;
@@ -1042,6 +1134,11 @@ module agent_pipeline (
   // snoops issued and not yet handed to the host port
   assign snoop_pending  = (response_count != 3'd0) | (response_reserved != 3'd0);
 
+  // The late issue_snoop only picks between two counts formed ahead of it.
+  wire [2:0] reserved_kept;
+
+  assign reserved_kept  = response_reserved - {2'b0, is_snoop_p3};
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       response_count    <= 3'd0;
@@ -1050,7 +1147,7 @@ module agent_pipeline (
       response_write    <= 2'd0;
     end else begin
       response_count    <= response_count + {2'b0, is_snoop_p3} - {2'b0, response_pop};
-      response_reserved <= response_reserved + {2'b0, issue_snoop} - {2'b0, is_snoop_p3};
+      response_reserved <= issue_snoop ? reserved_kept + 3'd1 : reserved_kept;
       if (is_snoop_p3) begin
         response_write <= response_write + 2'd1;
       end
@@ -1088,9 +1185,8 @@ module agent_pipeline (
     grant_p4        <= decide_grant | walk_step;
     retry_p4        <= (is_tile_p3 & retry_p3) | decide_retry;
     waiter_grant_p4 <= decide_dequeue | walk_step;
-    result_p4       <= walk_step      ? {32'b0, operand_p3[31:0]} :
-                       decide_dequeue ? 64'b0 :
-                                        exec_result;
+    handoff_p4      <= decide_dequeue;
+    result_p4       <= is_walk_p3 ? {32'b0, operand_p3[31:0]} : exec_result;
     alloc_p4        <= alloc_p3;
     alloc_entry_p4  <= alloc_entry_p3;
     victim_dirty_p4 <= alloc_victim;
@@ -1104,7 +1200,9 @@ module agent_pipeline (
   // P4 grant
   // ===========================================================================
 
-  // A handoff or walk grant answers the head waiter's own request.
+  // A handoff or walk grant answers the head waiter's own request. The
+  // handoff's zero result is applied here, because the dequeue decision
+  // comes late in P3.
   wire [3:0]  grant_opcode;
   wire [5:0]  grant_tile;
   wire [5:0]  grant_tag;
@@ -1114,7 +1212,7 @@ module agent_pipeline (
   assign grant_opcode  = waiter_grant_p4 ? head_waiter[15:12] : opcode_p4;
   assign grant_tile    = waiter_grant_p4 ? head_waiter[11:6] : tile_p4;
   assign grant_tag     = waiter_grant_p4 ? head_waiter[5:0] : tag_p4;
-  assign grant_result  = retry_p4 ? 64'b0 : result_p4;
+  assign grant_result  = (retry_p4 | handoff_p4) ? 64'b0 : result_p4;
   assign grant_status  = retry_p4 ? `GF_STATUS_RETRY : `GF_STATUS_DONE;
   assign handoff_tile  = head_waiter[11:6];
 

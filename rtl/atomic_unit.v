@@ -15,6 +15,7 @@ module atomic_unit (
   input  wire [7:0]   slot,
   input  wire [7:0]   next_slot,
   input  wire [1:0]   next_bank,
+  input  wire [15:0]  next_count,
   input  wire [3:0]   opcode,
   input  wire [5:0]   tile,
   input  wire [2:0]   word,
@@ -92,9 +93,21 @@ module atomic_unit (
   reg        execute_pending;
   reg        execute_write;
 
+  // The way of next_slot settles last in P2, so it only picks between the
+  // compares for the two ways.
+  wire pending_set_same;
+  wire write_set_same;
+  wire pending_way_same;
+  wire write_way_same;
+
+  assign pending_set_same = (slot[6:0] == next_slot[6:0]);
+  assign write_set_same   = pending_write & (pending_slot[6:0] == next_slot[6:0]);
+  assign pending_way_same = next_slot[7] ? slot[7] : !slot[7];
+  assign write_way_same   = next_slot[7] ? pending_slot[7] : !pending_slot[7];
+
   always @(posedge core_clk) begin
-    execute_pending <= (word[2:1] == next_bank) & (slot == next_slot);
-    execute_write   <= pending_write & (pending_bank == next_bank) & (pending_slot == next_slot);
+    execute_pending <= (word[2:1] == next_bank) & pending_set_same & pending_way_same;
+    execute_write   <= write_set_same & (pending_bank == next_bank) & write_way_same;
   end
 
   genvar bank;
@@ -104,8 +117,8 @@ module atomic_unit (
       wire from_write;
 
       always @(posedge core_clk) begin
-        match_pending[bank] <= (word[2:1] == bank) & (slot == next_slot);
-        match_write[bank]   <= pending_write & (pending_bank == bank) & (pending_slot == next_slot);
+        match_pending[bank] <= (word[2:1] == bank) & pending_set_same & pending_way_same;
+        match_write[bank]   <= write_set_same & (pending_bank == bank) & write_way_same;
       end
 
       assign from_pending = pending_write & !pending_handoff & match_pending[bank];
@@ -148,21 +161,40 @@ module atomic_unit (
 
   // The executed row takes its own path from the one bank it needs, with
   // the forward choice made in P2. A request without a way runs on its
-  // tracker line buffer row.
+  // tracker line buffer row. The old word is picked in one level from all
+  // its sources, because it starts every execute path.
   wire [127:0] bank_row;
   wire [127:0] row;
   wire [63:0]  old_word;
   wire         row_from_pending;
   wire         row_from_write;
+  wire         take_pending;
+  wire         take_write;
+  wire         take_bank;
+  wire [63:0]  word_from_bank;
+  wire [63:0]  word_from_pending;
+  wire [63:0]  word_from_write;
+  wire [63:0]  word_from_buffer;
 
-  assign bank_row         = line_data[128*word[2:1] +: 128];
-  assign row_from_pending = pending_write & !pending_handoff & execute_pending;
-  assign row_from_write   = row_write & execute_write;
-  assign row              = use_buffer       ? buffer_row :
-                            row_from_pending ? pending_row :
-                            row_from_write   ? row_write_data :
-                                               bank_row;
-  assign old_word         = word[0] ? row[127:64] : row[63:0];
+  assign bank_row          = line_data[128*word[2:1] +: 128];
+  assign row_from_pending  = pending_write & !pending_handoff & execute_pending;
+  assign row_from_write    = row_write & execute_write;
+  assign row               = use_buffer       ? buffer_row :
+                             row_from_pending ? pending_row :
+                             row_from_write   ? row_write_data :
+                                                bank_row;
+
+  assign take_pending      = !use_buffer & row_from_pending;
+  assign take_write        = !use_buffer & !row_from_pending & row_from_write;
+  assign take_bank         = !use_buffer & !row_from_pending & !row_from_write;
+  assign word_from_bank    = line_data[64*word +: 64];
+  assign word_from_pending = word[0] ? pending_row[127:64] : pending_row[63:0];
+  assign word_from_write   = word[0] ? row_write_data[127:64] : row_write_data[63:0];
+  assign word_from_buffer  = word[0] ? buffer_row[127:64] : buffer_row[63:0];
+  assign old_word          = ({64{take_bank}} & word_from_bank) |
+                             ({64{take_pending}} & word_from_pending) |
+                             ({64{take_write}} & word_from_write) |
+                             ({64{use_buffer}} & word_from_buffer);
 
   // lock word
   wire [63:0] tile_owner;
@@ -172,15 +204,30 @@ module atomic_unit (
   assign holder     = (old_word == tile_owner);
 
   // barrier word: arrivals in 15:0, generation in 63:32
-  wire [16:0] arrivals;
-  wire [31:0] generation;
+  // The arrival completes the barrier when A + 1 >= N, that is when A >= N - 1
+  // or N is 0. N - 1 is formed in P2 so that only a compare follows the row.
+  reg  [15:0] count_less_one;
+  reg         count_zero;
 
+  always @(posedge core_clk) begin
+    count_less_one <= next_count - 16'd1;
+    count_zero     <= (next_count == 16'd0);
+  end
+
+  wire [15:0] arrivals;
+  wire [31:0] generation;
+  wire [31:0] next_generation;
+  wire [64:0] arrival_carry;
+  wire [64:0] generation_carry;
   wire [64:0] arrival_borrow;
 
-  assign arrivals       = {1'b0, old_word[15:0]} + 17'd1;
-  assign generation     = old_word[63:32];
-  assign arrival_borrow = prefix_carry({47'b0, arrivals}, ~{48'b0, operand[15:0]}, 1'b1);
-  assign barrier_last   = arrival_borrow[64];
+  assign arrival_carry    = prefix_carry({48'b0, old_word[15:0]}, 64'b0, 1'b1);
+  assign arrivals         = old_word[15:0] ^ arrival_carry[15:0];
+  assign generation       = old_word[63:32];
+  assign generation_carry = prefix_carry({32'b0, generation}, 64'b0, 1'b1);
+  assign next_generation  = generation ^ generation_carry[31:0];
+  assign arrival_borrow   = prefix_carry({48'b0, old_word[15:0]}, {48'hffff_ffff_ffff, ~count_less_one}, 1'b1);
+  assign barrier_last     = count_zero | arrival_borrow[64];
 
   // fetch-add sum
   wire [64:0] sum_carry;
@@ -196,7 +243,7 @@ module atomic_unit (
     case (opcode)
       `GF_OP_LOCK_ACQUIRE:   new_word = tile_owner;
       `GF_OP_LOCK_RELEASE:   new_word = 64'b0;
-      `GF_OP_BARRIER_ARRIVE: new_word = barrier_last ? {generation + 32'd1, old_word[31:16], 16'b0} : {old_word[63:16], arrivals[15:0]};
+      `GF_OP_BARRIER_ARRIVE: new_word = barrier_last ? {next_generation, old_word[31:16], 16'b0} : {old_word[63:16], arrivals};
       `GF_OP_FETCH_ADD:      new_word = sum;
       `GF_OP_CAS:            new_word = (old_word == operand) ? swap : old_word;
       default:               new_word = old_word;

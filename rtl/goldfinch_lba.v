@@ -382,6 +382,7 @@ module goldfinch_lba #(
   wire         exec_buffer;
   wire [7:0]   exec_next_slot;
   wire [1:0]   exec_next_bank;
+  wire [15:0]  exec_next_count;
   wire [7:0]   exec_slot;
   wire [3:0]   exec_opcode;
   wire [5:0]   exec_tile;
@@ -412,6 +413,7 @@ module goldfinch_lba #(
     .slot             (exec_slot),
     .next_slot        (exec_next_slot),
     .next_bank        (exec_next_bank),
+    .next_count       (exec_next_count),
     .opcode           (exec_opcode),
     .tile             (exec_tile),
     .word             (exec_word),
@@ -750,6 +752,7 @@ module goldfinch_lba #(
     .exec_slot            (exec_slot),
     .exec_next_slot       (exec_next_slot),
     .exec_next_bank       (exec_next_bank),
+    .exec_next_count      (exec_next_count),
     .exec_opcode          (exec_opcode),
     .exec_tile            (exec_tile),
     .exec_word            (exec_word),

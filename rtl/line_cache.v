@@ -24,14 +24,14 @@ module line_cache (
   input  wire [7:0]   bank_write_row,
   input  wire [511:0] bank_write_data,
 
-  // line state of one set
+  // line state, set given in P1 and state returned in P2
   input  wire [6:0]   state_set,
   output wire [1:0]   state_dirty,
   output wire [1:0]   state_waiter,
   output wire [1:0]   state_busy,
   output wire         state_lru,
 
-  // dirty bit of a victim slot
+  // dirty bit of a victim slot in P3, a way of the set read in P2
   input  wire [7:0]   victim_slot,
   output wire         victim_dirty,
 
@@ -145,52 +145,138 @@ module line_cache (
   // Line state flops
   // ===========================================================================
 
-  // Slot index is {way, set}, the same as the data-bank row.
+  // Slot index is {way, set}, the same as the data-bank row. Each update is
+  // held in a register for one cycle and written from there, so that the late
+  // slot and value of P2 and P3 do not fan out to every flop. Reads take the
+  // held update when it names the line read.
   reg [255:0] dirty;
   reg [255:0] waiter;
   reg [255:0] busy;
   reg [127:0] lru;
 
+  reg         busy_held;
+  reg [7:0]   busy_held_slot;
+  reg         busy_held_value;
+  reg         lru_held;
+  reg [6:0]   lru_held_set;
+  reg         lru_held_value;
+  reg         dirty_held;
+  reg [7:0]   dirty_held_slot;
+  reg         dirty_held_value;
+  reg         waiter_held;
+  reg [7:0]   waiter_held_slot;
+  reg         waiter_held_value;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      busy_held   <= 1'b0;
+      lru_held    <= 1'b0;
+      dirty_held  <= 1'b0;
+      waiter_held <= 1'b0;
+    end else begin
+      busy_held   <= busy_write;
+      lru_held    <= lru_write;
+      dirty_held  <= dirty_write;
+      waiter_held <= waiter_write;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    busy_held_slot    <= busy_slot;
+    busy_held_value   <= busy_value;
+    lru_held_set      <= lru_set;
+    lru_held_value    <= lru_value;
+    dirty_held_slot   <= dirty_slot;
+    dirty_held_value  <= dirty_value;
+    waiter_held_slot  <= waiter_slot;
+    waiter_held_value <= waiter_value;
+  end
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       busy <= 256'b0;
-    end else if (busy_write) begin
-      busy[busy_slot] <= busy_value;
+    end else if (busy_held) begin
+      busy[busy_held_slot] <= busy_held_value;
     end
   end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       lru <= 128'b0;
-    end else if (lru_write) begin
-      lru[lru_set] <= lru_value;
+    end else if (lru_held) begin
+      lru[lru_held_set] <= lru_held_value;
     end
   end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       dirty <= 256'b0;
-    end else if (dirty_write) begin
-      dirty[dirty_slot] <= dirty_value;
+    end else if (dirty_held) begin
+      dirty[dirty_held_slot] <= dirty_held_value;
     end
   end
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       waiter <= 256'b0;
-    end else if (waiter_write) begin
-      waiter[waiter_slot] <= waiter_value;
+    end else if (waiter_held) begin
+      waiter[waiter_held_slot] <= waiter_held_value;
     end
   end
 
-  // state reads
-  assign state_dirty[0]  = dirty[{1'b0, state_set}];
-  assign state_dirty[1]  = dirty[{1'b1, state_set}];
-  assign state_waiter[0] = waiter[{1'b0, state_set}];
-  assign state_waiter[1] = waiter[{1'b1, state_set}];
-  assign state_busy[0]   = busy[{1'b0, state_set}];
-  assign state_busy[1]   = busy[{1'b1, state_set}];
-  assign state_lru       = lru[state_set];
-  assign victim_dirty    = dirty[victim_slot];
+  // ===========================================================================
+  // Line state reads
+  // ===========================================================================
+
+  // The set is read in P1 with the held update, and the update made in that
+  // same cycle is laid over the registered value in P2.
+  wire [7:0] read_slot0;
+  wire [7:0] read_slot1;
+  wire [1:0] read_dirty;
+  wire [1:0] read_waiter;
+  wire [1:0] read_busy;
+  wire       read_lru;
+
+  assign read_slot0     = {1'b0, state_set};
+  assign read_slot1     = {1'b1, state_set};
+  assign read_dirty[0]  = (dirty_held & (dirty_held_slot == read_slot0)) ? dirty_held_value : dirty[read_slot0];
+  assign read_dirty[1]  = (dirty_held & (dirty_held_slot == read_slot1)) ? dirty_held_value : dirty[read_slot1];
+  assign read_waiter[0] = (waiter_held & (waiter_held_slot == read_slot0)) ? waiter_held_value : waiter[read_slot0];
+  assign read_waiter[1] = (waiter_held & (waiter_held_slot == read_slot1)) ? waiter_held_value : waiter[read_slot1];
+  assign read_busy[0]   = (busy_held & (busy_held_slot == read_slot0)) ? busy_held_value : busy[read_slot0];
+  assign read_busy[1]   = (busy_held & (busy_held_slot == read_slot1)) ? busy_held_value : busy[read_slot1];
+  assign read_lru       = (lru_held & (lru_held_set == state_set)) ? lru_held_value : lru[state_set];
+
+  reg [6:0] set_p2;
+  reg [1:0] dirty_p2;
+  reg [1:0] waiter_p2;
+  reg [1:0] busy_p2;
+  reg       lru_p2;
+  reg [1:0] dirty_p3;
+
+  always @(posedge core_clk) begin
+    set_p2    <= state_set;
+    dirty_p2  <= read_dirty;
+    waiter_p2 <= read_waiter;
+    busy_p2   <= read_busy;
+    lru_p2    <= read_lru;
+    dirty_p3  <= state_dirty;
+  end
+
+  wire [7:0] slot0_p2;
+  wire [7:0] slot1_p2;
+
+  assign slot0_p2        = {1'b0, set_p2};
+  assign slot1_p2        = {1'b1, set_p2};
+  assign state_dirty[0]  = (dirty_held & (dirty_held_slot == slot0_p2)) ? dirty_held_value : dirty_p2[0];
+  assign state_dirty[1]  = (dirty_held & (dirty_held_slot == slot1_p2)) ? dirty_held_value : dirty_p2[1];
+  assign state_waiter[0] = (waiter_held & (waiter_held_slot == slot0_p2)) ? waiter_held_value : waiter_p2[0];
+  assign state_waiter[1] = (waiter_held & (waiter_held_slot == slot1_p2)) ? waiter_held_value : waiter_p2[1];
+  assign state_busy[0]   = (busy_held & (busy_held_slot == slot0_p2)) ? busy_held_value : busy_p2[0];
+  assign state_busy[1]   = (busy_held & (busy_held_slot == slot1_p2)) ? busy_held_value : busy_p2[1];
+  assign state_lru       = (lru_held & (lru_held_set == set_p2)) ? lru_held_value : lru_p2;
+
+  // The victim's way of the set read in P2, with the update of that cycle.
+  assign victim_dirty    = (dirty_held & (dirty_held_slot == victim_slot)) ? dirty_held_value : dirty_p3[victim_slot[7]];
 
 endmodule
