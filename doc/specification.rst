@@ -43,7 +43,7 @@ The block is divided into the units below. Each is one module, or a few.
 Unit                 Clock           Function
 ===================  ==============  ============================================
 ``host_port``        clk_core        Six CXL.cache channels, each valid/ready
-                                     with a registered skid buffer on both sides
+                                     through a registered buffer at the pins
                                      (``skid_buffer``)
 ``tracker``          clk_core        ``TRACKER_ENTRIES`` entries (8, within the
                                      allowed 8 to 24). Each holds the fetched
@@ -145,7 +145,9 @@ request    reserves an egress slot. P1 reads the tags and matches the tracker.
            returns the reservation. P5 writes the bank, tag and queue table
 Miss       P2 reserves a tracker entry, sets the way busy, updates LRU and
            reads all four banks of the victim's way. P3 writes the entry and
-           copies a dirty victim into its line buffer. The entry sends
+           copies the victim's line into its line buffer. Every allocation
+           writes the buffer, and the copy is used only for a dirty victim.
+           The entry sends
            DirtyEvict before RdOwn when both are pending
 Fill       Issues when its data is at the head of the H2D data channel. P5
            writes all four banks and pops the data
@@ -262,7 +264,10 @@ never chosen. The victim's tag becomes unhittable at once. A clean victim is
 dropped. A dirty victim is copied into the entry's line buffer and written
 back with DirtyEvict, whose CQID is the entry number with bit 11 set. Until
 its write pull ends, the entry answers a snoop to the victim from the line
-buffer, and a tile request to the victim is refused.
+buffer, and a tile request to the victim is refused. A GO_WritePull sets its
+entry's pull flag one cycle after it is taken. The replay entry, the waiting
+write pull and the line-buffer read select are chosen a cycle ahead from the
+next state of the entry flags and held one-hot in flops.
 
 The fill is written to the data banks as it arrives. The tag is set, the
 parked request replayed and a snoop waiting on the line released only when
@@ -500,9 +505,13 @@ them.
 5.4 Host port
 -------------
 
-Each of the six channels has one two-entry skid buffer at the pins, with a
+Every host channel passes through a registered buffer at the pins with a
 registered ready, so every host input and output is registered and no ready
-depends on a valid. Until the clearing pass has ended, the H2D readys and the
+depends on a valid. The D2H request, D2H response and H2D response buffers
+hold two entries and take a transfer every core cycle. The H2D request and
+both data buffers hold one entry, which loads only while it is empty, so their
+ready reaches only the valid flag and none of the data enables. They take a
+transfer at most every other core cycle. Until the clearing pass has ended, the H2D readys and the
 D2H valids at the pins are held at 0.
 
 6 Tile port and register block

@@ -100,9 +100,11 @@ module host_port (
     .out_data  ({host_d2h_rsp_opcode, host_d2h_rsp_uqid})
   );
 
-  // D2H data
+  // D2H data, one entry so that the pin's ready reaches only the flags
   skid_buffer #(
-    .WIDTH (524)
+    .WIDTH (524),
+    .DEPTH (1),
+    .GROUP (128)
   ) u_d2h_data (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
@@ -115,9 +117,10 @@ module host_port (
     .out_data  ({host_d2h_data_uqid, host_d2h_data_data})
   );
 
-  // H2D request
+  // H2D request, one entry because ready comes late from issue
   skid_buffer #(
-    .WIDTH (55)
+    .WIDTH (55),
+    .DEPTH (1)
   ) u_h2d_req (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
@@ -145,9 +148,11 @@ module host_port (
     .out_data  ({h2d_rsp_opcode, h2d_rsp_rspdata, h2d_rsp_cqid})
   );
 
-  // H2D data
+  // H2D data, one entry because ready comes late from the tracker
   skid_buffer #(
-    .WIDTH (524)
+    .WIDTH (524),
+    .DEPTH (1),
+    .GROUP (128)
   ) u_h2d_data (
     .clk       (core_clk),
     .rst_n     (core_rst_n),

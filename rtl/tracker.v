@@ -141,10 +141,11 @@ module tracker #(
   reg [ENTRIES-1:0] evict;
   reg [ENTRIES-1:0] evict_sent;
   reg [ENTRIES-1:0] pull;
+  reg [ENTRIES-1:0] pull_arrived;
   reg [ENTRIES-1:0] parked;
 
-  reg  [39:0]  victim_line [0:ENTRIES-1];
   reg  [11:0]  pull_uqid   [0:ENTRIES-1];
+  wire [39:0]  victim_line [0:ENTRIES-1];
   wire [39:0]  line        [0:ENTRIES-1];
   wire [7:0]   slot        [0:ENTRIES-1];
   wire [3:0]   opcode      [0:ENTRIES-1];
@@ -158,6 +159,28 @@ module tracker #(
   wire [ENTRIES-1:0] in_use;
 
   assign in_use = reserved | fetch | victim;
+
+  // lowest set bit, as a tree rather than a chain
+  function automatic [ENTRIES-1:0] lowest;
+    input [ENTRIES-1:0] bits;
+    integer index;
+    begin
+      for (index = 0; index < ENTRIES; index = index + 1) begin
+        lowest[index] = bits[index] & !(|(bits & ({ENTRIES{1'b1}} >> (ENTRIES - index))));
+      end
+    end
+  endfunction
+
+  function automatic [4:0] encode;
+    input [ENTRIES-1:0] onehot;
+    integer index;
+    begin
+      encode = 5'd0;
+      for (index = 0; index < ENTRIES; index = index + 1) begin
+        encode = encode | ({5{onehot[index]}} & index[4:0]);
+      end
+    end
+  endfunction
 
   // ===========================================================================
   // Address match
@@ -177,15 +200,8 @@ module tracker #(
     end
   end
 
-  integer victim_index;
-
   always @(*) begin
-    match_victim_entry = 5'd0;
-    for (victim_index = ENTRIES - 1; victim_index >= 0; victim_index = victim_index - 1) begin
-      if (victim_hit[victim_index]) begin
-        match_victim_entry = victim_index[4:0];
-      end
-    end
+    match_victim_entry = encode(lowest(victim_hit));
   end
 
   assign match_fetch    = |fetch_hit;
@@ -196,53 +212,117 @@ module tracker #(
   // Allocation
   // ===========================================================================
 
-  integer free_index;
+  wire [ENTRIES-1:0] alloc_free;
+
+  assign alloc_free  = lowest(~in_use);
+  assign alloc_ready = !(&in_use);
 
   always @(*) begin
-    alloc_entry = 5'd0;
-    for (free_index = ENTRIES - 1; free_index >= 0; free_index = free_index - 1) begin
-      if (!in_use[free_index]) begin
-        alloc_entry = free_index[4:0];
-      end
-    end
+    alloc_entry = encode(alloc_free);
   end
-
-  assign alloc_ready = !(&in_use);
 
   // ===========================================================================
   // Replay selection
   // ===========================================================================
 
-  wire [ENTRIES-1:0] complete;
+  // The replay is picked from the flags' next state and held in flops, so
+  // that the replay fields leave from a one-hot select. Issue can only take
+  // the held pick, so the picks with and without it are made side by side
+  // and issue chooses between them. The select has three copies: one for the
+  // small fields that issue decides on, one for the line and one for the
+  // rest.
+  reg  [ENTRIES-1:0] replay_select;
+  reg  [ENTRIES-1:0] replay_line_select;
+  reg  [ENTRIES-1:0] replay_field_select;
+  reg                replay_any;
+  wire [ENTRIES-1:0] alloc_set;
+  wire [ENTRIES-1:0] go_set;
+  wire [ENTRIES-1:0] data_set;
+  wire [ENTRIES-1:0] replay_clear;
+  wire [ENTRIES-1:0] fetch_next;
+  wire [ENTRIES-1:0] go_next;
+  wire [ENTRIES-1:0] data_in_next;
+  wire [ENTRIES-1:0] complete_hold;
+  wire [ENTRIES-1:0] complete_issue;
+  wire [ENTRIES-1:0] pick_hold;
+  wire [ENTRIES-1:0] pick_issue;
 
-  assign complete = fetch & go & data_in;
+  assign replay_clear   = {ENTRIES{replay_issue}} & replay_select;
+  assign fetch_next     = (fetch | alloc_set) & ~replay_clear;
+  assign go_next        = go_set | (go & ~alloc_set);
+  assign data_in_next   = data_set | (data_in & ~alloc_set);
+  assign complete_hold  = (fetch | alloc_set) & go_next & data_in_next;
+  assign complete_issue = complete_hold & ~replay_select;
+  assign pick_hold      = lowest(complete_hold);
+  assign pick_issue     = lowest(complete_issue);
 
-  integer complete_index;
-
-  always @(*) begin
-    replay_entry = 5'd0;
-    for (complete_index = ENTRIES - 1; complete_index >= 0; complete_index = complete_index - 1) begin
-      if (complete[complete_index]) begin
-        replay_entry = complete_index[4:0];
-      end
+  (* keep *)
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      replay_select       <= {ENTRIES{1'b0}};
+      replay_line_select  <= {ENTRIES{1'b0}};
+      replay_field_select <= {ENTRIES{1'b0}};
+      replay_any          <= 1'b0;
+      replay_entry        <= 5'd0;
+    end else if (replay_issue) begin
+      replay_select       <= pick_issue;
+      replay_line_select  <= pick_issue;
+      replay_field_select <= pick_issue;
+      replay_any          <= |complete_issue;
+      replay_entry        <= encode(pick_issue);
+    end else begin
+      replay_select       <= pick_hold;
+      replay_line_select  <= pick_hold;
+      replay_field_select <= pick_hold;
+      replay_any          <= |complete_hold;
+      replay_entry        <= encode(pick_hold);
     end
   end
 
-  wire [INDEX-1:0] replay_index;
+  reg [39:0] replay_line_mux;
+  reg [7:0]  replay_slot_mux;
+  reg [3:0]  replay_opcode_mux;
+  reg [5:0]  replay_tile_mux;
+  reg [5:0]  replay_tag_mux;
+  reg [2:0]  replay_word_mux;
+  reg [63:0] replay_operand_mux;
+  reg [63:0] replay_swap_mux;
 
-  assign replay_index   = replay_entry[INDEX-1:0];
-  assign replay_valid   = |complete;
-  assign replay_line    = line[replay_index];
-  assign replay_slot    = slot[replay_index];
-  assign replay_noway   = noway[replay_index];
-  assign replay_dirty   = go_dirty[replay_index];
-  assign replay_parked  = parked[replay_index];
-  assign replay_opcode  = opcode[replay_index];
-  assign replay_tile    = tile[replay_index];
-  assign replay_tag     = tag[replay_index];
-  assign replay_word    = word[replay_index];
-  assign replay_operand = operand[replay_index];
-  assign replay_swap    = swap[replay_index];
+  integer replay_index;
+
+  always @(*) begin
+    replay_line_mux    = 40'd0;
+    replay_slot_mux    = 8'd0;
+    replay_opcode_mux  = 4'd0;
+    replay_tile_mux    = 6'd0;
+    replay_tag_mux     = 6'd0;
+    replay_word_mux    = 3'd0;
+    replay_operand_mux = 64'd0;
+    replay_swap_mux    = 64'd0;
+    for (replay_index = 0; replay_index < ENTRIES; replay_index = replay_index + 1) begin
+      replay_line_mux    = replay_line_mux    | (line[replay_index]    & {40{replay_line_select[replay_index]}});
+      replay_slot_mux    = replay_slot_mux    | (slot[replay_index]    & {8{replay_field_select[replay_index]}});
+      replay_opcode_mux  = replay_opcode_mux  | (opcode[replay_index]  & {4{replay_select[replay_index]}});
+      replay_tile_mux    = replay_tile_mux    | (tile[replay_index]    & {6{replay_field_select[replay_index]}});
+      replay_tag_mux     = replay_tag_mux     | (tag[replay_index]     & {6{replay_field_select[replay_index]}});
+      replay_word_mux    = replay_word_mux    | (word[replay_index]    & {3{replay_select[replay_index]}});
+      replay_operand_mux = replay_operand_mux | (operand[replay_index] & {64{replay_field_select[replay_index]}});
+      replay_swap_mux    = replay_swap_mux    | (swap[replay_index]    & {64{replay_field_select[replay_index]}});
+    end
+  end
+
+  assign replay_valid   = replay_any;
+  assign replay_line    = replay_line_mux;
+  assign replay_slot    = replay_slot_mux;
+  assign replay_noway   = |(noway & replay_select);
+  assign replay_dirty   = |(go_dirty & replay_select);
+  assign replay_parked  = |(parked & replay_select);
+  assign replay_opcode  = replay_opcode_mux;
+  assign replay_tile    = replay_tile_mux;
+  assign replay_tag     = replay_tag_mux;
+  assign replay_word    = replay_word_mux;
+  assign replay_operand = replay_operand_mux;
+  assign replay_swap    = replay_swap_mux;
 
   // ===========================================================================
   // H2D responses
@@ -264,7 +344,8 @@ module tracker #(
   assign rsp_go        = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO) & !h2d_rsp_cqid[11];
   assign rsp_pull      = h2d_rsp_valid & (h2d_rsp_opcode == `GF_H2D_GO_WRITE_PULL) & h2d_rsp_cqid[11];
   assign rsp_go_ok     = rsp_go & rsp_index_ok & fetch[rsp_index] & !read_own[rsp_index] & !go[rsp_index];
-  assign rsp_pull_ok   = rsp_pull & rsp_index_ok & victim[rsp_index] & evict_sent[rsp_index] & !pull[rsp_index];
+  assign rsp_pull_ok   = rsp_pull & rsp_index_ok & victim[rsp_index] & evict_sent[rsp_index] & !pull[rsp_index] &
+                         !pull_arrived[rsp_index];
   assign rsp_error     = h2d_rsp_valid & !rsp_go_ok & !rsp_pull_ok;
   assign h2d_rsp_ready = 1'b1;
 
@@ -287,7 +368,7 @@ module tracker #(
   assign data_index      = h2d_data_cqid[INDEX-1:0];
   assign data_index_ok   = (h2d_data_cqid[11:5] == 7'd0) & (h2d_data_cqid[4:0] <= LAST_ENTRY);
   assign data_expected   = data_index_ok & fetch[data_index] & !read_own[data_index] & !data_in[data_index];
-  assign buffer_bus_busy = (alloc_write & alloc_victim) | (buffer_write & buffer_write_commit);
+  assign buffer_bus_busy = alloc_write | buffer_write;
   assign data_to_buffer  = h2d_data_valid & data_expected & noway[data_index] & !buffer_bus_busy;
   assign data_error      = h2d_data_valid & !data_expected;
   assign fill_valid      = h2d_data_valid & data_expected & !noway[data_index] & !fill_in_flight;
@@ -319,19 +400,9 @@ module tracker #(
   wire       request_load;
   wire       request_evict;
 
-  integer request_index;
-
   always @(*) begin
-    evict_entry    = 5'd0;
-    read_own_entry = 5'd0;
-    for (request_index = ENTRIES - 1; request_index >= 0; request_index = request_index - 1) begin
-      if (evict[request_index]) begin
-        evict_entry = request_index[4:0];
-      end
-      if (read_own[request_index]) begin
-        read_own_entry = request_index[4:0];
-      end
-    end
+    evict_entry    = encode(lowest(evict));
+    read_own_entry = encode(lowest(read_own));
   end
 
   // A RdOwn waits until every snoop taken before it has been answered at the
@@ -356,8 +427,10 @@ module tracker #(
     end
   end
 
+  // The request fields load whenever the register is free, so that their
+  // enable waits for no request flag.
   always @(posedge core_clk) begin
-    if (request_load) begin
+    if (!d2h_req_valid | d2h_req_ready) begin
       d2h_req_opcode <= request_evict ? `GF_D2H_DIRTY_EVICT : `GF_D2H_RDOWN;
       d2h_req_addr   <= request_evict ? victim_line[evict_entry[INDEX-1:0]] : line[read_own_entry[INDEX-1:0]];
       d2h_req_cqid   <= {request_evict, 6'd0, request_evict ? evict_entry : read_own_entry};
@@ -374,66 +447,114 @@ module tracker #(
   localparam DATA_RESERVED = 2'd1;
   localparam DATA_FULL     = 2'd2;
 
-  reg  [1:0]   data_state;
-  reg  [4:0]   pull_entry;
-  reg          pull_load;
-  reg  [4:0]   pull_load_entry;
-  wire         pull_any;
-  wire         pull_start;
-  wire         snoop_load;
-  wire [4:0]   read_next_index;
-  reg  [ENTRIES-1:0] read_select;
-  reg  [511:0] read_line;
+  reg  [1:0]         data_state;
+  reg                pull_load;
+  reg                pull_any;
+  reg  [ENTRIES-1:0] pull_select;
+  reg  [ENTRIES-1:0] pull_load_select;
+  reg  [39:0]        pull_address;
+  wire [ENTRIES-1:0] pull_set;
+  wire [ENTRIES-1:0] pull_clear;
+  wire [ENTRIES-1:0] pull_next;
+  wire [ENTRIES-1:0] pull_pick;
+  wire               pull_start;
+  wire               snoop_load;
+
+  // The waiting pull and its line are picked from the next state of the pull
+  // flags, so that the guard compare on the line starts at flops. A
+  // GO_WritePull sets its flag a cycle after it is taken, which keeps the
+  // response decode out of that pick.
+  assign pull_clear = {ENTRIES{pull_load}} & pull_load_select;
+  assign pull_next  = (pull | pull_arrived) & ~pull_clear;
+  assign pull_pick  = lowest(pull_next);
+
+  reg [39:0] pull_address_next;
 
   integer pull_index;
 
   always @(*) begin
-    pull_entry = 5'd0;
-    for (pull_index = ENTRIES - 1; pull_index >= 0; pull_index = pull_index - 1) begin
-      if (pull[pull_index]) begin
-        pull_entry = pull_index[4:0];
-      end
+    pull_address_next = 40'd0;
+    for (pull_index = 0; pull_index < ENTRIES; pull_index = pull_index + 1) begin
+      pull_address_next = pull_address_next | (victim_line[pull_index] & {40{pull_pick[pull_index]}});
     end
+  end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pull_arrived <= {ENTRIES{1'b0}};
+      pull_select  <= {ENTRIES{1'b0}};
+      pull_any     <= 1'b0;
+    end else begin
+      pull_arrived <= pull_set;
+      pull_select  <= pull_pick;
+      pull_any     <= |pull_next;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    pull_address <= pull_address_next;
   end
 
   // A waiting write pull goes ahead of the next snoop, so it cannot starve.
   // Its data leaves only once no grant for the line is queued, because the
   // line is no longer held after it.
-  assign pull_any       = |pull;
   assign pull_waiting   = pull_any;
-  assign pull_line      = victim_line[pull_entry[INDEX-1:0]];
+  assign pull_line      = pull_address;
   // The pull is decided one cycle ahead, so the buffer read select comes from
   // flops. It stays clear of a request without a way entering P3, and it
   // waits for the response of a snoop that took the victim from the buffer.
   assign pull_start     = (data_state == DATA_FREE) & pull_any & !pull_guarded & !buffer_read_next & !pull_load &
                           !response_pending;
   assign snoop_load     = (data_state == DATA_RESERVED) & (d2h_load_line | d2h_load_entry);
-  assign d2h_data_free  = (data_state == DATA_FREE) & !pull_any;
+  assign d2h_data_free  = (data_state == DATA_FREE) & !pull_any & !(|pull_arrived);
   assign d2h_data_valid = (data_state == DATA_FULL);
+
   // One buffer read port serves the D2H data register and a request without
   // a way in P3. They never meet, except a write pull, which then waits. The
-  // port's entry is chosen a cycle ahead and held one-hot, so the 512-bit
-  // read starts at flops.
-  assign read_next_index = buffer_read_next ? buffer_read_next_entry :
-                           pull_start       ? pull_entry :
-                                              d2h_load_next_index;
+  // port's entry is chosen a cycle ahead and held one-hot in a copy for each
+  // 64 bits, so the 512-bit read starts at flops. A request without a way
+  // reads its word's bank alone, so the four banks fold into its row.
+  wire [1:0] read_next_bank;
 
+  assign read_next_bank = word[buffer_read_next_entry[INDEX-1:0]][2:1];
+
+  reg [8*ENTRIES-1:0] read_select;
+  reg [511:0]         read_line;
+
+  integer select_part;
   integer select_index;
 
+  (* keep *)
   always @(posedge core_clk) begin
-    for (select_index = 0; select_index < ENTRIES; select_index = select_index + 1) begin
-      read_select[select_index] <= (read_next_index == select_index[4:0]);
+    for (select_part = 0; select_part < 8; select_part = select_part + 1) begin
+      for (select_index = 0; select_index < ENTRIES; select_index = select_index + 1) begin
+        if (buffer_read_next) begin
+          read_select[select_part*ENTRIES+select_index] <= (buffer_read_next_entry == select_index[4:0]) &
+                                                           (read_next_bank == select_part[2:1]);
+        end else if (pull_start) begin
+          read_select[select_part*ENTRIES+select_index] <= pull_select[select_index];
+        end else begin
+          read_select[select_part*ENTRIES+select_index] <= (d2h_load_next_index == select_index[4:0]);
+        end
+      end
     end
   end
 
+  integer read_part;
   integer read_index;
 
   always @(*) begin
     read_line = 512'b0;
-    for (read_index = 0; read_index < ENTRIES; read_index = read_index + 1) begin
-      read_line = read_line | (buffer[read_index] & {512{read_select[read_index]}});
+    for (read_part = 0; read_part < 8; read_part = read_part + 1) begin
+      for (read_index = 0; read_index < ENTRIES; read_index = read_index + 1) begin
+        read_line[64*read_part +: 64] = read_line[64*read_part +: 64] |
+                                        (buffer[read_index][64*read_part +: 64] &
+                                         {64{read_select[read_part*ENTRIES+read_index]}});
+      end
     end
   end
+
+  assign buffer_read_row = read_line[127:0] | read_line[255:128] | read_line[383:256] | read_line[511:384];
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -444,7 +565,11 @@ module tracker #(
   end
 
   always @(posedge core_clk) begin
-    pull_load_entry <= pull_entry;
+    if (!core_rst_n) begin
+      pull_load_select <= {ENTRIES{1'b0}};
+    end else begin
+      pull_load_select <= pull_select;
+    end
   end
 
   always @(posedge core_clk) begin
@@ -487,43 +612,73 @@ module tracker #(
     .gated_clk   (data_clk)
   );
 
+  reg [11:0] pull_load_uqid;
+
+  integer uqid_index;
+
+  always @(*) begin
+    pull_load_uqid = 12'd0;
+    for (uqid_index = 0; uqid_index < ENTRIES; uqid_index = uqid_index + 1) begin
+      pull_load_uqid = pull_load_uqid | (pull_uqid[uqid_index] & {12{pull_load_select[uqid_index]}});
+    end
+  end
+
+  // A pull never loads while a snoop holds the register, so the snoop's own
+  // flag alone picks the bank data.
   always @(posedge data_clk) begin
-    d2h_data_uqid <= pull_load ? pull_uqid[pull_load_entry[INDEX-1:0]] : d2h_load_uqid;
-    d2h_data_data <= (snoop_load & d2h_load_line) ? d2h_load_data : read_line;
+    d2h_data_uqid <= pull_load ? pull_load_uqid : d2h_load_uqid;
+    d2h_data_data <= d2h_load_line ? d2h_load_data : read_line;
   end
 
   // ===========================================================================
   // Entry flags
   // ===========================================================================
 
+  genvar flag;
+  generate
+    for (flag = 0; flag < ENTRIES; flag = flag + 1) begin : g_flag
+      assign alloc_set[flag] = alloc_write & (alloc_write_entry == flag);
+      assign go_set[flag]    = rsp_go_ok & (rsp_entry == flag);
+      assign data_set[flag]  = (fill_done | data_to_buffer) & (data_entry == flag);
+      assign pull_set[flag]  = rsp_pull_ok & (rsp_entry == flag);
+    end
+  endgenerate
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      fetch   <= {ENTRIES{1'b0}};
+      go      <= {ENTRIES{1'b0}};
+      data_in <= {ENTRIES{1'b0}};
+      pull    <= {ENTRIES{1'b0}};
+    end else begin
+      fetch   <= fetch_next;
+      go      <= go_next;
+      data_in <= data_in_next;
+      pull    <= pull_next;
+    end
+  end
+
   integer flag_index;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       reserved   <= {ENTRIES{1'b0}};
-      fetch      <= {ENTRIES{1'b0}};
       noway      <= {ENTRIES{1'b0}};
-      go         <= {ENTRIES{1'b0}};
       go_dirty   <= {ENTRIES{1'b0}};
-      data_in    <= {ENTRIES{1'b0}};
       read_own   <= {ENTRIES{1'b0}};
       victim     <= {ENTRIES{1'b0}};
       evict      <= {ENTRIES{1'b0}};
       evict_sent <= {ENTRIES{1'b0}};
-      pull       <= {ENTRIES{1'b0}};
       parked     <= {ENTRIES{1'b0}};
     end else begin
       for (flag_index = 0; flag_index < ENTRIES; flag_index = flag_index + 1) begin
         // allocation
-        if (alloc_take & (alloc_entry == flag_index[4:0])) begin
+        if (alloc_take & alloc_free[flag_index]) begin
           reserved[flag_index] <= 1'b1;
         end
-        if (alloc_write & (alloc_write_entry == flag_index[4:0])) begin
+        if (alloc_set[flag_index]) begin
           reserved[flag_index] <= 1'b0;
-          fetch[flag_index]    <= 1'b1;
           noway[flag_index]    <= alloc_noway;
-          go[flag_index]       <= 1'b0;
-          data_in[flag_index]  <= 1'b0;
           read_own[flag_index] <= 1'b1;
           victim[flag_index]   <= alloc_victim;
           evict[flag_index]    <= alloc_victim;
@@ -539,33 +694,22 @@ module tracker #(
           read_own[flag_index] <= 1'b0;
         end
 
-        // responses and data
-        if (rsp_go_ok & (rsp_entry == flag_index[4:0])) begin
-          go[flag_index]       <= 1'b1;
+        // responses
+        if (go_set[flag_index]) begin
           go_dirty[flag_index] <= (h2d_rsp_rspdata[3:0] == `GF_GO_STATE_M);
-        end
-        if (rsp_pull_ok & (rsp_entry == flag_index[4:0])) begin
-          pull[flag_index] <= 1'b1;
-        end
-        if ((fill_done | data_to_buffer) & (data_entry == flag_index[4:0])) begin
-          data_in[flag_index] <= 1'b1;
         end
 
         // The line of an entry without a way is written back once its
         // request has run in the buffer.
-        if (replay_issue & (replay_entry == flag_index[4:0])) begin
-          fetch[flag_index] <= 1'b0;
-          if (noway[flag_index]) begin
-            victim[flag_index] <= 1'b1;
-          end
+        if (replay_clear[flag_index] & noway[flag_index]) begin
+          victim[flag_index] <= 1'b1;
         end
         if (buffer_write & (buffer_write_entry == flag_index[4:0])) begin
           evict[flag_index] <= 1'b1;
         end
 
         // write pull data sent
-        if (pull_load & (pull_load_entry == flag_index[4:0])) begin
-          pull[flag_index]       <= 1'b0;
+        if (pull_clear[flag_index]) begin
           victim[flag_index]     <= 1'b0;
           evict_sent[flag_index] <= 1'b0;
         end
@@ -573,27 +717,69 @@ module tracker #(
     end
   end
 
+  integer uqid_entry;
+
+  always @(posedge core_clk) begin
+    for (uqid_entry = 0; uqid_entry < ENTRIES; uqid_entry = uqid_entry + 1) begin
+      if (pull_set[uqid_entry]) begin
+        pull_uqid[uqid_entry] <= h2d_rsp_rspdata;
+      end
+    end
+  end
+
+  // ===========================================================================
+  // Line buffer write bus
+  // ===========================================================================
+
+  // The bus source of each bank comes from flops set a cycle ahead. An
+  // allocation in P3 follows its reservation in P2, and a row write in P4
+  // follows the buffer read of its request in P2. Every allocation copies the
+  // P3 line into its buffer, dirty victim or not, because the buffer of a new
+  // entry holds nothing yet, so the late victim state enables nothing wide.
+  wire [3:0]   bus_victim;
+  reg          row_read_p3;
+  reg  [3:0]   bus_row;
   wire [511:0] bus_data;
+
+  integer row_bank;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      row_read_p3 <= 1'b0;
+      bus_row     <= 4'b0000;
+    end else begin
+      row_read_p3 <= buffer_read_next;
+      for (row_bank = 0; row_bank < 4; row_bank = row_bank + 1) begin
+        bus_row[row_bank] <= row_read_p3 & (buffer_read_bank == row_bank[1:0]);
+      end
+    end
+  end
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+      reg victim_copy;
+
+      // one copy for each bank, kept apart in synthesis
+      (* keep *)
+      always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+          victim_copy <= 1'b0;
+        end else begin
+          victim_copy <= alloc_take;
+        end
+      end
+
+      assign bus_victim[lane] = victim_copy;
+      assign bus_data[128*lane+127:128*lane] = bus_victim[lane] ? alloc_victim_data[128*lane+127:128*lane] :
+                                               bus_row[lane]    ? buffer_write_row :
+                                                                  h2d_data_data[128*lane+127:128*lane];
+    end
+  endgenerate
 
   // ===========================================================================
   // Entry fields
   // ===========================================================================
-
-  integer field_index;
-
-  always @(posedge core_clk) begin
-    for (field_index = 0; field_index < ENTRIES; field_index = field_index + 1) begin
-      if (alloc_write & (alloc_write_entry == field_index[4:0])) begin
-        victim_line[field_index] <= alloc_victim_line;
-      end
-      if (replay_issue & (replay_entry == field_index[4:0]) & noway[field_index]) begin
-        victim_line[field_index] <= line[field_index];
-      end
-      if (rsp_pull_ok & (rsp_entry == field_index[4:0])) begin
-        pull_uqid[field_index] <= h2d_rsp_rspdata;
-      end
-    end
-  end
 
   // The fields written only at allocation and the line buffers sit behind
   // clock gates, because a hold multiplexer on each of their flops would
@@ -605,6 +791,7 @@ module tracker #(
       wire         fields_enable;
       wire         fields_clk;
       reg  [39:0]  entry_line;
+      reg  [39:0]  entry_victim_line;
       reg  [7:0]   entry_slot;
       reg  [3:0]   entry_opcode;
       reg  [5:0]   entry_tile;
@@ -623,26 +810,29 @@ module tracker #(
         .gated_clk   (fields_clk)
       );
 
+      // An entry without a way writes its own line back after the replay.
       always @(posedge fields_clk) begin
-        entry_line    <= alloc_line;
-        entry_slot    <= alloc_slot;
-        entry_opcode  <= alloc_opcode;
-        entry_tile    <= alloc_tile;
-        entry_tag     <= alloc_tag;
-        entry_word    <= alloc_word;
-        entry_operand <= alloc_operand;
-        entry_swap    <= alloc_swap;
+        entry_line        <= alloc_line;
+        entry_victim_line <= alloc_noway ? alloc_line : alloc_victim_line;
+        entry_slot        <= alloc_slot;
+        entry_opcode      <= alloc_opcode;
+        entry_tile        <= alloc_tile;
+        entry_tag         <= alloc_tag;
+        entry_word        <= alloc_word;
+        entry_operand     <= alloc_operand;
+        entry_swap        <= alloc_swap;
       end
 
-      assign line[entry]    = entry_line;
-      assign slot[entry]    = entry_slot;
-      assign opcode[entry]  = entry_opcode;
-      assign tile[entry]    = entry_tile;
-      assign tag[entry]     = entry_tag;
-      assign word[entry]    = entry_word;
-      assign operand[entry] = entry_operand;
-      assign swap[entry]    = entry_swap;
-      assign buffer[entry]  = entry_buffer;
+      assign line[entry]        = entry_line;
+      assign victim_line[entry] = entry_victim_line;
+      assign slot[entry]        = entry_slot;
+      assign opcode[entry]      = entry_opcode;
+      assign tile[entry]        = entry_tile;
+      assign tag[entry]         = entry_tag;
+      assign word[entry]        = entry_word;
+      assign operand[entry]     = entry_operand;
+      assign swap[entry]        = entry_swap;
+      assign buffer[entry]      = entry_buffer;
 
       // line buffer, one gate per 128-bit bank
       for (bank = 0; bank < 4; bank = bank + 1) begin : g_bank
@@ -650,8 +840,8 @@ module tracker #(
         wire        row_clk;
         reg [127:0] row;
 
-        assign row_enable = (alloc_write & alloc_victim & (alloc_write_entry == entry)) |
-                            (buffer_write & buffer_write_commit & (buffer_write_entry == entry) & (buffer_write_bank == bank)) |
+        assign row_enable = reserved[entry] |
+                            (buffer_write_commit & (buffer_write_entry == entry) & (buffer_write_bank == bank)) |
                             (data_to_buffer & (data_entry == entry));
 
         clock_gate u_row_gate (
@@ -669,16 +859,5 @@ module tracker #(
       end
     end
   endgenerate
-
-  // ===========================================================================
-  // Line buffers
-  // ===========================================================================
-
-  // One shared write bus: victim copy, buffer row or fill without a way.
-  assign bus_data = (alloc_write & alloc_victim) ? alloc_victim_data :
-                    buffer_write_commit          ? {4{buffer_write_row}} :
-                                                   h2d_data_data;
-
-  assign buffer_read_row = read_line[128*buffer_read_bank +: 128];
 
 endmodule
