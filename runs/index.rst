@@ -17,6 +17,8 @@ Run   Entries     Stage         Cells              WNS (ps)  TNS (ns)   Hold  Ov
 1     16          Synthesis     112,026            \-        \-         \-    \-        \-   15,427       ``r01_first_synthesis.rst``
 2     16          Placement     89,806 placed      -568.3    -3,805     \-    \-        \-   13,441       ``r02_first_placement.rst``
 3     8           Placement     72,518 placed      -513.0    -2,843     \-    \-        \-   10,328       ``r03_ci_placement.rst``
+4     8           Placement     68,536 placed      -162.6    -399       \-    \-        \-   10,013       ``r04_threshold_flavours.rst``
+5     8           Placement     64,027 placed      -45.3     -0.42      \-    \-        \-   9,140        ``r05_placed_timing.rst``
 ====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
