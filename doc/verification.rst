@@ -57,6 +57,7 @@ Host model             lba_host_model.sv        A link controller with a
                                                 set distance, answers
                                                 DirtyEvict with GO_WritePull,
                                                 sends snoops and holds readys
+                                                (or the D2H data ready alone)
                                                 low when told
 AHB-Lite master        lba_ahb_master.sv        Register reads and writes on
                                                 its own clk_fab
@@ -120,6 +121,14 @@ Run                        Findings      Content
                                          refetch and keep its increment. Two
                                          close misses to one line make exactly
                                          one RdOwn
+``+test=hazards``          R1            A miss that evicts a dirty line from
+                                         way 0 or way 1, followed at issue 0
+                                         to 4 core cycles later by a SnpInv of
+                                         a third line of the set, which must
+                                         get RspIHitI, or 1 to 4 cycles later
+                                         by a miss on a third line of the set
+                                         or on the same tag in another set,
+                                         which must not be refused
 ``+test=protocol``         DR4           A snoop and a request on the victim
                                          between DirtyEvict and write pull,
                                          while the new fill is open and after
@@ -140,6 +149,13 @@ Run                        Findings      Content
                                          dirty victims, each snooped and
                                          requested, and misses with no free
                                          entry refused
+``+test=protocol``         Tracker       A write back on every tracker entry,
+                                         then a GO_WritePull for every entry
+                                         while all DirtyEvicts wait behind
+                                         write-pull data held at the pins,
+                                         which must be dropped with
+                                         PROTOCOL_ERROR. Write backs of
+                                         neighbouring entries in both orders
 ``+test=waiters``          DR7           A barrier at 7 of 8 snooped away,
                                          with the other way free and with it
                                          holding waiters. The 8th arrival
@@ -240,6 +256,11 @@ its own models to these choices.
   counts as accepted and must be answered. Anything on the port while
   rst_core_n is asserted is void.
 - A RETRY grant leaves before any later DONE grant on the same line.
+- The refusals of the guide, section 3.3, are the only ones. A miss in a set
+  with a way free, with a tracker entry free and on a line that is neither
+  fetched nor a victim, must not be refused.
+- A GO_WritePull sent before its DirtyEvict has been seen at the pins names
+  no waiting entry.
 - The set of a line is bits 6 to 0 of its line address.
 - A DirtyEvict may reach the host after a RspIFwdM snoop of the same line.
   The host then answers with GO_WritePull and checks that the data equals the
@@ -447,25 +468,25 @@ Workload run in ``runs/``               DR3
 ------------------
 
 The runs below are from ``signoff run signoff/goldfinch_lba.toml --only
-design,bench,coverage,mutants`` of the RTL as committed at 4d8737d, with the
+design,bench,coverage,mutants`` of the RTL as committed at 8d3e9b5, with the
 testbench of this revision. Every run ended with BENCH PASS. The times are the
-wall-clock times that each run's log reports, 2.5 s for all twelve.
+wall-clock times that each run's log reports, 3.3 s for all twelve.
 
 =========================  ========  ===============
 Run                        Time (s)  clk_core cycles
 =========================  ========  ===============
-``+test=workload``         0.25      13,270
-``+test=hazards``          0.09      3,177
-``+test=protocol``         0.32      12,385
-``+test=waiters``          0.63      23,067
-``+test=credits``          0.07      3,317
-``+test=handoff_reset``    0.11      4,696
-``+test=resets``           0.18      7,208
-``+test=resets +seed=8``   0.22      7,382
-``+test=resets +seed=14``  0.20      7,548
-``+test=registers``        0.06      2,924
-``+test=random +seed=1``   0.19      4,339
-``+test=random +seed=2``   0.19      4,224
+``+test=workload``         0.28      13,265
+``+test=hazards``          0.37      10,633
+``+test=protocol``         0.52      14,141
+``+test=waiters``          0.56      23,043
+``+test=credits``          0.09      3,317
+``+test=handoff_reset``    0.16      4,696
+``+test=resets``           0.25      7,462
+``+test=resets +seed=8``   0.21      7,481
+``+test=resets +seed=14``  0.33      7,324
+``+test=registers``        0.10      2,924
+``+test=random +seed=1``   0.23      4,277
+``+test=random +seed=2``   0.20      4,480
 =========================  ========  ===============
 
 7.2 Figures
@@ -482,7 +503,7 @@ snoop_hit_rate_permille       workload   750     At least 500   Met
 cas_rate_permille             workload   500     Reported
 handoff_core_cycles           workload   10      At most 10     Met
 handoff_stream_rate_permille  waiters    1000    At least 1000  Met
-cycles                        workload   13,270  Reported
+cycles                        workload   13,265  Reported
 ============================  =========  ======  =============  ======
 
 handoff_core_cycles sits exactly on its limit, so any added stage on the
@@ -497,37 +518,86 @@ coverage exclusion is used.
 ===================================  ===============  ===========  ======
 Item                                 Value            Bar          Result
 ===================================  ===============  ===========  ======
-Line coverage                        859 of 859       90%          Met
-Branch coverage                      467 of 468       90%          Met
-Mutants over all modules             29 of 30 caught  26 of 30     Met
+Line coverage                        1,044 of 1,044   90%          Met
+Branch coverage                      558 of 558       90%          Met
+Mutants over all modules             30 of 30 caught  26 of 30     Met
 Mutants in control logic             19 of 20 caught  14 of 20     Met
 ===================================  ===============  ===========  ======
 
-The branch that is not reached is the else arm of ``if (d2h_data_ready)`` in
-``tracker.v`` (line 470). In the control draw, one mutant (a stuck term of the
-arrival borrow chain in ``atomic_unit.v``) was proved equivalent and replaced.
-Two mutants survived, and no test at the ports can reach them, for the reasons
-below. Neither is a proof of equivalence.
+In the control draw, one mutant (a stuck term of the arrival borrow chain in
+``atomic_unit.v``) was proved equivalent and replaced. One mutant survived,
+and no test at the ports can reach it, for the reason below. It is not a
+proof of equivalence.
 
 ======================================  =======================================
 Mutant                                  Reason no port-visible test reaches it
 ======================================  =======================================
-Ingress entry reset removed             The queue pointers and count are reset,
-(``request_queue.v``)                   so an entry is read as a request only
-                                        after a push has written it, and every
-                                        use of the head and second flit is
-                                        qualified by their valids
 ``lookup_valid`` reset removed          The flag reloads every cycle from the
-(``waiter_manager.v``)                  P2 queue read, which is 0 from the
-                                        first reset edge on because its stage
-                                        valid is reset, and rst_core_n lasts
-                                        at least 16 cycles
+(``waiter_manager.v``)                  P2 queue read. That read is 0 from the
+                                        first reset edge on, because the P2
+                                        stage valid is reset, so the flag is 0
+                                        from the second edge, and rst_core_n
+                                        lasts at least 16 cycles
 ======================================  =======================================
 
-7.4 Compare-and-swap split by rst_half_n
+The ingress queue entries in ``request_queue.v`` no longer have a reset, so
+the mutant that removed it in the previous revision no longer exists.
+
+7.4 Victim compare and tracker write backs
+------------------------------------------
+
+The timing cut of the issue pipeline made the B3 victim compare one cycle
+ahead. Each way's tag is compared with the line of the operation in P1, and
+the compare of the victim way is registered for P2. A mutant that holds the
+compare of way 0 at 1 (``tag_next_p2[0]``) passed every run. It takes effect
+only when a miss that evicts a dirty line from way 0 is followed one core
+cycle later by an operation on another line of the same set. A snoop to a
+line that is not held is then answered RspIFwdM with the victim's data, and a
+miss is refused with RETRY. No run issued an operation in that cycle, because
+tile requests arrive at most one a clk_half cycle and no snoop was placed
+there.
+
+``+test=hazards`` now sweeps both cases over both victim ways. The snoop is
+queued so that it reaches issue 0 to 4 core cycles after the miss (at 0 both
+reach it together and the snoop goes first). The second miss is queued behind
+a snoop that a withheld grant holds at issue, so that the ingress queue
+issues back to back once the grant leaves, and requests on the snooped line
+set a gap of 1 to 4 core cycles. The issue cycles were confirmed on a copy of
+the testbench that prints the pipeline's issue choice. A last round puts the
+second miss on the same tag in another set.
+
+The first sign-off run of this revision left two more survivors. One holds
+at 1 the set compare of the allocation in P3 (``line_set_same_p3``), and the
+last round above kills it. The other, in ``tracker.v``, sets the write-back
+flag of tracker entry 6 again when its write pull ends, so that a later
+GO_WritePull is taken before the entry's next DirtyEvict has left.
+``+test=protocol`` now runs a write back on every entry, then holds the
+write-pull data of one more at the pins, which holds the DirtyEvicts of eight
+misses behind it, and sends a GO_WritePull for every entry. Each must be
+dropped with PROTOCOL_ERROR.
+
+The three mutants were run on every run of the previous testbench and of this
+one, on the mutant netlist of the sign-off run, as the table below shows. The
+failure of each is the first line of its log.
+
+==============================  ============  =============================================
+Mutant                          Previous      This revision
+==============================  ============  =============================================
+``tag_next_p2[0]`` stuck at 1   12 runs pass  ``+test=hazards`` fails: "snoop to 00000601ad,
+(``agent_pipeline.v``)                        not held, answered 0f"
+``line_set_same_p3`` stuck at   12 runs pass  ``+test=hazards`` fails: "miss on 0000060943
+1 (``agent_pipeline.v``)                      right behind a miss on 000006093f was refused"
+Write-back flag set again at    12 runs pass  ``+test=protocol`` fails: "D2H data with UQID
+the pull (``tracker.v``)                      4095 that nothing waits for"
+==============================  ============  =============================================
+
+The first mutant was also applied by hand to a copy of the RTL outside the
+repository, with the same result.
+
+7.5 Compare-and-swap split by rst_half_n
 ----------------------------------------
 
-The previous revision of the testbench failed ``+test=resets`` with seeds 8,
+An earlier revision of the testbench failed ``+test=resets`` with seeds 8,
 14 and 24 ("grant for tile 11 tag 13 with no request waiting" for seed 8).
 In each case rst_half_n alone fell between the two flits of a
 compare-and-swap. The stop model then sent the whole compare-and-swap again
@@ -553,17 +623,34 @@ Run                        Previous stop model  Corrected stop
 ``+test=resets +seed=14``  FAIL                 PASS
 =========================  ===================  ==============
 
-7.5 Seed sweep
+7.6 Seed sweep
 --------------
 
-Outside CI, ``+test=random`` and ``+test=resets`` were run with seeds 1 to
-200 each on the same RTL and the corrected testbench. All 400 runs passed.
-Before the correction, seeds 1 to 30 of both runs gave the three failures of
-``+test=resets`` named in section 7.4 and no other, so the sweep found no
-fault in the RTL. Seed 24 is not committed, because the directed phase covers
-its case and the testbench has twelve runs, which is the limit.
+Outside CI, ``+test=random`` and ``+test=resets`` were run with seeds 1 to 50
+each on the RTL of 8d3e9b5. With the testbench as first written for this
+revision, seeds 4, 24 and 40 of ``+test=random`` failed ("end of run: waiter
+op 3 tile 62 tag 0 line 0000038018 word 0 never granted" for seed 4). The
+fault was in the testbench, not in the RTL. At the end of the run, tiles 60
+to 63 complete every barrier that is left part-way, from the model's count.
+A random tile that such a pass had released arrived at the same barrier,
+completed it early, and left an arrival of the pass waiting in the next
+generation, and the run ended with it. A last pass now follows the random
+tiles. The same seeds had passed on the RTL of 4d8737d, whose timing differs.
+The results are given below.
 
-7.6 Project scripts
+==============================  ===============  =================
+Runs                            First testbench  Corrected
+==============================  ===============  =================
+``+test=random``, seeds 1-50    47 pass          50 pass
+``+test=resets``, seeds 1-50    50 pass          50 pass
+==============================  ===============  =================
+
+The passing seeds ran the same number of cycles in both. Seed 24 of
+``+test=resets`` from the earlier sweep of 200 seeds on 4d8737d is still not committed, because the
+directed phase covers its case and the testbench has twelve runs, which is
+the limit.
+
+7.7 Project scripts
 -------------------
 
 The results of the scripts on the RTL of commit 6724edc are given below. They
@@ -576,7 +663,7 @@ Script                         Design                         Bad case
 ``scripts/reset_xcheck.sh``    PASS, 5,093 checks             FAIL (exit 1)
 =============================  =============================  ==================
 
-7.7 Not yet run
+7.8 Not yet run
 ---------------
 
 The items below have not been run in this revision, and nothing is claimed for
