@@ -147,8 +147,8 @@ Miss       P2 reserves a tracker entry, sets the way busy, updates LRU and
            reads all four banks of the victim's way. P3 writes the entry and
            copies the victim's line into its line buffer. Every allocation
            writes the buffer, and the copy is used only for a dirty victim.
-           The entry sends
-           DirtyEvict before RdOwn when both are pending
+           RdOwn and DirtyEvict leave in either order, because they name
+           different lines
 Fill       Issues when its data is at the head of the H2D data channel. P5
            writes all four banks and pops the data
 Replay     Issues when both the GO and the data of its entry are in, ahead
@@ -814,6 +814,11 @@ those two synchronizers asynchronously as well. An asynchronous assertion just
 before a clk_half edge could otherwise leave a flit-valid flop metastable where
 the clk_core ingress queue samples it on a timed path. All other flops take
 their reset synchronously, because the ASAP7 scan flops have no reset pin.
+Storage that is always written before it is read has no reset: the line
+buffers and allocation fields of the tracker, the host data buffers, the
+request-queue entries and the grant-queue flits and lines. Their valid flags
+are reset, and the four-state reset simulation shows no control output unknown
+after reset.
 
 The synchronizers are listed below. Each has the flops ``stage1`` and
 ``stage2``.
@@ -978,10 +983,12 @@ Standard-cell area needed          7,626.8 um2     The difference
 =================================  ==============  ============================
 
 With a standard-cell area S from synthesis, the core area is (S + 7,417.5 um2)
-/ 0.53, and the height is the square root of a quarter of it, rounded up to a
+/ 0.53, and the height is the square root of a quarter of it, rounded to a
 multiple of eight rows (2.16 um). Eight rows are the common pitch of the rows
 and of M4, so that an SRAM flush with either core edge keeps its pins on track.
-The width is four times the height in whole sites. If S falls short of 7,626.8
+Of the two multiples of eight rows next to the height, the one whose width,
+held within 0.9% of 4:1, comes nearest to 53% is taken, and the width is then
+set in whole sites. If S falls short of 7,626.8
 um2, the outline keeps 4:1 and 312 rows, and the starting utilization stands as
 a listed miss with its figure. The figures below are for the minimum outline,
 and scale with the width.
