@@ -64,15 +64,16 @@ libs: $(CELL_LIBS)
 # Stages
 # =============================================================================
 
-.PHONY: synth constraints floorplan macros pins taps pdn place FORCE
+.PHONY: synth constraints outline macros pins taps pdn floorplan place FORCE
 synth:       $(BUILD_DIR)/synth.v
 constraints: $(REPORTS)/constraints.txt
-floorplan: $(BUILD_DIR)/2_1_floorplan.odb
-macros:    $(BUILD_DIR)/2_2_macros.odb
-pins:      $(BUILD_DIR)/2_3_pins.odb
-taps:      $(BUILD_DIR)/2_4_taps.odb
-pdn:       $(BUILD_DIR)/2_5_pdn.odb
-place:     $(BUILD_DIR)/3_place.odb
+outline:     $(BUILD_DIR)/2_1_floorplan.odb
+macros:      $(BUILD_DIR)/2_2_macros.odb
+pins:        $(BUILD_DIR)/2_3_pins.odb
+taps:        $(BUILD_DIR)/2_4_taps.odb
+pdn:         $(BUILD_DIR)/2_5_pdn.odb
+floorplan:   pdn
+place:       $(BUILD_DIR)/3_place.odb
 
 # Each stage hangs on a stamp that changes only with its inputs' content.
 $(STAMPS)/synth.sha: FORCE | $(CELL_LIBS)
@@ -150,3 +151,4 @@ ci-flow: place check-floorplan check-floorplan-cases
 FORCE:
 
 include verify.mk
+include flow/backend.mk

@@ -68,7 +68,8 @@ $(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
 # Own checks on the final layout
 # =============================================================================
 
-.PHONY: check-clocks check-clocks-cases scan-sim scan-sim-cases backend-checks
+.PHONY: check-clocks check-clocks-cases scan-sim scan-sim-cases slvt-share slvt-share-cases \
+        utilization utilization-cases backend-checks backend-cases
 
 CLOCK_CHECK := CLOCKS_ODB=$(BUILD_DIR)/final.odb CLOCKS_SPEF=$(BUILD_DIR)/final.spef \
                CLOCKS_OUT=$(REPORTS)/clocks
@@ -85,4 +86,48 @@ scan-sim: $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
 scan-sim-cases: $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt
 	sh tests/cases/scan/run_cases.sh $(BUILD_DIR)/final.v $(BUILD_DIR)/scan_chains.txt $(BUILD_DIR)/cases/scan
 
-backend-checks: check-clocks check-clocks-cases scan-sim scan-sim-cases
+slvt-share: $(BUILD_DIR)/final.odb
+	SLVT_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) -log $(REPORTS)/slvt_share.txt scripts/check_slvt_share.tcl
+
+slvt-share-cases: $(BUILD_DIR)/final.odb
+	SLVT_ODB=$(BUILD_DIR)/final.odb sh tests/cases/slvt/run_cases.sh "$(OPENROAD)" $(BUILD_DIR)/cases/slvt
+
+utilization: $(BUILD_DIR)/final.odb
+	UTILIZATION_ODB=$(BUILD_DIR)/final.odb $(OPENROAD) -log $(REPORTS)/utilization.txt scripts/report_utilization.tcl
+
+utilization-cases: $(BUILD_DIR)/final.odb
+	UTILIZATION_ODB=$(BUILD_DIR)/final.odb sh tests/cases/utilization/run_cases.sh "$(OPENROAD)" \
+	    $(BUILD_DIR)/cases/utilization
+
+backend-checks: check-clocks scan-sim slvt-share utilization
+backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-cases
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The command judges the build folder's files, and its verdict is printed.
+# The own checks then run one after another whatever the verdict, and the
+# target fails if the command or any own check fails. SIGNOFF_RUN_ARGS can
+# add options, such as another --out folder. The command has a line of its
+# own, so that make -n does not start it along with the sub-makes.
+.PHONY: signoff
+SIGNOFF_CONFIG   ?= signoff/$(DESIGN).toml
+SIGNOFF_RUN_ARGS ?=
+SIGNOFF_STATUS   := $(REPORTS)/signoff.status
+
+signoff: $(FINAL_FILES) views $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(REPORTS)
+	@rm -f $(SIGNOFF_STATUS)
+	-signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD_DIR) -j $(THREADS) $(SIGNOFF_RUN_ARGS) \
+	    > $(REPORTS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_STATUS)
+	@echo "signoff: $$(tail -n 1 $(REPORTS)/signoff.log) (log $(REPORTS)/signoff.log)"
+	@status=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
+	for check in check-clocks scan-sim slvt-share utilization; do \
+	    if $(MAKE) --no-print-directory $$check > $(REPORTS)/signoff_$$check.log 2>&1; then \
+	        echo "signoff: own check $$check PASS"; \
+	    else \
+	        echo "signoff: own check $$check FAIL (log $(REPORTS)/signoff_$$check.log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status

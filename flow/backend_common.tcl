@@ -5,6 +5,8 @@
 source flow/common.tcl
 source flow/backend_settings.tcl
 
+set session_start [clock seconds]
+
 # =============================================================================
 # Corners and stage databases
 # =============================================================================
@@ -56,7 +58,8 @@ proc set_repair_cells {} {
 # Stage figures
 # =============================================================================
 
-# Appends one line of figures for the stage to the status file, in ps.
+# Appends one line of figures for the stage to the status file, in ps, with
+# the minutes since the session started.
 proc stage_status {stage {extra {}}} {
     set setup_wns [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set setup_tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
@@ -70,9 +73,10 @@ proc stage_status {stage {extra {}}} {
         incr cells
         set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
-    set line [format "%s %-12s %-12s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %7.1f hold_tns_ps %9.1f cells %d area_um2 %.1f %s" \
+    set minutes [expr {([clock seconds] - $::session_start) / 60.0}]
+    set line [format "%s %-12s %-12s setup_wns_ps %8.1f setup_tns_ps %10.1f hold_wns_ps %7.1f hold_tns_ps %9.1f cells %d area_um2 %.1f minutes %.1f %s" \
         [clock format [clock seconds] -format {%Y-%m-%d %H:%M:%S}] [file tail $::build] $stage \
-        $setup_wns $setup_tns $hold_wns $hold_tns $cells $area $extra]
+        $setup_wns $setup_tns $hold_wns $hold_tns $cells $area $minutes $extra]
     set file [expr {[info exists ::env(FLOW_STATUS)] ? $::env(FLOW_STATUS) : "$::reports/backend_status.txt"}]
     set handle [open $file a]
     puts $handle $line

@@ -35,13 +35,12 @@ set cts(root_buffer)         BUFx16f_ASAP7_75t_L
 set cts(buffers)             {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set cts(dividers)            {u_clock_reset.half_divider* u_clock_reset.fab_divider*}
 set cts(cluster_offset)      3.0
-set cts(sram_clock_pin)      clk
-set cts(sram_gate)           ICGx4_ASAP7_75t_L
+set cts(gate_cell)           ICGx4_ASAP7_75t_L
 set cts(trunk_buffer)        BUFx16f_ASAP7_75t_L
 set cts(trunk_segment)       100
-set cts(shift_delay_cell)    BUFx4f_ASAP7_75t_R
-set cts(shift_delay_limit)   16
-set cts(shift_tolerance)     10
+set cts(delay_cell)          BUFx4f_ASAP7_75t_R
+set cts(delay_limit)         16
+set cts(balance_tolerance)   10
 set cts(cluster_size)        50
 set cts(cluster_diameter)    60
 
@@ -52,8 +51,8 @@ set cts(cluster_diameter)    60
 # HB delay cells are freed for hold repair; the synthesis list bars every xp cell.
 set repair(hold_cells)       {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
 set repair(setup_margin)     10
-set repair(tns_end_pct)      20
-set repair(setup_passes)     50
+set repair(tns_end_pct)      0
+set repair(setup_iterations) 100
 set repair(hold_margin)      15
 set repair(max_buffer_pct)   20
 set repair(max_utilization)  80
@@ -64,8 +63,8 @@ set repair(max_utilization)  80
 
 set route(signal_layers)     M2-M7
 set route(clock_layers)      M4-M7
-set route(adjustment)        {M2 0.50 M3 0.35 M4 0.25 M5 0.20 M6 0.15 M7 0.15}
-set route(congestion_iterations) 100
+set route(adjustment)        {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
+set route(congestion_iterations) 20
 set route(threads)           8
 set route(end_iteration)     64
 

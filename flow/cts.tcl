@@ -48,12 +48,6 @@ proc driver_of {net} {
     return NULL
 }
 
-proc distance {a b} {
-    lassign [$a getLocation] ax ay
-    lassign [$b getLocation] bx by
-    return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
-
 # =============================================================================
 # Clock entry cluster
 # =============================================================================
@@ -79,7 +73,6 @@ foreach inst $cluster {
 
 # A root buffer beside each mux drives its tree, so that the mux itself
 # drives only that buffer and, for clk_core, the divider registers.
-set tree_nets {}
 foreach {clock prefix} $scan(trees) {
     set root [[[mux_cell $prefix] findITerm Y] getNet]
     set root_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts(root_buffer)] ${clock}_root_buffer]
@@ -95,7 +88,6 @@ foreach {clock prefix} $scan(trees) {
     $root_buffer setLocation $x $pin_y
     $root_buffer setPlacementStatus PLACED
     lappend cluster $root_buffer
-    lappend tree_nets [$tree_net getName]
 }
 detailed_placement
 foreach inst $cluster {
@@ -105,31 +97,16 @@ foreach inst $cluster {
 }
 
 # =============================================================================
-# Sinks kept off the tree builder
+# Clock gates and divider registers
 # =============================================================================
 
-# The builder would give the SRAMs' clock gates a macro tree of their own,
-# clocked apart from the flops, so the gates leave the nets until the trees
-# stand and are then hung on the register tree.
-set gates {}
+# Every clock gate is upsized ahead of the tree. The SRAM's clock pin alone
+# is 25 fF, and the tracker gates drive trees of their own, so the kit's x1
+# gate would add some 250 ps to every gated branch, which the tree builder
+# then matches on every other branch.
 foreach inst [[block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set gate [driver_of [[$inst findITerm $cts(sram_clock_pin)] getNet]]
-    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
-        error "SRAM [$inst getName] is not clocked through a clock gate"
-    }
-    lappend gates $gate
-    [$gate findITerm CLK] disconnect
-}
-
-# Every other clock gate keeps its place on the tree, and the net that it
-# drives is named to the builder, which otherwise leaves it unbuffered.
-foreach inst [[block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]] && $inst ni $gates} {
-        set gated [[$inst findITerm GCLK] getNet]
-        if {$gated ne "NULL"} {
-            lappend tree_nets [$gated getName]
-        }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        $inst swapMaster [[ord::get_db] findMaster $cts(gate_cell)]
     }
 }
 
@@ -144,7 +121,6 @@ foreach inst $dividers {
 # =============================================================================
 
 clock_tree_synthesis \
-    -clk_nets $tree_nets \
     -root_buf $cts(root_buffer) \
     -buf_list $cts(buffers) \
     -sink_clustering_enable \
@@ -167,40 +143,90 @@ foreach inst $dividers {
     [$inst findITerm CLK] connect $core_root
 }
 
-# Each SRAM gate takes the input of the nearest leaf buffer of the clk_core
-# tree, so that the gate stands in for the leaf buffer's delay. The gate is
-# upsized, because the SRAM's clock pin alone is 25 fF.
-set leaves {}
-set waiting [list $core_root]
-while {[llength $waiting]} {
-    set waiting [lassign $waiting net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {![matches_any [[$inst getMaster] getName] {BUF* HB*}]} {
-            if {[$net getName] ne [$core_root getName]} {
-                dict set leaves [driver_of $net] 1
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+proc arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Mean late arrival at the register and SRAM clock pins below a net
+proc mean_arrival {net} {
+    set total 0.0
+    set count 0
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[matches_any [[$inst getMaster] getName] $::scan(tree_cells)]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend waiting [$output getNet]
+                    }
+                }
+                continue
             }
-            continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && [get_property $pin is_register_clock] && [$inst getName] ni $::divider_names} {
+                set total [expr {$total + [get_property $pin arrival_max_rise]}]
+                incr count
+            }
         }
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-            lappend waiting $output
-        }
+    }
+    if {!$count} {
+        error "no register clock pin below net [$net getName]"
+    }
+    return [expr {$total / $count}]
+}
+set divider_names [lmap inst $dividers {$inst getName}]
+
+# =============================================================================
+# Crossing balance
+# =============================================================================
+
+# Puts delay cells ahead of a pin, all at its cell's place. Their nets are
+# too short to need extraction before they are timed.
+proc delay_ahead {iterm count name} {
+    set inst [$iterm getInst]
+    for {set index 0} {$index < $count} {incr index} {
+        set number [incr ::delay_cells]
+        set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $::cts(delay_cell)] ${name}_$number]
+        set delayed [odb::dbNet_create [block] ${name}_net_$number]
+        [$cell findITerm A] connect [$iterm getNet]
+        [$cell findITerm Y] connect $delayed
+        $iterm disconnect
+        $iterm connect $delayed
+        $cell setLocation {*}[$inst getLocation]
+        $cell setPlacementStatus PLACED
     }
 }
-foreach gate $gates {
-    $gate swapMaster [[ord::get_db] findMaster $cts(sram_gate)]
-    set nearest ""
-    foreach leaf [dict keys $leaves] {
-        set gap [distance $gate $leaf]
-        if {$nearest eq "" || $gap < $nearest_gap} {
-            set nearest $leaf
-            set nearest_gap $gap
+
+# The divided trees have a fraction of the sinks and start closer to their
+# registers, so each gets delay cells between its mux and its root buffer
+# until its mean arrival, through the divider, meets that of clk_core. One
+# cell is timed first, and the rest follow in one step.
+set delay_cells 0
+set core_mean [mean_arrival $core_root]
+foreach {clock prefix} [lrange $scan(trees) 2 end] {
+    set input [[[block] findInst ${clock}_root_buffer] findITerm A]
+    set root [[[mux_cell $prefix] findITerm Y] getNet]
+    set mean [mean_arrival $root]
+    set added 0
+    set step 0.0
+    while {$mean < $core_mean - $cts(balance_tolerance)} {
+        set count [expr {$added ? max(1, int(($core_mean - $mean) / $step)) : 1}]
+        if {[incr added $count] > $cts(delay_limit)} {
+            error "$clock needs more than $cts(delay_limit) delay cells to meet clk_core"
         }
+        delay_ahead $input $count ${clock}_delay
+        set later [mean_arrival $root]
+        set step [expr {max(($later - $mean) / $count, 1.0)}]
+        set mean $later
     }
-    [$gate findITerm CLK] connect [[$nearest findITerm A] getNet]
-    puts [format "gate %-40s on %-28s %6.1f um away" [$gate getName] [$nearest getName] [microns $nearest_gap]]
+    puts [format "crossing balance: %s %d delay cells, mean %.1f ps against clk_core %.1f ps" \
+        $clock $added $mean $core_mean]
 }
 
 # =============================================================================
@@ -212,13 +238,8 @@ foreach gate $gates {
 # hold misses on the functional crossings that sign-off times in shift. The
 # scan_clk branch to those muxes gets delay cells until it matches the
 # divider path, measured at the slow corner with a probe clock on scan_clk.
-estimate_parasitics -placement
 create_clock -name shift_probe -period 5000 [get_ports scan_clk]
 set_propagated_clock [all_clocks]
-
-proc arrival {pin} {
-    return [get_property [get_pins $pin] arrival_max_rise]
-}
 
 set core_prefix [lindex $scan(trees) 1]
 set divided {}
@@ -227,27 +248,23 @@ foreach {clock prefix} [lrange $scan(trees) 2 end] {
 }
 set first [lindex $divided 0]
 set target [expr {[arrival [$first getName]/A1] - [arrival $core_prefix.u_mux/A1]}]
-set shift_net [[$first findITerm B1] getNet]
-set added 0
-while {[arrival [$first getName]/B1] - [arrival $core_prefix.u_mux/B1] < $target - $cts(shift_tolerance)} {
-    if {[incr added] > $cts(shift_delay_limit)} {
-        error "the scan_clk branch needs more than $cts(shift_delay_limit) delay cells"
-    }
-    set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $cts(shift_delay_cell)] scan_clk_delay_$added]
-    set delayed [odb::dbNet_create [block] scan_clk_delayed_$added]
-    [$cell findITerm A] connect $shift_net
-    [$cell findITerm Y] connect $delayed
-    foreach mux $divided {
-        [$mux findITerm B1] disconnect
-        [$mux findITerm B1] connect $delayed
-    }
-    $cell setLocation $x $pin_y
-    $cell setPlacementStatus PLACED
-    set shift_net $delayed
-    estimate_parasitics -placement
+
+# Both divided muxes share one delay chain on their scan_clk input.
+foreach mux [lrange $divided 1 end] {
+    [$mux findITerm B1] disconnect
 }
-puts [format "shift balance: %d delay cells, divider path %.1f ps, scan_clk branch %.1f ps" $added $target \
-    [expr {[arrival [$first getName]/B1] - [arrival $core_prefix.u_mux/B1]}]]
+set added 0
+while {[set branch [expr {[arrival [$first getName]/B1] - [arrival $core_prefix.u_mux/B1]}]] < $target - $cts(balance_tolerance)} {
+    if {[incr added] > $cts(delay_limit)} {
+        error "the scan_clk branch needs more than $cts(delay_limit) delay cells"
+    }
+    delay_ahead [$first findITerm B1] 1 scan_clk_delay
+}
+foreach mux [lrange $divided 1 end] {
+    [$mux findITerm B1] connect [[$first findITerm B1] getNet]
+}
+estimate_parasitics -placement
+puts [format "shift balance: %d delay cells, divider path %.1f ps, scan_clk branch %.1f ps" $added $target $branch]
 delete_clock [get_clocks shift_probe]
 
 foreach inst $cluster {
@@ -264,19 +281,21 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_repair_cells
 estimate_parasitics -placement
-
-detailed_placement
-estimate_parasitics -placement
 stage_status cts_built
 
-# Setup repair is held to the worst endpoints, so that a block that misses
-# by far still reaches hold repair in bounded time.
+# Setup repair works on the worst endpoint for a bounded number of moves, so
+# that a block that misses by far still leaves the stage in bounded time.
 repair_timing -setup \
     -setup_margin $repair(setup_margin) \
     -repair_tns $repair(tns_end_pct) \
-    -max_passes $repair(setup_passes) \
+    -max_iterations $repair(setup_iterations) \
+    -skip_last_gasp \
     -max_utilization $repair(max_utilization) \
     -verbose
+
+# Hold is repaired once, here. On global-route parasitics each inserted
+# buffer reroutes its nets, and the 9,000 endpoints of the scan shift and
+# functional paths took some 100 minutes there, against 10 here.
 repair_timing -hold \
     -setup_margin $repair(setup_margin) \
     -hold_margin $repair(hold_margin) \

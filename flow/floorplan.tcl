@@ -33,21 +33,32 @@ foreach inst [[block] getInsts] {
 
 # Rows come in multiples of eight (2.16 um), the common pitch of the rows and
 # of M4, so that the SRAMs flush with either core edge keep their pins on
-# track. The width then takes up the rounding, within 0.5% of the aspect ratio.
+# track. Of the two nearest row counts, the one whose width, held within 0.9%
+# of the aspect ratio, comes nearest the target utilization is taken.
 set row_height $floorplan(row_height)
 set site_width $floorplan(site_width)
 set target     [expr {$floorplan(utilization) / 100.0}]
-set core_area  [expr {($std_area + $macro_area) / $target}]
+set cell_area  [expr {$std_area + $macro_area}]
+set core_area  [expr {$cell_area / $target}]
 set height     [expr {sqrt($core_area / $floorplan(aspect))}]
-set rows       [expr {max(8 * round($height / $row_height / 8.0), $floorplan(min_rows))}]
 set limited    [expr {$height < $floorplan(min_rows) * $row_height}]
-set core_height [expr {$rows * $row_height}]
-set aspect      [expr {$core_area / $core_height / $core_height}]
-if {$limited} {
-    set aspect $floorplan(aspect)
+set best       ""
+foreach rows [list [expr {8 * int(floor($height / $row_height / 8.0))}] \
+                   [expr {8 * int(ceil($height / $row_height / 8.0))}]] {
+    set rows   [expr {max($rows, $floorplan(min_rows))}]
+    set aspect [expr {$core_area / ($rows * $row_height) ** 2}]
+    if {$limited} {
+        set aspect $floorplan(aspect)
+    }
+    set aspect [expr {min(max($aspect, 0.991 * $floorplan(aspect)), 1.009 * $floorplan(aspect))}]
+    set sites  [expr {round($aspect * $rows * $row_height / $site_width)}]
+    set miss   [expr {abs($cell_area / ($sites * $site_width * $rows * $row_height) - $target)}]
+    if {$best eq "" || $miss < [lindex $best 0]} {
+        set best [list $miss $rows $sites]
+    }
 }
-set aspect      [expr {min(max($aspect, 0.995 * $floorplan(aspect)), 1.005 * $floorplan(aspect))}]
-set sites       [expr {round($aspect * $core_height / $site_width)}]
+lassign $best miss rows sites
+set core_height [expr {$rows * $row_height}]
 set core_width  [expr {$sites * $site_width}]
 set margin      $floorplan(core_margin)
 
@@ -72,7 +83,8 @@ puts $handle [format "%-28s %.3f" aspect_ratio [expr {$core_width / $core_height
 puts $handle [format "%-28s %.1f" utilization_target_pct $floorplan(utilization)]
 puts $handle [format "%-28s %.1f" utilization_pct $achieved]
 if {$limited} {
-    puts $handle "utilization_miss            the standard cells fill less than the 312-row minimum core at the target"
+    puts $handle [format "%-28s %s" utilization_miss \
+        "the standard cells fill less than the $floorplan(min_rows)-row minimum core at the target"]
 }
 close $handle
 puts [read [open $reports/2_1_floorplan.txt]]

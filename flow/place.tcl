@@ -17,6 +17,13 @@ set_dont_use $synth(dont_use)
 # Global placement
 # =============================================================================
 
+# Synthesis buffers are taken out before placement. Their trees on the line
+# buffers' broadcast and select nets were built blind to placement, so they
+# tied the four data slices together across the data banks, where the SRAM
+# blockage leaves only M6 for wires running east and west. repair_design
+# then buffers those nets again from the placement.
+remove_buffers
+
 # One timing-driven net reweight, late in the spreading, keeps its repair:
 # each reweight runs a full repair_design, which costs about ten minutes at
 # 100,000 cells.

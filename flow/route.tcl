@@ -17,13 +17,17 @@ if {$step eq "global"} {
     set_backend_rc
     set_repair_cells
 
-    # The stock 0.25 on every layer crowds M2 and M3 with the pin escapes of
-    # the scan flops, so the lower layers give up more of their tracks.
+    # M2 to M5 keep a quarter of their tracks back for the detailed router.
+    # M6 and M7 keep none, because their straps already take a tenth of each
+    # and M6 is the only layer that crosses the data banks east and west.
     foreach {layer adjustment} $route(adjustment) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
 
-    pin_access
+    # M4 keeps 15% only, because the pin edges of the data banks crowd it:
+    # a quarter left 10 overflows there after 20 extra iterations.
+    set_global_routing_layer_adjustment M4 0.15
+
     global_route \
         -congestion_iterations $route(congestion_iterations) \
         -congestion_report_file $reports/5_1_congestion.rpt \
@@ -31,19 +35,15 @@ if {$step eq "global"} {
     estimate_parasitics -global_routing
     stage_status groute_built
 
-    # Repair on global-route parasitics
+    # Electrical and setup repair on global-route parasitics. Hold was
+    # repaired after the tree, since each buffer here reroutes its nets.
     global_route -start_incremental
     repair_design
     repair_timing -setup \
         -setup_margin $repair(setup_margin) \
         -repair_tns $repair(tns_end_pct) \
-        -max_passes $repair(setup_passes) \
-        -max_utilization $repair(max_utilization) \
-        -verbose
-    repair_timing -hold \
-        -setup_margin $repair(setup_margin) \
-        -hold_margin $repair(hold_margin) \
-        -max_buffer_percent $repair(max_buffer_pct) \
+        -max_iterations $repair(setup_iterations) \
+        -skip_last_gasp \
         -max_utilization $repair(max_utilization) \
         -verbose
     detailed_placement

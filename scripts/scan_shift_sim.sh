@@ -44,12 +44,13 @@ extra=$(grep -v '^#' "$chains" | awk -v count="$expected" '$1 >= count || $1 < 0
 # =============================================================================
 
 # The flops' outputs get 20 ps, so that no flop sees its neighbour's new
-# value through a zero-delay clock tree. LVT cells share the RVT models.
+# value through a zero-delay clock tree. LVT and SLVT cells share the RVT
+# models.
 sed -e 's/^\(\s*\)buf (QN, int_fwire_IQN);/\1buf #0.02 (QN, int_fwire_IQN);/' \
     -e 's/^\(\s*\)buf (Q, int_fwire_IQ);/\1buf #0.02 (Q, int_fwire_IQ);/' \
     "$models/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$out/seq_models.v"
 grep -q 'buf #0.02 (QN, int_fwire_IQN)' "$out/seq_models.v" || fail "flop models changed form, no output delay set"
-sed -e 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist.v"
+sed -e 's/_ASAP7_75t_S\?L\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist.v"
 
 # =============================================================================
 # Testbench

@@ -6,10 +6,14 @@ include = "signoff/goldfinch_lba.limits.toml"
 design  = "design.json"
 patience = 4
 
+# The flow's build folder, which make passes on as -D build=...
+[vars]
+build = "build/goldfinch_lba"
+
 [files]
-synth = "build/goldfinch_lba/synth.v"
-odb   = "build/goldfinch_lba/final.odb"
-gds   = "build/goldfinch_lba/final.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes
