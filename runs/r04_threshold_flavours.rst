@@ -51,5 +51,7 @@ records. The RTL changes that followed address those families.
 
 Removing the synthesis buffers before placement was tried on the quick
 estimate and made it worse, because ``repair_design`` rebuffers for slew and
-load only. In the flow, where timing repair follows, it helped routing
-(run 5).
+load only. The flow keeps it, because timing repair follows there, and because
+ABC's buffer trees tied the four data slices together across the data banks.
+On the older RVT netlist, development routes went from 18,257 global-route
+overflows without it to none with it, with the route settings of run 6.

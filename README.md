@@ -10,19 +10,22 @@ waiters. The host may snoop any line at any time.
 
 The block is one flat level, `goldfinch_lba`, in the ASAP7 PDK at 850 MHz, with
 nine SRAM macros and on-block divide-by-2 (clk_half) and divide-by-4 (clk_fab)
-clocks. It is not signed off: the work has reached global placement, and
-placed timing misses its target (see Status).
+clocks. It is not signed off: placement meets its timing target, and the flow runs
+through the clock tree and global routing, but detailed routing has not yet
+converged, so no GDS and no whole `signoff run` exist yet (see Status).
 
-![Placed layout](doc/layout_placed.png)
+![Layout after the clock tree](doc/layout_cts.png)
 
-The picture is the placed database of run 3 (`runs/`), with the four data banks
-upright on the south edge at the east, the tag pair at the north edge and the
-queue table and waiter pool at the south edge of the middle zone.
+The picture is the database after the clock tree and global route of run 6
+(`runs/`), with the four data banks upright on the south edge at the east, the
+tag pair at the north edge and the queue table and waiter pool at the south
+edge of the middle zone.
 
 ## Targets and results
 
-The figures below come from commit c9b7c1b, through `.ci/run` on a clean clone (runs are listed in
-`runs/index.rst`).
+The bench figures come from commit 8d3e9b5's RTL under `signoff run --only
+design,bench,coverage,mutants`. The flow figures come from runs 5 and 6 on the
+same RTL (runs are listed in `runs/index.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -30,51 +33,60 @@ The figures below come from commit c9b7c1b, through `.ci/run` on a clean clone (
 | Tile requests with a snoop every 4 core cycles | 500 permille | 750 | bench `+test=workload` |
 | Release to next waiter's grant | at most 10 core cycles | 10 | bench `+test=workload` |
 | Compare-and-swap stream | 500 permille (two flits) | 500 | bench `+test=workload` |
-| Line and branch coverage | 90% each | 100%, 467 of 468 | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 | met, 2 survivors listed | `make bench` |
+| Line and branch coverage | 90% each | 100% (1,044 lines, 558 branches) | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
-| Placed instances | about 50,000 | 72,518 (miss) | run 3 |
-| Starting utilization, 4:1 strip | 53% | 52.1% (core rounded to 8 rows) | run 3 |
-| Data banks upright, core at least 312 rows | 312 rows | 336 rows, upright | run 3 |
-| Placed clk_core WNS at SS | -59 ps or better | -513 ps (miss) | run 3 |
-| Constraints and taps (`signoff run --early`) | pass | pass | run 3 |
+| Placed clk_core WNS at SS | -59 ps or better | -45.3 ps | run 5 |
+| Starting utilization, 4:1 strip | 53% | 53.8% | run 5 |
+| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 5 |
+| Placed instances | about 50,000 | 64,027 placed, 76,315 after the clock tree and hold repair (miss) | runs 5, 6 |
+| Scan chains | 16, one tree each | 16 over 14,416 flops | run 6 |
+| Global route overflow | none | none | run 6 |
+| Clock tree setup and hold at SS and FF | met | setup -154.2 ps, hold -101.5 ps at global route (miss) | run 6 |
+| Detailed route DRC | none | stalled at about 200 (miss) | run 6 |
+| Constraints and taps (`signoff run --early`) | pass | pass | run 5 |
+| SLVT share | at most 28% | 2.2% after placement | run 4 |
 | Full sign-off, both modes, both corners | SIGNOFF PASS | not run | |
 
 ## Status
+
+RTL freeze is declared at commit 8d3e9b5, whose RTL the final run built.
+Later RTL changes need a reason from a report, a review or a failing test.
 
 Closed:
 
 - Specification, port and register guide, integration notes, review table
   (DR1 to DR16 and the second review's cases R1 to R6) and test plan, in `doc/`.
-- Murphi models of the host protocol and the issue pipeline (`make model`, 21
-  cases pass, each rule switched off shows its counterexample).
-- Full-size RTL of every unit, with TRACKER_ENTRIES of 8.
-- Self-checking testbench with reference model: ten runs pass, with coverage
-  and mutants, under the `signoff` command.
-- Per-mode SDC (`func`, `shift`) and the Tcl flow through global placement,
-  with the floorplan and scan target check and its bad cases.
+- Murphi models of the host protocol and the issue pipeline (`make model`).
+- Full-size RTL of every unit, with TRACKER_ENTRIES of 8, cut for logic depth
+  so that placed timing at SS meets its target with LVT-first synthesis.
+- Self-checking testbench with reference model: twelve runs pass, with
+  coverage and mutants in CI, and a 100-seed sweep of the random and reset
+  runs passes.
+- Per-mode SDC (`func`, `shift`) and the Tcl flow through global routing,
+  driven by make, with the floorplan and scan target check and its bad cases.
+  `make signoff` is wired to run every stage to GDS and the views, the whole
+  `signoff run` and the own checks.
 
 Open:
 
-- Placed timing: clk_core misses its WNS target. The worst paths run from the
-  tracker's line-buffer read and the forwarded data row through the 64-bit
-  adder in P3. Pipelining these paths in the RTL, and a synthesis that keeps the
-  parallel-prefix adder, are the next work.
-- Size: the synthesized count at TRACKER_ENTRIES of 8 is above the plan's
-  42,000 first aim, because every tracker entry holds a 512-bit line buffer.
-- Scan insertion, clock trees, routing, GDS, the hand-off views and a whole
-  `signoff run` have not been run to completion. The stage scripts for scan,
-  clock tree, routing and finishing are in `flow/` with their make fragment
-  `flow/backend.mk`, which the Makefile does not include yet. Of these, only
-  scan insertion has been run, on a copy of a placed database at 8 entries
-  (15,133 scan flops, setup WNS -584 ps, hold WNS +20 ps before the clock
-  tree). The clock check (`scripts/check_clocks.tcl`) and the scan shift
-  simulation (`scripts/scan_shift_sim.sh`) have not been run on a final
-  layout.
-- The bench's stop model does not yet complete a compare-and-swap split by
-  rst_half_n as the port guide states; random reset seeds other than the
-  committed one can fail there.
+- Detailed routing stalls near 200 violations, most of them on M6, the only
+  layer that crosses the data banks east and west, to which global routing
+  gave no track reserve (run 6). Until it converges there is no final
+  database, GDS, hand-off view or whole `signoff run`, and the clock-tree
+  check, scan shift simulation, SLVT share and utilization scripts have not
+  run on a final layout.
+- Setup after global route misses by 154.2 ps at SS, from the placed -45.3 ps
+  (run 6), and is not yet repaired on routed parasitics.
+- Hold after global route misses by up to 101.5 ps on scan shift paths into
+  the D2H data register, whose gated subtree comes about 170 ps after the
+  register tree; the clock-tree balance and a scripted hold ECO on the routed
+  database are the next work.
+- Size: 64,027 placed and 76,315 after the clock tree and hold repair, against
+  about 50,000, because every tracker entry holds a 512-bit line buffer and 8
+  is the smallest allowed TRACKER_ENTRIES.
+- `signoff/pending` lists these misses with their figures.
 
 ## Use
 
@@ -87,6 +99,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make ci` | The test command that `.ci/run` calls: bench, coverage and mutants through `signoff`, the phase and four-state simulations with their bad cases, the flow through global placement with the floorplan check and its bad cases, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis through global placement, in `build/goldfinch_lba/` |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and the own checks on the final layout (clock tree, scan shift, SLVT share, utilization) |
 | `make model` | The Murphi models (outside CI) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
@@ -103,7 +116,7 @@ content of its inputs changes.
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Tcl flow, one file per stage |
 | `scripts/` | Own checks and simulations |
-| `signoff/` | Sign-off configuration and locked limits |
+| `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification and integration documents |
 | `runs/` | Run table and run records |
 | `tests/cases/` | Bad inputs that each own check must fail on |
