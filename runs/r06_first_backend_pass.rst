@@ -58,7 +58,9 @@ and then stalled near 200:
 
 A development run of the same scripts on an older netlist stalled the same
 way, with 192 violations at the tenth iteration, 134 of them on M6 (shorts,
-end-of-line keep-outs and metal spacing). M6 is the only layer that crosses
+end-of-line keep-outs and metal spacing), and 170 of the 192 at x 240 to 250
+um, at the pin edge of data bank 1, where the nets of its 270 pins meet the
+wires that climb to M6 to cross the bank. M6 is the only layer that crosses
 the data banks east and west, and global route gave it no track reserve, so
 it left the detailed router no room there. The run was stopped in the eighth
 iteration, at about four minutes an iteration, so that no final database,
