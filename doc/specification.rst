@@ -1146,17 +1146,18 @@ holds a whole line.
 13.2 Figures from the flow
 --------------------------
 
-The figures below come from the flow's synthesis and placement on a clean
-checkout (run 3), and set the outline of section 12.1. The placed count after
-the clock tree and hold repair waits for the first run through those steps.
+The figures below come from the flow's synthesis, placement and clock tree on
+the RTL of commit 8d3e9b5 (runs 5 and 6), and set the outline of section 12.1.
 
 ====================================================  ===================
 Figure                                                Value
 ====================================================  ===================
 ``TRACKER_ENTRIES``                                   8
-Synthesized cells                                     66,231
-Standard-cell area S (um2)                            9,646.9
-Core height and width (um)                            90.720 x 361.044
-Starting utilization                                  52.1%
-Placed cells after clock tree and hold repair         Not yet run
+Synthesized cells                                     60,971
+Standard-cell area S (um2)                            8,786.1
+Core height and width (um)                            86.400 x 348.732
+Die height and width (um)                             90.720 x 353.052
+Starting utilization                                  53.8%
+Placed cells                                          64,027
+Placed cells after clock tree and hold repair         76,315
 ====================================================  ===================
