@@ -92,12 +92,28 @@ proc die_box {} {
     return [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
 }
 
-# West to east edges of the zones and data slices, in microns
+# West to east the strip holds zone W, data slices 0 and 1, zone C and data
+# slices 2 and 3, so that no slice lies more than one data bank away from
+# zone C. Returns the core's west edge, zone C's west and east edges, the
+# core's east edge and the width of one data slice, in microns.
 proc zone_edges {} {
     lassign [core_box] x0 y0 x1 y1
     set width [expr {$x1 - $x0}]
-    set west  [expr {$x0 + $::floorplan(zone_w) * $width}]
+    set slice [expr {$::floorplan(zone_d) * $width / $::pins(data_slices)}]
+    set west  [expr {$x0 + $::floorplan(zone_w) * $width + $::pins(data_slices) / 2 * $slice}]
     set east  [expr {$west + $::floorplan(zone_c) * $width}]
-    set slice [expr {($x1 - $east) / $::pins(data_slices)}]
     return [list $x0 $west $east $x1 $slice]
+}
+
+# West and east edges of data slice k, in microns: the first half of the
+# slices lies west of zone C, the second half east of it.
+proc slice_edges {k} {
+    lassign [zone_edges] x0 west east x1 slice
+    set half [expr {$::pins(data_slices) / 2}]
+    if {$k < $half} {
+        set from [expr {$west - ($half - $k) * $slice}]
+    } else {
+        set from [expr {$east + ($k - $half) * $slice}]
+    }
+    return [list $from [expr {$from + $slice}]]
 }

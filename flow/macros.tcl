@@ -7,7 +7,7 @@ source flow/common.tcl
 read_stage 2_1_floorplan
 
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-lassign [zone_edges] core_west zone_c_x zone_d_x core_east slice_width
+lassign [zone_edges] core_west zone_c_west zone_c_east core_east slice_width
 
 # Origins snap to the site and row grid of the core, west unless told east.
 proc place_sram {inst x y orient {snap floor}} {
@@ -41,15 +41,22 @@ if {[llength $data_banks] != $pins(data_slices) || [llength $tags] != 2 ||
 }
 
 # =============================================================================
-# Zone D: data banks
+# Data slices: data banks
 # =============================================================================
 
-# Bank k stands upright at the east end of data slice k, flush with the south
-# core edge, with its pins facing west into the slice's own logic.
+# The banks of slices 0 and 1, and of slices 2 and 3, stand back to back
+# across the boundary of their slices, one halo apart, flush with the south
+# core edge. An even slice's bank stands in R0 at its east end and an odd
+# slice's bank in MY at its west end, so that every bank's pins face its own
+# slice's logic, and only slices 0 and 3 lie behind a bank from zone C.
 set slice 0
 foreach bank $data_banks {
-    set east [expr {$zone_d_x + ($slice + 1) * $slice_width}]
-    place_sram $bank [expr {$east - [macro_width $bank]}] $core_y0 R0
+    lassign [slice_edges $slice] from to
+    if {$slice % 2 == 0} {
+        place_sram $bank [expr {$to - $macros(halo) / 2.0 - [macro_width $bank]}] $core_y0 R0
+    } else {
+        place_sram $bank [expr {$from + $macros(halo) / 2.0}] $core_y0 MY ceil
+    }
     incr slice
 }
 
@@ -57,12 +64,15 @@ foreach bank $data_banks {
 # Zone C: tag pair at the north edge
 # =============================================================================
 
-# The tags stand back to back at the middle of zone C, so that each pin edge
-# faces the pipeline on its own side.
-set middle [expr {($zone_c_x + $zone_d_x) / 2.0}]
+# The tags stand back to back just west of the middle of zone C, so that each
+# pin edge faces the pipeline on its own side. The south macros start east of
+# the middle, so that no column of zone C has a macro at both edges and the
+# east-west traffic between the slices and zone C keeps at least the 44 um
+# above the south row.
+set middle [expr {($zone_c_west + $zone_c_east) / 2.0}]
 lassign $tags west_tag east_tag
 set tag_y [expr {$core_y1 - [macro_height $west_tag]}]
-place_sram $west_tag [expr {$middle - [macro_width $west_tag]}] $tag_y R0
+place_sram $west_tag [expr {$middle - [macro_width $west_tag] - [macro_width $east_tag]}] $tag_y R0
 place_sram $east_tag [microns [[$west_tag getBBox] xMax]] $tag_y MY ceil
 
 # =============================================================================
@@ -77,8 +87,8 @@ foreach inst [concat $queues $pools] {
     place_sram $inst $x $core_y0 R0
     set x [expr {$x + [macro_width $inst]}]
 }
-if {$x > $zone_d_x} {
-    error "south macro row of zone C ends at $x um, past zone D at $zone_d_x um"
+if {$x > $zone_c_east} {
+    error "south macro row of zone C ends at $x um, past its east edge at $zone_c_east um"
 }
 
 check_macro_placement

@@ -8,8 +8,8 @@ read_stage 2_2_macros
 
 lassign [die_box] die_x0 die_y0 die_x1 die_y1
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
-lassign [zone_edges] core_west zone_c_x zone_d_x core_east slice_width
-set middle [expr {($zone_c_x + $zone_d_x) / 2.0}]
+lassign [zone_edges] core_west zone_c_west zone_c_east core_east slice_width
+set middle [expr {($zone_c_west + $zone_c_east) / 2.0}]
 
 # Ports matching a pattern, bus bits in index order
 proc ports {pattern {except {}}} {
@@ -79,7 +79,7 @@ for {set slice 0} {$slice < $pins(data_slices)} {incr slice} {
             lappend names "$bus\[$bit\]"
         }
     }
-    set from [expr {$zone_d_x + $slice * $slice_width}]
+    lassign [slice_edges $slice] from to
     spread_pins $names north [expr {$from + 0.5}] [expr {$from + $slice_width - 0.5}] $pins(north_layers)
 }
 
@@ -89,7 +89,7 @@ foreach name [ports host_*] {
         lappend control $name
     }
 }
-spread_pins $control north $zone_c_x $zone_d_x $pins(north_layers)
+spread_pins $control north $zone_c_west $zone_c_east $pins(north_layers)
 
 # =============================================================================
 # South edge: tile port
@@ -97,7 +97,7 @@ spread_pins $control north $zone_c_x $zone_d_x $pins(north_layers)
 
 # The tile port's clk_half registers lie along the south edge of zone C, west
 # of the queue table and pool row.
-spread_pins [ports tile_*] south $zone_c_x $middle $pins(south_layers)
+spread_pins [ports tile_*] south $zone_c_west $middle $pins(south_layers)
 
 # =============================================================================
 # West edge: clocks, resets, align, test and AHB-Lite

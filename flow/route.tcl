@@ -46,6 +46,17 @@ if {$step eq "global"} {
         -skip_last_gasp \
         -max_utilization $repair(max_utilization) \
         -verbose
+
+    # Hold is repaired again on global-route parasitics, where the clock
+    # nets' real detours show: run 6 met hold after the tree (-11.4 ps) and
+    # missed it here by 101.5 ps on scan shift paths into the gated D2H data
+    # subtree. The buffer share is bounded, so the stage keeps its time.
+    repair_timing -hold \
+        -setup_margin $repair(setup_margin) \
+        -hold_margin $repair(hold_margin) \
+        -max_buffer_percent $repair(groute_hold_buffer_pct) \
+        -max_utilization $repair(max_utilization) \
+        -verbose
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
 

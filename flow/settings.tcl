@@ -47,6 +47,8 @@ set floorplan(min_rows)      312
 set floorplan(row_height)    0.270
 set floorplan(site_width)    0.054
 set floorplan(core_margin)   2.160
+# Shares of the core width. West to east: zone W, data slices 0 and 1,
+# zone C, data slices 2 and 3 (zone_edges and slice_edges in common.tcl).
 set floorplan(zone_w)        0.08
 set floorplan(zone_c)        0.37
 set floorplan(zone_d)        0.55
@@ -112,7 +114,10 @@ set taps(distance)           25
 # Placement
 # =============================================================================
 
-set place(density)           0.60
+# A target density of 0.8 lets zone C keep its own logic: at 0.6 the placer
+# spread it past the data banks, whose columns leave only M6 for wires
+# running east and west (run 7).
+set place(density)           0.80
 set place(reweight_overflow) 30
 set place(repair_tns_pct)    0
 set place(pad_left)          1

@@ -306,24 +306,31 @@ judge [expr {![llength $side_errors]}] pin_sides \
 judge [expr {![llength $layer_errors]}] pin_layers \
     [expr {[llength $layer_errors] ? "[llength $layer_errors]: [join [lrange $layer_errors 0 4] {, }]" : "north and south on M5 and M7, west on M4 and M6"}]
 
-# Data slice k lies between bank k-1's east edge and bank k's east edge.
+# Data slice k is one slice width wide and holds bank k at its end away from
+# the bank's pin edge: a bank in R0 (pins west) stands at the east end of its
+# slice, one in MY (pins east) at the west end. The slice width comes from
+# the settings' share of the core width for the data slices.
 set lines {}
 if {[llength $banks] == 4} {
-    set easts {}
-    foreach bank $banks {
-        lappend easts [[$bank getBBox] xMax]
-    }
-    set span [expr {[lindex $easts 1] - [lindex $easts 0]}]
+    set core_width [expr {[$core xMax] - [$core xMin]}]
+    set span [expr {round($floorplan(zone_d) * $core_width / double([llength $banks]))}]
+    set halo [expr {round($macros(halo) * $units)}]
     foreach bus $target(data_buses) {
         foreach bterm [$block getBTerms] {
             if {![regexp "^${bus}\\\[(\[0-9\]+)\\\]$" [$bterm getName] -> bit]} continue
             set slice [expr {$bit / $target(slice_bits)}]
-            set east [lindex $easts $slice]
-            set west [expr {$slice ? [lindex $easts [expr {$slice - 1}]] : $east - $span}]
+            set bank_box [[lindex $banks $slice] getBBox]
+            if {[[lindex $banks $slice] getOrient] eq "MY"} {
+                set west [expr {[$bank_box xMin] - $halo}]
+                set east [expr {[$bank_box xMin] + $span}]
+            } else {
+                set west [expr {[$bank_box xMax] - $span}]
+                set east [expr {[$bank_box xMax] + $halo}]
+            }
             set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             if {$x <= $west || $x > $east} {
-                lappend lines "[$bterm getName] not above bank $slice"
+                lappend lines "[$bterm getName] not above slice $slice"
             }
         }
     }
@@ -331,7 +338,7 @@ if {[llength $banks] == 4} {
     lappend lines "no four data banks"
 }
 judge [expr {![llength $lines]}] data_slices \
-    [expr {[llength $lines] ? "[llength $lines]: [join [lrange $lines 0 4] {, }]" : "host data bits 128k to 128k+127 above data bank k"}]
+    [expr {[llength $lines] ? "[llength $lines]: [join [lrange $lines 0 4] {, }]" : "host data bits 128k to 128k+127 above data slice k"}]
 
 # =============================================================================
 # Routing layers
