@@ -14,9 +14,11 @@ in it and were given only the requirements and the architecture. They worked
 concrete cases through it, recomputed its budgets, and reported only faults
 that they could show with a failing case. Findings DR1 to DR16 came from that
 review. A second reading of the plan against the requirements gave cases R1
-to R6, each a failing case worked through by hand.
+to R6, each a failing case worked through by hand. R7 came from the routing
+of run 6 and changed the zone order of the floorplan.
 
-Every fix below is in the RTL. Severity is serious unless the row says
+Every fix below is in the RTL, except that of R7, which is in the floorplan
+scripts and placement settings. Severity is serious unless the row says
 minor. The last column names the testbench run (``+test=...``), the model run
 by ``make model``, a project script, or the run recorded in ``runs/`` that
 covers the row. The results of the testbench runs and scripts are given in the
@@ -275,3 +277,16 @@ The findings and their fixes are listed below.
        buffer that drains in cycles without a pool read, and B2 covers it.
      - ``issue_pipeline``, ``+test=waiters`` (alternating acquire and release
        stream, ``handoff_stream_rate_permille``), ``+test=workload``
+   * - R7
+     - With all four data slices east of zone C, every wire between zone C
+       and slices 1 to 3 crosses one or more data banks, where only M6 runs
+       east and west. Trial placements counted up to 1,064 nets across one
+       bank column against about 1,100 free M6 tracks, and detailed routing
+       stalled near 200 violations at a bank's pin edge.
+     - Serious
+     - Slices 0 and 1 lie west of zone C and slices 2 and 3 east of it, with
+       their banks back to back, so only slices 0 and 3 lie behind a bank.
+       The tags end at the middle of zone C, clear of the south macro row,
+       and placement packs zone C at density 0.8.
+     - Runs 6 and 7 in ``runs/`` (nets across each bank column, global route
+       overflow, detailed route violations), floorplan check

@@ -43,11 +43,12 @@ grows.
 Edge   Pins   Layers  Placement
 =====  =====  ======  =========================================================
 North  1,217  M5, M7  Host data bits 128k to 128k+127 of both data channels
-                      above data slice k. Slice 0 starts 151.6 um from the west
-                      end of the core and each slice is 46.3 um wide. The other
-                      193 host pins lie above zone C, between 27.0 and 151.6 um
-South  228    M5, M7  Tile port, in the western half of zone C (27.0 to
-                      about 89 um)
+                      above data slice k. Each slice is 46.3 um wide; slices
+                      0 and 1 start 27.0 um from the west end of the core and
+                      slices 2 and 3 at 244.3 um. The other 193 host pins lie
+                      above zone C, between 119.6 and 244.3 um
+South  228    M5, M7  Tile port, in the western half of zone C (119.6 to
+                      about 182 um)
 West   146    M4, M6  clk_core and scan_clk at mid-height. AHB-Lite pins
                       below them, align, resets and test pins above
 East   0

@@ -996,7 +996,9 @@ and scale with the width.
 12.2 Zones
 ----------
 
-The strip is divided into three zones, from west to east, as listed below.
+The strip is divided into three zones, and the data slices lie on both sides
+of zone C. From west to east: zone W, data slices 0 and 1, zone C, data
+slices 2 and 3.
 
 ====  =====  ==========  ======================================================
 Zone  Share  Width (um)  Content
@@ -1007,26 +1009,40 @@ C     37%    124.68      Tile port along the south edge, pipeline, atomic unit,
                          release controller, waiter manager, tracker control.
                          Tag pair at the north edge, queue table and pool pair
                          at the south edge
-D     55%    185.33      Four data slices of 46.33 um. Slice k holds data bank
-                         k, the tracker line-buffer bits and the host data
-                         registers of data bits 128k to 128k+127, under their
-                         pins. Slice 0 is the westmost
+D     55%    185.33      Four data slices of 46.33 um, two west and two east
+                         of zone C. Slice k holds data bank k, the tracker
+                         line-buffer bits and the host data registers of data
+                         bits 128k to 128k+127, under their pins
 ====  =====  ==========  ======================================================
+
+Each data bank spans the core height, so a slice that lies behind a bank from
+zone C reaches it only on M6 (section 12.5). With the slices on both sides,
+only slices 0 and 3 lie behind a bank from zone C, and slices 1 and 2 border
+it directly. The first floorplan put all four slices east of zone C; its
+detailed routing stalled near 200 violations on M6 at a bank's pin edge
+(run 6), and trial placements of the same netlist counted up to 1,064 nets
+across one bank column, against 815 at most with the slices on both sides
+(run 7).
 
 12.3 Macros
 -----------
 
-Each data bank stands in R0 at the east side of its slice, flush with the south
-edge of the core, so that its pins face west into its slice. It leaves
-0.24 um above it, less than a row, so no short row is left over a bank.
+The banks of slices 0 and 1, and those of slices 2 and 3, stand back to back
+across the boundary of their slices, 2.16 um apart, flush with the south edge
+of the core. The bank of an even slice stands in R0 at the east end of its
+slice and that of an odd slice in MY at the west end, so that each bank's pins
+face its own slice's logic. A bank leaves 0.24 um above it, less than a row, so
+no short row is left over a bank.
 
 In zone C the tag pair stands side by side at the north edge, back to back,
-with tag way 0 in R0 on the west and tag way 1 in MY on the east. The tags are
-80 rows (21.60 um) tall. The queue table and the pool pair stand at the south
-edge in the eastern half of zone C and take 156 rows (42.12 um). That leaves a
-band of 76 rows (20.52 um) between the rows of macros at the minimum height.
-Stacked, the tag pair alone would have needed 43.2 um, which does not fit
-above the south row in 84.24 um.
+with tag way 0 in R0 on the west and tag way 1 in MY on the east, and ends at
+the middle of zone C. The tags are 80 rows (21.60 um) tall. The queue table and
+the pool pair stand at the south edge in the eastern half of zone C and take
+156 rows (42.12 um). No column of zone C has a macro at both edges, so the
+wires between the slices and zone C keep at least the 44 um above the south
+row; with the tags over the west end of the south row, a trial placement
+overflowed 771 times on M6 in that band (run 7). Stacked, the tag pair alone
+would have needed 43.2 um, which does not fit above the south row in 84.24 um.
 
 Each macro has a halo of 2.16 um on every side that is not a core edge. Each
 pin edge in zone C also faces a channel of free rows 6.48 um wide, which no
@@ -1054,7 +1070,7 @@ East   None                                    0
 The host data pins of bits 128k to 128k+127, in both directions, lie above
 slice k, which puts 256 pins on the 1,689 M5 and M7 tracks of a slice (15%).
 The other 193 host pins lie above zone C. The tile-port pins lie in the western
-half of the south edge of zone C, next to zone W, so that the clk_half flops
+half of the south edge of zone C, next to slice 1, so that the clk_half flops
 stay compact. That puts 228 pins on about 2,270 tracks (10%). On the west edge
 clk_core and scan_clk sit at mid-height. The AHB-Lite pins lie below them,
 and align, the resets and the test pins above.
@@ -1063,12 +1079,15 @@ and align, the resets and the test pins above.
 --------------------------------
 
 Each data bank spans the core height and blocks M1 to M4, so signals between
-zone C and slices 1 to 3 cross the banks on M5 to M7, and east-west only on
-M6. A bank has 1,312 M6 tracks over it, and the power straps take about 14%
-of them. If all data, address and control pins of banks 1 to 3 were routed to
-zone C, about 800 signals would cross bank 0 against about 1,100 free tracks.
-This is the tightest routing margin of the floorplan, and the placement run
-with global route at the minimum outline checks it.
+zone C and slices 0 and 3, and between zone W and the rest of the block, cross
+the banks on M5 to M7, and east-west only on M6. A bank has 1,312 M6 tracks
+over it, and the power straps take about 14% of them, which leaves about
+1,100. The tracker's line-buffer rows share their write bus and read
+multiplexer across the four slices, and the atomic unit reads the whole line,
+so each slice exchanges some 600 signals with zone C. A trial placement at
+density 0.8 counted 868 nets across the bank pair of slices 0 and 1 and 530
+across that of slices 2 and 3 (run 7). This is the tightest routing margin of
+the floorplan, and the global and detailed routes of each run check it.
 
 12.6 Power grid
 ---------------

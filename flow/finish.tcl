@@ -11,8 +11,17 @@ read_stage 5_2_route
 # =============================================================================
 
 # Plain fillers only: decap cells placed after routing can break spacing to
-# the wires beside them.
-filler_placement $finish(fill_cells)
+# the wires beside them. Each threshold flavour has its own implant, and the
+# filler placer fills a gap only with cells of its neighbours' implant
+# (DPL-0050 names a flavour without fillers), so the fill cells are taken in
+# every flavour that the design uses.
+set fill_cells {}
+foreach cell $finish(fill_cells) {
+    foreach vt $libs(vt) {
+        lappend fill_cells [regsub {_[A-Z]+$} $cell _$vt]
+    }
+}
+filler_placement [lsort -unique $fill_cells]
 check_placement -verbose
 global_connect
 check_supplies
