@@ -114,10 +114,11 @@ set taps(distance)           25
 # Placement
 # =============================================================================
 
-# A target density of 0.8 lets zone C keep its own logic: at 0.6 the placer
-# spread it past the data banks, whose columns leave only M6 for wires
-# running east and west (run 7).
-set place(density)           0.80
+# A target density of 0.7 keeps more of zone C's logic in zone C than 0.6,
+# whose spread carried it past the data banks, where only M6 runs east and
+# west. At 0.8 the clock tree's hold repair, which adds about a quarter to
+# the cell area, found no legal place near slice 2 (DPL-0036, run 7).
+set place(density)           0.70
 set place(reweight_overflow) 30
 set place(repair_tns_pct)    0
 set place(pad_left)          1

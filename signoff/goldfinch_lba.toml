@@ -58,6 +58,38 @@ stage  = "layout"
 reason = "scan chains are stitched after placement, so the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
+# Reset crossings
+# ------------------------------------------------------------------------------
+
+# The three resets are asynchronous inputs (Goldfinch-LBA specification,
+# section 9). Each enters a reset_sync chain in clock_reset, which asserts at
+# once and releases in step with its domain's clock; rst_core_n also clears
+# the clk_half and clk_fab chains and the flops of the chains' outputs.
+# The entries hold in func; in shift mode the command searches nothing but
+# the scan chains.
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["core_rst_n", "fab_rst_n", "half_rst_n", "u_clock_reset.u_core_reset.stage1", "u_clock_reset.u_fab_reset.stage1", "u_clock_reset.u_half_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous block reset into the reset_sync chains of clk_core, clk_half and clk_fab"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_half_n"]
+to     = ["u_clock_reset.u_half_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous tile-port reset into its clk_half reset_sync chain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_fab_n"]
+to     = ["u_clock_reset.u_fab_reset.stage1"]
+modes  = ["func"]
+reason = "asynchronous AHB-Lite reset into its clk_fab reset_sync chain"
+
+# ------------------------------------------------------------------------------
 # Power activity
 # ------------------------------------------------------------------------------
 
@@ -74,6 +106,21 @@ to_ns    = "activity_end_ns"
 what   = "constant_output"
 names  = ["ahb_hresp"]
 reason = "every transfer completes with OKAY, so the error response is never driven"
+
+[[allow]]
+what   = "constant_output"
+names  = ["tile_gnt_flit[2]", "tile_gnt_flit[3]", "tile_gnt_flit[20]", "tile_gnt_flit[21]", "tile_gnt_flit[22]", "tile_gnt_flit[23]", "tile_gnt_flit[24]", "tile_gnt_flit[25]", "tile_gnt_flit[26]", "tile_gnt_flit[27]", "tile_gnt_flit[28]", "tile_gnt_flit[29]", "tile_gnt_flit[30]", "tile_gnt_flit[31]"]
+reason = "grant flit bits 31:20 are reserved and sent as 0, and the status field holds only DONE (4'h1) or RETRY (4'h2), so its bits 3:2 stay 0 (port and register guide, section 3.1)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["host_h2d_req_opcode[0]", "host_h2d_req_opcode[1]", "host_h2d_req_opcode[2]"]
+reason = "SnpData and SnpCur are handled as SnpInv, so the snoop opcode is not decoded (specification, section 5.1; port and register guide, section 2.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tile_req_flit[19]", "tile_req_flit[20]", "tile_req_flit[21]", "tile_req_flit[22]", "tile_req_flit[23]"]
+reason = "request flit bits 23:19 are reserved and ignored (port and register guide, section 3.1)"
 
 [[allow]]
 what   = "unread_input"
