@@ -41,8 +41,12 @@ set cts(trunk_segment)       100
 set cts(delay_cell)          BUFx4f_ASAP7_75t_R
 set cts(delay_limit)         16
 set cts(balance_tolerance)   10
-set cts(cluster_size)        50
-set cts(cluster_diameter)    60
+# Leaf clusters of 50 sinks within 60 um left the 524 flops behind the D2H
+# data gate on 12 leaf buffers, with 230 um of wire a sink on average and a
+# clock slew of 253 ps at TT against 60 (a whole signoff run on a trial-routed
+# database of run 6).
+set cts(cluster_size)        20
+set cts(cluster_diameter)    30
 
 # =============================================================================
 # Timing repair
