@@ -14,11 +14,12 @@ FINAL_FILES     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/fi
 # Stages
 # =============================================================================
 
-.PHONY: scan cts groute route finish gds views
+.PHONY: scan cts groute route eco finish gds views
 scan:   $(BUILD_DIR)/4_1_scan.odb
 cts:    $(BUILD_DIR)/4_2_cts.odb
 groute: $(BUILD_DIR)/5_1_groute.odb
 route:  $(BUILD_DIR)/5_2_route.odb
+eco:    $(BUILD_DIR)/5_3_eco.odb
 finish: $(FINAL_FILES)
 gds:    $(BUILD_DIR)/final.gds
 views:  $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
@@ -34,6 +35,9 @@ $(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/4_2_cts.odb
 
 $(STAMPS)/route.sha: FORCE $(BUILD_DIR)/5_1_groute.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_1_groute.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/route.tcl
+
+$(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_2_route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_2_route.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco.tcl
 
 $(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_2_route.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_2_route.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/finish.tcl flow/stream_gds.py
@@ -52,6 +56,11 @@ $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	FLOW_ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+
+# The hold ECO on the routed database (flow/eco.tcl) is a stage of its own,
+# which the finishing stage does not read yet.
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 
 $(FINAL_FILES) &: $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl

@@ -128,7 +128,7 @@ names  = ["ahb_haddr[12]", "ahb_haddr[13]", "ahb_haddr[14]", "ahb_haddr[15]", "a
 reason = "registers decode address bits 11 to 0, and a sequential transfer is treated as a non-sequential one"
 
 # ------------------------------------------------------------------------------
-# Port budgets in shift mode, set by the project
+# Port budgets of the test ports, set by the project
 # ------------------------------------------------------------------------------
 
 # Every port is timed against scan_clk with 40% of its period in shift mode
@@ -137,3 +137,12 @@ name       = ["*"]
 modes      = ["shift"]
 input_pct  = [0, 40]
 output_pct = [0, 40]
+
+# In func mode scan_en is held at 0 and the chains carry no data, but the scan
+# ports keep the clk_core budget that the functional SDC gives them: half of
+# the period each way.
+[[timing.port]]
+name       = ["scan_in*", "scan_out*"]
+modes      = ["func"]
+input_pct  = [0, 50]
+output_pct = [0, 50]
