@@ -4,8 +4,9 @@
 # expect: illegal macro placement
 
 set bank [lindex [macro_instances $macros(data)] end]
-lassign [$bank getOrigin] x y
+set core [[ord::get_db_block] getCoreArea]
+lassign [$bank getLocation] x y
 $bank setPlacementStatus PLACED
-$bank setOrigin [expr {$x + [dbu 5.4]}] $y
+$bank setLocation [expr {[$core xMax] + [dbu 5.4] - [[$bank getMaster] getWidth]}] $y
 $bank setPlacementStatus FIRM
 set case_check check_macro_placement
