@@ -10,6 +10,20 @@ set step $::env(FLOW_ROUTE_STEP)
 # Global route
 # =============================================================================
 
+# Congested global-route cells listed in a congestion report. The router
+# writes the report only when congestion is left, so any old report is
+# deleted before each route and a missing one counts as none.
+proc congested_cells {report} {
+    if {![file exists $report]} {
+        puts "route: no congestion report, so no congested cell"
+        return 0
+    }
+    set handle [open $report]
+    set count [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
+    return $count
+}
+
 if {$step eq "global"} {
     read_corner_stage 4_2_cts $backend(repair_corners)
     set ::clock_tree_built 1
@@ -28,15 +42,20 @@ if {$step eq "global"} {
     # a quarter left 10 overflows there after 20 extra iterations.
     set_global_routing_layer_adjustment M4 0.15
 
+    # Overflow that the extra iterations leave is passed on to the detailed
+    # router, and the stage reports the congested cells that it counted: run 7
+    # kept 2 overflows on M6 after 20 iterations.
+    file delete -force $reports/5_1_congestion.rpt $reports/5_1_congestion_repair.rpt
     global_route \
         -congestion_iterations $route(congestion_iterations) \
         -congestion_report_file $reports/5_1_congestion.rpt \
+        -allow_congestion \
         -verbose
+    set congested [congested_cells $reports/5_1_congestion.rpt]
     estimate_parasitics -global_routing
     stage_status groute_built
 
-    # Electrical and setup repair on global-route parasitics. Hold was
-    # repaired after the tree, since each buffer here reroutes its nets.
+    # Electrical, setup and hold repair on global-route parasitics.
     global_route -start_incremental
     repair_design
     repair_timing -setup \
@@ -58,7 +77,9 @@ if {$step eq "global"} {
         -max_utilization $repair(max_utilization) \
         -verbose
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/5_1_congestion_repair.rpt
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $reports/5_1_congestion_repair.rpt
+    set congested [congested_cells $reports/5_1_congestion_repair.rpt]
 
     check_placement -verbose
     global_connect
@@ -69,7 +90,7 @@ if {$step eq "global"} {
         > $reports/5_1_groute_setup.rpt
     report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 \
         > $reports/5_1_groute_hold.rpt
-    stage_status groute "overflow 0"
+    stage_status groute "congested_cells $congested"
     write_stage 5_1_groute
     exit
 }
