@@ -287,6 +287,8 @@ The findings and their fixes are listed below.
      - Slices 0 and 1 lie west of zone C and slices 2 and 3 east of it, with
        their banks back to back, so only slices 0 and 3 lie behind a bank.
        The tags end at the middle of zone C, clear of the south macro row,
-       and placement packs zone C at density 0.8.
+       and placement packs zone C at density 0.7. Open: run 7 still counted
+       1,177 nets across one bank column and its detailed routing started
+       from more violations than run 6's.
      - Runs 6 and 7 in ``runs/`` (nets across each bank column, global route
        overflow, detailed route violations), floorplan check

@@ -1021,8 +1021,9 @@ only slices 0 and 3 lie behind a bank from zone C, and slices 1 and 2 border
 it directly. The first floorplan put all four slices east of zone C; its
 detailed routing stalled near 200 violations on M6 at a bank's pin edge
 (run 6), and trial placements of the same netlist counted up to 1,064 nets
-across one bank column, against 815 at most with the slices on both sides
-(run 7).
+across one bank column, against 815 at most with the slices on both sides.
+The flow's own placement of this floorplan, however, counted 1,177 after
+global route (run 7), so the margin of section 12.5 is not yet met.
 
 12.3 Macros
 -----------
@@ -1086,7 +1087,9 @@ over it, and the power straps take about 14% of them, which leaves about
 multiplexer across the four slices, and the atomic unit reads the whole line,
 so each slice exchanges some 600 signals with zone C. A trial placement at
 density 0.8 counted 868 nets across the bank pair of slices 0 and 1 and 530
-across that of slices 2 and 3 (run 7). This is the tightest routing margin of
+across that of slices 2 and 3, but the flow's placement at density 0.7
+counted 1,177 and 738 after global route (run 7), with part of zone C's
+logic west of the bank pair of slices 0 and 1. This is the tightest routing margin of
 the floorplan, and the global and detailed routes of each run check it.
 
 12.6 Power grid
