@@ -71,10 +71,10 @@ set route(clock_layers)      M4-M7
 set route(adjustment)        {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.0 M7 0.0}
 set route(congestion_iterations) 20
 set route(threads)           8
-# Detailed routing stops after its seventh pass with whatever it has left,
+# Detailed routing stops after its tenth pass with whatever it has left,
 # which the stage reports as its DRC count: run 6 took 4 to 5 minutes a pass
 # from the fourth on with some 200 violations left.
-set route(end_iteration)     6
+set route(end_iteration)     9
 
 # =============================================================================
 # Finishing

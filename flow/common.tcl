@@ -105,15 +105,30 @@ proc zone_edges {} {
     return [list $x0 $west $east $x1 $slice]
 }
 
-# West and east edges of data slice k, in microns: the first half of the
-# slices lies west of zone C, the second half east of it.
+# Width of one data bank pair with its channel and outer half halos, in
+# microns: two banks side by side, pin edge to back, with the pin channel
+# between them.
+proc bank_pair_width {} {
+    set master [[ord::get_db] findMaster $::macros(data)]
+    return [expr {2 * [microns [$master getWidth]] + $::macros(bank_channel) + $::macros(halo)}]
+}
+
+# West and east edges of the logic of data slice k, in microns. The banks of
+# slices 0 and 1 stand as a pair at the west end of the western half of the
+# data slices, and those of slices 2 and 3 at the east end of the eastern
+# half, so that the logic of each half lies between its bank pair and zone C.
+# Slice k takes half of its side's logic span, in order west to east.
 proc slice_edges {k} {
     lassign [zone_edges] x0 west east x1 slice
     set half [expr {$::pins(data_slices) / 2}]
     if {$k < $half} {
-        set from [expr {$west - ($half - $k) * $slice}]
+        set from [expr {$west - $half * $slice + [bank_pair_width]}]
+        set to   $west
     } else {
-        set from [expr {$east + ($k - $half) * $slice}]
+        set from $east
+        set to   [expr {$x1 - [bank_pair_width]}]
     }
-    return [list $from [expr {$from + $slice}]]
+    set step [expr {($to - $from) / $half}]
+    set from [expr {$from + ($k % $half) * $step}]
+    return [list $from [expr {$from + $step}]]
 }

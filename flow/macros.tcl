@@ -44,20 +44,27 @@ if {[llength $data_banks] != $pins(data_slices) || [llength $tags] != 2 ||
 # Data slices: data banks
 # =============================================================================
 
-# The banks of slices 0 and 1, and of slices 2 and 3, stand back to back
-# across the boundary of their slices, one halo apart, flush with the south
-# core edge. An even slice's bank stands in R0 at its east end and an odd
-# slice's bank in MY at its west end, so that every bank's pins face its own
-# slice's logic, and only slices 0 and 3 lie behind a bank from zone C.
-set slice 0
-foreach bank $data_banks {
+# Every bank's pin edge faces zone C: the banks of slices 0 and 1 stand in MY
+# (pins east) as a pair at the west end of the western data slices, and those
+# of slices 2 and 3 in R0 (pins west) at the east end of the core. The outer
+# bank of each pair faces the back of the inner one across the pin channel.
+# The logic of the slices then lies between each pair and zone C, and only
+# the outer bank's own nets, and on the west side those of zone W, cross a
+# bank. With each slice's logic behind its own bank, run 7 counted up to
+# 1,177 nets across one bank column, against about 1,100 free M6 tracks.
+lassign $data_banks bank0 bank1 bank2 bank3
+set bank_width [macro_width $bank0]
+set west_pair  [expr {$zone_c_west - 2 * $slice_width + $macros(halo) / 2.0}]
+set east_pair  [expr {$core_east - $macros(halo) / 2.0}]
+place_sram $bank0 $west_pair $core_y0 MY ceil
+place_sram $bank1 [expr {$west_pair + $bank_width + $macros(bank_channel)}] $core_y0 MY ceil
+place_sram $bank3 [expr {$east_pair - $bank_width}] $core_y0 R0
+place_sram $bank2 [expr {$east_pair - 2 * $bank_width - $macros(bank_channel)}] $core_y0 R0
+foreach slice {0 1 2 3} {
     lassign [slice_edges $slice] from to
-    if {$slice % 2 == 0} {
-        place_sram $bank [expr {$to - $macros(halo) / 2.0 - [macro_width $bank]}] $core_y0 R0
-    } else {
-        place_sram $bank [expr {$from + $macros(halo) / 2.0}] $core_y0 MY ceil
+    if {$to - $from < 10.0} {
+        error "data slice $slice keeps [format %.2f [expr {$to - $from}]] um of logic beside its bank pair"
     }
-    incr slice
 }
 
 # =============================================================================

@@ -70,7 +70,8 @@ proc spread_pins {names edge from to layers} {
 # North edge: host port
 # =============================================================================
 
-# Host data bits 128k to 128k+127 of both directions sit above data slice k.
+# Host data bits 128k to 128k+127 of both directions sit above the logic of
+# data slice k, between its bank pair and zone C.
 set bits $pins(data_slice_bits)
 for {set slice 0} {$slice < $pins(data_slices)} {incr slice} {
     set names {}
@@ -80,7 +81,7 @@ for {set slice 0} {$slice < $pins(data_slices)} {incr slice} {
         }
     }
     lassign [slice_edges $slice] from to
-    spread_pins $names north [expr {$from + 0.5}] [expr {$from + $slice_width - 0.5}] $pins(north_layers)
+    spread_pins $names north [expr {$from + 0.5}] [expr {$to - 0.5}] $pins(north_layers)
 }
 
 set control {}

@@ -58,9 +58,12 @@ set floorplan(zone_d)        0.55
 # =============================================================================
 
 # Halo is the keep-out on every side that is not a core edge; channel is the
-# free width kept in front of each zone C pin edge for SRAM hold buffers.
+# free width kept in front of each zone C pin edge for SRAM hold buffers, and
+# bank_channel the width between the two banks of a pair, in front of the
+# outer bank's pin edge.
 set macros(halo)             2.160
 set macros(channel)          6.480
+set macros(bank_channel)     8.640
 set macros(orientations)     {R0 MY}
 set macros(tag)              fakeram7_128x64
 set macros(data)             fakeram_256x128

@@ -306,27 +306,42 @@ judge [expr {![llength $side_errors]}] pin_sides \
 judge [expr {![llength $layer_errors]}] pin_layers \
     [expr {[llength $layer_errors] ? "[llength $layer_errors]: [join [lrange $layer_errors 0 4] {, }]" : "north and south on M5 and M7, west on M4 and M6"}]
 
-# Data slice k is one slice width wide and holds bank k at its end away from
-# the bank's pin edge: a bank in R0 (pins west) stands at the east end of its
-# slice, one in MY (pins east) at the west end. The slice width comes from
-# the settings' share of the core width for the data slices.
+# Every data bank's pin edge faces zone C: banks 0 and 1 stand in MY west of
+# zone C, banks 2 and 3 in R0 east of it. The logic of slices 0 and 1 lies
+# between the west bank pair and zone C, that of slices 2 and 3 between zone
+# C and the east pair, and slice k takes half of its side's span, in order
+# west to east. Host data bits 128k to 128k+127 lie above slice k's half.
+# Zone C's edges come from the settings' shares of the core width.
 set lines {}
 if {[llength $banks] == 4} {
     set core_width [expr {[$core xMax] - [$core xMin]}]
-    set span [expr {round($floorplan(zone_d) * $core_width / double([llength $banks]))}]
-    set halo [expr {round($macros(halo) * $units)}]
+    set zone_c_west [expr {[$core xMin] + round(($floorplan(zone_w) + $floorplan(zone_d) / 2.0) * $core_width)}]
+    set zone_c_east [expr {$zone_c_west + round($floorplan(zone_c) * $core_width)}]
+    set half_halo [expr {round($macros(halo) * $units / 2.0)}]
+    lassign $banks bank0 bank1 bank2 bank3
+    foreach bank [list $bank0 $bank1] {
+        if {[$bank getOrient] ne "MY" || [[$bank getBBox] xMax] > $zone_c_west} {
+            lappend lines "[$bank getName] [$bank getOrient] does not face zone C from the west"
+        }
+    }
+    foreach bank [list $bank2 $bank3] {
+        if {[$bank getOrient] ne "R0" || [[$bank getBBox] xMin] < $zone_c_east} {
+            lappend lines "[$bank getName] [$bank getOrient] does not face zone C from the east"
+        }
+    }
+    set west_from [expr {max([[$bank0 getBBox] xMax], [[$bank1 getBBox] xMax]) + $half_halo}]
+    set east_to   [expr {min([[$bank2 getBBox] xMin], [[$bank3 getBBox] xMin]) - $half_halo}]
+    set west_step [expr {($zone_c_west - $west_from) / 2.0}]
+    set east_step [expr {($east_to - $zone_c_east) / 2.0}]
+    set spans [list [list $west_from [expr {$west_from + $west_step}]] \
+                    [list [expr {$west_from + $west_step}] $zone_c_west] \
+                    [list $zone_c_east [expr {$zone_c_east + $east_step}]] \
+                    [list [expr {$zone_c_east + $east_step}] $east_to]]
     foreach bus $target(data_buses) {
         foreach bterm [$block getBTerms] {
             if {![regexp "^${bus}\\\[(\[0-9\]+)\\\]$" [$bterm getName] -> bit]} continue
             set slice [expr {$bit / $target(slice_bits)}]
-            set bank_box [[lindex $banks $slice] getBBox]
-            if {[[lindex $banks $slice] getOrient] eq "MY"} {
-                set west [expr {[$bank_box xMin] - $halo}]
-                set east [expr {[$bank_box xMin] + $span}]
-            } else {
-                set west [expr {[$bank_box xMax] - $span}]
-                set east [expr {[$bank_box xMax] + $halo}]
-            }
+            lassign [lindex $spans $slice] west east
             set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
             set x [expr {([$box xMin] + [$box xMax]) / 2}]
             if {$x <= $west || $x > $east} {
