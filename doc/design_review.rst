@@ -284,11 +284,13 @@ The findings and their fixes are listed below.
        bank column against about 1,100 free M6 tracks, and detailed routing
        stalled near 200 violations at a bank's pin edge.
      - Serious
-     - Slices 0 and 1 lie west of zone C and slices 2 and 3 east of it, with
-       their banks back to back, so only slices 0 and 3 lie behind a bank.
-       The tags end at the middle of zone C, clear of the south macro row,
-       and placement packs zone C at density 0.7. Open: run 7 still counted
-       1,177 nets across one bank column and its detailed routing started
-       from more violations than run 6's.
-     - Runs 6 and 7 in ``runs/`` (nets across each bank column, global route
+     - Slices 0 and 1 lie west of zone C and slices 2 and 3 east of it. Every
+       bank's pin edge faces zone C, with each side's banks as a pair at its
+       outer end, so the slices' logic lies between the pair and zone C and
+       only the outer bank's nets and zone W's cross a bank. The tags end at
+       the middle of zone C, clear of the south macro row, and placement
+       packs zone C at density 0.7. With each slice's logic behind its own
+       bank, run 7 counted 1,177 nets across one bank column; run 8 counted
+       520 at most after placement.
+     - Runs 6 to 8 in ``runs/`` (nets across each bank column, global route
        overflow, detailed route violations), floorplan check

@@ -997,7 +997,8 @@ and scale with the width.
 ----------
 
 The strip is divided into three zones, and the data slices lie on both sides
-of zone C. From west to east: zone W, data slices 0 and 1, zone C, data
+of zone C. From west to east: zone W, the bank pair and then the logic of
+data slices 0 and 1, zone C, and the logic and then the bank pair of data
 slices 2 and 3.
 
 ====  =====  ==========  ======================================================
@@ -1012,28 +1013,33 @@ C     37%    124.68      Tile port along the south edge, pipeline, atomic unit,
 D     55%    185.33      Four data slices of 46.33 um, two west and two east
                          of zone C. Slice k holds data bank k, the tracker
                          line-buffer bits and the host data registers of data
-                         bits 128k to 128k+127, under their pins
+                         bits 128k to 128k+127. The two banks of each side
+                         stand as a pair at its outer end, and the logic of
+                         the two slices lies between the pair and zone C,
+                         under their host data pins
 ====  =====  ==========  ======================================================
 
-Each data bank spans the core height, so a slice that lies behind a bank from
-zone C reaches it only on M6 (section 12.5). With the slices on both sides,
-only slices 0 and 3 lie behind a bank from zone C, and slices 1 and 2 border
-it directly. The first floorplan put all four slices east of zone C; its
-detailed routing stalled near 200 violations on M6 at a bank's pin edge
-(run 6), and trial placements of the same netlist counted up to 1,064 nets
-across one bank column, against 815 at most with the slices on both sides.
-The flow's own placement of this floorplan, however, counted 1,177 after
-global route (run 7), so the margin of section 12.5 is not yet met.
+Each data bank spans the core height, so every wire between the two sides of
+a bank crosses it on M6 (section 12.5). The logic of a slice therefore lies
+on zone C's side of every bank, and only the nets of the outer bank of each
+pair, and on the west those of zone W, cross a bank. Two earlier floorplans
+put a slice's logic behind its own bank: all four slices east of zone C
+(run 6) and slices 0 and 1 west of it with their banks back to back (run 7).
+Both counted over 1,160 nets across one bank column after global route,
+against about 1,100 free M6 tracks, and detailed routing stalled. The
+present floorplan counted 520 at most after placement (run 8).
 
 12.3 Macros
 -----------
 
-The banks of slices 0 and 1, and those of slices 2 and 3, stand back to back
-across the boundary of their slices, 2.16 um apart, flush with the south edge
-of the core. The bank of an even slice stands in R0 at the east end of its
-slice and that of an odd slice in MY at the west end, so that each bank's pins
-face its own slice's logic. A bank leaves 0.24 um above it, less than a row, so
-no short row is left over a bank.
+Every data bank's pin edge faces zone C. The banks of slices 0 and 1 stand in
+MY (pins east) at the west end of the western slices, bank 0 next to zone W,
+and those of slices 2 and 3 stand in R0 (pins west) at the east end of the
+core, bank 3 outermost. Within a pair, the outer bank's pin edge faces the
+back of the inner bank across a pin channel 8.64 um wide, and the inner
+bank's pins face the open rows of its side's slices. The banks stand flush
+with the south edge of the core. A bank leaves 0.24 um above it, less than a
+row, so no short row is left over a bank.
 
 In zone C the tag pair stands side by side at the north edge, back to back,
 with tag way 0 in R0 on the west and tag way 1 in MY on the east, and ends at
@@ -1051,7 +1057,8 @@ other macro or macro channel overlaps. The south row therefore stands in R0,
 each macro east of its own channel. Each macro input needs about five hold
 buffers, so a tag macro needs about 27 um2 of them and a data bank about
 50 um2. A 6.48 um channel beside a tag holds more than twice that at 50%
-density, and a data bank's pins face the open rows of its slice.
+density. The bank channel keeps 4.32 um of rows between the halos, about
+360 um2, for the outer bank's hold buffers.
 
 12.4 Pins
 ---------
@@ -1069,7 +1076,9 @@ East   None                                    0
 =====  ======================================  =====  ======  ======  =====
 
 The host data pins of bits 128k to 128k+127, in both directions, lie above
-slice k, which puts 256 pins on the 1,689 M5 and M7 tracks of a slice (15%).
+the logic of slice k, half of the span between its side's bank pair and zone
+C. That puts 256 pins on about 900 M5 and M7 tracks (28%) of the minimum
+outline.
 The other 193 host pins lie above zone C. The tile-port pins lie in the western
 half of the south edge of zone C, next to slice 1, so that the clk_half flops
 stay compact. That puts 228 pins on about 2,270 tracks (10%). On the west edge
@@ -1079,18 +1088,25 @@ and align, the resets and the test pins above.
 12.5 Routing over the data banks
 --------------------------------
 
-Each data bank spans the core height and blocks M1 to M4, so signals between
-zone C and slices 0 and 3, and between zone W and the rest of the block, cross
-the banks on M5 to M7, and east-west only on M6. A bank has 1,312 M6 tracks
-over it, and the power straps take about 14% of them, which leaves about
-1,100. The tracker's line-buffer rows share their write bus and read
-multiplexer across the four slices, and the atomic unit reads the whole line,
-so each slice exchanges some 600 signals with zone C. A trial placement at
-density 0.8 counted 868 nets across the bank pair of slices 0 and 1 and 530
-across that of slices 2 and 3, but the flow's placement at density 0.7
-counted 1,177 and 738 after global route (run 7), with part of zone C's
-logic west of the bank pair of slices 0 and 1. This is the tightest routing margin of
-the floorplan, and the global and detailed routes of each run check it.
+Each data bank spans the core height and blocks M1 to M4, so signals that
+cross a bank run east and west only on M6. A bank has 1,312 M6 tracks over
+it, and the power straps take about 14% of them, which leaves about 1,100.
+Each slice exchanges some 600 signals with zone C, because the tracker's
+line-buffer rows share their write bus and read multiplexer across the four
+slices and the atomic unit reads the whole line. With every slice's logic on
+zone C's side of the banks, a bank column carries only the outer bank's own
+nets (about 270 for data, row and control) and, on the west, zone W's. The
+nets across each bank column, counted from the pins' x positions, were:
+
+=====================================  ===============  =====  =====  =====  =====
+Floorplan                              Database         Bank0  Bank1  Bank2  Bank3
+=====================================  ===============  =====  =====  =====  =====
+All slices east of zone C (run 6)      Global route     576    1,169  848    0
+Slices behind their banks (run 7)      Global route     1,177  1,135  738    620
+Bank pins facing zone C (run 8)        Placement        183    520    267    0
+=====================================  ===============  =====  =====  =====  =====
+
+The global and detailed routes of each run check this margin.
 
 12.6 Power grid
 ---------------
