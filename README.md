@@ -105,9 +105,6 @@ Open (figures from run 7, in `signoff/pending` with their checks):
   to its end, and the finishing stage does not read it yet.
 - Clock slew of 253 ps at TT against 60 ps on the trial route; run 7 builds
   its trees from smaller leaf clusters, not yet judged.
-- The gate-level run of `+test=registers` on the trial route's final netlist
-  stops at the first AHB-Lite transfer after reset, while the synthesized
-  netlist passes; the cause has not been found.
 - Size: 64,450 placed and 80,252 after the clock tree, hold repair and
   global route (run 7), against about 50,000, because every tracker entry
   holds a 512-bit line buffer and 8 is the smallest allowed TRACKER_ENTRIES.
