@@ -127,6 +127,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$design(top)_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, although the gate is then transparent. Shift figures are read
+# with scan_en free, so that the gated subtrees keep their arrivals.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
 set block [ord::get_db_block]
 set report [open $out/${mode}_$corner.txt w]
 puts $report "# mode $mode, corner $corner: late rising arrivals from the clock pin, in ps"
