@@ -10,9 +10,10 @@ Every run that decided something is listed below, with its record where it has
 one. WNS and TNS are clk_core setup at SS with 5% derates and the setup
 uncertainty, with ideal clocks before the clock tree and propagated clocks
 after it. Hold is the worst hold slack over SS and FF. The DRC count of run 6
-is that of the last detailed-routing iteration before the run was stopped,
-and run 7 had 10,664 after the third of its seven passes when it was
-recorded; its WNS, TNS and hold are those at global route.
+is that of the last detailed-routing iteration before the run was stopped.
+Runs 7 and 8 reached the whole sign-off run: their WNS and TNS are read at
+SS from the final SPEF, and their hold is the sign-off command's worst hold
+over both modes, output ports included.
 
 ====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
 Run   Entries     Stage         Cells              WNS (ps)  TNS (ns)   Hold  Overflow  DRC  Area (um2)   Record
@@ -23,7 +24,8 @@ Run   Entries     Stage         Cells              WNS (ps)  TNS (ns)   Hold  Ov
 4     8           Placement     68,536 placed      -162.6    -399       \-    \-        \-   10,013       ``r04_threshold_flavours.rst``
 5     8           Placement     64,027 placed      -45.3     -0.42      \-    \-        \-   9,140        ``r05_placed_timing.rst``
 6     8           Global route  76,350             -154.2    -13.67     -101  0         212  11,756       ``r06_first_backend_pass.rst``
-7     8           Det. route    80,252             -237.1    -46.40     -2    0         \-   12,250       ``r07_slices_both_sides.rst``
+7     8           Sign-off      80,252             -355.4    -89.49     -30   0         623  12,250       ``r07_slices_both_sides.rst``
+8     8           Sign-off      78,423             -150.7    -13.98     -12   0         222  12,051       ``r08_bank_pins_to_zone_c.rst``
 ====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3

@@ -182,8 +182,19 @@ flops against the 1,024 of slice 0. The first global route left 2 overflows
 on M6 after 20 extra iterations (GRT-0116), which stopped the stage until
 commit f61047e passed them on to the detailed router.
 
-Detailed routing was still in its fourth pass when this record was written,
-so run 7 has no routed or final database, GDS, views or whole signoff run.
+Detailed routing was stopped in its fourth pass when the work was landed.
+It was later resumed from the global-route database on the same clone
+(commit f61047e, ``make signoff THREADS=8``), and its seven passes left 623
+violations, most of them between x = 60 and 120 um over the west bank pair.
+The final database read setup -355.4 ps at SS from its SPEF, and the whole
+``signoff run`` failed lvs (99 shorts), electrical (528 pins over the
+0.32 ns slew at SS), slack (setup -355.4 ps at SS, hold -2.2 ps at FF in
+func and -29.7 ps at FF on the shift-mode output ports), gatesim
+(``+test=registers`` on the final netlist, the bench fault fixed in commit
+1951aea), routing, drc (four rules at two to four spots each, in 72 of
+360 windows) and clocks (clock slew 197 ps at TT against 60 on 155 of 14,424
+pins, and two port registers 1 ps over the port skew), and passed the other
+20 checks. Run 8 replaced it before its own checks had all run.
 
 Setup repair at global route took the worst slack from -232.3 to -163.8 ps
 (17 buffers, 508 cells resized); hold repair then inserted about 2,400
