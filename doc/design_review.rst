@@ -291,6 +291,7 @@ The findings and their fixes are listed below.
        the middle of zone C, clear of the south macro row, and placement
        packs zone C at density 0.7. With each slice's logic behind its own
        bank, run 7 counted 1,177 nets across one bank column; run 8 counted
-       520 at most after placement.
+       540 at most after global route and left no routing violation over a
+       bank.
      - Runs 6 to 8 in ``runs/`` (nets across each bank column, global route
        overflow, detailed route violations), floorplan check

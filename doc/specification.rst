@@ -1027,7 +1027,8 @@ put a slice's logic behind its own bank: all four slices east of zone C
 (run 6) and slices 0 and 1 west of it with their banks back to back (run 7).
 Both counted over 1,160 nets across one bank column after global route,
 against about 1,100 free M6 tracks, and detailed routing stalled. The
-present floorplan counted 520 at most after placement (run 8).
+present floorplan counted 540 at most after global route (run 8), and its
+detailed routing left no violation over a bank.
 
 12.3 Macros
 -----------
@@ -1104,9 +1105,12 @@ Floorplan                              Database         Bank0  Bank1  Bank2  Ban
 All slices east of zone C (run 6)      Global route     576    1,169  848    0
 Slices behind their banks (run 7)      Global route     1,177  1,135  738    620
 Bank pins facing zone C (run 8)        Placement        183    520    267    0
+Bank pins facing zone C (run 8)        Global route     202    540    266    0
 =====================================  ===============  =====  =====  =====  =====
 
-The global and detailed routes of each run check this margin.
+The global and detailed routes of each run check this margin. Run 8's first
+global route ended without overflow, and the 222 violations that its detailed
+routing left lie in one spot of zone C, away from the banks.
 
 12.6 Power grid
 ---------------

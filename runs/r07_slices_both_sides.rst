@@ -194,7 +194,11 @@ func and -29.7 ps at FF on the shift-mode output ports), gatesim
 1951aea), routing, drc (four rules at two to four spots each, in 72 of
 360 windows) and clocks (clock slew 197 ps at TT against 60 on 155 of 14,424
 pins, and two port registers 1 ps over the port skew), and passed the other
-20 checks. Run 8 replaced it before its own checks had all run.
+20 checks. Of the own checks, scan shift (16 chains, no bit wrong), SLVT
+share (2.4%) and utilization (65.7%) passed; the clock check failed on
+insertion and skew (clk_core 642 ps and 222 ps at SS) and its shift-mode
+sessions stopped with no clock at the D2H data registers, which commit
+ebdd23d fixed. Run 8 replaced this run.
 
 Setup repair at global route took the worst slack from -232.3 to -163.8 ps
 (17 buffers, 508 cells resized); hold repair then inserted about 2,400

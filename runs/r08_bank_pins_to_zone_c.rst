@@ -68,7 +68,8 @@ Final (SS, SPEF)   -150.7   -13.98     +18.6     0          78,423  12,051
 
 The nets across each bank column, counted on the placed database from the
 pins' x positions, fell from 1,160, 1,112, 719 and 601 in run 7 to 183, 520,
-267 and 0. The first global route ended without overflow (run 7: 2 on M6),
+267 and 0, and on the global-route database from 1,177, 1,135, 738 and 620
+to 202, 540, 266 and 0. The first global route ended without overflow (run 7: 2 on M6),
 and took 4.3 minutes against 15.0. The worst setup path at global route runs
 from data bank 1 through the atomic unit's add into buffer_write_row; in run
 7 it started at the line-buffer read select and lost 260 ps on one net that
@@ -87,3 +88,71 @@ Of the 222 left, 208 lie between x = 140 and 160 um and y = 30 and 55 um, in
 the western part of zone C below the tag pair, on M2 to M4 (105 end-of-line
 keep-out, 59 shorts, 28 spacing). No violation is left over a bank; run 7's
 623 lay mostly between x = 60 and 120 um, over its west bank pair.
+
+Sign-off
+========
+
+The final database read setup -150.7 ps at SS from its SPEF. The views were
+written one corner a session, and the whole ``signoff run`` took 43 minutes
+at 7 jobs, the rtl check ending last. Against the open list of the time,
+whose rows still named the trial route, it gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL goldfinch_lba (not signed off): 21 passed; failed: drc,
+   slack, clocks, record; open: routing, lvs, electrical
+
+The misses were these, and ``signoff/pending`` now lists each of them:
+
+=============  ===============================================================
+Check          Miss
+=============  ===============================================================
+slack          setup -150.7 ps at SS (208 of 29,649 endpoints), from data bank
+               1's read data through the atomic unit's add into
+               buffer_write_row; hold -4.0 ps at FF on 2 func and 6 shift
+               endpoints; output hold -12.0 ps at FF on 44 shift-mode ports
+electrical     250 pins over the 0.32 ns slew at SS, worst 0.473 ns
+routing        the router's leftovers in the spot of zone C named above
+lvs            32 shorts, in the same spot
+drc            M4.AUX.3 twice at (137.60, 50.50) um and V6.S.1-2-3 once at
+               (141.36, 52.05) um, in 72 of the die's 360 windows
+=============  ===============================================================
+
+The clocks and record checks failed only because the open list still held
+rows for the clock slew and the missing record, which this run met; gatesim
+passed all 24 items with the testbench fix of commit 1951aea. The clock
+slew at the register clock pins, which read 253 ps at TT on the trial route
+and 197 ps in run 7, is 42.7 ps against 60, and every port register is
+within its port skew.
+
+The own checks on the final layout gave:
+
+=====================  ========================================================
+Check                  Result
+=====================  ========================================================
+Clock trees            FAIL: clk_core insertion 570 ps at SS (448 at TT, 380
+                       at FF) against 350, skew 127 ps at SS against 80;
+                       clk_half 478 ps and clk_fab 454 ps at SS against 420;
+                       crossing register pairs within 78.8 ps
+Scan shift             PASS: 17,872 bits through the 16 chains, none wrong
+SLVT share             PASS: 2.0% of 78,425 cells
+Utilization            PASS: 65.1% of the core (53.0% at the start)
+=====================  ========================================================
+
+The shift-mode sessions of the clock check stopped on run 7's layout with no
+clock at the D2H data registers, because OpenSTA passes no edge through a
+clock gate whose test enable is held at 1; commit ebdd23d frees scan_en in
+those sessions, and run 8's shift figures come from it.
+
+``make signoff`` took 4 hours 3 minutes from synthesis to the last own check
+at 7 threads, of which detailed routing took 114 minutes.
+
+Hold ECO trial
+==============
+
+The hold ECO (``flow/eco.tcl``) was tried on run 6's routed database at 4
+threads: its repair took hold from -114.3 ps to +15.0 ps with 1.2% more
+area, and after detailed placement 11,476 nets on new, resized or moved
+cells lost their wires. The incremental detailed route read 1,021,233
+violations at 30% of its first pass and was stopped. The stage stays out of
+the chain until its reroute keeps to the repaired nets.

@@ -12,29 +12,29 @@ The block is one flat level, `goldfinch_lba`, in the ASAP7 PDK at 850 MHz, with
 nine SRAM macros and on-block divide-by-2 (clk_half) and divide-by-4 (clk_fab)
 clocks. It is not signed off. `make signoff` runs from a clean checkout
 through scan, clock trees, global and detailed routing, fill and GDS to the
-hand-off views and then the whole `signoff run` in both modes at every
-corner. Run 7 reached detailed routing, which had 10,664 violations left
-after the third of its seven passes when these figures were taken, so run 7
-has no final database, GDS, views or whole `signoff run`. The sign-off
-figures below come from a whole run on a trial route of the previous
-floorplan (see Status and `signoff/pending`).
+hand-off views, the whole `signoff run` in both modes at every corner, and
+the own checks on the final layout. Run 8 did so on a clean clone of commit
+d0a73d3: 21 sign-off checks pass, and every miss is listed in
+`signoff/pending` (see Status).
 
-![Layout of run 7 after global route](doc/layout.png)
+![Layout of run 8 after global route](doc/layout.png)
 
 The picture, drawn by `scripts/layout_picture.py` from the global-route
-database of run 7 (`runs/`), shows zone W at the west
-edge, data slices 0 and 1 with their banks back to back, zone C with the tag
-pair at the north edge and the queue table and waiter pool at the south edge,
-and data slices 2 and 3 with their banks back to back at the east.
+database of run 8 (`runs/`), shows zone W at the west edge, then the bank
+pair of data slices 0 and 1 with the pin channel between the banks, the
+logic of those slices, zone C with the tag pair at the north edge and the
+queue table and waiter pool at the south edge, the logic of slices 2 and 3,
+and their bank pair at the east edge. Every bank's pins face zone C.
 
 ## Targets and results
 
-The bench figures come from the RTL of commit 8d3e9b5 (the RTL freeze), under
-`make ci` on a clean clone of commit b9c60d1. The flow figures come from run
-7, made by `make signoff` on a clean clone that stood at commit 3eab74c up to
-placement, b9c60d1 from scan and f61047e from global route (runs are listed
-in `runs/index.rst`). The trial route is run 6's global-route database routed
-and finished in a scratch copy of the flow (`runs/r07_slices_both_sides.rst`).
+The bench figures come from `make ci` on a clean clone of commit ebdd23d,
+whose RTL is that of the RTL freeze (commit 8d3e9b5). The flow and sign-off
+figures come from run 8, made by `make signoff THREADS=7
+SIGNOFF_RUN_ARGS=--record` on a clean clone of commit d0a73d3, which was
+moved to commit ebdd23d (testbench pin drivers, clock check, documents; no
+flow stage input) before the sign-off command started. Runs are listed in
+`runs/index.rst`, and `runs/signoff.csv` holds run 8's recorded figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -46,18 +46,25 @@ and finished in a scratch copy of the flow (`runs/r07_slices_both_sides.rst`).
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
-| Placed clk_core WNS at SS | -59 ps or better | -56.0 ps | run 7 |
-| Starting utilization, 4:1 strip | 53% | 53.8% | run 7 |
-| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 7 |
-| Placed instances | about 50,000 | 64,450 placed, 77,719 after the clock tree and its hold repair, 80,252 after global route (miss) | run 7 |
-| Scan chains | 16, one tree each | 16 over 14,416 flops | run 7 |
-| Global route overflow | none | 2 on M6 after the first route, none after repair | run 7 |
-| Detailed route DRC | none | 10,664 after 3 of 7 passes, run not finished (miss) | run 7 |
-| Setup at SS | met | -237.1 ps at global route (run 7, estimated); -176.4 ps after extraction on a trial route of run 6 (miss) | run 7, trial |
-| Hold at SS and FF | met | -2.3 ps at global route (run 7, estimated); -114.3 ps at FF after extraction on the trial route (miss) | run 7, trial |
-| Clock slew | at most 60 ps | 253 ps at TT on the trial route (miss); run 7's trees not yet judged | trial |
-| Full sign-off, both modes, every corner | SIGNOFF PASS | run 7's whole run not finished; the trial route failed 9 checks | trial |
-| SLVT share | at most 28% | 2.2% after placement (not yet measured on a final layout) | run 4 |
+| Placed clk_core WNS at SS | -59 ps or better | -21.5 ps | run 8 |
+| Starting utilization, 4:1 strip | 53% | 53.8% | run 8 |
+| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 8 |
+| Placed instances | about 50,000 | 64,511 placed, 78,423 after the clock tree, hold repair and global route (miss) | run 8 |
+| Scan chains | 16, one tree each | 16 over 14,416 flops | run 8 |
+| Global route overflow | none | none | run 8 |
+| Detailed route DRC | none | 222 after ten passes, in one spot of zone C (miss) | run 8 |
+| Setup at SS | met | -150.7 ps, 208 endpoints (miss) | run 8, sign-off |
+| Hold at FF | met | -4.0 ps on 2 func endpoints, -12.0 ps on 44 shift-mode output ports (miss) | run 8, sign-off |
+| Slew at most 0.32 ns | met | 250 pins over at SS, worst 0.473 ns (miss) | run 8, sign-off |
+| Clock slew | at most 60 ps | met | run 8, sign-off |
+| clk_core insertion delay | 350 ps | 570 ps at SS, 380 ps at FF, 448 ps at TT (miss) | run 8, own check |
+| Divided clocks' insertion delay | 420 ps | clk_half 478 ps and clk_fab 454 ps at SS, met at FF and TT (miss) | run 8, own check |
+| Skew within clk_core | 80 ps | 127 ps at SS (miss) | run 8, own check |
+| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 78.8 ps at most (FF) | run 8, own check |
+| SLVT share | at most 28% | 2.0% (1,571 of 78,425 cells) | run 8, own check |
+| Utilization of the final layout | reported | 65.1% (cells, taps and SRAMs over the core, fill left out) | run 8, own check |
+| Scan shift through every chain | every bit | 17,872 bits through 16 chains, none wrong | run 8, own check |
+| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; drc, slack, lvs, routing and electrical miss | run 8 |
 | Constraints and taps (`signoff run --early`) | pass | pass | CI |
 
 ## Status
@@ -70,48 +77,45 @@ Closed:
 
 - Specification, port and register guide, integration notes, review table
   (DR1 to DR16, the second review's cases R1 to R6, and R7 from the routing
-  of run 6) and test plan, in `doc/`.
+  of runs 6 to 8) and test plan, in `doc/`.
 - Murphi models of the host protocol and the issue pipeline (`make model`).
 - Full-size RTL of every unit, with TRACKER_ENTRIES of 8, cut for logic depth
   so that placed timing at SS meets its target with LVT-first synthesis.
 - Self-checking testbench with reference model: twelve runs pass, with
   coverage and mutants in CI, and a 100-seed sweep of the random and reset
-  runs passes.
+  runs passes. The gate-level runs pass on the synthesized and final
+  netlists of run 8.
 - Per-mode SDC (`func`, `shift`) and the Tcl flow from synthesis to GDS and
   the hand-off views, driven by make, with the floorplan and scan target
   check and its bad cases in CI. `make signoff` on a clean clone reached
-  detailed routing in run 7; the finishing, view and sign-off stages ran on
-  the trial route.
+  GDS, the views, the whole `signoff run` and the own checks in run 8.
+- Floorplan with every data bank's pins facing zone C: at most 540 nets
+  across one bank column after global route (run 7: 1,177), no global-route
+  overflow, and no detailed-routing violation over a bank.
 - Sign-off configuration: reset crossings, the reserved and constant flit
   bits and the undecoded snoop opcode, and the scan ports' func budget, each
-  with its reason. `signoff run --only structure,crossings` passes on the
-  trial route, and the sdc check passes in CI's early run.
+  with its reason.
 
-Open (figures from run 7, in `signoff/pending` with their checks):
+Open (figures from run 8, in `signoff/pending` with their checks):
 
-- Routing: detailed routing of run 7 had 44,046, 11,795 and 10,664
-  violations after its first three passes, against 27,427, 4,612 and 3,223
-  in run 6, and the most nets across one bank column did
-  not fall (1,177 against 1,169). Zone C logic that the placer puts west of
-  the bank pair of slices 0 and 1, and the line buffers' shared write bus and
-  read multiplexer, keep some 1,100 nets on the M6 tracks over one bank.
-  Fences that hold each slice's logic by its bank, or a read multiplexer and
-  word select that fold inside each slice, are the next candidates.
-- Setup: -237.1 ps at global route in run 7 (estimated), -176.4 ps at SS
-  after extraction on the trial route.
-- Hold: repaired to -2.3 ps at global route in run 7; -114.3 ps at FF after
-  extraction on the trial route. The hold ECO on the routed database
-  (`make eco`) repaired the trial route's hold to +15.0 ps but has not run
-  to its end, and the finishing stage does not read it yet.
-- Clock slew of 253 ps at TT against 60 ps on the trial route; run 7 builds
-  its trees from smaller leaf clusters, not yet judged.
-- Size: 64,450 placed and 80,252 after the clock tree, hold repair and
-  global route (run 7), against about 50,000, because every tracker entry
-  holds a 512-bit line buffer and 8 is the smallest allowed TRACKER_ENTRIES.
-- No whole `signoff run` of a committed flow has finished, so
-  `runs/signoff.csv` does not exist, and the clock-tree check, scan shift
-  simulation, SLVT share and utilization scripts have not run on a final
-  layout of run 7.
+- Setup: -150.7 ps at SS on 208 endpoints, from data bank 1's read data
+  through the atomic unit's add into buffer_write_row.
+- Hold: -4.0 ps at FF on 2 func and 6 shift endpoints, and -12.0 ps on 44
+  output ports in shift mode, which the flow's hold repair (func constraints
+  only) does not see. The hold ECO on the routed database (`make eco`) is not
+  in the chain: in a trial on run 6's routed database its hold repair worked,
+  but the detailed route of the repaired nets started from over a million
+  violations.
+- Slew: 250 pins over 0.32 ns at SS (worst 0.473 ns).
+- Routing: 222 detailed-routing violations after ten passes, 208 of them in
+  one spot of zone C (x = 140 to 160 um, y = 30 to 55 um) on M2 to M4, with
+  32 LVS shorts and three DRC markers there.
+- Clock trees (own check): clk_core insertion delay 570 ps at SS against
+  350, and skew 127 ps against 80; the divided clocks' insertion is over 420
+  ps at SS only.
+- Size: 64,511 placed and 78,423 after the clock tree, hold repair and
+  global route, against about 50,000, because every tracker entry holds a
+  512-bit line buffer and 8 is the smallest allowed TRACKER_ENTRIES.
 
 ## Use
 
@@ -125,7 +129,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis through global placement, in `build/goldfinch_lba/` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and the own checks on the final layout (clock tree, scan shift, SLVT share, utilization); `SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` |
-| `make eco` | The hold ECO on the routed database (`flow/eco.tcl`), a stage that the finishing stage does not read yet |
+| `make eco` | The hold ECO on the routed database (`flow/eco.tcl`), a stage that the finishing stage does not read |
 | `make model` | The Murphi models (outside CI) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
