@@ -119,7 +119,16 @@ drc            M4.AUX.3 twice at (137.60, 50.50) um and V6.S.1-2-3 once at
 =============  ===============================================================
 
 The clocks and record checks failed only because the open list still held
-rows for the clock slew and the missing record, which this run met; gatesim
+rows for the clock slew and the missing record, which this run met. With
+the open list of commit d71c324, a second ``signoff run`` on the same files
+(38 minutes at 8 jobs) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN goldfinch_lba (not signed off): 22 passed; open: routing,
+   drc, lvs, slack, electrical
+
+and wrote the same figures to ``runs/signoff.csv``. Gatesim
 passed all 24 items with the testbench fix of commit 1951aea. The clock
 slew at the register clock pins, which read 253 ps at TT on the trial route
 and 197 ps in run 7, is 42.7 ps against 60, and every port register is

@@ -14,8 +14,9 @@ clocks. It is not signed off. `make signoff` runs from a clean checkout
 through scan, clock trees, global and detailed routing, fill and GDS to the
 hand-off views, the whole `signoff run` in both modes at every corner, and
 the own checks on the final layout. Run 8 did so on a clean clone of commit
-d0a73d3: 21 sign-off checks pass, and every miss is listed in
-`signoff/pending` (see Status).
+d0a73d3. Run again on its files with the open list of commit d71c324, the
+command gives SIGNOFF OPEN: 22 checks pass, and routing, drc, lvs, slack and
+electrical miss only where `signoff/pending` lists them (see Status).
 
 ![Layout of run 8 after global route](doc/layout.png)
 
@@ -64,7 +65,7 @@ flow stage input) before the sign-off command started. Runs are listed in
 | SLVT share | at most 28% | 2.0% (1,571 of 78,425 cells) | run 8, own check |
 | Utilization of the final layout | reported | 65.1% (cells, taps and SRAMs over the core, fill left out) | run 8, own check |
 | Scan shift through every chain | every bit | 17,872 bits through 16 chains, none wrong | run 8, own check |
-| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF FAIL: 21 pass; drc, slack, lvs, routing and electrical miss | run 8 |
+| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 22 pass; routing, drc, lvs, slack and electrical open | run 8 |
 | Constraints and taps (`signoff run --early`) | pass | pass | CI |
 
 ## Status
