@@ -87,7 +87,11 @@ finish its seven passes):
 Of the 222 left, 208 lie between x = 140 and 160 um and y = 30 and 55 um, in
 the western part of zone C below the tag pair, on M2 to M4 (105 end-of-line
 keep-out, 59 shorts, 28 spacing). No violation is left over a bank; run 7's
-623 lay mostly between x = 60 and 120 um, over its west bank pair.
+623 lay mostly between x = 60 and 120 um, over its west bank pair. The
+routed database holds 2,028 cells in that 20 by 25 um box, 287 um2 of cell
+area (57%), among them 282 XOR2 cells next to the alloc_line, match_line
+and host request address registers: a spot of high pin density that the
+placement density of 0.7 did not spread.
 
 Sign-off
 ========
