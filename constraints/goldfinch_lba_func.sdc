@@ -14,7 +14,7 @@ set fab_period  [expr {4 * $core_period}]
 
 # Output pin of a clock mux wrapper's AO22 cell
 proc clock_mux_output {mux} {
-    set cells [get_cells -hierarchical -filter "ref_name == AO22x2_ASAP7_75t_R" *${mux}*]
+    set cells [get_cells -hierarchical -filter "ref_name =~ AO22x2_ASAP7_75t_*" *${mux}*]
     return [get_pins -of_objects $cells -filter "direction == output"]
 }
 

@@ -28,7 +28,7 @@ $(STAMPS)/scan.sha: FORCE $(BUILD_DIR)/3_place.odb
 	@$(STAMP) $@ $(BUILD_DIR)/3_place.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/scan.tcl
 
 $(STAMPS)/cts.sha: FORCE $(BUILD_DIR)/4_1_scan.odb
-	@$(STAMP) $@ $(BUILD_DIR)/4_1_scan.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/cts.tcl
+	@$(STAMP) $@ $(BUILD_DIR)/4_1_scan.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/cts.tcl flow/shift_hold.tcl
 
 $(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/4_2_cts.odb
 	@$(STAMP) $@ $(BUILD_DIR)/4_2_cts.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/route.tcl
@@ -50,6 +50,7 @@ $(BUILD_DIR)/4_1_scan.odb $(BUILD_DIR)/scan_chains.txt &: $(STAMPS)/scan.sha
 
 $(BUILD_DIR)/4_2_cts.odb: $(STAMPS)/cts.sha
 	$(OPENROAD) -log $(LOGS)/4_2_cts.log flow/cts.tcl
+	FLOW_STAGE=4_2_cts $(OPENROAD) -log $(LOGS)/4_2_cts_shift.log flow/shift_hold.tcl
 
 $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha
 	FLOW_ROUTE_STEP=global $(OPENROAD) -log $(LOGS)/5_1_groute.log flow/route.tcl

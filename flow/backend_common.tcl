@@ -42,6 +42,7 @@ proc read_flow_constraints {} {
 }
 
 proc set_backend_rc {} {
+    set_cell_padding
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer $::cts(wire_layer)
     set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)

@@ -29,14 +29,18 @@ set scan(first_stages)       {u_clock_reset.*reset*.stage1*}
 # Clock tree
 # =============================================================================
 
-# LVT clock buffers keep the insertion delay under the specification's 350 ps.
+# Clock buffers, gates and muxes are SLVT: at SS an LVT tree of 14,000
+# sinks reached 570 ps of insertion against the specification's 350 (run 8).
 set cts(wire_layer)          M5
-set cts(root_buffer)         BUFx16f_ASAP7_75t_L
-set cts(buffers)             {BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts(root_buffer)         BUFx16f_ASAP7_75t_SL
+set cts(buffers)             {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts(entry_vt)            SL
 set cts(dividers)            {u_clock_reset.half_divider* u_clock_reset.fab_divider*}
 set cts(cluster_offset)      3.0
-set cts(gate_cell)           ICGx4_ASAP7_75t_L
-set cts(trunk_buffer)        BUFx16f_ASAP7_75t_L
+set cts(gate_cell)           ICGx4_ASAP7_75t_SL
+# A gate whose registers spread wider than this, in um, is cloned per group.
+set cts(gate_span)           50
+set cts(trunk_buffer)        BUFx16f_ASAP7_75t_SL
 set cts(trunk_segment)       100
 set cts(delay_cell)          BUFx4f_ASAP7_75t_R
 set cts(delay_limit)         16
@@ -61,6 +65,11 @@ set repair(hold_margin)      15
 set repair(max_buffer_pct)   20
 set repair(groute_hold_buffer_pct) 5
 set repair(max_utilization)  80
+# Global-route parasitics read low on long nets: run 8 left 30 nets of 90 to
+# 190 um, or of 26 to 91 loads, over the slew limit once extracted, the worst
+# at 0.473 ns against 0.32.
+set repair(slew_margin)      30
+set repair(cap_margin)       20
 
 # =============================================================================
 # Routing

@@ -132,3 +132,19 @@ proc slice_edges {k} {
     set from [expr {$from + ($k % $half) * $step}]
     return [list $from [expr {$from + $step}]]
 }
+
+# Detailed placement padding of the pin-dense cells
+proc set_cell_padding {} {
+    set masters {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            foreach pattern $::place(padded_cells) {
+                if {[string match $pattern [$master getName]]} {
+                    lappend masters [$master getName]
+                    break
+                }
+            }
+        }
+    }
+    set_placement_padding -masters $masters -left $::place(cell_pad) -right $::place(cell_pad)
+}

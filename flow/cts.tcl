@@ -63,6 +63,15 @@ foreach {clock prefix} $scan(trees) {
         lappend cluster $feeder
     }
 }
+# The entry cells take the clock flavour.
+foreach inst $cluster {
+    set name [regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_$cts(entry_vt)]
+    set master [[ord::get_db] findMaster $name]
+    if {$master ne "NULL"} {
+        $inst swapMaster $master
+    }
+}
+
 lassign [core_box] core_x0 core_y0 core_x1 core_y1
 lassign [[[block] findBTerm clk_core] getFirstPinLocation] placed pin_x pin_y
 set x [dbu [expr {$core_x0 + $cts(cluster_offset)}]]
@@ -89,6 +98,95 @@ foreach {clock prefix} $scan(trees) {
     $root_buffer setPlacementStatus PLACED
     lappend cluster $root_buffer
 }
+# =============================================================================
+# Clock gates beside their sinks
+# =============================================================================
+
+# The placer puts each gate beside its enable logic and leaves its clock net
+# out, so that run 8's bank row gates stood 40 um from the middle of their
+# registers and the D2H data gate fed 524 registers over 222 um. Each gate
+# is upsized, moved to the middle of its registers and cloned once for each
+# stretch of cts(gate_span) um that they cover. An SRAM's gate goes beside
+# the macro's clock pin.
+proc gate_loads {gate} {
+    set loads {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    return $loads
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set gate_master [[ord::get_db] findMaster $cts(gate_cell)]
+set gates {}
+foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+    }
+}
+set clone_count 0
+foreach gate $gates {
+    $gate swapMaster $gate_master
+    set loads [gate_loads $gate]
+    set first [lindex $loads 0]
+    if {[llength $loads] == 1 && [[[$first getInst] getMaster] isBlock]} {
+        set macro_box [[$first getInst] getBBox]
+        lassign [iterm_center $first] pin_x pin_y
+        if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+            set x [expr {[$macro_box xMin] - [$gate_master getWidth] - [dbu 0.5]}]
+        } else {
+            set x [expr {[$macro_box xMax] + [dbu 0.5]}]
+        }
+        place_at $gate $x $pin_y
+        continue
+    }
+
+    set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[iterm_center $iterm]}]]
+    set span [microns [expr {[lindex $ordered end 1] - [lindex $ordered 0 1]}]]
+    set groups [expr {max(1, int(ceil($span / $cts(gate_span))))}]
+    set count [llength $ordered]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+        if {$group == 0} {
+            set inst $gate
+        } else {
+            set inst [odb::dbInst_create [block] $gate_master [$gate getName]_clone$group]
+            foreach iterm [$gate getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$inst findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                }
+            }
+            set net [odb::dbNet_create [block] [[[$gate findITerm GCLK] getNet] getName]_clone$group]
+            [$inst findITerm GCLK] connect $net
+            foreach member $members {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clone_count
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            incr sum_x [lindex $member 1]
+            incr sum_y [lindex $member 2]
+        }
+        place_at $inst [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    }
+}
+puts "clock gates: [llength $gates] placed, $clone_count clones"
+
 detailed_placement
 foreach inst $cluster {
     $inst setPlacementStatus FIRM
@@ -99,16 +197,6 @@ foreach inst $cluster {
 # =============================================================================
 # Clock gates and divider registers
 # =============================================================================
-
-# Every clock gate is upsized ahead of the tree. The SRAM's clock pin alone
-# is 25 fF, and the tracker gates drive trees of their own, so the kit's x1
-# gate would add some 250 ps to every gated branch, which the tree builder
-# then matches on every other branch.
-foreach inst [[block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        $inst swapMaster [[ord::get_db] findMaster $cts(gate_cell)]
-    }
-}
 
 # The divider registers are clocked at the root, ahead of the clk_core tree.
 set dividers [matching_insts $cts(dividers)]
@@ -267,6 +355,119 @@ estimate_parasitics -placement
 puts [format "shift balance: %d delay cells, divider path %.1f ps, scan_clk branch %.1f ps" $added $target $branch]
 delete_clock [get_clocks shift_probe]
 
+# =============================================================================
+# Scan chain order by leaf
+# =============================================================================
+
+# Run 8's tree repair put 8,657 of its 10,676 hold buffers on scan hops, most
+# of them between flops on different leaf buffers. Each chain keeps its flops
+# and ends, and takes them leaf by leaf: the leaves in the order in which the
+# chain first met them, and each leaf's flops in their former order.
+proc scan_load {net} {
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                return $iterm
+            }
+            if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+                lappend waiting [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+proc scan_out_load {net} {
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[string match scan_out_buffer_* [$inst getName]]} {
+                return $iterm
+            }
+            if {[string match {BUF*} [[$inst getMaster] getName]] || [string match {HB*} [[$inst getMaster] getName]]} {
+                lappend waiting [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return NULL
+}
+
+proc reorder_chains {chain_count} {
+    set moved 0
+    set hops 0
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set head [[[[block] findInst scan_in_buffer_$index] findITerm Y] getNet]
+        set flops {}
+        set net $head
+        while {[set iterm [scan_load $net]] ne "NULL"} {
+            lappend flops [$iterm getInst]
+            set net [[[$iterm getInst] findITerm QN] getNet]
+        }
+        set tail [scan_out_load $net]
+        if {$tail eq "NULL"} {
+            error "scan chain $index does not reach its output buffer"
+        }
+
+        set groups [dict create]
+        foreach flop $flops {
+            dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+        }
+        set order [concat {*}[dict values $groups]]
+
+        set previous $head
+        foreach flop $order {
+            set si [$flop findITerm SI]
+            if {[$si getNet] ne $previous} {
+                $si disconnect
+                $si connect $previous
+                incr moved
+            }
+            set previous [[$flop findITerm QN] getNet]
+        }
+        if {[$tail getNet] ne $previous} {
+            $tail disconnect
+            $tail connect $previous
+        }
+        incr hops [expr {[dict size $groups] - 1}]
+    }
+
+    # Buffers that fed only a former scan hop
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [[block] getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] && ![string match HB* [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm Y] getNet]
+            if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+            set loads 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $net
+                incr removed
+                set again 1
+            }
+        }
+    }
+    return [list $moved $hops $removed]
+}
+
+lassign [reorder_chains $scan(chains)] moved hops removed
+puts "scan reorder: $moved scan inputs moved, $hops hops between leaves, $removed buffers removed"
+estimate_parasitics -placement
+
 foreach inst $cluster {
     $inst setPlacementStatus PLACED
 }
@@ -314,4 +515,4 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 1 \
     > $reports/4_2_cts_hold.rpt
 stage_status cts
-write_stage 4_2_cts
+write_stage 4_2_cts_func

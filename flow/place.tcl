@@ -27,7 +27,7 @@ remove_buffers
 # One timing-driven net reweight, late in the spreading, keeps its repair:
 # each reweight runs a full repair_design, which costs about ten minutes at
 # 100,000 cells.
-global_placement -timing_driven -density $place(density) \
+global_placement -timing_driven -routability_driven -density $place(density) \
     -timing_driven_net_reweight_overflow [list $place(reweight_overflow)] \
     -pad_left $place(pad_left) -pad_right $place(pad_right)
 
@@ -56,6 +56,7 @@ repair_timing -setup -skip_pin_swap -repair_tns $place(repair_tns_pct)
 # Legal placement
 # =============================================================================
 
+set_cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -57,7 +57,7 @@ if {$step eq "global"} {
 
     # Electrical, setup and hold repair on global-route parasitics.
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
     repair_timing -setup \
         -setup_margin $repair(setup_margin) \
         -repair_tns $repair(tns_end_pct) \

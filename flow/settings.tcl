@@ -126,6 +126,12 @@ set place(reweight_overflow) 30
 set place(repair_tns_pct)    0
 set place(pad_left)          1
 set place(pad_right)         1
+# Run 8 left 208 of its 222 routing violations on M2 and M3 in one spot of
+# zone C, where 282 XOR2x2 and many AO222, OA222 and AO221 cells of the
+# address comparators stood side by side. Those cells keep one free site on
+# each side through every legalization.
+set place(padded_cells)      {XOR2x2* XNOR2x2* XOR2x1* XNOR2x1* AO221x* AO222x* OA222x* OA221x* OR5x* OR4x* AND5x* AND4x*}
+set place(cell_pad)          1
 set place(min_layer)         M2
 set place(max_layer)         M7
 set place(clock_min_layer)   M4
