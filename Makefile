@@ -105,11 +105,14 @@ $(STAMPS)/pdn.sha: FORCE $(BUILD_DIR)/2_4_taps.odb
 $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/2_5_pdn.odb
 	@$(STAMP) $@ $(BUILD_DIR)/2_5_pdn.odb $(OR_LIBRARY) $(SDC_FILES) flow/place.tcl
 
-# Both modes are read against the netlist before any layout work.
-$(REPORTS)/constraints.txt: $(STAMPS)/constraints.sha
-	FLOW_MODE=func $(OPENROAD) -log $(LOGS)/1_constraints_func.log flow/constraints.tcl
-	FLOW_MODE=shift $(OPENROAD) -log $(LOGS)/1_constraints_shift.log flow/constraints.tcl
-	grep -h '^check:' $(LOGS)/1_constraints_func.log $(LOGS)/1_constraints_shift.log > $@
+# Both modes are read against the netlist before any layout work, each in a
+# session of its own, so that make -j reads them side by side.
+$(REPORTS)/constraints_%.txt: $(STAMPS)/constraints.sha
+	FLOW_MODE=$* $(OPENROAD) -log $(LOGS)/1_constraints_$*.log flow/constraints.tcl
+	grep '^check:' $(LOGS)/1_constraints_$*.log > $@
+
+$(REPORTS)/constraints.txt: $(REPORTS)/constraints_func.txt $(REPORTS)/constraints_shift.txt
+	cat $^ > $@
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha
 	$(OPENROAD) -log $(LOGS)/2_1_floorplan.log flow/floorplan.tcl
@@ -139,12 +142,13 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.sha
 export CHECK_ODB      := $(BUILD_DIR)/3_place.odb
 export CHECK_SETTINGS := flow/settings.tcl
 export CHECK_NETLIST  := $(BUILD_DIR)/synth.v
+CASE_JOBS             ?= 4
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) -log $(REPORTS)/check_floorplan.txt scripts/check_floorplan.tcl
 
 check-floorplan-cases: $(BUILD_DIR)/3_place.odb
-	sh tests/cases/floorplan/run_cases.sh "$(OPENROAD)" $(BUILD_DIR)/cases
+	bash tests/cases/floorplan/run_cases.sh "$(OPENROAD)" $(BUILD_DIR)/cases $(CASE_JOBS)
 
 ci-flow: place check-floorplan check-floorplan-cases
 

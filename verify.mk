@@ -5,11 +5,12 @@
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_OUT    := build/signoff
 
-.PHONY: bench phase-sim reset-xcheck model early ci
+.PHONY: bench phase-sim reset-xcheck model early ci ci-checks
 
 # Bench, coverage and mutants through the sign-off command
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(SIGNOFF_OUT)/function
 
 # Divider phase simulation, then its bad case, which must fail
 phase-sim:
@@ -29,7 +30,18 @@ model:
 
 # Constraints and taps on the placed database
 early: $(BUILD_DIR)/3_place.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/3_place.odb -j $(THREADS)
 
-# The test command of the README
-ci: bench phase-sim reset-xcheck ci-flow early
+# =============================================================================
+# Test command
+# =============================================================================
+
+# The checks run side by side, each writing to a folder of its own. Every
+# check runs to its end even when another fails, and any failure fails the
+# command; each check's output is printed in one piece when it ends.
+CI_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --keep-going --output-sync=target ci-checks
+
+ci-checks: bench phase-sim reset-xcheck ci-flow early
