@@ -6,14 +6,30 @@
 Goldfinch-LBA integration notes
 ================================
 
-1 Placement
-===========
+1 Design and outline
+====================
 
-Goldfinch-LBA is a flat block in the shape of a 4:1 strip. It is placed
-between the host link controller, which lies north of it, and the tile network
-stop, which lies south of it. The clock, align, reset, test and AHB-Lite pins
-are on the west edge, and the east edge has no pins. The outline, the zones and
-the macro places are derived in the Goldfinch-LBA specification, section 12.
+Goldfinch-LBA is a flat hard block in the shape of a 4:1 strip, placed between
+the host link controller to the north and the tile network stop to the south.
+The AHB-Lite fabric, the chip's clock and reset and the test controller reach
+it from the west, and the east edge has no pins. The zones and macro places
+behind the outline are derived in the Goldfinch-LBA specification, section 12.
+
+The figures in these notes come from run 8, the layout whose views are
+committed with them. That layout is not signed off. Its sign-off run ends
+SIGNOFF OPEN, and section 10 lists what is left.
+
+The outline of run 8 is given below.
+
+==========================  ====================  ==============
+Quantity                    Value                 Run
+==========================  ====================  ==============
+Die (width by height)       353.052 by 90.720 um  run 8
+Core (width by height)      348.732 by 86.400 um  run 8
+Core inset on each side     2.160 um              run 8
+Origin                      South-west corner of
+                            the die
+==========================  ====================  ==============
 
 The neighbours are listed below.
 
@@ -32,67 +48,161 @@ West   Test controller              scan_clk, test_mode, scan_en,
 All neighbours abut the block, so each input is timed as driven by a
 BUFx2_ASAP7_75t_R and each output as loaded by 4 fF.
 
-2 Pins and layers
-=================
+2 Pins and routing layers
+=========================
 
-The pins are placed as listed below. Positions are given for the minimum
-outline (336.96 by 84.24 um core), and move with the zones if the outline
-grows.
+2.1 Pin sides
+-------------
 
-=====  =====  ======  =========================================================
-Edge   Pins   Layers  Placement
-=====  =====  ======  =========================================================
+The pins of run 8 lie as listed below. Positions along the north and south
+edges are x from the die's west edge, and those along the west edge are y
+from its south edge. Every pin is 0.24 um long, reaching into the block from
+the die edge.
+
+=====  =====  ======  ========================================================
+Edge   Pins   Layers  Placement (run 8)
+=====  =====  ======  ========================================================
 North  1,217  M5, M7  Host data bits 128k to 128k+127 of both data channels
-                      above data slice k. Each slice is 46.3 um wide; slices
-                      0 and 1 start 27.0 um from the west end of the core and
-                      slices 2 and 3 at 244.3 um. The other 193 host pins lie
-                      above zone C, between 119.6 and 244.3 um
-South  228    M5, M7  Tile port, in the western half of zone C (119.6 to
-                      about 182 um)
-West   146    M4, M6  clk_core and scan_clk at mid-height. AHB-Lite pins
-                      below them, align, resets and test pins above
+                      above data slice k: slice 0 from 74.8 to 99.6 um, slice
+                      1 from 100.7 to 125.4 um, slice 2 from 255.5 to 280.3
+                      um and slice 3 from 281.4 to 306.1 um. The other 193
+                      host pins lie above zone C, from 126.3 to 254.7 um
+South  228    M5, M7  Tile port, from 126.1 to 190.4 um
+West   146    M4, M6  AHB-Lite from 3.3 to 42.2 um, clk_core at 44.88 um and
+                      scan_clk at 45.84 um (both M6), the resets from 48.9 to
+                      50.9 um, align at 52.0 um, and test_mode, scan_en and
+                      the scan ports from 53.0 to 87.1 um
 East   0
-=====  =====  ======  =========================================================
+=====  =====  ======  ========================================================
 
-Signals and clocks are routed on M1 to M7 only, so the chip can route over the
-block on M8 and above. The supply pins are described in section 8.
+2.2 Pin order
+-------------
 
-.. note::
+The committed table ``views/goldfinch_lba_pins.txt`` lists every pin of the
+final database with its interface, direction, edge, layer, position along the
+edge (centre of the pin shape, in um) and order on that edge. Pins are counted
+west to east on the north and south edges and south to north on the west
+edge, and the table is grouped by interface: host, tile, clock, align, reset,
+scan, ahb and supply. The supply rows give each M7 strap of VDD and VSS with
+the x of its centre. ``make views`` writes the table from the final database
+with ``flow/pin_order.tcl``.
 
-   Not yet run in this revision. The pin order file, with the edge, layer and
-   position of every pin, is written by the flow and named here from its run.
+2.3 Routing layers
+------------------
 
-3 Clocks and align
-==================
+The block uses the layers below.
 
-The block takes clk_core from the chip's clock root and divides clk_half and
-clk_fab from it. The host link controller and the tile network stop must take
-their clocks from the same root. The stop divides its clk_half with the same
+=====  ============================================================
+Layer  Use in the block
+=====  ============================================================
+M1     Cell pins and supply rails
+M2     Supply rails and signals
+M3     Signals
+M4     Signals and clocks, west pins, SRAM pins and obstructions
+M5     Signals, clocks, north and south pins, power straps
+M6     Signals and clocks, west pins, power straps
+M7     Signals and clocks, north and south pins, power straps and
+       supply pins
+=====  ============================================================
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. The chip may route over
+the block on M8 and M9 and must route nothing on M1 to M7 inside the outline. The
+abstract states this with obstructions on M1 to M7 that cover the whole
+outline, beside the east edge too, where the block has no metal. The SRAMs
+block M1 to M4 over their area.
+
+3 Clocks, align and port budgets
+================================
+
+3.1 Clock entry
+---------------
+
+clk_core and scan_clk enter at mid-height on the west edge (section 2.1). The
+divider registers are clocked from the clk_core root beside the clock entry,
+and three clock muxes start the clk_core, clk_half and clk_fab trees. With
+test_mode at 1 all three trees run from scan_clk and the dividers are
+bypassed. The host link controller and the tile network stop must take their
+clocks from the same root as clk_core.
+
+The trees of run 8 reach their registers as listed below. The mean arrival is
+the one that the port budgets count from, measured by the sign-off run from
+the clk_core pin. The insertion figures come from the project's clock check.
+
+==================================  ========  ========  ========  ======
+Figure (ps)                         SS        TT        FF        Target
+==================================  ========  ========  ========  ======
+Mean arrival, clk_core registers    446.0     343.0     286.1
+Mean arrival, clk_half registers    402.5     294.1     232.6
+Mean arrival, clk_fab registers     418.7     293.6     221.4
+clk_core insertion                  570       448       380       350
+clk_half insertion                  478       met       met       420
+clk_fab insertion                   454       met       met       420
+Skew within clk_core                127                           80
+==================================  ========  ========  ========  ======
+
+The insertion misses at SS are open items (section 10). The skew between
+clk_core and a divided clock is within 78.8 ps at every crossing register
+pair, against 80 ps.
+
+3.2 Divided clocks at the tile and AHB-Lite ports
+-------------------------------------------------
+
+clk_half (clk_core divided by 2) times the tile port and clk_fab (divided by
+4) the AHB-Lite slave. Every divided edge is a rising edge of clk_core at the
+clk_core pin. After align is sampled at 1 on clk_core edge E, clk_half rises
+on edges E + 4 + 2k and clk_fab on edges E + 4 + 4k, as the Goldfinch-LBA port
+and register guide, section 6.1, states with the phase after rst_core_n.
+Inside the block the divided clocks reach their registers earlier than
+clk_core reaches its own, by 43.5 ps (clk_half) and 27.3 ps (clk_fab) at SS,
+48.9 and 49.4 ps at TT, and 53.5 and 64.7 ps at FF (run 8, from the mean
+arrivals above).
+
+The tile network stop divides its clk_half from the same root with the same
 align pulse, so that its clk_half rises on the same clk_core edges as the
-block's. Any divided clock of the link controller takes
-the same align pulse as well. The phase that follows an align pulse, and the
-phase after rst_core_n, are given in the Goldfinch-LBA port and register
-guide, section 6.1.
+block's, and any divided clock of the host link controller or the fabric takes
+the same pulse. The release of rst_core_n loads the divider phase without an
+align pulse. The stop's divider must follow the same rule, or the chip must
+pulse align once after rst_core_n and before any traffic.
+
+3.3 align
+---------
 
 align is a pulse synchronous to clk_core, distributed from one source to the
-block and to both neighbours. The insertion delays inside the block are held
-to the targets of the Goldfinch-LBA specification, section 8.3. The timing
-views carry the built latencies, so that the chip can balance the neighbours'
-port registers against the block's.
+block and to both neighbours. Its budget is 35% of the clk_core period (411.6
+ps), and it is captured by one flop on the clk_core tree. The block ignores
+align while rst_core_n is asserted and on edges R and R + 1 of the guide's
+numbering. Successive pulses must be at least eight clk_core cycles apart.
+While the dividers move to a new phase they hold their state for up to three
+clk_core cycles, so that clk_half then rises at most five clk_core cycles
+apart and clk_fab at most seven, and no divided phase is shortened.
 
-The port budgets are listed below. The neighbour's output must reach the pin
-within the budget after the clock edge, and the neighbour's path from the pin
-to its register, setup included, must fit in the budget. Both count from the
-mean clock arrival at the port registers.
+3.4 Port budgets
+----------------
 
-=============  =========  ===============  ==========
-Interface      Clock      Share of period  Budget
-=============  =========  ===============  ==========
-Host port      clk_core   45%              529.2 ps
-Tile port      clk_half   40%              940.8 ps
-AHB-Lite       clk_fab    50%              2,352 ps
-align (input)  clk_core   35%              411.6 ps
-=============  =========  ===============  ==========
+The port budgets are listed below. For an input, the neighbour's output must
+reach the pin within the budget after the clock edge, and must not change
+before the edge. For an output, the neighbour's path from the pin to its
+register, setup included, must fit in the budget, and its shortest path from
+the pin must cover its register's hold time. Both count from the mean arrival
+of the port's clock at the block's registers. The stand-alone SDC of each mode
+names the register that stands for that arrival (section 9.2).
+
+=============  ========  =========  ===============  ==========  ======
+Ports          Mode      Clock      Share of period  Budget      Ways
+=============  ========  =========  ===============  ==========  ======
+host_*         func      clk_core   45%              529.2 ps    in, out
+tile_*         func      clk_half   40%              940.8 ps    in, out
+ahb_*          func      clk_fab    50%              2,352 ps    in, out
+align          func      clk_core   35%              411.6 ps    in
+scan_in,       func      clk_core   50%              588 ps      in, out
+scan_out
+Every port     shift     scan_clk   40%              2,000 ps    in, out
+=============  ========  =========  ===============  ==========  ======
+
+In func mode scan_en holds the chains still, but scan_out still shows the
+last flop of each chain, so the scan ports keep a clk_core budget. The resets
+have no budget. They are asynchronous, and inside the block their paths to
+the synchronizers are bounded to 588 ps in func and 500 ps in shift.
 
 4 Tile network stop
 ===================
@@ -182,72 +292,294 @@ reset together with it, or the contents of those lines treated as lost.
 
 The register block is an AHB-Lite slave on clk_fab with 32-bit word
 transfers. Its register map is given in the Goldfinch-LBA port and register
-guide, section 5. The registers are held in clk_core, so rst_fab_n resets only
-the transfer in progress and leaves the registers as they are.
-
-ahb_hreadyout is 1 during every reset, and a transfer started then is ignored.
-After rst_fab_n the first address phase that the agent acts on is the one
-sampled on the second clk_fab edge after the pin reads 1. The fabric must
-hold off until then, or expect that transfer to be ignored. ahb_hresp is
+guide, section 5. A read takes one wait state and a write none. ahb_hresp is
 always OKAY, and ahb_haddr bits 31 to 12 and ahb_htrans bit 0 are not used.
+The registers are held in clk_core, so rst_fab_n resets only the transfer in
+progress and leaves the registers as they are.
 
 7 Resets and test
 =================
 
-The minimum lengths of the three resets are given in the Goldfinch-LBA port
-and register guide, section 6.2. The chip may assert any of them
-asynchronously and release them in any order, because the block synchronizes
-each one.
+7.1 Resets
+----------
 
-The release of rst_core_n loads the divider phase without an align pulse. The
-stop's divider must follow the same rule, or the chip must pulse align once
-after rst_core_n and before any traffic, so that both ends agree.
+The chip may assert any reset asynchronously and release the three in any
+order, because the block synchronizes each one. The minimum lengths and what
+each reset alone does at the ports are listed below, after the Goldfinch-LBA
+port and register guide, section 6.2.
+
+==========  ==================  ===============================================
+Reset       Minimum length      Alone, at the ports
+==========  ==================  ===============================================
+rst_core_n  16 clk_core cycles  Every port. Host valids and readys and
+                                tile_gnt_valid are 0, no request credit is
+                                returned and ahb_hreadyout is 1, until the
+                                clearing pass of 256 clk_core cycles after the
+                                release has ended. All lines that the agent
+                                held are lost
+rst_half_n  8 clk_core cycles   The tile port only. tile_gnt_valid is 0 and no
+                                request credit is returned. Queued requests,
+                                unsent grants, lines and waiters stay, and the
+                                host port keeps working, but a snoop to a line
+                                with a queued grant waits for the grant
+rst_fab_n   16 clk_core cycles  The AHB-Lite slave only. ahb_hreadyout stays 1,
+                                and a transfer started meanwhile is ignored (a
+                                write changes nothing and a read returns 0).
+                                The registers stay
+==========  ==================  ===============================================
+
+rst_half_n and rst_fab_n are synchronized for release too, so their ports
+accept transfers again from the second rising edge of clk_half or clk_fab
+after the pin reads 1. The first AHB-Lite address phase that the agent acts
+on after rst_fab_n is therefore the one sampled on the second clk_fab edge
+after the pin reads 1. After rst_core_n the clearing pass ends the reset, and
+a release of rst_half_n or rst_fab_n during it does not shorten it.
+
+7.2 Test
+--------
 
 In functional operation test_mode and scan_en are 0. For scan shift both are
 1, all three clock trees run from scan_clk at up to 200 MHz and the dividers
 are bypassed. The block has 16 chains, from scan_in[15:0] to scan_out[15:0].
-Their lengths are given in the Goldfinch-LBA specification, section 10.3.
+In run 8 chain 0 holds 221 flops on the clk_half tree, chain 4 holds 76 on
+the clk_fab tree, and the other 14 hold 1,008 or 1,009 flops each on the
+clk_core tree. The ASAP7 scan flop has only an inverted output, so values
+invert along a chain. Run 8's chains passed a shift simulation on the final
+netlist, 17,872 bits through all 16 with none wrong.
 
 8 Power
 =======
 
-The supply pins VDD and VSS are the block's M7 straps. They are 0.544 um wide,
-run over the whole core height, and each net has one every 10.8 um. The chip
-connects to them from its M8 straps.
+8.1 Supply pins and grid
+------------------------
 
-The chip's M8 straps of each net must cross the block's M7 straps of that net
-at most 20 um apart along each strap, with vias at each crossing. The block's
-drop analysis is fed at those crossings, in rows 20 um apart and centred on
-the core height, and it is held to the drop limit and the SRAM power budgets
-of the Goldfinch-LBA specification, section 11.1. The drops of the two levels
-add, so the chip's drop from its bumps to these crossings must be budgeted on
-top of the block's share.
+The supply pins VDD and VSS are the block's M7 straps. Each is 0.544 um wide
+and runs from y = 2.151 to 88.569 um, and each net has 33 of them, one every
+10.8 um, with VSS and VDD side by side 1.088 um apart (centres). The first
+VSS strap is centred at x = 4.160 um and the last VDD strap at x = 350.848 um
+(run 8). The layers of the grid are listed below.
+
+=====  ==========  =========  ===============  ================================
+Layer  Direction   Width      Pitch per net    Role
+=====  ==========  =========  ===============  ================================
+M1     Along rows  0.018 um   0.54 um          Rails on the rows
+M2     Along rows  0.018 um   0.54 um          Rails on the rows
+M5     Vertical    0.12 um    5.4 um           Straps, also over the macros,
+                                               joined to their M4 supply pins
+M6     Horizontal  0.288 um   5.4 um           Straps
+M7     Vertical    0.544 um   10.8 um          Top straps and supply pins
+=====  ==========  =========  ===============  ================================
+
+8.2 Feeding the grid
+--------------------
+
+The chip connects to the block from M8. The chip's M8 straps of each net must
+cross the block's M7 straps of that net at most 20 um apart along each strap,
+with vias at every crossing, in rows centred on the core height. For the
+core of run 8 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
+south edge (15.36, 35.36, 55.36 and 75.36 um above the die's). The drops of
+the two levels add, so the chip's drop from its bumps to these crossings must
+be budgeted on top of the block's share of the 18.9 mV limit (3% of 0.63 V at
+SS).
+
+8.3 Power and static drop
+-------------------------
+
+The figures below come from the sign-off run of run 8, on the workload run
+(test=workload) in func mode at SS. They rest on the typical-only SRAM models
+and the SRAM power budgets of the Goldfinch-LBA specification, section 11.1,
+so they are estimates.
+
+========================  ===============================  ==============
+Figure                    Value                            Run
+========================  ===============================  ==============
+Total power               32.79 mW (estimate)              run 8
+SRAM power                17.39 mW (estimate)              run 8
+Clock network power       5.75 mW (estimate)               run 8
+Leakage power             2.33 mW (estimate)               run 8
+Static drop on VDD        4.75 mV, 0.75% (estimate)        run 8
+Static drop on VSS        4.64 mV, 0.74% (estimate)        run 8
+========================  ===============================  ==============
+
+The sign-off drop analysis held each net at its supply along all 33 of its M7
+straps, so it leaves out the drop along the M7 straps between the chip's feed
+rows. The Goldfinch-LBA specification, section 12.6, estimates that part at
+22 uV for each mW, about 0.7 mV at the workload's power.
 
 9 Hand-off views
 ================
 
-The block is handed over when its GDS, netlist, constraints for each mode,
-timing views and pin order pass sign-off together in one clean run. The views
-are listed below.
+9.1 Views
+---------
 
-==========  ===========================================  ====================
-View        Content                                      Corners and modes
-==========  ===========================================  ====================
-GDS         Final layout
-LEF         Abstract with pins, supply pins on M7 and
-            obstructions on M1 to M7
-Liberty     Timing view of the block, one corner for     SS and FF, func
-            each session
-Netlist     Final Verilog netlist, with scan
-SPEF        Parasitics extracted from the final layout
-SDC         Constraints of the block                     func and shift
-Pin order   Edge, layer and position of every pin
-==========  ===========================================  ====================
+The views are written from the final database that sign-off judges
+(``build/goldfinch_lba/final.odb``), each in an OpenROAD session of its own.
+The finishing stage (``make finish``) writes the GDS, the netlist and the
+parasitics, and ``make views`` writes the rest, checks each stand-alone SDC
+and copies the committed views to ``views/``. Sign-off compares the committed
+views with the ones just built. The views are listed below.
 
-The timing views rest on typical-only SRAM models derated by 10%, so their
-figures are estimates.
+==========  ==========================================  ======================
+View        File                                        Corners and modes
+==========  ==========================================  ======================
+GDS         ``build/goldfinch_lba/final.gds``
+Netlist     ``build/goldfinch_lba/final.v``, with scan
+SPEF        ``build/goldfinch_lba/final.spef``          The kit's single RC
+                                                        model
+LEF         ``views/goldfinch_lba.lef``
+Liberty     ``views/goldfinch_lba_SS.lib``,             SS, TT and FF, func
+            ``views/goldfinch_lba_TT.lib``,
+            ``views/goldfinch_lba_FF.lib``
+SDC         ``build/goldfinch_lba/views/``              func and shift
+            ``goldfinch_lba_func.sdc`` and
+            ``goldfinch_lba_shift.sdc``
+Pin order   ``views/goldfinch_lba_pins.txt``
+==========  ==========================================  ======================
 
-.. note::
+The ASAP7 extraction rules hold one RC model, so there is a single SPEF and no
+separate minimum and maximum RC corner. Sign-off times the slow and the fast
+corner with the same parasitics.
 
-   Not yet run in this revision. The make targets that build each view and
-   the file names of the views are entered here from the flow's run.
+The abstract holds every signal pin, the VDD and VSS straps on M7 as supply
+pins, and obstructions on every layer that the block uses, each covering the
+whole outline. The abstract, the timing models and the pin order name their
+generator in their first line.
+
+9.2 Stand-alone SDC
+-------------------
+
+Each stand-alone SDC is written from the project's SDC of its mode, with every
+number and object resolved and no Tcl variable or expression left. It holds
+the clocks, the generated clocks with their phase given as clk_core edges, the
+case analysis, the port budgets, the drivers and loads, and the exceptions
+with their reasons. A port budget counts from the clock arrival at a named
+reference register, the register of the port's clock nearest that clock's
+mean arrival over SS, TT and FF. ``make views`` reads each SDC in OpenSTA
+against ``final.v`` and fails on any warning. Both modes read without one.
+
+Read with ``final.v`` and ``final.spef`` at SS, each stand-alone SDC gives
+the same worst setup slack as the project's SDC of its mode, and a worst hold
+slack within 1.1 ps of it (18.2 against 19.1 ps in func, -0.8 against -1.9 ps
+in shift). The difference comes from the reference register, which the
+project's SDC chooses for one corner at a time.
+
+9.3 Timing models
+-----------------
+
+Each timing model is a Liberty cell ``goldfinch_lba`` in a library of its
+corner (``goldfinch_lba_SS`` and so on), written for func mode from the
+final database and SPEF. The SDC is read without its driving cells, loads and
+port budgets, so the arcs count from ideal pins. The models follow the rules
+below.
+
+- Every arc relates to clk_core, the block's only clock pin in func mode.
+- Each input has a setup and a hold arc, the worst over the registers it
+  reaches. They include the block's derates (0.95 early, 1.05 late), as
+  sign-off times them, and the chip applies no check derate to them.
+- Each registered output has a clock-to-output arc with a table over the load
+  (1.44 to 92.16 fF). These arcs and the clock tree arcs are nominal, so the
+  chip's own cell derates apply to them as to any cell.
+- clk_core carries minimum and maximum clock tree arcs to the clk_core
+  registers. The divider registers, clocked at the root, are left out.
+- The resets, test_mode, scan_en, scan_clk, the unread inputs and the
+  constant outputs carry no arc.
+- VDD and VSS are supply pins, and the area is that of the die.
+
+The clock tree arcs of run 8 are listed below.
+
+==========================  ========  ========  ========
+Arc (ps, rise)              SS        TT        FF
+==========================  ========  ========  ========
+min_clock_tree_path         415.1     317.1     263.1
+max_clock_tree_path         535.8     422.0     359.4
+==========================  ========  ========  ========
+
+The tile and AHB-Lite arcs relate to clk_core too, although their registers
+run on clk_half and clk_fab. At the chip these ports therefore need the
+multicycle relations below, counted in clk_core cycles, so that each path
+gets the divided period and its hold stays on the same edge.
+
+===========================  =================================  ==========
+Ports                        Multicycle (chip SDC)              Hold
+===========================  =================================  ==========
+tile_* inputs                -setup 2 -end                      -hold 1 -end
+tile_* outputs               -setup 2 -start                    -hold 1 -start
+ahb_* inputs                 -setup 4 -end                      -hold 3 -end
+ahb_* outputs                -setup 4 -start                    -hold 3 -start
+===========================  =================================  ==========
+
+9.4 Timing models against the netlist
+-------------------------------------
+
+Each model was checked against the full netlist at SS and FF with
+``make compare-views``. The netlist figures come from OpenSTA on ``final.v``
+and ``final.spef`` with the project's func SDC and no uncertainty. Each input
+is launched from clk_core with no delay, its setup is one clk_core period less
+the setup slack, and its hold is the negated hold slack. The clock-to-output
+figure is
+the arrival at the pin under 4 fF, without derates, and the model's table is
+read at the same load. The results of run 8's views are listed below, rise and
+fall.
+
+======================  ============  ======  ================  ================
+Port                    Arc           Corner  Model (ps)        Netlist (ps)
+======================  ============  ======  ================  ================
+host_h2d_req_valid      Setup         SS      -181.3 / -154.5   -181.3 / -154.5
+host_h2d_req_valid      Hold          SS      312.5 / 304.9     312.5 / 304.9
+host_h2d_req_valid      Setup         FF      -143.8 / -135.7   -143.8 / -135.7
+host_h2d_req_valid      Hold          FF      221.7 / 220.6     221.7 / 220.6
+tile_req_valid          Setup         SS      63.5 / 47.8       63.5 / 47.8
+tile_req_valid          Hold          SS      294.4 / 305.6     294.4 / 305.6
+tile_req_valid          Setup         FF      45.2 / 30.4       45.2 / 30.4
+tile_req_valid          Hold          FF      177.9 / 177.1     177.9 / 177.1
+ahb_hwrite              Setup         SS      -126.4 / -91.5    -126.4 / -91.5
+ahb_hwrite              Hold          SS      334.6 / 272.1     334.6 / 272.1
+ahb_hwrite              Setup         FF      -76.4 / -69.1     -76.4 / -69.1
+ahb_hwrite              Hold          FF      179.0 / 152.7     179.0 / 152.7
+align                   Setup         SS      -234.4 / -209.8   -234.4 / -209.8
+align                   Hold          SS      329.0 / 316.2     329.0 / 316.2
+align                   Setup         FF      -172.5 / -167.1   -172.5 / -167.1
+align                   Hold          FF      229.3 / 231.4     229.3 / 231.4
+host_d2h_req_valid      Clock to out  SS      646.1 / 651.6     645.2 / 650.9
+host_d2h_req_valid      Clock to out  FF      398.3 / 396.5     398.1 / 396.2
+tile_gnt_flit[0]        Clock to out  SS      560.5 / 554.7     560.5 / 554.7
+tile_gnt_flit[0]        Clock to out  FF      311.6 / 312.2     311.6 / 312.2
+ahb_hrdata[0]           Clock to out  SS      549.0 / 547.3     549.0 / 547.3
+ahb_hrdata[0]           Clock to out  FF      288.7 / 288.5     288.7 / 288.5
+======================  ============  ======  ================  ================
+
+The model and the netlist agree within 0.9 ps at SS and 0.2 ps at FF. The
+largest difference, on host_d2h_req_valid, is the straight-line reading of
+the load table between 2.88 and 5.76 fF.
+
+10 Open items
+=============
+
+The block is not signed off. The items below are open in run 8, and each
+stands in the project's list of open sign-off items with its check.
+
+============================  ====================================================
+Item                          Run 8
+============================  ====================================================
+Setup                         -150.7 ps at SS on 208 of 29,649 endpoints (13.98 ns
+                              in all), from data bank 1's read data through the
+                              atomic unit's add into buffer_write_row
+Hold                          -4.0 ps at FF on 2 func and 6 shift endpoints, after
+                              hold repair at global route
+Output hold in shift          -12.0 ps at FF on 44 of 737 ports, ahb_hrdata among
+                              them, since the flow repairs hold against the func
+                              constraints only
+Slew                          250 pins over the 0.32 ns limit at SS, worst 0.473 ns
+Routing                       222 detailed-routing violations after ten passes,
+                              208 of them in one spot of zone C (x = 140 to 160
+                              um, y = 30 to 55 um) on M2 to M4, none over a bank
+LVS                           32 shorts from the router's leftovers in that spot
+DRC                           M4.AUX.3 twice at (137.60, 50.50) um and V6.S.1-2-3
+                              once at (141.36, 52.05) um, beside that spot
+Size                          78,423 cells after the clock tree, hold repair and
+                              global route (64,511 placed) against about 50,000
+============================  ====================================================
+
+The clock check's insertion and skew misses of section 3.1 are open as well.
+Until the hold items are closed, the neighbours' capture of the 44 outputs in
+shift mode needs 12 ps more hold margin than the shift budget gives.

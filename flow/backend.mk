@@ -6,7 +6,13 @@
 
 BACKEND_LIBRARY := $(OR_LIBRARY) flow/backend_settings.tcl flow/backend_common.tcl
 VIEW_CORNERS    := SS FF TT
+VIEW_MODES      := func shift
 VIEWS_DIR       := $(BUILD_DIR)/views
+VIEW_FILES      := $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN)_pins.txt \
+                   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+                   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc)
+SDC_VIEW_CHECKS := $(foreach mode,$(VIEW_MODES),$(REPORTS)/sdc_view_$(mode).txt)
+STA             := sta -no_init -no_splash -exit
 FINAL_FILES     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v \
                    $(BUILD_DIR)/final.spef $(BUILD_DIR)/final.gds
 
@@ -22,7 +28,7 @@ route:  $(BUILD_DIR)/5_2_route.odb
 eco:    $(BUILD_DIR)/5_3_eco.odb
 finish: $(FINAL_FILES)
 gds:    $(BUILD_DIR)/final.gds
-views:  $(VIEWS_DIR)/$(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+views:  $(VIEW_FILES) $(SDC_VIEW_CHECKS)
 
 $(STAMPS)/scan.sha: FORCE $(BUILD_DIR)/3_place.odb
 	@$(STAMP) $@ $(BUILD_DIR)/3_place.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/scan.tcl
@@ -44,6 +50,12 @@ $(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_2_route.odb
 
 $(STAMPS)/views.sha: FORCE $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BACKEND_LIBRARY) $(SDC_FILES) flow/views.tcl
+
+$(STAMPS)/pin_order.sha: FORCE $(BUILD_DIR)/final.odb
+	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(OR_LIBRARY) flow/pin_order.tcl
+
+$(STAMPS)/sdc_views.sha: FORCE $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BACKEND_LIBRARY) $(SDC_FILES) flow/sdc_views.tcl
 
 $(BUILD_DIR)/4_1_scan.odb $(BUILD_DIR)/scan_chains.txt &: $(STAMPS)/scan.sha
 	$(OPENROAD) -log $(LOGS)/4_1_scan.log flow/scan.tcl
@@ -74,12 +86,56 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(STAMPS)/views.sha
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(STAMPS)/views.sha
 	FLOW_VIEW=$* $(OPENROAD) -log $(LOGS)/7_view_$*.log flow/views.tcl
 
+$(VIEWS_DIR)/$(DESIGN)_pins.txt: $(STAMPS)/pin_order.sha
+	$(OPENROAD) -log $(LOGS)/7_view_pins.log flow/pin_order.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: $(STAMPS)/sdc_views.sha
+	FLOW_MODE=$* $(OPENROAD) -log $(LOGS)/7_view_$*_sdc.log flow/sdc_views.tcl
+
+# Each stand-alone SDC must read against the final netlist in OpenSTA
+# without a warning.
+$(REPORTS)/sdc_view_%.txt: $(VIEWS_DIR)/$(DESIGN)_%.sdc $(BUILD_DIR)/final.v scripts/check_sdc_views.tcl
+	SDC_VIEW=$< SDC_NETLIST=$(BUILD_DIR)/final.v $(STA) scripts/check_sdc_views.tcl \
+	    > $(LOGS)/7_check_sdc_$*.log 2>&1 || { tail -n 1 $(LOGS)/7_check_sdc_$*.log; exit 1; }
+	grep '^check_sdc_views:' $(LOGS)/7_check_sdc_$*.log | tee $@
+
+sdc-views-cases: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/final.v
+	sh tests/cases/views/run_cases.sh "$(STA)" $(VIEWS_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/final.v \
+	    $(BUILD_DIR)/cases/views
+
+# The committed copies under views/, which sign-off compares with the views
+# just built. They are renewed only on request, so that a run from a clean
+# checkout compares the committed views with its own.
+.PHONY: update-views
+update-views: $(VIEW_FILES)
+	@mkdir -p views
+	cp $(filter-out %.sdc,$(VIEW_FILES)) views/
+
+# Each timing model against the final netlist and its parasitics, for the
+# integration notes. Not part of the views chain.
+.PHONY: compare-views
+COMPARE_CORNERS ?= SS FF
+COMPARE_PORTS   ?= host_h2d_req_valid tile_req_valid ahb_hwrite align host_d2h_req_valid \
+                   tile_gnt_flit[0] ahb_hrdata[0]
+
+compare-views: $(foreach corner,$(COMPARE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+               $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
+	@for corner in $(COMPARE_CORNERS); do \
+	    log=$(LOGS)/compare_views_$$corner.log; \
+	    COMPARE_CORNER=$$corner COMPARE_MODEL=$(VIEWS_DIR)/$(DESIGN)_$$corner.lib \
+	    COMPARE_NETLIST=$(BUILD_DIR)/final.v COMPARE_SPEF=$(BUILD_DIR)/final.spef \
+	    COMPARE_PORTS="$(COMPARE_PORTS)" $(STA) scripts/compare_views.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    sed -n '/^port /,$$p' $$log | tee $(REPORTS)/compare_views_$$corner.txt; \
+	    [ $$status -eq 0 ] || { tail -n 1 $$log; exit 1; }; \
+	done
+
 # =============================================================================
 # Own checks on the final layout
 # =============================================================================
 
 .PHONY: check-clocks check-clocks-cases scan-sim scan-sim-cases slvt-share slvt-share-cases \
-        utilization utilization-cases backend-checks backend-cases
+        utilization utilization-cases backend-checks backend-cases sdc-views-cases
 
 CLOCK_CHECK := CLOCKS_ODB=$(BUILD_DIR)/final.odb CLOCKS_SPEF=$(BUILD_DIR)/final.spef \
                CLOCKS_OUT=$(REPORTS)/clocks
@@ -110,7 +166,7 @@ utilization-cases: $(BUILD_DIR)/final.odb
 	    $(BUILD_DIR)/cases/utilization
 
 backend-checks: check-clocks scan-sim slvt-share utilization
-backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-cases
+backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-cases sdc-views-cases
 
 # =============================================================================
 # Sign-off

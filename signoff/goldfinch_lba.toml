@@ -90,6 +90,22 @@ modes  = ["func"]
 reason = "asynchronous AHB-Lite reset into its clk_fab reset_sync chain"
 
 # ------------------------------------------------------------------------------
+# Hand-off views, committed under views/ by make views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/goldfinch_lba_*.lib"
+built     = "$build/views/goldfinch_lba_*.lib"
+
+[[rebuilt]]
+committed = "views/goldfinch_lba.lef"
+built     = "$build/views/goldfinch_lba.lef"
+
+[[rebuilt]]
+committed = "views/goldfinch_lba_pins.txt"
+built     = "$build/views/goldfinch_lba_pins.txt"
+
+# ------------------------------------------------------------------------------
 # Power activity
 # ------------------------------------------------------------------------------
 
