@@ -23,9 +23,12 @@ minor. The last column names the testbench run (``+test=...``), the model run
 by ``make model``, a project script, or the run recorded in ``runs/`` that
 covers the row. The results of the testbench runs and scripts are given in the
 Goldfinch-LBA verification plan, sections 3.4 and 7, and the flow runs in
-``runs/``. The global route of DR12, the clock, power and drop runs of DR13
-and DR14, and the placed count after the clock tree of DR15 have not been made
-yet. The floorplan check passes at 336 rows (run 3), not at the 312-row
+``runs/``. Runs 8 and 9 covered DR12 to DR15 with a whole ``signoff run``
+each: in run 9 the macros and placement checks passed with a global route
+that had no overflow, every port register stayed within its port skew (63.5
+ps at most), power and drop passed on the workload (35.4 mW, 0.88% static
+drop), and the layout held 71,768 cells after the clock tree and repairs.
+The floorplan check passes at 320 rows (runs 8 and 9), not at the 312-row
 minimum.
 
 2 Findings
@@ -165,9 +168,9 @@ The findings and their fixes are listed below.
      - Serious
      - The tags stand side by side at the north edge, and each pin edge has
        its own channel.
-     - Floorplan check at the minimum height, and
-       ``signoff run --only macros,placement`` with a global route, in
-       ``runs/``
+     - Floorplan check at 320 rows, and the macros and placement checks of
+       the whole ``signoff run`` after a global route without overflow (run
+       9)
    * - DR13
      - Port registers must lie within 5% of the period or 30 ps of the mean
        clock arrival, about 300 ps into the clk_core tree, so an align
@@ -177,8 +180,8 @@ The findings and their fixes are listed below.
        which then feeds the root-clocked dividers. The divider registers are
        left out of the skew figure, with the reason written in the clock
        script.
-     - ``signoff run --only clocks`` (port skew on the align register), in
-       ``runs/``
+     - Clocks check of the whole ``signoff run`` (port skew on the align
+       register and every other port register, run 9)
    * - DR14
      - The SRAM Liberty charges 1.345 pJ on each clock edge whatever the
        enable, about 2.4 mW a macro at 850 MHz. With the 2.0 and 1.0 mW
@@ -187,7 +190,8 @@ The findings and their fixes are listed below.
      - Serious
      - Each SRAM clock is gated by its enable in the wrapper, and the straps
        are sized for the Liberty power plus the budgets.
-     - ``signoff run --only power,ir`` on the workload, in ``runs/``
+     - Power and ir checks of the whole ``signoff run`` on the workload
+       (run 9)
    * - DR15
      - The SRAM input hold buffers (826 inputs, about five each), the scan
        hold buffers (about 0.28 a flop) and the trees add 16% or more, so a
@@ -198,8 +202,9 @@ The findings and their fixes are listed below.
        places 72,518 before the clock tree (run 3), so no allowed value
        reaches the first aim of about 42,000, and 8 is
        the value nearest to 50,000 placed.
-     - Synthesized cells against placed cells of the first run through clock
-       tree and hold repair, in ``runs/``
+     - Synthesized cells (60,971) against cells after the clock tree and
+       repairs (71,768, run 9), with the corrected plan in the
+       specification, section 13.3
    * - DR16
      - A 128-bit flit cannot carry an address and two 64-bit operands, so a
        compare-and-swap takes two flits and a stream of them runs at 500

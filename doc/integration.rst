@@ -518,39 +518,39 @@ is launched from clk_core with no delay, its setup is one clk_core period less
 the setup slack, and its hold is the negated hold slack. The clock-to-output
 figure is
 the arrival at the pin under 4 fF, without derates, and the model's table is
-read at the same load. The results of run 8's views are listed below, rise and
+read at the same load. The results of run 9's views are listed below, rise and
 fall.
 
 ======================  ============  ======  ================  ================
 Port                    Arc           Corner  Model (ps)        Netlist (ps)
 ======================  ============  ======  ================  ================
-host_h2d_req_valid      Setup         SS      -181.3 / -154.5   -181.3 / -154.5
-host_h2d_req_valid      Hold          SS      312.5 / 304.9     312.5 / 304.9
-host_h2d_req_valid      Setup         FF      -143.8 / -135.7   -143.8 / -135.7
-host_h2d_req_valid      Hold          FF      221.7 / 220.6     221.7 / 220.6
-tile_req_valid          Setup         SS      63.5 / 47.8       63.5 / 47.8
-tile_req_valid          Hold          SS      294.4 / 305.6     294.4 / 305.6
-tile_req_valid          Setup         FF      45.2 / 30.4       45.2 / 30.4
-tile_req_valid          Hold          FF      177.9 / 177.1     177.9 / 177.1
-ahb_hwrite              Setup         SS      -126.4 / -91.5    -126.4 / -91.5
-ahb_hwrite              Hold          SS      334.6 / 272.1     334.6 / 272.1
-ahb_hwrite              Setup         FF      -76.4 / -69.1     -76.4 / -69.1
-ahb_hwrite              Hold          FF      179.0 / 152.7     179.0 / 152.7
-align                   Setup         SS      -234.4 / -209.8   -234.4 / -209.8
-align                   Hold          SS      329.0 / 316.2     329.0 / 316.2
-align                   Setup         FF      -172.5 / -167.1   -172.5 / -167.1
-align                   Hold          FF      229.3 / 231.4     229.3 / 231.4
-host_d2h_req_valid      Clock to out  SS      646.1 / 651.6     645.2 / 650.9
-host_d2h_req_valid      Clock to out  FF      398.3 / 396.5     398.1 / 396.2
-tile_gnt_flit[0]        Clock to out  SS      560.5 / 554.7     560.5 / 554.7
-tile_gnt_flit[0]        Clock to out  FF      311.6 / 312.2     311.6 / 312.2
-ahb_hrdata[0]           Clock to out  SS      549.0 / 547.3     549.0 / 547.3
-ahb_hrdata[0]           Clock to out  FF      288.7 / 288.5     288.7 / 288.5
+host_h2d_req_valid      Setup         SS      -96.6 / -69.8     -96.6 / -69.8
+host_h2d_req_valid      Hold          SS      210.9 / 202.9     210.9 / 202.9
+host_h2d_req_valid      Setup         FF      -108.0 / -99.8    -108.0 / -99.8
+host_h2d_req_valid      Hold          FF      178.6 / 177.4     178.6 / 177.4
+tile_req_valid          Setup         SS      142.0 / 122.1     142.0 / 122.1
+tile_req_valid          Hold          SS      202.1 / 210.3     202.1 / 210.3
+tile_req_valid          Setup         FF      93.2 / 73.0       93.2 / 73.0
+tile_req_valid          Hold          FF      141.9 / 138.7     141.9 / 138.7
+ahb_hwrite              Setup         SS      -30.2 / 4.3       -30.2 / 4.3
+ahb_hwrite              Hold          SS      223.4 / 161.9     223.4 / 161.9
+ahb_hwrite              Setup         FF      -36.6 / -29.2     -36.6 / -29.2
+ahb_hwrite              Hold          FF      133.6 / 107.4     133.6 / 107.4
+align                   Setup         SS      -70.3 / -21.8     -70.3 / -21.8
+align                   Hold          SS      166.6 / 131.1     166.6 / 131.1
+align                   Setup         FF      -102.0 / -89.0    -102.0 / -89.0
+align                   Hold          FF      160.5 / 155.8     160.5 / 155.8
+host_d2h_req_valid      Clock to out  SS      541.6 / 546.4     540.3 / 545.4
+host_d2h_req_valid      Clock to out  FF      351.2 / 349.2     350.8 / 348.8
+tile_gnt_flit[0]        Clock to out  SS      477.7 / 471.5     477.7 / 471.5
+tile_gnt_flit[0]        Clock to out  FF      280.7 / 281.3     280.7 / 281.3
+ahb_hrdata[0]           Clock to out  SS      441.5 / 439.5     441.5 / 439.5
+ahb_hrdata[0]           Clock to out  FF      244.6 / 244.6     244.6 / 244.6
 ======================  ============  ======  ================  ================
 
-The model and the netlist agree within 0.9 ps at SS and 0.2 ps at FF. The
-largest difference, on host_d2h_req_valid, is the straight-line reading of
-the load table between 2.88 and 5.76 fF.
+The model and the netlist agree within 1.2 ps at SS and 0.3 ps at FF (run
+9). The largest difference, on host_d2h_req_valid, is the straight-line
+reading of the load table between 2.88 and 5.76 fF.
 
 10 Open items
 =============

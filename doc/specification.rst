@@ -752,6 +752,13 @@ their wrappers' clock gates. The clk_half logic (tile port) and the clk_fab
 logic (AHB-Lite slave) are kept compact near the west end, so that their trees
 do not stretch along the strip.
 
+The muxes, root buffers, tree buffers and clock gates are SLVT cells. Each
+clock gate stands at the middle of the registers that it gates and is cloned
+once for every 50 um that those registers span along the strip, and each
+SRAM gate stands beside its macro's clock pin. After the tree is built, each
+scan chain takes its flops leaf by leaf, so that most shift paths start and
+end on one leaf buffer and need no hold buffer.
+
 The tree targets are listed below. Insertion is measured from the clk_core pin.
 
 ============================================================  ======
@@ -1203,3 +1210,49 @@ Starting utilization                                  53.8%
 Placed cells                                          64,027
 Placed cells after clock tree and hold repair         76,315
 ====================================================  ===================
+
+13.3 Planned size
+-----------------
+
+The first aim of about 50,000 placed cells was an estimate made before the
+RTL existed. The corrected plan is the count that the frozen RTL gives at 8
+tracker entries, about 72,000 cells after the clock trees and repairs, with
+5,003 tap cells and the nine macros besides. The design is neither padded
+nor cut to reach it.
+
+The synthesized cells and flops of each unit are given below. They come from
+a synthesis of the frozen RTL with the flow's settings and the hierarchy
+kept (``flow/synth.tcl`` without ``-flatten``), which counts 64,151 cells,
+against 60,971 for the flow's flat synthesis that merges logic across units.
+
+=========================================  ==========  ==========
+Unit                                       Cells       Flops
+=========================================  ==========  ==========
+Tracker (8 entries, 512-bit line buffers)  17,513      6,907
+Tile port with request and grant queues    12,110      2,429
+Waiter manager                             8,049       993
+Line cache                                 7,058       951
+Issue pipeline                             5,947       1,313
+Host port (skid buffers)                   5,254       1,330
+Atomic unit                                4,804       306
+Release control                            1,849       421
+Register block                             1,447       309
+Clocks and resets                          44          14
+Total, hierarchical synthesis              64,151      14,973
+=========================================  ==========  ==========
+
+The layout adds the cells below to the flat synthesis. The figures are
+those of run 9 after global route, counted by cell name and type.
+
+=========================================  ==========
+Cells of the layout                        Run 9
+=========================================  ==========
+Logic from synthesis                       42,988
+Flops (14,416 of them scan flops)          14,424
+Clock tree buffers, clones and loads       2,164
+Clock gates                                50
+Hold buffers                               4,452
+Placement and timing repair buffers        7,690
+Total without taps                         71,768
+Tap cells                                  5,003
+=========================================  ==========

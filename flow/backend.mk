@@ -103,6 +103,10 @@ sdc-views-cases: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/final.v
 	sh tests/cases/views/run_cases.sh "$(STA)" $(VIEWS_DIR)/$(DESIGN)_func.sdc $(BUILD_DIR)/final.v \
 	    $(BUILD_DIR)/cases/views
 
+compare-views-cases: $(VIEWS_DIR)/$(DESIGN)_FF.lib $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef
+	sh tests/cases/views/compare_cases.sh "$(STA)" $(VIEWS_DIR) $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef \
+	    $(BUILD_DIR)/cases/compare
+
 # The committed copies under views/, which sign-off compares with the views
 # just built. They are renewed only on request, so that a run from a clean
 # checkout compares the committed views with its own.
@@ -135,7 +139,8 @@ compare-views: $(foreach corner,$(COMPARE_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corn
 # =============================================================================
 
 .PHONY: check-clocks check-clocks-cases scan-sim scan-sim-cases slvt-share slvt-share-cases \
-        utilization utilization-cases backend-checks backend-cases sdc-views-cases
+        utilization utilization-cases backend-checks backend-cases sdc-views-cases \
+        compare-views-cases
 
 CLOCK_CHECK := CLOCKS_ODB=$(BUILD_DIR)/final.odb CLOCKS_SPEF=$(BUILD_DIR)/final.spef \
                CLOCKS_OUT=$(REPORTS)/clocks
@@ -166,7 +171,8 @@ utilization-cases: $(BUILD_DIR)/final.odb
 	    $(BUILD_DIR)/cases/utilization
 
 backend-checks: check-clocks scan-sim slvt-share utilization
-backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-cases sdc-views-cases
+backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-cases sdc-views-cases \
+               compare-views-cases
 
 # =============================================================================
 # Sign-off

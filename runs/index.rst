@@ -11,7 +11,7 @@ one. WNS and TNS are clk_core setup at SS with 5% derates and the setup
 uncertainty, with ideal clocks before the clock tree and propagated clocks
 after it. Hold is the worst hold slack over SS and FF. The DRC count of run 6
 is that of the last detailed-routing iteration before the run was stopped.
-Runs 7 and 8 reached the whole sign-off run: their WNS and TNS are read at
+Runs 7 to 9 reached the whole sign-off run: their WNS and TNS are read at
 SS from the final SPEF, and their hold is the sign-off command's worst hold
 over both modes, output ports included.
 
@@ -26,7 +26,11 @@ Run   Entries     Stage         Cells              WNS (ps)  TNS (ns)   Hold  Ov
 6     8           Global route  76,350             -154.2    -13.67     -101  0         212  11,756       ``r06_first_backend_pass.rst``
 7     8           Sign-off      80,252             -355.4    -89.49     -30   0         623  12,250       ``r07_slices_both_sides.rst``
 8     8           Sign-off      78,423             -150.7    -13.98     -12   0         222  12,051       ``r08_bank_pins_to_zone_c.rst``
+9     8           Sign-off      71,768             -144.1    -15.65     -8.6  0         811  11,400       ``r09_closure_pass.rst``
 ====  ==========  ============  =================  ========  =========  ====  ========  ===  ===========  =================================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
 is the placement that ``make ci`` produced on a clean checkout.
+
+Run 9's classes have records of their own: ``r09a_clock_trees.rst``,
+``r09b_setup.rst``, ``r09d_slew.rst`` and ``r09e_routing_spot.rst``.
