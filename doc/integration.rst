@@ -15,18 +15,18 @@ The AHB-Lite fabric, the chip's clock and reset and the test controller reach
 it from the west, and the east edge has no pins. The zones and macro places
 behind the outline are derived in the Goldfinch-LBA specification, section 12.
 
-The figures in these notes come from run 8, the layout whose views are
-committed with them. That layout is not signed off. Its sign-off run ends
-SIGNOFF OPEN, and section 10 lists what is left.
+The figures in these notes come from run 9, the layout whose views are
+committed with them. That layout is not signed off, and section 10 lists
+what is left.
 
-The outline of run 8 is given below.
+The outline of run 9 is given below.
 
 ==========================  ====================  ==============
 Quantity                    Value                 Run
 ==========================  ====================  ==============
-Die (width by height)       353.052 by 90.720 um  run 8
-Core (width by height)      348.732 by 86.400 um  run 8
-Core inset on each side     2.160 um              run 8
+Die (width by height)       353.052 by 90.720 um  run 9
+Core (width by height)      348.732 by 86.400 um  run 9
+Core inset on each side     2.160 um              run 9
 Origin                      South-west corner of
                             the die
 ==========================  ====================  ==============
@@ -54,13 +54,13 @@ BUFx2_ASAP7_75t_R and each output as loaded by 4 fF.
 2.1 Pin sides
 -------------
 
-The pins of run 8 lie as listed below. Positions along the north and south
+The pins of run 9 lie as listed below. Positions along the north and south
 edges are x from the die's west edge, and those along the west edge are y
 from its south edge. Every pin is 0.24 um long, reaching into the block from
 the die edge.
 
 =====  =====  ======  ========================================================
-Edge   Pins   Layers  Placement (run 8)
+Edge   Pins   Layers  Placement (run 9)
 =====  =====  ======  ========================================================
 North  1,217  M5, M7  Host data bits 128k to 128k+127 of both data channels
                       above data slice k: slice 0 from 74.8 to 99.6 um, slice
@@ -124,25 +124,25 @@ test_mode at 1 all three trees run from scan_clk and the dividers are
 bypassed. The host link controller and the tile network stop must take their
 clocks from the same root as clk_core.
 
-The trees of run 8 reach their registers as listed below. The mean arrival is
+The trees of run 9 reach their registers as listed below. The mean arrival is
 the one that the port budgets count from, measured by the sign-off run from
 the clk_core pin. The insertion figures come from the project's clock check.
 
 ==================================  ========  ========  ========  ======
 Figure (ps)                         SS        TT        FF        Target
 ==================================  ========  ========  ========  ======
-Mean arrival, clk_core registers    446.0     343.0     286.1
-Mean arrival, clk_half registers    402.5     294.1     232.6
-Mean arrival, clk_fab registers     418.7     293.6     221.4
-clk_core insertion                  570       448       380       350
-clk_half insertion                  478       met       met       420
-clk_fab insertion                   454       met       met       420
-Skew within clk_core                127                           80
+Mean arrival, clk_core registers    341.9     275.4     241.4
+Mean arrival, clk_half registers    315.2     240.2     199.7
+Mean arrival, clk_fab registers     317.6     229.9     180.0
+clk_core insertion                  413.4     331.9     293.5     350
+clk_half insertion                  383.8     294.9     247.0     420
+clk_fab insertion                   344.3     249.2     195.2     420
+Skew within clk_core                100.5     78.8      71.8      80
 ==================================  ========  ========  ========  ======
 
-The insertion misses at SS are open items (section 10). The skew between
-clk_core and a divided clock is within 78.8 ps at every crossing register
-pair, against 80 ps.
+The clk_core insertion and skew misses at SS are open items (section 10).
+The skew between clk_core and a divided clock is within 73.4 ps at every
+crossing register pair, against 80 ps.
 
 3.2 Divided clocks at the tile and AHB-Lite ports
 -------------------------------------------------
@@ -153,8 +153,8 @@ clk_core pin. After align is sampled at 1 on clk_core edge E, clk_half rises
 on edges E + 4 + 2k and clk_fab on edges E + 4 + 4k, as the Goldfinch-LBA port
 and register guide, section 6.1, states with the phase after rst_core_n.
 Inside the block the divided clocks reach their registers earlier than
-clk_core reaches its own, by 43.5 ps (clk_half) and 27.3 ps (clk_fab) at SS,
-48.9 and 49.4 ps at TT, and 53.5 and 64.7 ps at FF (run 8, from the mean
+clk_core reaches its own, by 26.7 ps (clk_half) and 24.3 ps (clk_fab) at SS,
+35.2 and 45.5 ps at TT, and 41.7 and 61.4 ps at FF (run 9, from the mean
 arrivals above).
 
 The tile network stop divides its clk_half from the same root with the same
@@ -341,10 +341,10 @@ a release of rst_half_n or rst_fab_n during it does not shorten it.
 In functional operation test_mode and scan_en are 0. For scan shift both are
 1, all three clock trees run from scan_clk at up to 200 MHz and the dividers
 are bypassed. The block has 16 chains, from scan_in[15:0] to scan_out[15:0].
-In run 8 chain 0 holds 221 flops on the clk_half tree, chain 4 holds 76 on
+In run 9 chain 0 holds 221 flops on the clk_half tree, chain 4 holds 76 on
 the clk_fab tree, and the other 14 hold 1,008 or 1,009 flops each on the
 clk_core tree. The ASAP7 scan flop has only an inverted output, so values
-invert along a chain. Run 8's chains passed a shift simulation on the final
+invert along a chain. Run 9's chains passed a shift simulation on the final
 netlist, 17,872 bits through all 16 with none wrong.
 
 8 Power
@@ -357,7 +357,7 @@ The supply pins VDD and VSS are the block's M7 straps. Each is 0.544 um wide
 and runs from y = 2.151 to 88.569 um, and each net has 33 of them, one every
 10.8 um, with VSS and VDD side by side 1.088 um apart (centres). The first
 VSS strap is centred at x = 4.160 um and the last VDD strap at x = 350.848 um
-(run 8). The layers of the grid are listed below.
+(run 9). The layers of the grid are listed below.
 
 =====  ==========  =========  ===============  ================================
 Layer  Direction   Width      Pitch per net    Role
@@ -376,7 +376,7 @@ M7     Vertical    0.544 um   10.8 um          Top straps and supply pins
 The chip connects to the block from M8. The chip's M8 straps of each net must
 cross the block's M7 straps of that net at most 20 um apart along each strap,
 with vias at every crossing, in rows centred on the core height. For the
-core of run 8 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
+core of run 9 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
 south edge (15.36, 35.36, 55.36 and 75.36 um above the die's). The drops of
 the two levels add, so the chip's drop from its bumps to these crossings must
 be budgeted on top of the block's share of the 18.9 mV limit (3% of 0.63 V at
@@ -385,7 +385,7 @@ SS).
 8.3 Power and static drop
 -------------------------
 
-The figures below come from the sign-off run of run 8, on the workload run
+The figures below come from the sign-off run of run 9, on the workload run
 (test=workload) in func mode at SS. They rest on the typical-only SRAM models
 and the SRAM power budgets of the Goldfinch-LBA specification, section 11.1,
 so they are estimates.
@@ -393,12 +393,12 @@ so they are estimates.
 ========================  ===============================  ==============
 Figure                    Value                            Run
 ========================  ===============================  ==============
-Total power               32.79 mW (estimate)              run 8
-SRAM power                17.39 mW (estimate)              run 8
-Clock network power       5.75 mW (estimate)               run 8
-Leakage power             2.33 mW (estimate)               run 8
-Static drop on VDD        4.75 mV, 0.75% (estimate)        run 8
-Static drop on VSS        4.64 mV, 0.74% (estimate)        run 8
+Total power               35.35 mW (estimate)              run 9
+SRAM power                17.39 mW (estimate)              run 9
+Clock network power       8.33 mW (estimate)               run 9
+Leakage power             3.06 mW (estimate)               run 9
+Static drop on VDD        5.54 mV, 0.88% (estimate)        run 9
+Static drop on VSS        5.21 mV, 0.83% (estimate)        run 9
 ========================  ===============================  ==============
 
 The sign-off drop analysis held each net at its supply along all 33 of its M7
@@ -485,13 +485,13 @@ below.
   constant outputs carry no arc.
 - VDD and VSS are supply pins, and the area is that of the die.
 
-The clock tree arcs of run 8 are listed below.
+The clock tree arcs of run 9 are listed below.
 
 ==========================  ========  ========  ========
 Arc (ps, rise)              SS        TT        FF
 ==========================  ========  ========  ========
-min_clock_tree_path         415.1     317.1     263.1
-max_clock_tree_path         535.8     422.0     359.4
+min_clock_tree_path         292.9     237.8     208.9
+max_clock_tree_path         388.6     312.8     277.3
 ==========================  ========  ========  ========
 
 The tile and AHB-Lite arcs relate to clk_core too, although their registers
@@ -555,31 +555,29 @@ reading of the load table between 2.88 and 5.76 fF.
 10 Open items
 =============
 
-The block is not signed off. The items below are open in run 8, and each
+The block is not signed off. The items below are open in run 9, and each
 stands in the project's list of open sign-off items with its check.
 
 ============================  ====================================================
-Item                          Run 8
+Item                          Run 9
 ============================  ====================================================
-Setup                         -150.7 ps at SS on 208 of 29,649 endpoints (13.98 ns
-                              in all), from data bank 1's read data through the
-                              atomic unit's add into buffer_write_row
-Hold                          -4.0 ps at FF on 2 func and 6 shift endpoints, after
-                              hold repair at global route
-Output hold in shift          -12.0 ps at FF on 44 of 737 ports, ahb_hrdata among
-                              them, since the flow repairs hold against the func
-                              constraints only
-Slew                          250 pins over the 0.32 ns limit at SS, worst 0.473 ns
-Routing                       222 detailed-routing violations after ten passes,
-                              208 of them in one spot of zone C (x = 140 to 160
-                              um, y = 30 to 55 um) on M2 to M4, none over a bank
-LVS                           32 shorts from the router's leftovers in that spot
-DRC                           M4.AUX.3 twice at (137.60, 50.50) um and V6.S.1-2-3
-                              once at (141.36, 52.05) um, beside that spot
-Size                          78,423 cells after the clock tree, hold repair and
-                              global route (64,511 placed) against about 50,000
+Setup                         -144.1 ps at SS on 241 of 29,685 endpoints (15.65 ns
+                              in all), from the line-buffer read select through
+                              the atomic unit into buffer_write_row
+Output hold in shift          -8.6 ps at FF on 33 of 737 ports, ahb_hrdata among
+                              them
+Slew                          4 pins over the 0.32 ns limit at SS (worst 0.345
+                              ns) and 3 at FF (worst 0.322 ns)
+Routing                       811 detailed-routing violations after ten passes,
+                              all but one in zone C between x = 120 and 160 um
+                              and y = 25 and 75 um
+LVS                           68 shorts from the router's leftovers in that spot
+DRC                           30 markers (M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3,
+                              V6.S.1-2-3) in that spot
+Clock trees                   clk_core insertion 413.4 ps and skew 100.5 ps at
+                              SS, against 350 and 80 ps
 ============================  ====================================================
 
-The clock check's insertion and skew misses of section 3.1 are open as well.
-Until the hold items are closed, the neighbours' capture of the 44 outputs in
-shift mode needs 12 ps more hold margin than the shift budget gives.
+Until the output hold item is closed, the neighbours' capture of the 33
+outputs in shift mode needs 9 ps more hold margin than the shift budget
+gives.

@@ -97,5 +97,20 @@ its port skew (63.5 ps at most). Power on the workload was 35.4 mW at the
 sign-off command's corner (run 8: 32.8 mW), of which 8.3 mW in the clock
 network, and the static drop 5.5 mV (0.88%).
 
-The own checks on the final layout are given in the run table's notes and in
-the README.
+The own checks on the final layout gave:
+
+=====================  ========================================================
+Check                  Result
+=====================  ========================================================
+Clock trees            FAIL at SS only: clk_core insertion 312.9 to 413.4 ps
+                       against 350, skew 100.5 ps against 80 (also in shift);
+                       TT 331.9 ps and 78.8 ps, FF 293.5 ps and 71.8 ps;
+                       clk_half 383.8 ps and clk_fab 344.3 ps at SS against
+                       420; crossing register pairs within 73.4 ps
+Scan shift             PASS: 17,872 bits through the 16 chains, none wrong
+SLVT share             PASS: 4.3% (3,081 of 71,770 cells)
+Utilization            PASS: 62.9% of the core (53.0% at the start)
+=====================  ========================================================
+
+``make -j4 signoff`` took 79 minutes from the final stage to the last own
+check.

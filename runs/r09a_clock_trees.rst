@@ -63,8 +63,9 @@ Fix
 
 Three changes were made to ``flow/cts.tcl`` and its settings.
 
-* The muxes, root buffers, tree buffers and clock gates are SLVT (the SLVT
-  share stays near 2% of cells against 28%). The functional SDC finds the
+* The muxes, root buffers, tree buffers and clock gates are SLVT. With the
+  repairs' own SLVT picks, the SLVT share of run 9 is 4.3% of cells (run 8:
+  2.0%) against 28%. The functional SDC finds the
   mux by its AO22x2 cell in any flavour.
 * Each clock gate is moved to the middle of its registers and cloned once for
   every 50 um that they span along the strip, and each SRAM gate stands
@@ -101,8 +102,25 @@ Setup after tree repair (ps)       -76.9      -42.7        -41.8
 Hold after tree repair (ps)        -14.9      -15.0        +14.2
 =================================  =========  ===========  =========
 
-The tree stage took 8 minutes instead of 14. The routed figures of run 9
-are given in its record (``r09_closure_pass.rst``).
+The tree stage took 8 minutes instead of 14. The clock check on run 9's
+final layout, with its extracted parasitics, read:
+
+=================================  ============  ============
+Figure (func, routed)              Run 8         Run 9
+=================================  ============  ============
+clk_core insertion, SS (ps)        443-570       313-413
+clk_core insertion, TT (ps)        338-448       253-332
+clk_core insertion, FF (ps)        279-380       222-294
+clk_core skew, SS (ps)             126.7         100.5
+clk_core skew, TT (ps)             110.2         78.8
+clk_core skew, FF (ps)             101.1         71.8
+clk_half insertion, SS (ps)        401-478       309-384
+clk_fab insertion, SS (ps)         451-454       342-344
+Crossing pairs, worst (ps)         78.8          73.4
+=================================  ============  ============
+
+The targets are now met at TT and FF, and missed at SS by 63 ps of
+insertion and 21 ps of skew.
 
 What limits the tree
 ====================

@@ -13,29 +13,26 @@ nine SRAM macros and on-block divide-by-2 (clk_half) and divide-by-4 (clk_fab)
 clocks. It is not signed off. `make signoff` runs from a clean checkout
 through scan, clock trees, global and detailed routing, fill and GDS to the
 hand-off views, the whole `signoff run` in both modes at every corner, and
-the own checks on the final layout. Run 8 did so on a clean clone of commit
-d0a73d3. Run again on its files with the open list of commit d71c324, the
-command gives SIGNOFF OPEN: 22 checks pass, and routing, drc, lvs, slack and
-electrical miss only where `signoff/pending` lists them (see Status).
+the own checks on the final layout. Run 9 is the latest such run, the first
+pass against run 8's misses (see Status).
 
-![Layout of run 8 after global route](doc/layout.png)
+![Floorplan of run 9](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.py` from the global-route
-database of run 8 (`runs/`), shows zone W at the west edge, then the bank
-pair of data slices 0 and 1 with the pin channel between the banks, the
-logic of those slices, zone C with the tag pair at the north edge and the
-queue table and waiter pool at the south edge, the logic of slices 2 and 3,
+The picture, drawn by `scripts/floorplan_picture.py` from the final DEF of
+run 9, shades the standard-cell area in 2 um tiles (darker is denser), draws
+the SRAM macros in blue and the clock buffers and gates in red. From west to
+east it shows zone W at the west edge, the bank pair of data slices 0 and 1,
+the logic of those slices, zone C with the tag pair at the north edge and the
+queue table and waiter pools at the south edge, the logic of slices 2 and 3,
 and their bank pair at the east edge. Every bank's pins face zone C.
 
 ## Targets and results
 
 The bench figures come from `make ci` on a clean clone of commit ebdd23d,
 whose RTL is that of the RTL freeze (commit 8d3e9b5). The flow and sign-off
-figures come from run 8, made by `make signoff THREADS=7
-SIGNOFF_RUN_ARGS=--record` on a clean clone of commit d0a73d3, which was
-moved to commit ebdd23d (testbench pin drivers, clock check, documents; no
-flow stage input) before the sign-off command started. Runs are listed in
-`runs/index.rst`, and `runs/signoff.csv` holds run 8's recorded figures.
+figures come from run 9, made with the flow of commit c7a372f and the views
+of commit 297107c; how it was made is written in `runs/r09_closure_pass.rst`.
+Runs are listed in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -47,25 +44,27 @@ flow stage input) before the sign-off command started. Runs are listed in
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
-| Placed clk_core WNS at SS | -59 ps or better | -21.5 ps | run 8 |
-| Starting utilization, 4:1 strip | 53% | 53.8% | run 8 |
-| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 8 |
-| Placed instances | about 50,000 | 64,511 placed, 78,423 after the clock tree, hold repair and global route (miss) | run 8 |
-| Scan chains | 16, one tree each | 16 over 14,416 flops | run 8 |
-| Global route overflow | none | none | run 8 |
-| Detailed route DRC | none | 222 after ten passes, in one spot of zone C (miss) | run 8 |
-| Setup at SS | met | -150.7 ps, 208 endpoints (miss) | run 8, sign-off |
-| Hold at FF | met | -4.0 ps on 2 func endpoints, -12.0 ps on 44 shift-mode output ports (miss) | run 8, sign-off |
-| Slew at most 0.32 ns | met | 250 pins over at SS, worst 0.473 ns (miss) | run 8, sign-off |
-| Clock slew | at most 60 ps | met | run 8, sign-off |
-| clk_core insertion delay | 350 ps | 570 ps at SS, 380 ps at FF, 448 ps at TT (miss) | run 8, own check |
-| Divided clocks' insertion delay | 420 ps | clk_half 478 ps and clk_fab 454 ps at SS, met at FF and TT (miss) | run 8, own check |
-| Skew within clk_core | 80 ps | 127 ps at SS (miss) | run 8, own check |
-| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 78.8 ps at most (FF) | run 8, own check |
-| SLVT share | at most 28% | 2.0% (1,571 of 78,425 cells) | run 8, own check |
-| Utilization of the final layout | reported | 65.1% (cells, taps and SRAMs over the core, fill left out) | run 8, own check |
-| Scan shift through every chain | every bit | 17,872 bits through 16 chains, none wrong | run 8, own check |
-| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 22 pass; routing, drc, lvs, slack and electrical open | run 8 |
+| Placed clk_core WNS at SS | -59 ps or better | -21.8 ps | run 9 |
+| Die area (outline goal) | 31,500 to 32,500 um2 | 32,028.9 um2 | run 9, sign-off |
+| Starting utilization, 4:1 strip | 53% | 53.8% | run 9 |
+| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 9 |
+| Placed instances | about 50,000 (estimate; corrected plan about 72,000, specification 13.3) | 64,511 placed, 71,768 after the clock tree and repairs | run 9 |
+| Scan chains | 16, one tree each | 16 over 14,416 flops | run 9 |
+| Global route overflow | none | none | run 9 |
+| Detailed route DRC | none | 811 after ten passes, in one spot of zone C (miss) | run 9 |
+| Setup at SS | met | -144.1 ps, 241 endpoints (miss) | run 9, sign-off |
+| Hold at SS and FF, both modes | met | met, except output hold -8.6 ps on 33 shift-mode ports at FF (miss) | run 9, sign-off |
+| Slew at most 0.32 ns | met | 4 pins over at SS (worst 0.345 ns), 3 at FF (worst 0.322 ns) (miss) | run 9, sign-off |
+| Clock slew | at most 60 ps | 42.9 ps | run 9, sign-off |
+| clk_core insertion delay | 350 ps | 413 ps at SS (miss), 332 ps at TT, 294 ps at FF | run 9, own check |
+| Divided clocks' insertion delay | 420 ps | clk_half 384 ps, clk_fab 344 ps at SS | run 9, own check |
+| Skew within clk_core | 80 ps | 101 ps at SS (miss), 79 ps at TT, 72 ps at FF | run 9, own check |
+| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 73.4 ps at most (FF) | run 9, own check |
+| SLVT share | at most 28% | 4.3% (3,081 of 71,770 cells) | run 9, own check |
+| Utilization of the final layout | reported | 62.9% (cells, taps and SRAMs over the core, fill left out) | run 9, own check |
+| Scan shift through every chain | every bit | 17,872 bits through 16 chains, none wrong | run 9, own check |
+| Static IR drop | under 3% | 0.88% (5.5 mV), an estimate on typical-only SRAM models | run 9, sign-off |
+| Full sign-off, both modes, every corner | SIGNOFF PASS | not met: routing, drc, lvs, slack and electrical miss (see Status) | run 9 |
 | Constraints and taps (`signoff run --early`) | pass | pass | CI |
 
 ## Status
@@ -76,47 +75,45 @@ test; none was made.
 
 Closed:
 
-- Specification, port and register guide, integration notes, review table
-  (DR1 to DR16, the second review's cases R1 to R6, and R7 from the routing
-  of runs 6 to 8) and test plan, in `doc/`.
+- Specification (with the corrected size plan by unit), port and register
+  guide, integration notes for the chip integrator, review table (DR1 to
+  DR16, R1 to R7, each with its covering run) and test plan, in `doc/`.
 - Murphi models of the host protocol and the issue pipeline (`make model`).
-- Full-size RTL of every unit, with TRACKER_ENTRIES of 8, cut for logic depth
-  so that placed timing at SS meets its target with LVT-first synthesis.
+- Full-size RTL of every unit, with TRACKER_ENTRIES of 8.
 - Self-checking testbench with reference model: twelve runs pass, with
-  coverage and mutants in CI, and a 100-seed sweep of the random and reset
-  runs passes. The gate-level runs pass on the synthesized and final
-  netlists of run 8.
+  coverage and mutants in CI. The gate-level runs pass on the synthesized
+  and final netlists of run 9.
 - Per-mode SDC (`func`, `shift`) and the Tcl flow from synthesis to GDS and
   the hand-off views, driven by make, with the floorplan and scan target
-  check and its bad cases in CI. `make signoff` on a clean clone reached
-  GDS, the views, the whole `signoff run` and the own checks in run 8.
-- Floorplan with every data bank's pins facing zone C: at most 540 nets
-  across one bank column after global route (run 7: 1,177), no global-route
-  overflow, and no detailed-routing violation over a bank.
-- Sign-off configuration: reset crossings, the reserved and constant flit
-  bits and the undecoded snoop opcode, and the scan ports' func budget, each
-  with its reason.
+  check and its bad cases in CI. CI runs its checks side by side.
+- Clock trees in SLVT with each clock gate beside its registers, and scan
+  chains ordered by leaf after the tree: insertion at SS fell from 570 to
+  413 ps, the tree repair's hold buffers from 10,676 to 4,004.
+- Hand-off views from the final database (`make views`): abstract LEF,
+  Liberty models at SS, TT and FF, a stand-alone SDC per mode and the pin
+  order. The LEF, models and pin order are committed in `views/` (run 9's)
+  and compared with each run's own by the sign-off command.
+- Hold in func at both corners, the divided clocks' insertion, the clock
+  slew, port skew, power and static drop.
 
-Open (figures from run 8, in `signoff/pending` with their checks):
+Open (figures from run 9, in `signoff/pending` with their checks):
 
-- Setup: -150.7 ps at SS on 208 endpoints, from data bank 1's read data
-  through the atomic unit's add into buffer_write_row.
-- Hold: -4.0 ps at FF on 2 func and 6 shift endpoints, and -12.0 ps on 44
-  output ports in shift mode, which the flow's hold repair (func constraints
-  only) does not see. The hold ECO on the routed database (`make eco`) is not
-  in the chain: in a trial on run 6's routed database its hold repair worked,
-  but the detailed route of the repaired nets started from over a million
-  violations.
-- Slew: 250 pins over 0.32 ns at SS (worst 0.473 ns).
-- Routing: 222 detailed-routing violations after ten passes, 208 of them in
-  one spot of zone C (x = 140 to 160 um, y = 30 to 55 um) on M2 to M4, with
-  32 LVS shorts and three DRC markers there.
-- Clock trees (own check): clk_core insertion delay 570 ps at SS against
-  350, and skew 127 ps against 80; the divided clocks' insertion is over 420
-  ps at SS only.
-- Size: 64,511 placed and 78,423 after the clock tree, hold repair and
-  global route, against about 50,000, because every tracker entry holds a
-  512-bit line buffer and 8 is the smallest allowed TRACKER_ENTRIES.
+- Routing: 811 detailed-routing violations after ten passes, all but one in
+  zone C between x = 120 and 160 um and y = 25 and 75 um, with 68 LVS shorts
+  and 30 DRC markers there. The gated subtrees' clock buffers now crowd the
+  comparators that made run 8's spot, and per-cell padding does not reach
+  the global placer (`runs/r09e_routing_spot.rst`).
+- Setup: -144.1 ps at SS on 241 endpoints, from the line-buffer read select
+  through the atomic unit into buffer_write_row (`runs/r09b_setup.rst`).
+- Output hold: -8.6 ps at FF on 33 shift-mode ports.
+- Slew: 4 pins over 0.32 ns at SS (worst 0.345 ns) and 3 at FF.
+- Clock trees (own check): clk_core insertion 413 ps at SS against 350, and
+  skew 101 ps against 80; TT and FF meet both. One of the three structures
+  that the closure allows has been tried (`runs/r09a_clock_trees.rst`).
+- The routed ECO stage (`make eco`), which repairs slew, hold in both modes
+  and setup on extracted parasitics, is not yet in the chain.
+- Not yet drawn: the global-route congestion picture of the spot and a
+  picture of the clk_core tree.
 
 ## Use
 
@@ -130,7 +127,9 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis through global placement, in `build/goldfinch_lba/` |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and the own checks on the final layout (clock tree, scan shift, SLVT share, utilization); `SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` |
-| `make eco` | The hold ECO on the routed database (`flow/eco.tcl`), a stage that the finishing stage does not read |
+| `make views` | The hand-off views from the final database, in `build/goldfinch_lba/views/`; `make update-views` copies the LEF, models and pin order into `views/` |
+| `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
+| `make eco` | The ECO on the routed database (`flow/eco.tcl`), a stage that the finishing stage does not read |
 | `make model` | The Murphi models (outside CI) |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
@@ -150,4 +149,5 @@ content of its inputs changes.
 | `signoff/` | Sign-off configuration, locked limits and open items |
 | `doc/` | Specification and integration documents |
 | `runs/` | Run table and run records |
+| `views/` | Committed hand-off views: LEF, Liberty models, pin order |
 | `tests/cases/` | Bad inputs that each own check must fail on |
