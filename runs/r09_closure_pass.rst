@@ -91,7 +91,17 @@ drc            30 markers (M4.S.2, M5.S.2, M6.S.2, V4.S.1-2-3, V6.S.1-2-3), in
                the same spot
 =============  ===============================================================
 
-Gatesim passed all 24 items, equiv and rtl passed, the clock slew at the
+With the open list of commit 97485de and the limits of commit 1b572af, a
+second ``signoff run --record`` on the same files (57 minutes at 5 jobs,
+beside the own checks) gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN goldfinch_lba (not signed off): 24 passed; open: routing,
+   drc, lvs, slack, electrical
+
+and wrote its figures to ``runs/signoff.csv``. Gatesim passed all 24 items,
+equiv and rtl passed, the clock slew at the
 register pins was 42.9 ps against 60, and every port register stayed within
 its port skew (63.5 ps at most). Power on the workload was 35.4 mW at the
 sign-off command's corner (run 8: 32.8 mW), of which 8.3 mW in the clock
