@@ -28,7 +28,7 @@ and their bank pair at the east edge. Every bank's pins face zone C.
 
 ## Targets and results
 
-The bench figures come from `make ci` on a clean clone of commit ebdd23d,
+The bench figures come from `make ci` on a clean clone of commit 97485de,
 whose RTL is that of the RTL freeze (commit 8d3e9b5). The flow and sign-off
 figures come from run 9, made with the flow of commit c7a372f and the views
 of commit 297107c; how it was made is written in `runs/r09_closure_pass.rst`.
