@@ -70,5 +70,16 @@ The next attempt keeps the clock cells out of the spot, by cloning the gates
 per slice so that no clone's middle falls in zone C, and spreads the
 comparators through a means that the global placer reads (a partial
 placement blockage over the spot, or a larger global padding), since it
-ignores per-cell padding. This record is the first of three
+ignores per-cell padding. A trial placement of run 9's floorplan with a
+partial placement blockage of 45% over x = 120 to 160 um and y = 25 to 75 um
+stopped in the placement check, which reported the tap cells under the
+blockage as not placed in rows:
+
+.. code-block:: text
+
+   [WARNING DPL-0004] Placed in rows check failed (226).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+So a blockage must leave the tap rows out, or be removed again before the
+legal placement is checked. This record is the first of three
 attempts for the class.
