@@ -187,12 +187,16 @@ backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-ca
 # Each picture is drawn from a table that an OpenROAD session writes from a
 # stage database. The pictures stay under build/ until update-pictures copies
 # them into doc/ for the README. A finished run's folder is drawn by naming
-# it in BUILD_DIR and its two databases in -o, so that make rebuilds no stage
-# and writes no stamp there.
+# it in BUILD_DIR and its final DEF and two databases in -o, so that make
+# rebuilds no stage and writes no stamp there.
 .PHONY: congestion-picture clock-tree-picture pictures update-pictures
 PICTURE_DIR ?= build/pictures
-PICTURES    := $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/clock_tree.png
+PICTURES    := $(PICTURE_DIR)/layout.png $(PICTURE_DIR)/congestion.png $(PICTURE_DIR)/clock_tree.png
 KLAYOUT     := klayout -zz
+PICTURE_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(VTS),$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(foreach macro,$(shell sed -n 's/^set libs(macros) *{\(.*\)}/\1/p' flow/settings.tcl),\
+                 $(PLATFORM)/lef/$(macro).lef)
 
 congestion-picture: $(PICTURE_DIR)/congestion.png
 clock-tree-picture: $(PICTURE_DIR)/clock_tree.png
@@ -208,6 +212,10 @@ $(PICTURE_DIR)/clock_tree.txt: $(BUILD_DIR)/final.odb scripts/clock_tree_table.t
 	@mkdir -p $(@D)
 	CLOCK_TREE_ODB=$< CLOCK_TREE_OUT=$@ $(OPENROAD) -log $(PICTURE_DIR)/clock_tree_table.log \
 	    scripts/clock_tree_table.tcl
+
+$(PICTURE_DIR)/layout.png: $(BUILD_DIR)/final.def scripts/floorplan_picture.py
+	@mkdir -p $(@D)
+	$(KLAYOUT) -r scripts/floorplan_picture.py -rd def=$< -rd lefs="$(PICTURE_LEFS)" -rd out=$@
 
 $(PICTURE_DIR)/%.png: $(PICTURE_DIR)/%.txt scripts/%_picture.py
 	$(KLAYOUT) -r scripts/$*_picture.py -rd table=$< -rd out=$@

@@ -179,7 +179,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
 | `make eco` | The threshold-flavour ECO on the routed database (`flow/eco.tcl`), which the final stage reads |
 | `make model` | The Murphi models (outside CI) |
-| `make pictures` | The global-route congestion picture and the clk_core tree picture from the build folder's databases, in `build/pictures/`; `make update-pictures` copies them into `doc/` |
+| `make pictures` | The layout picture, the global-route congestion picture and the clk_core tree picture from the build folder's final DEF and databases, in `build/pictures/`; `make update-pictures` copies them into `doc/` |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
 content of its inputs changes.
