@@ -23,8 +23,8 @@ minor. The last column names the testbench run (``+test=...``), the model run
 by ``make model``, a project script, or the run recorded in ``runs/`` that
 covers the row. The results of the testbench runs and scripts are given in the
 Goldfinch-LBA verification plan, sections 3.4 and 7, and the flow runs in
-``runs/``. Runs 8 to 10 and 12 covered DR12 to DR15 with a whole
-``signoff run`` each: in run 12 the macros, placement and routing checks
+``runs/``. Runs 8 to 10, 12 and 13 covered DR12 to DR15 with a whole
+``signoff run`` each: in run 13 the macros, placement and routing checks
 passed with a global route that had no overflow and a detailed route without
 a violation, every port register stayed within its port skew, power and drop
 passed on the workload (35.6 mW, 1.94% static drop), and the layout held
@@ -182,7 +182,7 @@ The findings and their fixes are listed below.
        left out of the skew figure, with the reason written in the clock
        script.
      - Clocks check of the whole ``signoff run`` (port skew on the align
-       register and every other port register, run 12)
+       register and every other port register, run 13)
    * - DR14
      - The SRAM Liberty charges 1.345 pJ on each clock edge whatever the
        enable, about 2.4 mW a macro at 850 MHz. With the 2.0 and 1.0 mW
@@ -192,7 +192,7 @@ The findings and their fixes are listed below.
      - Each SRAM clock is gated by its enable in the wrapper, and the straps
        are sized for the Liberty power plus the budgets.
      - Power and ir checks of the whole ``signoff run`` on the workload
-       (run 12)
+       (run 13)
    * - DR15
      - The SRAM input hold buffers (826 inputs, about five each), the scan
        hold buffers (about 0.28 a flop) and the trees add 16% or more, so a
@@ -204,7 +204,7 @@ The findings and their fixes are listed below.
        reaches the first aim of about 42,000, and 8 is
        the value nearest to 50,000 placed.
      - Synthesized cells (60,962) against cells after the clock tree and
-       repairs (72,225, run 12), with the corrected plan in the
+       repairs (72,225, run 13), with the corrected plan in the
        specification, section 13.3
    * - DR16
      - A 128-bit flit cannot carry an address and two 64-bit operands, so a

@@ -15,20 +15,20 @@ The AHB-Lite fabric, the chip's clock and reset and the test controller reach
 it from the west, and the east edge has no pins. The zones and macro places
 behind the outline are derived in the Goldfinch-LBA specification, section 12.
 
-The figures in these notes come from run 12, the layout whose views are
-committed with them, unless a figure names another run. Run 12 routed run
-10's placement and clock trees again, so its outline, pins, grid and chains
-are run 10's. That layout is not
+The figures in these notes come from run 13, the layout of release 1.0,
+whose views are committed with them, unless a figure names another run. Run
+13 was made by one ``make signoff`` from a clean checkout, and its final
+DEF, netlist and views are byte for byte those of run 12. That layout is not
 signed off, and section 10 lists what is left.
 
-The outline of run 12 is given below. It is the same as that of run 9.
+The outline of run 13 is given below. It is the same as that of run 9.
 
 ==========================  ====================  ==============
 Quantity                    Value                 Run
 ==========================  ====================  ==============
-Die (width by height)       353.052 by 90.720 um  run 12
-Core (width by height)      348.732 by 86.400 um  run 12
-Core inset on each side     2.160 um              run 12
+Die (width by height)       353.052 by 90.720 um  run 13
+Core (width by height)      348.732 by 86.400 um  run 13
+Core inset on each side     2.160 um              run 13
 Origin                      South-west corner of
                             the die
 ==========================  ====================  ==============
@@ -56,14 +56,14 @@ BUFx2_ASAP7_75t_R and each output as loaded by 4 fF.
 2.1 Pin sides
 -------------
 
-The pins of run 12 lie as listed below. Run 12's abstract and pin order are
+The pins of run 13 lie as listed below. Run 13's abstract and pin order are
 the same as run 9's, byte for byte. Positions along the north and south edges
 are x from the die's west edge, and those along the west edge are y from its
 south edge. Every pin is 0.24 um long, reaching into the block from
 the die edge.
 
 =====  =====  ======  ========================================================
-Edge   Pins   Layers  Placement (run 12)
+Edge   Pins   Layers  Placement (run 13)
 =====  =====  ======  ========================================================
 North  1,217  M5, M7  Host data bits 128k to 128k+127 of both data channels
                       above data slice k: slice 0 from 74.8 to 99.6 um, slice
@@ -127,12 +127,12 @@ test_mode at 1 all three trees run from scan_clk and the dividers are
 bypassed. The host link controller and the tile network stop must take their
 clocks from the same root as clk_core.
 
-The trees of run 12 reach their registers as listed below. The mean arrival is
+The trees of run 13 reach their registers as listed below. The mean arrival is
 the one that the port budgets count from, measured by the sign-off run of run
-10 from the clk_core pin. It is the mean over each clock's registers that the
+13 from the clk_core pin. It is the mean over each clock's registers that the
 sign-off clock check records for each corner, and from which it measures the
 port registers' skew. The insertion and skew figures come from the project's
-clock check on run 12, and the insertion is the latest arrival at a register
+clock check on run 13, and the insertion is the latest arrival at a register
 of the tree.
 
 ==================================  ========  ========  ========  ======
@@ -150,7 +150,7 @@ Skew within clk_core                85.4      70.4      67.7      80
 The clk_core insertion and skew misses at SS are open items (section 10).
 The skew between clk_core and a divided clock is within 71.3 ps at every
 crossing register pair, against 80 ps, in both modes and at every corner
-(run 12).
+(run 13).
 
 3.2 Divided clocks at the tile and AHB-Lite ports
 -------------------------------------------------
@@ -162,7 +162,7 @@ on edges E + 4 + 2k and clk_fab on edges E + 4 + 4k, as the Goldfinch-LBA port
 and register guide, section 6.1, states with the phase after rst_core_n.
 Inside the block the divided clocks reach their registers earlier than
 clk_core reaches its own, by 24.3 ps (clk_half) and 28.3 ps (clk_fab) at SS,
-33.2 and 48.5 ps at TT, and 40.5 and 64.1 ps at FF (run 12, from the mean
+33.2 and 48.5 ps at TT, and 40.5 and 64.1 ps at FF (run 13, from the mean
 arrivals above).
 
 The tile network stop divides its clk_half from the same root with the same
@@ -349,10 +349,10 @@ a release of rst_half_n or rst_fab_n during it does not shorten it.
 In functional operation test_mode and scan_en are 0. For scan shift both are
 1, all three clock trees run from scan_clk at up to 200 MHz and the dividers
 are bypassed. The block has 16 chains, from scan_in[15:0] to scan_out[15:0].
-In run 12 chain 0 holds 221 flops on the clk_half tree, chain 4 holds 76 on
+In run 13 chain 0 holds 221 flops on the clk_half tree, chain 4 holds 76 on
 the clk_fab tree, and the other 14 hold 1,008 or 1,009 flops each on the
 clk_core tree. The ASAP7 scan flop has only an inverted output, so values
-invert along a chain. Run 12's chains passed a shift simulation on the final
+invert along a chain. Run 13's chains passed a shift simulation on the final
 netlist, 17,872 bits through all 16 with none wrong.
 
 8 Power
@@ -365,7 +365,7 @@ The supply pins VDD and VSS are the block's M7 straps. Each is 0.544 um wide
 and runs from y = 2.151 to 88.569 um, and each net has 33 of them, one every
 10.8 um, with VSS and VDD side by side 1.088 um apart (centres). The first
 VSS strap is centred at x = 4.160 um and the last VDD strap at x = 350.848 um
-(run 12). The layers of the grid are listed below.
+(run 13). The layers of the grid are listed below.
 
 =====  ==========  =========  ===============  ================================
 Layer  Direction   Width      Pitch per net    Role
@@ -384,7 +384,7 @@ M7     Vertical    0.544 um   10.8 um          Top straps and supply pins
 The chip connects to the block from M8. The chip's M8 straps of each net must
 cross the block's M7 straps of that net at most 20 um apart along each strap,
 with vias at every crossing, in rows centred on the core height. For the
-core of run 12 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
+core of run 13 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
 south edge (15.36, 35.36, 55.36 and 75.36 um above the die's). The drops of
 the two levels add, so the chip's drop from its bumps to these crossings must
 be budgeted on top of the block's share of the 18.9 mV limit (3% of 0.63 V at
@@ -393,7 +393,7 @@ SS).
 8.3 Power and static drop
 -------------------------
 
-The figures below come from the sign-off run of run 12, on the workload run
+The figures below come from the sign-off run of run 13, on the workload run
 (test=workload) in func mode at SS. They rest on the typical-only SRAM models
 and the SRAM power budgets of the Goldfinch-LBA specification, section 11.1,
 so they are estimates. The switching activity comes from a simulation without
@@ -402,18 +402,18 @@ cell delays, so glitch power is left out.
 ========================  ===============================  ==============
 Figure                    Value                            Run
 ========================  ===============================  ==============
-Total power               35.63 mW (estimate)              run 12
-SRAM power                17.39 mW (estimate)              run 12
-Clock network power       8.44 mW (estimate)               run 12
-Leakage power             3.06 mW (estimate)               run 12
-Static drop on VDD        4.37 mV, 0.69% (estimate)        run 12
-Static drop on VSS        12.22 mV, 1.94% (estimate)       run 12
+Total power               35.63 mW (estimate)              run 13
+SRAM power                17.39 mW (estimate)              run 13
+Clock network power       8.44 mW (estimate)               run 13
+Leakage power             3.06 mW (estimate)               run 13
+Static drop on VDD        4.37 mV, 0.69% (estimate)        run 13
+Static drop on VSS        12.22 mV, 1.94% (estimate)       run 13
 ========================  ===============================  ==============
 
 The sign-off drop analysis held each net at its supply along all 33 of its M7
 straps, so it leaves out the drop along the M7 straps between the chip's feed
 rows. The Goldfinch-LBA specification, section 12.6, estimates that part at
-22 uV for each mW, about 0.8 mV at the workload's power of run 12.
+22 uV for each mW, about 0.8 mV at the workload's power of run 13.
 
 9 Hand-off views
 ================
@@ -464,7 +464,7 @@ case analysis, the port budgets, the drivers and loads, and the exceptions
 with their reasons. A port budget counts from the clock arrival at a named
 reference register, the register of the port's clock nearest that clock's
 mean arrival over SS, TT and FF. ``make views`` reads each SDC in OpenSTA
-against ``final.v`` and fails on any warning. Both modes of run 12 read
+against ``final.v`` and fails on any warning. Both modes of run 13 read
 without one.
 
 Read with ``final.v`` and ``final.spef`` of run 9 at SS, each stand-alone SDC
@@ -472,7 +472,7 @@ gave the same worst setup slack as the project's SDC of its mode, and a worst
 hold slack within 1.1 ps of it (18.2 against 19.1 ps in func, -0.8 against
 -1.9 ps in shift). The difference comes from the reference register, which the
 project's SDC chooses for one corner at a time. These figures are run 9's, as
-this comparison was not repeated on run 12.
+this comparison was not repeated on run 13.
 
 9.3 Timing models
 -----------------
@@ -496,7 +496,7 @@ below.
   constant outputs carry no arc.
 - VDD and VSS are supply pins, and the area is that of the die.
 
-The clock tree arcs of run 12 are listed below.
+The clock tree arcs of run 13 are listed below.
 
 ==========================  ========  ========  ========
 Arc (ps, rise)              SS        TT        FF
@@ -529,7 +529,7 @@ is launched from clk_core with no delay, its setup is one clk_core period less
 the setup slack, and its hold is the negated hold slack. The clock-to-output
 figure is
 the arrival at the pin under 4 fF, without derates, and the model's table is
-read at the same load. The results of run 12's views are listed below, rise
+read at the same load. The results of run 13's views are listed below, rise
 and fall.
 
 ======================  ============  ======  ================  ================
@@ -560,18 +560,21 @@ ahb_hrdata[0]           Clock to out  FF      294.8 / 288.3     294.8 / 288.3
 ======================  ============  ======  ================  ================
 
 The model and the netlist agree within 1.1 ps at SS and within 0.2 ps at FF
-(run 12). The largest difference, on
+(run 13). The largest difference, on
 host_d2h_req_valid, is the straight-line reading of the load table between
 2.88 and 5.76 fF.
 
 10 Open items
 =============
 
-The block is not signed off. The items below are open in run 12, and each
-stands in the project's list of open sign-off items with its check.
+The block is not signed off. Release 1.0 is made from run 13 with the items
+below open, and each stands in the project's list of open sign-off items
+with its check. Four attempts have not closed the setup miss, and three
+clock structures have not closed the insertion and skew at SS, so both stay
+listed. The best routed setup figure is run 10's, -124.2 ps.
 
 ============================  ====================================================
-Item                          Run 12
+Item                          Run 13
 ============================  ====================================================
 Setup                         -126.7 ps at SS on 65 of 29,693 endpoints (4.11 ns
                               in all), from the data banks' read data (bank 2
@@ -586,9 +589,9 @@ The worst setup paths start at an SRAM, whose timing model is typical only,
 so the setup figure is an estimate too.
 
 Routing, LVS, DRC and output hold, which were open in run 9, are closed
-since run 10, and slew, which was open in run 10, is closed in run 12. The
-detailed route of run 12 has no violation, and LVS and DRC are
-clean. The sign-off run of run 12 traced the GDS's metal and vias to the
+since run 10, and slew, which was open in run 10, is closed since run 12. The
+detailed route of run 13 has no violation, and LVS and DRC are
+clean. The sign-off run of run 13 traced the GDS's metal and vias to the
 cells' pins, because the kit has no LVS deck, and extracted no device. Its
 DRC deck ran on 72 of the die's 360 windows, and it does not judge the
 markers in 13 rules that stock blocks break too. The SRAMs have no layout in

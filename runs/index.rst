@@ -12,7 +12,7 @@ uncertainty, with ideal clocks before the clock tree and propagated clocks
 after it. Hold is the worst hold slack over SS and FF. The DRC counts of runs 6
 and 11 are those of the last detailed-routing iteration before the run
 was stopped, and run 11's WNS, TNS and hold are those of its global route.
-Runs 7 to 10 and 12 reached the whole sign-off run: their WNS and TNS are read at
+Runs 7 to 10, 12 and 13 reached the whole sign-off run: their WNS and TNS are read at
 SS from the final SPEF, and their hold is the sign-off command's worst hold
 over both modes, output ports included.
 
@@ -31,6 +31,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold  Overflow  D
 10   8        Sign-off      72,208         -124.2    -3.97     +4.2  0         0       11,434      ``r10_routed_closure.rst``
 11   8        Detailed      74,302         -107.2    -9.75     +7.4  0         18,749  11,683      ``r11b_setup.rst``
 12   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r12_slew_closure.rst``
+13   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r13_release.rst``
 ===  =======  ============  =============  ========  ========  ====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -45,4 +46,6 @@ rebalancing of the gated subtrees, tried on run 9's scan database,
 ``r10e_routing_spot.rst``.
 Run 11's setup record is ``r11b_setup.rst``, and ``r11a_clock_trunk.rst``
 records the third clock structure, tried on run 10's scan database. Run
-12's slew class is recorded in ``r12d_slew.rst``.
+12's slew class is recorded in ``r12d_slew.rst``. Run 13 is release 1.0,
+one ``make signoff`` from a clean checkout, whose layout and views equal
+run 12's.

@@ -10,18 +10,21 @@ waiters. The host may snoop any line at any time.
 
 The block is one flat level, `goldfinch_lba`, in the ASAP7 PDK at 850 MHz, with
 nine SRAM macros and on-block divide-by-2 (clk_half) and divide-by-4 (clk_fab)
-clocks. It is not signed off. `make signoff` runs from a clean checkout
-through scan, clock trees, global and detailed routing, fill and GDS to the
-hand-off views, the whole `signoff run` in both modes at every corner, and
-the own checks on the final layout. Run 10 was the last run made that way
-from synthesis on. Run 12, the latest to reach the whole sign-off, took run
-10's databases up to the clock trees and routed them again with a slew
-repair on the final global route (see Status).
+clocks. It is not signed off: setup at SS and the clk_core tree's
+insertion and skew at SS miss their targets (see Status). `make signoff`
+runs from a clean checkout through scan, clock trees, global and detailed
+routing, fill and GDS to the hand-off views, the whole `signoff run` in both
+modes at every corner, and the own checks on the final layout.
 
-![Floorplan of run 12](doc/layout.png)
+Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
+commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
+`signoff run --release` on its files (`runs/r13_release.rst`). Its
+hand-off views are committed in `views/`.
+
+![Floorplan of run 13](doc/layout.png)
 
 The picture, drawn by `scripts/floorplan_picture.py` from the final DEF of
-run 12, shades the standard-cell area in 2 um tiles (darker is denser), draws
+run 13, shades the standard-cell area in 2 um tiles (darker is denser), draws
 the SRAM macros in blue and the clock buffers and gates in red. From west to
 east it shows zone W at the west edge, the bank pair of data slices 0 and 1,
 the logic of those slices, zone C with the tag pair at the north edge and the
@@ -30,10 +33,10 @@ and their bank pair at the east edge. Every bank's pins face zone C. The
 lighter patch in zone C is the comparator spot, which the global placer now
 fills to a capped density.
 
-![Global-route usage of run 12 around the spot of zone C](doc/congestion.png)
+![Global-route usage of run 13 around the spot of zone C](doc/congestion.png)
 
 The picture, drawn by `scripts/congestion_picture.py` from the table that
-`scripts/congestion_table.tcl` writes from run 12's global-routed database
+`scripts/congestion_table.tcl` writes from run 13's global-routed database
 (`make pictures`), colours each global-route cell by the share of its tracks
 left after the layer adjustment that wires and blockages take. The top strip
 adds M2, M3 and M4 over the whole block, and the panels below show each layer
@@ -44,10 +47,10 @@ tracks are taken (run 9: 80.7%), 66.3% of M3 (73.7%) and 67.7% of M4
 `doc/congestion_r09.png`. Blockages count as used, so the router's own
 report, which leaves them out, reads lower figures.
 
-![The clk_core tree of run 12](doc/clock_tree.png)
+![The clk_core tree of run 13](doc/clock_tree.png)
 
 The picture, drawn by `scripts/clock_tree_picture.py` from the table that
-`scripts/clock_tree_table.tcl` writes from run 12's final database, follows
+`scripts/clock_tree_table.tcl` writes from run 13's final database, follows
 clk_core from its port on the west edge through the clock mux, 1,353
 buffers and 94 clock gates (50 gates and their 44 clones) over 14 levels,
 coloured by level. Coloured flight lines join each driver to the tree cells
@@ -58,11 +61,11 @@ clock pins.
 
 The bench figures come from `make ci` on a clean clone of commit afd706b,
 whose RTL is that of the RTL freeze (commit 8d3e9b5). The flow and sign-off
-figures come from run 12, made with the flow of commit 6958279; how it was
-made is written in `runs/r12_slew_closure.rst`. Run 12 took run 10's
-databases up to the clock tree stage, so the placement rows name run 10,
-and its views are committed beside this README. Runs are listed in
-`runs/index.rst`, and `runs/signoff.csv` holds run 12's recorded figures.
+figures come from run 13, the release run, made from a clean clone of
+commit 10a8c48 (`runs/r13_release.rst`). Its final DEF, netlists and views
+are byte for byte those of run 12, so its figures equal run 12's. Runs are
+listed in `runs/index.rst`, and `runs/signoff.csv` holds run 13's recorded
+figures.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -74,28 +77,28 @@ and its views are committed beside this README. Runs are listed in
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
-| Placed clk_core WNS at SS | -59 ps or better | -34.0 ps | run 10 |
-| Die area (outline goal) | 31,500 to 32,500 um2 | 32,028.9 um2 | run 12, sign-off |
-| Starting utilization, 4:1 strip | 53% | 53.8% | run 10 |
-| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 10 |
-| Placed instances | about 50,000 (estimate; corrected plan about 72,000, specification 13.3) | 64,589 placed (run 10), 72,225 after the clock tree and repairs | run 12 |
-| Scan chains | 16, one tree each | 16 over 14,416 flops | run 10 and 12 |
-| Global route overflow | none | none | run 12 |
-| Detailed route DRC | none | none, after eight passes | run 12 |
-| LVS and DRC | clean | clean | run 12, sign-off |
-| Setup at SS | met | -126.7 ps, 65 endpoints (miss; run 10: -124.2 ps) | run 12, sign-off |
-| Hold at SS and FF, both modes | met | met (worst +4.0 ps, shift mode at FF) | run 12, sign-off |
-| Slew at most 0.32 ns | met | met at every corner in both modes (run 10: 6 pins over at SS) | run 12, sign-off |
-| Clock slew | at most 60 ps | 43.6 ps | run 12, sign-off |
-| clk_core insertion delay | 350 ps | 426 ps at SS (miss), 342 ps at TT, 303 ps at FF | run 12, own check |
-| Divided clocks' insertion delay | 420 ps | clk_half 360 ps, clk_fab 350 ps at SS | run 12, own check |
-| Skew within clk_core | 80 ps | 85 ps at SS (miss), 70 ps at TT, 68 ps at FF | run 12, own check |
-| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 71.3 ps at most (FF) | run 12, own check |
-| SLVT share | at most 28% | 4.8% (3,479 of 72,227 cells) | run 12, own check |
-| Utilization of the final layout | reported | 63.1% (cells, taps and SRAMs over the core, fill left out) | run 12, own check |
-| Scan shift through every chain | every bit | 17,872 bits through 16 chains, none wrong | run 12, own check |
-| Static IR drop | under 3% | 1.94% (12.2 mV on VSS), an estimate on typical-only SRAM models | run 12, sign-off |
-| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 28 pass; slack misses only where `signoff/pending` lists it | run 12 |
+| Placed clk_core WNS at SS | -59 ps or better | -34.0 ps | run 13 |
+| Die area (outline goal) | 31,500 to 32,500 um2 | 32,028.9 um2 | run 13, sign-off |
+| Starting utilization, 4:1 strip | 53% | 53.8% | run 13 |
+| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 13 |
+| Placed instances | about 50,000 (estimate; corrected plan about 72,000, specification 13.3) | 64,589 placed, 72,225 after the clock tree and repairs | run 13 |
+| Scan chains | 16, one tree each | 16 over 14,416 flops | run 13 |
+| Global route overflow | none | none | run 13 |
+| Detailed route DRC | none | none, after eight passes | run 13 |
+| LVS and DRC | clean | clean | run 13, sign-off |
+| Setup at SS | met | -126.7 ps, 65 endpoints (miss; run 10: -124.2 ps) | run 13, sign-off |
+| Hold at SS and FF, both modes | met | met (worst +4.0 ps, shift mode at FF) | run 13, sign-off |
+| Slew at most 0.32 ns | met | met at every corner in both modes (run 10: 6 pins over at SS) | run 13, sign-off |
+| Clock slew | at most 60 ps | 43.6 ps | run 13, sign-off |
+| clk_core insertion delay | 350 ps | 426 ps at SS (miss), 342 ps at TT, 303 ps at FF | run 13, own check |
+| Divided clocks' insertion delay | 420 ps | clk_half 360 ps, clk_fab 350 ps at SS | run 13, own check |
+| Skew within clk_core | 80 ps | 85 ps at SS (miss), 70 ps at TT, 68 ps at FF | run 13, own check |
+| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 71.3 ps at most (FF) | run 13, own check |
+| SLVT share | at most 28% | 4.8% (3,479 of 72,227 cells) | run 13, own check |
+| Utilization of the final layout | reported | 63.1% (cells, taps and SRAMs over the core, fill left out) | run 13, own check |
+| Scan shift through every chain | every bit | 17,872 bits through 16 chains, none wrong | run 13, own check |
+| Static IR drop | under 3% | 1.94% (12.2 mV on VSS), an estimate on typical-only SRAM models | run 13, sign-off |
+| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 28 pass; slack misses only where `signoff/pending` lists it | run 13 |
 | Constraints and taps (`signoff run --early`) | pass | pass | CI |
 
 ## Status
@@ -113,12 +116,12 @@ Closed:
 - Full-size RTL of every unit, with TRACKER_ENTRIES of 8.
 - Self-checking testbench with reference model: twelve runs pass, with
   coverage and mutants in CI. The gate-level runs pass on the synthesized
-  and final netlists of run 12.
+  and final netlists of run 13.
 - Per-mode SDC (`func`, `shift`) and the Tcl flow from synthesis to GDS and
   the hand-off views, driven by make, with the floorplan and scan target
   check and its bad cases in CI. CI runs its checks side by side.
 - Routing: the global placer's density is capped over the comparator spot
-  of zone C, and runs 10 and 12 routed without a violation, with LVS and DRC clean
+  of zone C, and runs 10, 12 and 13 routed without a violation, with LVS and DRC clean
   (run 9: 811 router violations, 68 shorts, 30 DRC markers;
   `runs/r10e_routing_spot.rst`).
 - Hold in both modes at every corner, output ports included, after the
@@ -129,7 +132,7 @@ Closed:
   clock slew and port skew are met.
 - Hand-off views from the final database (`make views`): abstract LEF,
   Liberty models at SS, TT and FF, a stand-alone SDC per mode and the pin
-  order. The LEF, models and pin order are committed in `views/` (run 12's)
+  order. The LEF, models and pin order are committed in `views/` (run 13's)
   and compared with each run's own by the sign-off command.
 - Slew at every corner in both modes: the global-route stage repairs slew
   again on its final route (`runs/r12d_slew.rst`; run 10 had 6 pins over at
@@ -137,7 +140,7 @@ Closed:
 - Power, static drop, the global-route congestion picture and the clk_core
   tree picture (`make pictures`).
 
-Open (figures from run 12, in `signoff/pending` with their checks):
+Open (figures from run 13, in `signoff/pending` with their checks):
 
 - Setup: -126.7 ps at SS on 65 endpoints (run 10: -124.2 ps on 64), from
   the data banks' read data through the atomic unit's word select and
@@ -161,7 +164,13 @@ Open (figures from run 12, in `signoff/pending` with their checks):
   entry along the 350 um strip at SS.
 - The static drop on VSS (1.94%, within the 3% limit) sits on one rail
   under the tag macros that the grid's vias skip (`runs/r12_slew_closure.rst`).
-- Release 1.0 waits for the items above.
+
+Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) is made with these
+items open. `make signoff` gave SIGNOFF OPEN (28 checks pass, slack open),
+and `signoff run --release` gave SIGNOFF FAIL, because the release bars
+allow no open item (the same 28 checks pass, and slack fails on the setup
+miss). The integration notes carry the
+same list of open items for the chip integrator.
 
 ## Use
 
