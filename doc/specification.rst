@@ -1256,3 +1256,7 @@ Placement and timing repair buffers        7,690
 Total without taps                         71,768
 Tap cells                                  5,003
 =========================================  ==========
+
+Run 13, the release run, holds 72,225 cells without taps after global route
+and its repairs, and the same 5,003 tap cells. Its cells were not counted
+again by type.
