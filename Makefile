@@ -103,7 +103,7 @@ $(STAMPS)/pdn.sha: FORCE $(BUILD_DIR)/2_4_taps.odb
 	@$(STAMP) $@ $(BUILD_DIR)/2_4_taps.odb $(OR_LIBRARY) flow/pdn.tcl
 
 $(STAMPS)/place.sha: FORCE $(BUILD_DIR)/2_5_pdn.odb
-	@$(STAMP) $@ $(BUILD_DIR)/2_5_pdn.odb $(OR_LIBRARY) $(SDC_FILES) flow/place.tcl
+	@$(STAMP) $@ $(BUILD_DIR)/2_5_pdn.odb $(OR_LIBRARY) $(SDC_FILES) flow/place.tcl flow/parasitics.tcl
 
 # Both modes are read against the netlist before any layout work, each in a
 # session of its own, so that make -j reads them side by side.

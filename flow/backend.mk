@@ -4,7 +4,7 @@
 
 # Included by the Makefile after its stage variables.
 
-BACKEND_LIBRARY := $(OR_LIBRARY) flow/backend_settings.tcl flow/backend_common.tcl
+BACKEND_LIBRARY := $(OR_LIBRARY) flow/backend_settings.tcl flow/backend_common.tcl flow/parasitics.tcl
 VIEW_CORNERS    := SS FF TT
 VIEW_MODES      := func shift
 VIEWS_DIR       := $(BUILD_DIR)/views
@@ -181,6 +181,36 @@ backend-cases: check-clocks-cases scan-sim-cases slvt-share-cases utilization-ca
                compare-views-cases
 
 # =============================================================================
+# Parasitic estimate against extraction
+# =============================================================================
+
+# Each parasitic source is timed in a session of its own on the global-route
+# database, func mode at SS. The extracted session reads the eco stage's
+# SPEF of the routed wires, or sign-off's when CORRELATION_SPEF names it.
+# The global-route estimate is judged, and the placement estimate reported.
+.PHONY: estimate-correlation estimate-correlation-cases
+CORRELATION_ODB  ?= $(BUILD_DIR)/5_1_groute.odb
+CORRELATION_SPEF ?= $(BUILD_DIR)/5_3_eco_in.spef
+CORRELATION_DIR  ?= $(REPORTS)/estimate_correlation
+CORRELATION_RUN  := CORRELATION_ODB=$(CORRELATION_ODB) CORRELATION_SPEF=$(CORRELATION_SPEF) \
+                    CORRELATION_OUT=$(CORRELATION_DIR)
+
+$(CORRELATION_DIR)/%/endpoints.txt: $(CORRELATION_ODB) $(CORRELATION_SPEF) scripts/estimate_correlation.tcl \
+                                    $(BACKEND_LIBRARY) $(SDC_FILES)
+	@mkdir -p $(CORRELATION_DIR)
+	CORRELATION_SOURCE=$* $(CORRELATION_RUN) $(OPENROAD) -log $(CORRELATION_DIR)/$*.log \
+	    scripts/estimate_correlation.tcl
+
+estimate-correlation: $(foreach source,placement groute extracted,$(CORRELATION_DIR)/$(source)/endpoints.txt) \
+                      scripts/estimate_correlation.py
+	@python3 scripts/estimate_correlation.py judge --extracted $(CORRELATION_DIR)/extracted \
+	    --estimate $(CORRELATION_DIR)/groute --reported $(CORRELATION_DIR)/placement --stages \
+	    > $(CORRELATION_DIR)/judge.txt; status=$$?; cat $(CORRELATION_DIR)/judge.txt; exit $$status
+
+estimate-correlation-cases: $(foreach source,groute extracted,$(CORRELATION_DIR)/$(source)/endpoints.txt)
+	sh tests/cases/correlation/run_cases.sh $(CORRELATION_DIR) $(BUILD_DIR)/cases/correlation
+
+# =============================================================================
 # Pictures
 # =============================================================================
 
@@ -222,6 +252,21 @@ $(PICTURE_DIR)/%.png: $(PICTURE_DIR)/%.txt scripts/%_picture.py
 
 update-pictures: $(PICTURES)
 	cp $(PICTURES) doc/
+
+# Static IR drop maps from the sign-off run's voltage files. IR_SCALE_MV
+# fixes the colour scale, so that two maps can be compared.
+.PHONY: ir-map-pictures
+SIGNOFF_IR  ?= build/signoff/$(DESIGN)/ir
+IR_SCALE_MV ?=
+PYTHON      ?= $(or $(PYTHON_EXE),python3)
+
+ir-map-pictures: $(PICTURE_DIR)/ir_VSS.png $(PICTURE_DIR)/ir_VDD.png
+
+$(PICTURE_DIR)/ir_%.png: $(SIGNOFF_IR)/%.voltage.csv scripts/ir_map_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/ir_map_picture.py $< $@ --net $* \
+	    --supply $$(sed -n 's/^set ::so::volts "\(.*\)"/\1/p' $(SIGNOFF_IR)/$*.tcl) \
+	    $(if $(filter VSS,$*),--ground) $(if $(IR_SCALE_MV),--scale-mv $(IR_SCALE_MV))
 
 # =============================================================================
 # Sign-off

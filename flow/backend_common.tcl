@@ -41,10 +41,11 @@ proc read_flow_constraints {} {
     unset_case_analysis [get_ports $::scan(enable_port)]
 }
 
+# The project's own wire and via values replace the kit's.
 proc set_backend_rc {} {
     set_cell_padding
     source $::platform/setRC.tcl
-    set_wire_rc -clock -layer $::cts(wire_layer)
+    source flow/parasitics.tcl
     set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 }
 

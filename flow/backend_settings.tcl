@@ -31,20 +31,39 @@ set scan(first_stages)       {u_clock_reset.*reset*.stage1*}
 
 # Clock buffers, gates and muxes are SLVT: at SS an LVT tree of 14,000
 # sinks reached 570 ps of insertion against the specification's 350 (run 8).
-set cts(wire_layer)          M5
 set cts(root_buffer)         BUFx16f_ASAP7_75t_SL
+set cts(entry_buffer)        BUFx24_ASAP7_75t_SL
 set cts(buffers)             {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set cts(entry_vt)            SL
 set cts(dividers)            {u_clock_reset.half_divider* u_clock_reset.fab_divider*}
 set cts(cluster_offset)      3.0
 set cts(gate_cell)           ICGx4_ASAP7_75t_SL
-# A gate whose registers spread wider than this, in um, is cloned per group.
-set cts(gate_span)           50
-set cts(trunk_buffer)        BUFx16f_ASAP7_75t_SL
-set cts(trunk_segment)       100
+# A gate's share of a zone under this many registers joins a neighbour.
+set cts(gate_min_loads)      12
+set cts(gate_buffers)        2
+# The trunk runs at mid-height from the clock entry. Each tap feeds
+# tap_zones zones, and every branch over trunk_spacing um gets a repeater.
+# The spacing is set so that the 150 um from the entry to the top node, and
+# the 75 um from there to each tap, go without one (run 14).
+set cts(trunk_zones)         8
+set cts(tap_zones)           4
+set cts(trunk_spacing)       160
+# M6 and M7 take no double width: their width table steps from 0.032 to
+# 0.16 um, and a wire wider than 0.033 um needs 0.072 um of spacing. The
+# extraction rules hold one width a layer, so the wide wire reads as a
+# narrow one in the SPEF.
+set cts(trunk_width)         {M6:M7 0.16}
+set cts(trunk_spacing_rule)  {M6:M7 0.072}
+set cts(trunk_buffer)        BUFx24_ASAP7_75t_SL
+set cts(zone_buffer)         BUFx16f_ASAP7_75t_SL
 set cts(delay_cell)          BUFx4f_ASAP7_75t_R
+# The gate balance steps by about 19 ps at SS, against 28 for the delay cell,
+# so that the tolerance below is half a step.
+set cts(balance_cell)        BUFx2_ASAP7_75t_SL
 set cts(delay_limit)         16
 set cts(balance_tolerance)   10
+set cts(balance_passes)      10
+set cts(sram_lead)           30
 # Leaf clusters of 50 sinks within 60 um left the 524 flops behind the D2H
 # data gate on 12 leaf buffers, with 230 um of wire a sink on average and a
 # clock slew of 253 ps at TT against 60 (a whole signoff run on a trial-routed
@@ -58,7 +77,10 @@ set cts(cluster_diameter)    30
 
 # HB delay cells are freed for hold repair; the synthesis list bars every xp cell.
 set repair(hold_cells)       {HB1xp67* HB2xp67* HB3xp67* HB4xp67*}
-set repair(setup_margin)     10
+# The corrected global-route estimate still reads the worst path about 30
+# ps faster than sign-off's extraction (run 14a), so repair aims that far
+# beyond the slack it reads.
+set repair(setup_margin)     30
 set repair(tns_end_pct)      0
 set repair(setup_iterations) 100
 set repair(hold_margin)      15

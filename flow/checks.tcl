@@ -220,3 +220,58 @@ proc check_supplies {{grid 1}} {
     }
     puts "check: every supply pin connected[expr {$grid ? ", grid complete" : ""}]"
 }
+
+# Every followpin rail on the layer reaches a via stack up to the straps at
+# least once per reach (um), counted from each end of the rail and between
+# stacks. pdngen drops a stack without a message where a keep-out touches
+# it, and check_power_grid passes as long as the rail has a stack anywhere.
+proc check_rail_vias {layer reach} {
+    set limit [dbu $reach]
+    set count 0
+    set lines {}
+    foreach name {VDD VSS} {
+        set net [[block] findNet $name]
+        set rails {}
+        set stacks {}
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    if {[[$via getBottomLayer] getName] eq $layer} {
+                        dict lappend stacks [expr {([$box yMin] + [$box yMax]) / 2}] \
+                            [expr {([$box xMin] + [$box xMax]) / 2}]
+                    }
+                } elseif {[[$box getTechLayer] getName] eq $layer &&
+                          [$box getWireShapeType] eq "FOLLOWPIN"} {
+                    lappend rails [list [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}] [$box xMax]]
+                }
+            }
+        }
+        foreach rail $rails {
+            lassign $rail x0 y x1
+            incr count
+            set points [list $x0]
+            if {[dict exists $stacks $y]} {
+                foreach x [lsort -integer [dict get $stacks $y]] {
+                    if {$x >= $x0 && $x <= $x1} {
+                        lappend points $x
+                    }
+                }
+            }
+            lappend points $x1
+            foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+                if {$to - $from > $limit} {
+                    lappend lines [format "%s rail on %s at y %.3f: %.3f um without a stack from x %.3f to %.3f" \
+                        $name $layer [microns $y] [microns [expr {$to - $from}]] [microns $from] [microns $to]]
+                }
+            }
+        }
+    }
+    if {[llength $lines]} {
+        flow_fail "rails without via stacks" $lines
+    }
+    puts "check: each of $count $layer rails reaches a via stack every $reach um"
+}

@@ -84,7 +84,7 @@ foreach inst $cluster {
 # drives only that buffer and, for clk_core, the divider registers.
 foreach {clock prefix} $scan(trees) {
     set root [[[mux_cell $prefix] findITerm Y] getNet]
-    set root_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts(root_buffer)] ${clock}_root_buffer]
+    set root_buffer [odb::dbInst_create [block] [[ord::get_db] findMaster $cts(entry_buffer)] ${clock}_root_buffer]
     set tree_net [odb::dbNet_create [block] ${clock}_tree]
     foreach iterm [$root getITerms] {
         if {[$iterm isInputSignal]} {
@@ -98,16 +98,21 @@ foreach {clock prefix} $scan(trees) {
     $root_buffer setPlacementStatus PLACED
     lappend cluster $root_buffer
 }
+
 # =============================================================================
-# Clock gates beside their sinks
+# Trunk zones
 # =============================================================================
 
-# The placer puts each gate beside its enable logic and leaves its clock net
-# out, so that run 8's bank row gates stood 40 um from the middle of their
-# registers and the D2H data gate fed 524 registers over 222 um. Each gate
-# is upsized, moved to the middle of its registers and cloned once for each
-# stretch of cts(gate_span) um that they cover. An SRAM's gate goes beside
-# the macro's clock pin.
+# The strip is cut into cts(trunk_zones) zones of equal width over the span of
+# the clk_core registers, each with a local tree fed from the trunk.
+set core_tree [[block] findNet clk_core_tree]
+set gate_master [[ord::get_db] findMaster $cts(gate_cell)]
+
+proc iterm_center {iterm} {
+    set box [$iterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc gate_loads {gate} {
     set loads {}
     foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -118,29 +123,76 @@ proc gate_loads {gate} {
     return $loads
 }
 
+proc is_macro_gate {gate} {
+    set loads [gate_loads $gate]
+    return [expr {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] isBlock]}]
+}
+
+set gates {}
+set register_xs {}
+set divider_names [lmap inst [matching_insts $cts(dividers)] {$inst getName}]
+foreach iterm [$core_tree getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gates $inst
+        if {![is_macro_gate $inst]} {
+            foreach load [gate_loads $inst] {
+                lappend register_xs [lindex [iterm_center $load] 0]
+            }
+        }
+    } elseif {[$inst getName] ni $divider_names} {
+        lappend register_xs [lindex [iterm_center $iterm] 0]
+    }
+}
+set zone_x0 [tcl::mathfunc::min {*}$register_xs]
+set zone_width [expr {double([tcl::mathfunc::max {*}$register_xs] - $zone_x0) / $cts(trunk_zones)}]
+
+proc zone_of {x} {
+    set zone [expr {int(($x - $::zone_x0) / $::zone_width)}]
+    return [expr {max(0, min($::cts(trunk_zones) - 1, $zone))}]
+}
+
 proc place_at {inst x y} {
     $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
 }
 
-proc iterm_center {iterm} {
-    set box [$iterm getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set gate_master [[ord::get_db] findMaster $cts(gate_cell)]
-set gates {}
+set macro_boxes {}
 foreach inst [[block] getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        lappend gates $inst
+    if {[[$inst getMaster] isBlock]} {
+        lappend macro_boxes [$inst getBBox]
     }
 }
+
+# A point inside a macro or its halo moves east or west to the nearer edge.
+proc clear_of_macros {x y} {
+    set halo [dbu $::macros(halo)]
+    foreach box $::macro_boxes {
+        set x0 [expr {[$box xMin] - $halo}]
+        set x1 [expr {[$box xMax] + $halo}]
+        if {$x > $x0 && $x < $x1 && $y > [$box yMin] - $halo && $y < [$box yMax] + $halo} {
+            set x [expr {$x - $x0 < $x1 - $x ? $x0 - [dbu 1.0] : $x1 + [dbu 0.5]}]
+        }
+    }
+    return $x
+}
+
+# =============================================================================
+# Clock gates beside their sinks
+# =============================================================================
+
+# The placer puts each gate beside its enable logic and leaves its clock net
+# out. Each gate is upsized, cloned once for every zone that holds its
+# registers, and each copy is moved to the middle of its registers. A zone
+# share under cts(gate_min_loads) registers joins the nearest other share.
+# An SRAM's gate goes beside the macro's clock pin.
 set clone_count 0
 foreach gate $gates {
     $gate swapMaster $gate_master
     set loads [gate_loads $gate]
-    set first [lindex $loads 0]
-    if {[llength $loads] == 1 && [[[$first getInst] getMaster] isBlock]} {
+    if {[is_macro_gate $gate]} {
+        set first [lindex $loads 0]
         set macro_box [[$first getInst] getBBox]
         lassign [iterm_center $first] pin_x pin_y
         if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
@@ -152,12 +204,23 @@ foreach gate $gates {
         continue
     }
 
-    set ordered [lsort -integer -index 1 [lmap iterm $loads {list $iterm {*}[iterm_center $iterm]}]]
-    set span [microns [expr {[lindex $ordered end 1] - [lindex $ordered 0 1]}]]
-    set groups [expr {max(1, int(ceil($span / $cts(gate_span))))}]
-    set count [llength $ordered]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $ordered [expr {$group * $count / $groups}] [expr {($group + 1) * $count / $groups - 1}]]
+    set shares [dict create]
+    foreach iterm $loads {
+        lassign [iterm_center $iterm] x y
+        dict lappend shares [zone_of $x] [list $iterm $x $y]
+    }
+    while {[dict size $shares] > 1} {
+        set smallest [lindex [lsort -integer -index 1 [lmap {zone members} $shares {list $zone [llength $members]}]] 0 0]
+        if {[llength [dict get $shares $smallest]] >= $cts(gate_min_loads)} break
+        set others [lmap zone [dict keys $shares] {expr {$zone == $smallest ? [continue] : [list $zone [expr {abs($zone - $smallest)}]]}}]
+        set nearest [lindex [lsort -integer -index 1 $others] 0 0]
+        dict lappend shares $nearest {*}[dict get $shares $smallest]
+        dict unset shares $smallest
+    }
+
+    set group 0
+    foreach zone [lsort -integer [dict keys $shares]] {
+        set members [dict get $shares $zone]
         if {$group == 0} {
             set inst $gate
         } else {
@@ -183,19 +246,13 @@ foreach gate $gates {
             incr sum_y [lindex $member 2]
         }
         place_at $inst [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        incr group
     }
 }
 puts "clock gates: [llength $gates] placed, $clone_count clones"
 
-detailed_placement
-foreach inst $cluster {
-    $inst setPlacementStatus FIRM
-    puts [format "cluster %-44s %8.3f %8.3f" [$inst getName] \
-        [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
-}
-
 # =============================================================================
-# Clock gates and divider registers
+# Divider registers
 # =============================================================================
 
 # The divider registers are clocked at the root, ahead of the clk_core tree.
@@ -205,31 +262,223 @@ foreach inst $dividers {
 }
 
 # =============================================================================
+# Clock trunk
+# =============================================================================
+
+# Each zone gets a register buffer, whose net the tree builder takes, and
+# gate buffers that drive the zone's clock gates, the SRAM gates among them.
+set buffer_master [[ord::get_db] findMaster $cts(zone_buffer)]
+set node_master [[ord::get_db] findMaster $cts(trunk_buffer)]
+set trunk_y [expr {([[[block] getCoreArea] yMin] + [[[block] getCoreArea] yMax]) / 2}]
+set trunk_cells {}
+set trunk_nets {}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [block] $name]
+    $net setSigType CLOCK
+    lappend ::trunk_nets $net
+    return $net
+}
+
+proc new_clock_buffer {name x y {master {}}} {
+    if {$master eq ""} {
+        set master $::buffer_master
+    }
+    set inst [odb::dbInst_create [block] $master $name]
+    place_at $inst [clear_of_macros $x $y] $y
+    lappend ::trunk_cells $inst
+    return $inst
+}
+
+proc centroid {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [iterm_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# The gates of a zone split into cts(gate_buffers) bands by height, each
+# with its own buffer: one buffer for all of a zone's gates took 49 ps.
+set zone_loads [dict create]
+lassign [core_box] core_x0 core_y0 core_x1 core_y1
+set band_height [expr {[dbu [expr {$core_y1 - $core_y0}]] / double($cts(gate_buffers))}]
+foreach iterm [$core_tree getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [iterm_center $iterm] x y
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        set band [expr {min($cts(gate_buffers) - 1, int(($y - [dbu $core_y0]) / $band_height))}]
+        set kind gates_$band
+    } else {
+        set kind registers
+    }
+    dict lappend zone_loads [list [zone_of $x] $kind] $iterm
+}
+
+set zone_inputs [dict create]
+set zone_nets {}
+foreach key [lsort -index 0 -integer [dict keys $zone_loads]] {
+    lassign $key zone kind
+    set loads [dict get $zone_loads $key]
+    set net [odb::dbNet_create [block] clock_${kind}_$zone]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    # Zone buffers stand on the trunk line, so that the way to their loads
+    # hangs on them and not on the trunk node.
+    set buffer [new_clock_buffer clock_${kind}_buffer_$zone [lindex [centroid $loads] 0] $trunk_y]
+    [$buffer findITerm Y] connect $net
+    dict lappend zone_inputs $zone [$buffer findITerm A]
+    if {$kind eq "registers"} {
+        lappend zone_nets $net
+    }
+}
+
+# Connects a load to a net driven at x along the trunk, through repeaters
+# if the branch is longer than cts(trunk_spacing).
+proc connect_through {net x iterm name} {
+    set load_x [lindex [iterm_center $iterm] 0]
+    set length [microns [expr {abs($load_x - $x)}]]
+    set repeaters [expr {max(0, int(ceil($length / $::cts(trunk_spacing))) - 1)}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+        set repeater_x [expr {$x + ($load_x - $x) * $step / ($repeaters + 1)}]
+        set repeater [new_clock_buffer ${name}_$step $repeater_x $::trunk_y $::node_master]
+        [$repeater findITerm A] connect $net
+        set net [new_clock_net ${name}_${step}_net]
+        [$repeater findITerm Y] connect $net
+    }
+    $iterm connect $net
+}
+
+# Drives input pins from a new trunk buffer at their middle along the trunk.
+# Returns the buffer's input pin.
+proc trunk_node {name loads} {
+    set xs [lmap iterm $loads {lindex [iterm_center $iterm] 0}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set node [new_clock_buffer $name $x $::trunk_y $::node_master]
+    set net [new_clock_net ${name}_net]
+    [$node findITerm Y] connect $net
+    set index 0
+    foreach iterm $loads {
+        connect_through $net $x $iterm ${name}_repeater_$index
+        incr index
+    }
+    return [$node findITerm A]
+}
+
+# Each tap drives the zone buffers of cts(tap_zones) neighbouring zones, and
+# the taps pair up level by level, so that every zone is the same number of
+# trunk buffers and about the same length of wire from the root.
+set zones [lsort -integer [dict keys $zone_inputs]]
+set level {}
+for {set first 0} {$first < [llength $zones]} {incr first $cts(tap_zones)} {
+    set loads {}
+    foreach zone [lrange $zones $first [expr {$first + $cts(tap_zones) - 1}]] {
+        lappend loads {*}[dict get $zone_inputs $zone]
+    }
+    lappend level [trunk_node clock_tap_[llength $level] $loads]
+}
+set depth 1
+while {[llength $level] > 1} {
+    set next {}
+    foreach {first second} $level {
+        lappend next [trunk_node clock_trunk_${depth}_[llength $next] [concat $first $second]]
+    }
+    set level $next
+    incr depth
+}
+
+# The root buffer at the clock entry drives the top of the trunk.
+set root_x [lindex [[[block] findInst clk_core_root_buffer] getLocation] 0]
+connect_through $core_tree $root_x [lindex $level 0] clock_trunk_entry
+lappend trunk_nets $core_tree
+puts "clock trunk: [llength $trunk_cells] buffers, $depth levels over $cts(trunk_zones) zones of [format %.1f [microns $zone_width]] um"
+
+# Trunk nets take a wide rule on the upper layers.
+create_ndr -name clock_trunk -width $cts(trunk_width) -spacing $cts(trunk_spacing_rule)
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+detailed_placement
+foreach inst [concat $cluster $trunk_cells] {
+    $inst setPlacementStatus FIRM
+}
+foreach inst $cluster {
+    puts [format "cluster %-44s %8.3f %8.3f" [$inst getName] \
+        [microns [lindex [$inst getLocation] 0]] [microns [lindex [$inst getLocation] 1]]]
+}
+
+# =============================================================================
 # Clock tree synthesis
 # =============================================================================
+
+# Given its nets, the builder leaves the trunk alone and builds a tree below
+# each zone's register buffer, each register clock gate and each divided
+# tree's root buffer.
+set tree_nets [lmap net $zone_nets {$net getName}]
+foreach inst [[block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![is_macro_gate $inst]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+foreach {clock prefix} [lrange $scan(trees) 2 end] {
+    lappend tree_nets ${clock}_tree
+}
 
 clock_tree_synthesis \
     -root_buf $cts(root_buffer) \
     -buf_list $cts(buffers) \
+    -clk_nets [join $tree_nets] \
     -sink_clustering_enable \
     -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter) \
     -repair_clock_nets \
     -apply_ndr none
 
-# The builder puts each tree's top buffer at the middle of its sinks, some
-# 200 um from the clock entry on the west edge, so that wire gets repeaters.
-# Only the trunk buffer is offered, since the resizer would pick small ones.
-set_dont_use [get_lib_cells */BUF*]
-unset_dont_use [get_lib_cells */$cts(trunk_buffer)]
-repair_clock_nets -max_wire_length $cts(trunk_segment)
-unset_dont_use [get_lib_cells */BUF*]
-set_dont_use $synth(dont_use)
-
+# No wire repair follows the builder: the trunk keeps its own repeaters, and
+# the resizer's repair of long clock wires once put a repeater on the tap net
+# of the eastern zones that made them 30 ps late.
 set core_root [[[mux_cell [lindex $scan(trees) 1]] findITerm Y] getNet]
 foreach inst $dividers {
     [$inst findITerm CLK] connect $core_root
 }
+
+# The builder starts each tree with a buffer at the middle of its sinks,
+# where the zone buffer already stands. That buffer is taken out, so that the
+# zone buffer drives its loads. A clock gate keeps it, because an ICGx4 took
+# 83 ps to drive the loads of the builder's top buffer.
+proc collapse_top {net} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    set top [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$top getName]]} {
+        return 0
+    }
+    set below [[$top findITerm Y] getNet]
+    foreach iterm [$below getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $top
+    odb::dbNet_destroy $below
+    return 1
+}
+
+set collapsed 0
+foreach net $zone_nets {
+    incr collapsed [collapse_top $net]
+}
+puts "clock trunk: $collapsed tree top buffers taken out"
 
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
@@ -268,19 +517,17 @@ proc mean_arrival {net} {
     }
     return [expr {$total / $count}]
 }
-set divider_names [lmap inst $dividers {$inst getName}]
-
-# =============================================================================
-# Crossing balance
-# =============================================================================
 
 # Puts delay cells ahead of a pin, all at its cell's place. Their nets are
 # too short to need extraction before they are timed.
-proc delay_ahead {iterm count name} {
+proc delay_ahead {iterm count name {master_name {}}} {
+    if {$master_name eq ""} {
+        set master_name $::cts(delay_cell)
+    }
     set inst [$iterm getInst]
     for {set index 0} {$index < $count} {incr index} {
         set number [incr ::delay_cells]
-        set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $::cts(delay_cell)] ${name}_$number]
+        set cell [odb::dbInst_create [block] [[ord::get_db] findMaster $master_name] ${name}_$number]
         set delayed [odb::dbNet_create [block] ${name}_net_$number]
         [$cell findITerm A] connect [$iterm getNet]
         [$cell findITerm Y] connect $delayed
@@ -290,12 +537,59 @@ proc delay_ahead {iterm count name} {
         $cell setPlacementStatus PLACED
     }
 }
+set delay_cells 0
+
+# =============================================================================
+# Gate balance
+# =============================================================================
+
+# The builder balances none of the trees below the trunk against another.
+# Each zone's registers and each clock gate's registers form a group, and
+# every group earlier than the latest mean by more than the tolerance gets
+# one delay cell at its input in each pass. The nets are estimated again
+# after each pass, because an edited net is otherwise timed without its
+# wire, which made every group read 10 to 20 ps early. The SRAM gates are
+# held cts(sram_lead) ps ahead of the target, which gives the bank read paths
+# time and keeps the SRAMs within the skew.
+set groups {}
+foreach net $zone_nets {
+    lappend groups [list [[driver_of $net] findITerm A] $net 0.0]
+}
+foreach inst [[block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set lead [expr {[is_macro_gate $inst] ? $cts(sram_lead) : 0.0}]
+    lappend groups [list [$inst findITerm CLK] [[$inst findITerm GCLK] getNet] $lead]
+}
+
+proc group_means {groups} {
+    return [lmap group $groups {mean_arrival [lindex $group 1]}]
+}
+
+set target [tcl::mathfunc::max {*}[group_means $groups]]
+for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
+    set added 0
+    foreach group $groups mean [group_means $groups] {
+        if {$target - [lindex $group 2] - $mean > $cts(balance_tolerance)} {
+            delay_ahead [lindex $group 0] 1 clock_balance $cts(balance_cell)
+            incr added
+        }
+    }
+    puts [format "gate balance: pass %d, target %.1f ps, %d delay cells" $pass $target $added]
+    if {!$added} break
+    estimate_parasitics -placement
+}
+set means [group_means $groups]
+puts [format "gate balance: group means %.1f to %.1f ps over %d groups" \
+    [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [llength $groups]]
+
+# =============================================================================
+# Crossing balance
+# =============================================================================
 
 # The divided trees have a fraction of the sinks and start closer to their
 # registers, so each gets delay cells between its mux and its root buffer
 # until its mean arrival, through the divider, meets that of clk_core. One
 # cell is timed first, and the rest follow in one step.
-set delay_cells 0
 set core_mean [mean_arrival $core_root]
 foreach {clock prefix} [lrange $scan(trees) 2 end] {
     set input [[[block] findInst ${clock}_root_buffer] findITerm A]

@@ -34,7 +34,7 @@ if {$step ni {func shift check}} {
 read_corner_stage 5_2_route $backend(repair_corners)
 set ::clock_tree_built 1
 source $platform/setRC.tcl
-set_wire_rc -clock -layer $cts(wire_layer)
+source flow/parasitics.tcl
 set_repair_cells
 
 # =============================================================================

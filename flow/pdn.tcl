@@ -43,11 +43,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch [list $pdn(v6_cut_pitch) $
 # =============================================================================
 
 # The SRAMs' M4 supply rails join the M5 straps that cross them.
+#
+# The keep-out below an SRAM stops half a row short of the halo. pdngen
+# drops every stack whose M3 or M4 touches the keep-out, and at the full
+# halo the tags' ground rail along the row cut lost all of its M2 to M5
+# stacks (run 13). The rows are cut by the tapcell halo, not by this one.
+set sram_halo_south [expr {$macros(halo) - $floorplan(row_height) / 2.0}]
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $libs(macros) \
-    -orient $macros(orientations) -halo [lrepeat 4 $macros(halo)]
+    -orient $macros(orientations) \
+    -halo [list $macros(halo) $sram_halo_south $macros(halo) $macros(halo)]
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen
 
 check_supplies
+check_rail_vias M2 $pdn(m5_pitch)
 write_stage 2_5_pdn

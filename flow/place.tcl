@@ -9,6 +9,7 @@ read_checked_sdc constraints/$design(top)_func.sdc
 check_constrained func
 
 source $platform/setRC.tcl
+source flow/parasitics.tcl
 set_routing_layers -signal $place(min_layer)-$place(max_layer) \
     -clock $place(clock_min_layer)-$place(max_layer)
 set_dont_use $synth(dont_use)

@@ -36,6 +36,9 @@ set synth(tie_high)          {TIEHIx1_ASAP7_75t_R H}
 set synth(tie_low)           {TIELOx1_ASAP7_75t_R L}
 set synth(abc_driver)        BUFx2_ASAP7_75t_R
 set synth(abc_load_ff)       4.0
+set synth(prefix_file)       atomic_unit.v
+set synth(prefix_function)   sparse_add
+set synth(prefix_script)     {+strash;dch;map,-D,50}
 
 # =============================================================================
 # Floorplan

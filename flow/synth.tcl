@@ -78,6 +78,28 @@ puts $handle "set_driving_cell $synth(abc_driver)"
 puts $handle "set_load $synth(abc_load_ff)"
 close $handle
 
+# The default ABC script restructures the atomic unit's sparse adder into
+# ripple chains, so its cells are selected by the function's source lines
+# and mapped first by a script without the restructuring steps.
+set rtl_file [lsearch -inline $::env(FLOW_RTL_FILES) *$synth(prefix_file)]
+set handle [open $rtl_file]
+set lines [split [read $handle] \n]
+close $handle
+set first [lsearch -regexp $lines "^\\s*function .*\\m$synth(prefix_function);"]
+set last [lsearch -start [expr {$first + 1}] -regexp $lines {^\s*endfunction}]
+if {$first < 0 || $last < 0} {
+    error "no function $synth(prefix_function) in $rtl_file"
+}
+set patterns {}
+for {set index $first} {$index <= $last} {incr index} {
+    lappend patterns a:src=*$synth(prefix_file):[expr {$index + 1}].*
+}
+select -set prefix {*}$patterns
+select -assert-min 1 @prefix
+set prefix_count [llength [split [string trim [tee -q -s result.string select -list @prefix]] \n]]
+abc -script $synth(prefix_script) -constr $constraints {*}$liberty_args {*}$dont_use_args @prefix
+opt_clean
+
 abc -D $design(core_period_ps) -constr $constraints {*}$liberty_args {*}$dont_use_args
 setundef -zero
 splitnets
@@ -107,6 +129,7 @@ puts $handle [format "%-24s %s" design $design(top)]
 puts $handle [format "%-24s %s" tracker_entries $design(tracker_entries)]
 puts $handle [format "%-24s %s" cells $cell_count]
 puts $handle [format "%-24s %s" macros $macro_count]
+puts $handle [format "%-24s %s" prefix_cells $prefix_count]
 puts $handle [format "%-24s %.1f" std_cell_area_um2 $std_area]
 close $handle
 

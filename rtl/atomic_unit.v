@@ -134,28 +134,74 @@ module atomic_unit (
   // Word execute
   // ===========================================================================
 
-  // Kogge-Stone carries for the 64-bit add and the barrier compare. A plain
-  // '+' reaches synthesis as a carry chain, which is too slow for P3 behind
-  // the bank macro.
-  function [64:0] prefix_carry;
+  // Sparse-tree adds for the fetch-add, the barrier compare and the
+  // increments, returning {carry out, sum}. A plain '+' maps as a carry chain,
+  // too slow for P3 behind the bank macro, and a full Kogge-Stone tree took
+  // too much wire below the tag macros in run 11. Only every 4th carry goes
+  // through a Kogge-Stone tree over the 16 blocks, which keeps 6 prefix levels
+  // with about a quarter of the long spans (Han-Carlson needs 7, Brent-Kung
+  // 10). Each block sum is formed for a zero block carry and flipped where the
+  // carry propagates, since the kit has no 2:1 mux.
+  function [64:0] sparse_add;
     input [63:0] a;
     input [63:0] b;
     input        carry_in;
     reg   [63:0] generate_bits;
     reg   [63:0] propagate_bits;
+    reg   [63:0] local_generate;
+    reg   [63:0] local_propagate;
+    reg   [15:0] block_generate;
+    reg   [15:0] block_propagate;
+    reg   [16:0] block_carry;
+    reg   [63:0] sum_low;
+    reg   [63:0] sum_flip;
+    reg   [63:0] sum_bits;
     integer      span;
+    integer      block;
+    integer      base;
     integer      bit_index;
     begin
-      generate_bits    = a & b;
-      propagate_bits   = a ^ b;
-      generate_bits[0] = generate_bits[0] | (propagate_bits[0] & carry_in);
-      for (span = 1; span < 64; span = span * 2) begin
-        for (bit_index = 63; bit_index >= span; bit_index = bit_index - 1) begin
-          generate_bits[bit_index]  = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - span]);
-          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - span];
+      generate_bits  = a & b;
+      propagate_bits = a ^ b;
+
+      // block prefixes
+      for (block = 0; block < 16; block = block + 1) begin
+        base = 4 * block;
+        local_generate[base]      = generate_bits[base];
+        local_propagate[base]     = propagate_bits[base];
+        local_generate[base + 1]  = generate_bits[base + 1] | (propagate_bits[base + 1] & generate_bits[base]);
+        local_propagate[base + 1] = propagate_bits[base + 1] & propagate_bits[base];
+        local_generate[base + 2]  = generate_bits[base + 2] | (propagate_bits[base + 2] & local_generate[base + 1]);
+        local_propagate[base + 2] = propagate_bits[base + 2] & local_propagate[base + 1];
+        local_generate[base + 3]  = (generate_bits[base + 3] | (propagate_bits[base + 3] & generate_bits[base + 2])) |
+                                    (propagate_bits[base + 3] & propagate_bits[base + 2] & local_generate[base + 1]);
+        local_propagate[base + 3] = propagate_bits[base + 3] & propagate_bits[base + 2] & local_propagate[base + 1];
+        block_generate[block]     = local_generate[base + 3];
+        block_propagate[block]    = local_propagate[base + 3];
+      end
+      block_generate[0] = block_generate[0] | (block_propagate[0] & carry_in);
+
+      // block carries
+      for (span = 1; span < 16; span = span * 2) begin
+        for (block = 15; block >= span; block = block - 1) begin
+          block_generate[block]  = block_generate[block] | (block_propagate[block] & block_generate[block - span]);
+          block_propagate[block] = block_propagate[block] & block_propagate[block - span];
         end
       end
-      prefix_carry = {generate_bits, carry_in};
+      block_carry = {block_generate, carry_in};
+
+      // carry-select sums
+      for (bit_index = 0; bit_index < 64; bit_index = bit_index + 1) begin
+        if (bit_index % 4 == 0) begin
+          sum_low[bit_index]  = propagate_bits[bit_index];
+          sum_flip[bit_index] = 1'b1;
+        end else begin
+          sum_low[bit_index]  = propagate_bits[bit_index] ^ local_generate[bit_index - 1];
+          sum_flip[bit_index] = local_propagate[bit_index - 1];
+        end
+        sum_bits[bit_index] = sum_low[bit_index] ^ (block_carry[bit_index / 4] & sum_flip[bit_index]);
+      end
+      sparse_add = {block_carry[16], sum_bits};
     end
   endfunction
 
@@ -217,24 +263,24 @@ module atomic_unit (
   wire [15:0] arrivals;
   wire [31:0] generation;
   wire [31:0] next_generation;
-  wire [64:0] arrival_carry;
-  wire [64:0] generation_carry;
+  wire [64:0] arrival_sum;
+  wire [64:0] generation_sum;
   wire [64:0] arrival_borrow;
 
-  assign arrival_carry    = prefix_carry({48'b0, old_word[15:0]}, 64'b0, 1'b1);
-  assign arrivals         = old_word[15:0] ^ arrival_carry[15:0];
+  assign arrival_sum      = sparse_add({48'b0, old_word[15:0]}, 64'b0, 1'b1);
+  assign arrivals         = arrival_sum[15:0];
   assign generation       = old_word[63:32];
-  assign generation_carry = prefix_carry({32'b0, generation}, 64'b0, 1'b1);
-  assign next_generation  = generation ^ generation_carry[31:0];
-  assign arrival_borrow   = prefix_carry({48'b0, old_word[15:0]}, {48'hffff_ffff_ffff, ~count_less_one}, 1'b1);
+  assign generation_sum   = sparse_add({32'b0, generation}, 64'b0, 1'b1);
+  assign next_generation  = generation_sum[31:0];
+  assign arrival_borrow   = sparse_add({48'b0, old_word[15:0]}, {48'hffff_ffff_ffff, ~count_less_one}, 1'b1);
   assign barrier_last     = count_zero | arrival_borrow[64];
 
   // fetch-add sum
-  wire [64:0] sum_carry;
+  wire [64:0] add_result;
   wire [63:0] sum;
 
-  assign sum_carry = prefix_carry(old_word, operand, 1'b0);
-  assign sum       = old_word ^ operand ^ sum_carry[63:0];
+  assign add_result = sparse_add(old_word, operand, 1'b0);
+  assign sum        = add_result[63:0];
 
   // new word
   reg [63:0] new_word;

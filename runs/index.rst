@@ -48,4 +48,5 @@ Run 11's setup record is ``r11b_setup.rst``, and ``r11a_clock_trunk.rst``
 records the third clock structure, tried on run 10's scan database. Run
 12's slew class is recorded in ``r12d_slew.rst``. Run 13 is release 1.0,
 one ``make signoff`` from a clean checkout, whose layout and views equal
-run 12's.
+run 12's. Run 14's estimate class, fitted on run 13's databases without
+a new layout, is recorded in ``r14a_estimate.rst``.
