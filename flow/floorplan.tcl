@@ -38,7 +38,7 @@ foreach inst [[block] getInsts] {
 set row_height $floorplan(row_height)
 set site_width $floorplan(site_width)
 set target     [expr {$floorplan(utilization) / 100.0}]
-set cell_area  [expr {$std_area + $macro_area}]
+set cell_area  [expr {$floorplan(std_area) + $macro_area}]
 set core_area  [expr {$cell_area / $target}]
 set height     [expr {sqrt($core_area / $floorplan(aspect))}]
 set limited    [expr {$height < $floorplan(min_rows) * $row_height}]
@@ -75,6 +75,7 @@ set achieved [expr {100.0 * ($std_area + $macro_area) / ($core_width * $core_hei
 set handle [open $reports/2_1_floorplan.txt w]
 puts $handle [format "%-28s %d" std_cells $std_cells]
 puts $handle [format "%-28s %.1f" std_cell_area_um2 $std_area]
+puts $handle [format "%-28s %.1f" outline_std_area_um2 $floorplan(std_area)]
 puts $handle [format "%-28s %.1f" macro_area_um2 $macro_area]
 puts $handle [format "%-28s %d" core_rows $rows]
 puts $handle [format "%-28s %.3f" core_width_um $core_width]

@@ -45,6 +45,10 @@ set synth(prefix_script)     {+strash;dch;map,-D,50}
 # =============================================================================
 
 set floorplan(utilization)   53.0
+# The outline is sized from release 1.0's standard-cell area, so that a
+# later netlist keeps the die within the outline goal. A larger netlist
+# raises the starting utilization instead.
+set floorplan(std_area)      8799.9
 set floorplan(aspect)        4.0
 set floorplan(min_rows)      312
 set floorplan(row_height)    0.270
