@@ -242,8 +242,14 @@ The forwarded row runs through the 64-bit add of the atomic unit to the new
 row within P3. This is the longest logic path, and it stays in one cycle so
 that dependent atomics issue back to back. The old word is picked in one level
 from the bank word, the rows pending in P4 and P5 and the line-buffer row. The
-64-bit adder and the increments are written as explicit Kogge-Stone trees,
-because a plain ``+`` maps to a carry chain of about 1.9 ns. The barrier test
+64-bit adder, the increments and the barrier compare share one sparse prefix
+tree, because a plain ``+`` maps to a carry chain of about 1.9 ns. The carry
+into every fourth bit comes from a Kogge-Stone tree over 16 blocks of four
+bits, and each block's sum is formed for a carry of zero and inverted where
+the block carry propagates. This keeps the six levels of a full Kogge-Stone
+tree with about a quarter of its long wires, which overflowed global routing
+in run 11. Synthesis maps the tree's cells apart from the rest, since ABC's
+default script turns any prefix tree back into a chain. The barrier test
 compares the arrival count with N - 1, which is formed in P2.
 
 Each update of the busy, LRU, dirty and waiter flops is held in a register for
@@ -752,12 +758,20 @@ their wrappers' clock gates. The clk_half logic (tile port) and the clk_fab
 logic (AHB-Lite slave) are kept compact near the west end, so that their trees
 do not stretch along the strip.
 
-The muxes, root buffers, tree buffers and clock gates are SLVT cells. Each
-clock gate stands at the middle of the registers that it gates and is cloned
-once for every 50 um that those registers span along the strip, and each
-SRAM gate stands beside its macro's clock pin. After the tree is built, each
-scan chain takes its flops leaf by leaf, so that most shift paths start and
-end on one leaf buffer and need no hold buffer.
+The muxes, root buffers, tree buffers and clock gates are SLVT cells. The
+top of the clk_core tree is built by the clock script, and the tree builder
+makes only the local trees below it. The span of the registers is cut into
+eight zones of equal width. The root buffer drives a top node at the middle
+of the strip, which drives two taps, each feeding the zone buffers of four
+zones, so that every zone buffer is three buffers from the mux. These trunk
+nets run without repeaters on a wide rule on M6 and M7. Each clock gate is
+cloned once for every zone that holds at least 12 of its registers and
+stands at the middle of them, and each SRAM gate stands beside its macro's
+clock pin. The groups of registers behind each zone buffer and each gate are
+then balanced with delay cells to the latest group, and the SRAM gates are
+held 30 ps ahead of it, which gives the bank read paths time. After the tree
+is built, each scan chain takes its flops leaf by leaf, so that most shift
+paths start and end on one leaf buffer and need no hold buffer.
 
 The tree targets are listed below. Insertion is measured from the clk_core pin.
 
@@ -999,6 +1013,13 @@ set in whole sites. If S falls short of 7,626.8
 um2, the outline keeps 4:1 and 312 rows, and the starting utilization stands as
 a listed miss with its figure. The figures below are for the minimum outline,
 and scale with the width.
+
+The outline was set at RTL freeze from release 1.0's netlist, with 8,799.9
+um2 of standard cells: 320 rows by 348.732 um, a core of 30,130.4 um2 and a
+die of 32,028.9 um2 with the 2.16 um margin. It stays fixed for every later
+netlist, which is sized from that area (``floorplan(std_area)``), so that the
+die keeps within the outline goal of 31,500 to 32,500 um2. A later netlist's
+own starting utilization is reported beside it by the floorplan check.
 
 12.2 Zones
 ----------
