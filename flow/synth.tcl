@@ -94,9 +94,10 @@ set patterns {}
 for {set index $first} {$index <= $last} {incr index} {
     lappend patterns a:src=*$synth(prefix_file):[expr {$index + 1}].*
 }
+# The selection also holds wires, so the guard and the count take its cells.
 select -set prefix {*}$patterns
-select -assert-min 1 @prefix
-set prefix_count [llength [split [string trim [tee -q -s result.string select -list @prefix]] \n]]
+select -assert-min 1 @prefix t:* %i
+set prefix_count [llength [split [string trim [tee -q -s result.string select -list @prefix t:* %i]] \n]]
 abc -script $synth(prefix_script) -constr $constraints {*}$liberty_args {*}$dont_use_args @prefix
 opt_clean
 

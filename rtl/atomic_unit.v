@@ -140,7 +140,7 @@ module atomic_unit (
   // too much wire below the tag macros in run 11. Only every 4th carry goes
   // through a Kogge-Stone tree over the 16 blocks, which keeps 6 prefix levels
   // with about a quarter of the long spans (Han-Carlson needs 7, Brent-Kung
-  // 10). Each block sum is formed for a zero block carry and flipped where the
+  // 11). Each block sum is formed for a zero block carry and flipped where the
   // carry propagates, since the kit has no 2:1 mux.
   function [64:0] sparse_add;
     input [63:0] a;

@@ -25,7 +25,7 @@ returns the carry out and the sum. Only every 4th carry is formed, by a
 Kogge-Stone tree over the 16 blocks of 4 bits, and each block sum is formed
 for a zero block carry and flipped where the block carry propagates. This
 keeps the 6 prefix levels of the full tree with about a quarter of its long
-spans. Han-Carlson would need 7 levels with half the spans, Brent-Kung 10.
+spans. Han-Carlson would need 7 levels with half the spans, Brent-Kung 11.
 The fetch-add, both barrier increments and the barrier compare use it.
 
 A SAT proof in Yosys (``miter -equiv``, ``sat -prove``) shows that
@@ -61,18 +61,24 @@ The whole design was timed the same way on its synthesized netlist.
 Whole design, synthesized (SS)         Run 13           Run 11 mapping   Sparse tree
 =====================================  ===============  ===============  ===============
 Cells                                  60,971           62,508           61,744
-Cells mapped apart                     \-               2,202            1,019
+Cells mapped apart                     \-               2,202 objects    701
 Bank to buffer_write_row (ps)          -91.2            +178.0           +210.1
 Bank to any register (ps)              -91.2            +43.3            +37.3
 Line buffer to buffer_write_row (ps)   -245.3           +74.6            +64.4
 =====================================  ===============  ===============  ===============
+
+The run 11 count is that of the selection in commit b6b14e8, which holds
+wires as well as cells. The sparse tree's count is of cells alone: the same
+selection held 1,019 objects, of which 701 are cells.
 
 Layout
 ======
 
 The change was taken through ``make place`` and ``make groute`` with 4
 threads from an empty build folder. The core grew to 351.1 by 88.6 um (328
-rows) from 348.7 by 86.4 um, since the floorplan follows the cell area.
+rows) from 348.7 by 86.4 um, since the floorplan then followed the cell
+area. That die (33,007 um2) lies above the outline goal, so the outline is
+now sized from release 1.0's netlist and stays at 320 rows (run 14).
 
 =====================================  ================  ================  ================
 Figure (WNS ps, TNS ns)                Run 13            Run 11            Sparse tree
