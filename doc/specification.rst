@@ -242,6 +242,10 @@ The forwarded row runs through the 64-bit add of the atomic unit to the new
 row within P3. This is the longest logic path, and it stays in one cycle so
 that dependent atomics issue back to back. The old word is picked in one level
 from the bank word, the rows pending in P4 and P5 and the line-buffer row. The
+bank word is picked from each data bank by one-hot selects registered from
+P2, and the OR of the four picks reaches the execute logic. The selects are
+clear for a line-buffer row and for a row forwarded from P5, because both are
+known in P2. The 128-bit row keeps its select on the P3 word. The
 64-bit adder, the increments and the barrier compare share one sparse prefix
 tree, because a plain ``+`` maps to a carry chain of about 1.9 ns. The carry
 into every fourth bit comes from a Kogge-Stone tree over 16 blocks of four

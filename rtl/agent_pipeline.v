@@ -76,7 +76,7 @@ module agent_pipeline (
   output wire         exec_buffer,
   output wire [7:0]   exec_slot,
   output wire [7:0]   exec_next_slot,
-  output wire [1:0]   exec_next_bank,
+  output wire [2:0]   exec_next_word,
   output wire [15:0]  exec_next_count,
   output wire [3:0]   exec_opcode,
   output wire [5:0]   exec_tile,
@@ -1014,7 +1014,7 @@ module agent_pipeline (
   assign exec_buffer       = noway_replay_p3;
   assign exec_slot         = slot_p3;
   assign exec_next_slot    = op_slot_p2;
-  assign exec_next_bank    = word_p2[2:1];
+  assign exec_next_word    = word_p2;
   assign exec_next_count   = operand_p2[15:0];
   assign exec_opcode       = opcode_p3;
   assign exec_tile         = tile_p3;

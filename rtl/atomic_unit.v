@@ -14,7 +14,8 @@ module atomic_unit (
   input  wire         use_buffer,
   input  wire [7:0]   slot,
   input  wire [7:0]   next_slot,
-  input  wire [1:0]   next_bank,
+  input  wire [2:0]   next_word,
+  input  wire         next_buffer,
   input  wire [15:0]  next_count,
   input  wire [3:0]   opcode,
   input  wire [5:0]   tile,
@@ -105,9 +106,13 @@ module atomic_unit (
   assign pending_way_same = next_slot[7] ? slot[7] : !slot[7];
   assign write_way_same   = next_slot[7] ? pending_slot[7] : !pending_slot[7];
 
+  wire write_next;
+
+  assign write_next = write_set_same & (pending_bank == next_word[2:1]) & write_way_same;
+
   always @(posedge core_clk) begin
-    execute_pending <= (word[2:1] == next_bank) & pending_set_same & pending_way_same;
-    execute_write   <= write_set_same & (pending_bank == next_bank) & write_way_same;
+    execute_pending <= (word[2:1] == next_word[2:1]) & pending_set_same & pending_way_same;
+    execute_write   <= write_next;
   end
 
   genvar bank;
@@ -127,6 +132,37 @@ module atomic_unit (
       assign line_forwarded[128*bank+127:128*bank] = from_pending ? pending_row :
                                                      from_write   ? row_write_data :
                                                                     line_data[128*bank+127:128*bank];
+    end
+  endgenerate
+
+  // ===========================================================================
+  // Bank word picks
+  // ===========================================================================
+
+  // The old word is picked per data bank by one-hot selects registered from
+  // P2, so that no select decode follows the bank read, and the four picks
+  // are ORed. The selects stay clear for a request without a way and for a
+  // row forwarded from P5, both known in P2. The keep attribute holds the
+  // picks apart from the OR through flat synthesis.
+  reg [7:0] word_select;
+
+  integer part;
+
+  always @(posedge core_clk) begin
+    for (part = 0; part < 8; part = part + 1) begin
+      if (!core_rst_n)
+        word_select[part] <= 1'b0;
+      else
+        word_select[part] <= !next_buffer & !write_next & (next_word == part[2:0]);
+    end
+  end
+
+  (* keep *) wire [255:0] bank_word_part;
+
+  generate
+    for (bank = 0; bank < 4; bank = bank + 1) begin : g_pick
+      assign bank_word_part[64*bank +: 64] = ({64{word_select[2*bank]}} & line_data[128*bank +: 64]) |
+                                             ({64{word_select[2*bank+1]}} & line_data[128*bank+64 +: 64]);
     end
   endgenerate
 
@@ -208,7 +244,9 @@ module atomic_unit (
   // The executed row takes its own path from the one bank it needs, with
   // the forward choice made in P2. A request without a way runs on its
   // tracker line buffer row. The old word is picked in one level from all
-  // its sources, because it starts every execute path.
+  // its sources, because it starts every execute path. The bank word needs
+  // no gate for the buffer row or the P5 forward, which already cleared its
+  // select, and the P4 forward waits for a commit that settles late in P2.
   wire [127:0] bank_row;
   wire [127:0] row;
   wire [63:0]  old_word;
@@ -232,8 +270,9 @@ module atomic_unit (
 
   assign take_pending      = !use_buffer & row_from_pending;
   assign take_write        = !use_buffer & !row_from_pending & row_from_write;
-  assign take_bank         = !use_buffer & !row_from_pending & !row_from_write;
-  assign word_from_bank    = line_data[64*word +: 64];
+  assign take_bank         = !row_from_pending;
+  assign word_from_bank    = bank_word_part[63:0] | bank_word_part[127:64] |
+                             bank_word_part[191:128] | bank_word_part[255:192];
   assign word_from_pending = word[0] ? pending_row[127:64] : pending_row[63:0];
   assign word_from_write   = word[0] ? row_write_data[127:64] : row_write_data[63:0];
   assign word_from_buffer  = word[0] ? buffer_row[127:64] : buffer_row[63:0];

@@ -380,8 +380,9 @@ module goldfinch_lba #(
   // ===========================================================================
 
   wire         exec_buffer;
+  wire         buffer_read_next;
   wire [7:0]   exec_next_slot;
-  wire [1:0]   exec_next_bank;
+  wire [2:0]   exec_next_word;
   wire [15:0]  exec_next_count;
   wire [7:0]   exec_slot;
   wire [3:0]   exec_opcode;
@@ -412,7 +413,8 @@ module goldfinch_lba #(
     .use_buffer       (exec_buffer),
     .slot             (exec_slot),
     .next_slot        (exec_next_slot),
-    .next_bank        (exec_next_bank),
+    .next_word        (exec_next_word),
+    .next_buffer      (buffer_read_next),
     .next_count       (exec_next_count),
     .opcode           (exec_opcode),
     .tile             (exec_tile),
@@ -561,7 +563,6 @@ module goldfinch_lba #(
   wire [63:0]  replay_operand;
   wire [63:0]  replay_swap;
   wire         replay_issue;
-  wire         buffer_read_next;
   wire [4:0]   buffer_read_next_entry;
   wire [1:0]   buffer_read_bank;
   wire         buffer_write;
@@ -751,7 +752,7 @@ module goldfinch_lba #(
     .exec_buffer          (exec_buffer),
     .exec_slot            (exec_slot),
     .exec_next_slot       (exec_next_slot),
-    .exec_next_bank       (exec_next_bank),
+    .exec_next_word       (exec_next_word),
     .exec_next_count      (exec_next_count),
     .exec_opcode          (exec_opcode),
     .exec_tile            (exec_tile),
