@@ -301,3 +301,67 @@ The findings and their fixes are listed below.
        bank.
      - Runs 6 to 8 in ``runs/`` (nets across each bank column, global route
        overflow, detailed route violations), floorplan check
+
+3 Closure plan
+==============
+
+The plan for release 1.1 was read against the RTL and the records of runs 9
+to 13 before work on it began, and corrected as C1 to C5 below. Each row
+names the record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The bank word select alone hands the miss to the line-buffer read,
+       which already has registered one-hot selects per 64 bits and reaches
+       the same register (-107.2 ps in run 11).
+     - Serious
+     - The bank select (attempt B) is judged only together with the add
+       (attempt A), and every trial reports both path classes.
+     - ``r14b_setup.rst``, ``r14e_bank_picks.rst`` (worst path of each class
+       at placement and global route), run 14
+   * - C2
+     - A carry-free word test does not touch the failing path. The word
+       tests read the old word and never the sum, and the barrier compare is
+       a greater-or-equal that a sum-equals-constant test cannot give.
+     - Serious
+     - The carry-free tests and the add moved into P4 form one attempt (C),
+       with the barrier compare formed from P4 registers, and are tried only
+       if A and B leave a miss.
+     - ``r10b_setup.rst`` (the path into ``u_waiter.ready_entry`` that ended
+       the earlier retime)
+   * - C3
+     - Sizing on the routed database costs more than it gains: 269 of 273
+       changes of run 8's routed repair were flavour swaps, which are spent
+       now, and its incremental route of 1,055 nets read 8,411 violations
+       after one pass.
+     - Serious
+     - Routed sizing is no counted attempt. The routed stage stays a
+       flavour-only ECO that moves no wire.
+     - ``r09f_eco_stage.rst``, the ECO figures of run 14
+   * - C4
+     - The tree records were misread. The rebalanced gated subtrees were
+       routed (411.6 ps, 67.1 ps of skew at SS) and met the skew, and the
+       trunk structure spent 203 to 220 ps before any zone buffer.
+     - Serious
+     - The routed rebalanced tree is the figure to beat. The new structure
+       (D) is aimed at the entry, trunk and tap stages and keeps the gate
+       balance with the SRAM gates early.
+     - ``r14c_clock_tree.rst`` (clock check on a trial route at SS, TT and
+       FF), run 14
+   * - C5
+     - The release run would fail its own comparisons, since ``make
+       signoff`` compares the committed views with the built ones, and the
+       figures with ``runs/signoff.csv`` within 2%.
+     - Serious
+     - Views and record are renewed from a full run of the final flow and
+       committed first. The clean-checkout run and ``--release`` then run on
+       that commit.
+     - The release record of release 1.1
