@@ -63,18 +63,18 @@ M3 resistances brought down to the extracted ones. The clock wire value
 replaces ``set_wire_rc -clock -layer M5``, so ``cts(wire_layer)`` is gone.
 The file is in the stamps of every stage from placement on.
 
-=====  ======================  ======================  =================  =================
-Layer  Kit R (ohm/um)          Project R (ohm/um)      Kit C (fF/um)      Project C (fF/um)
-=====  ======================  ======================  =================  =================
-M2     46.2                    37.0                    0.1845             0.1845
-M3     36.3                    33.8                    0.1540             0.1663
-M4     20.3                    20.3                    0.1894             0.2190
-M5     19.3                    17.9                    0.1716             0.1819
-M6     11.9                    11.4                    0.1761             0.2400
-M7     12.5                    11.9                    0.1470             0.1617
-Signal 32.3                    34.6                    0.1733             0.2184
-Clock  19.3 (M5)               27.4                    0.1716 (M5)        0.1905
-=====  ======================  ======================  =================  =================
+======  ======================  ======================  =================  =================
+Layer   Kit R (ohm/um)          Project R (ohm/um)      Kit C (fF/um)      Project C (fF/um)
+======  ======================  ======================  =================  =================
+M2      46.2                    37.0                    0.1845             0.1845
+M3      36.3                    33.8                    0.1540             0.1663
+M4      20.3                    20.3                    0.1894             0.2190
+M5      19.3                    17.9                    0.1716             0.1819
+M6      11.9                    11.4                    0.1761             0.2400
+M7      12.5                    11.9                    0.1470             0.1617
+Signal  32.3                    34.6                    0.1733             0.2184
+Clock   19.3 (M5)               27.4                    0.1716 (M5)        0.1905
+======  ======================  ======================  =================  =================
 
 The comparison is rerun with ``make estimate-correlation``. It times the
 placement estimate, the global-route estimate and the extracted SPEF on
@@ -133,17 +133,17 @@ Margin
 With the project's values, the signed endpoint error of the global-route
 estimate is +5.9 ps at the median, +26.6 ps at 90%, +33.1 ps at 95% and
 +42.1 ps at 99%, and 35% of the endpoints read more than 10 ps optimistic.
-The route repair's ``repair(setup_margin)`` should go from 10 to 30 ps,
-which covers nine endpoints in ten and the worst path's 30.6 ps. The
-margin is proposed only and was not changed.
+The repair's ``repair(setup_margin)`` therefore goes from 10 to 30 ps,
+which covers nine endpoints in ten and the worst path's 30.6 ps. It applies
+to the repairs after the tree, in the shift-mode hold pass and after global
+route, and run 14 is the first run with it.
 
 What was not checked
 ====================
 
-* No stage was rerun with the new values, so the tree, the repairs and the
-  sign-off figures they give are not known. The clock tree builder now sees
-  slower clock wires, and the placement estimate's WNS moved from -66.9 to
-  -163.1 ps on this database.
+* The fit was made on run 13's databases alone. Run 14 is the first run
+  with the new values, and its figures are in its own record. On run 13's
+  database the placement estimate's WNS moved from -66.9 to -163.1 ps.
 * Hold, slew and the FF and TT corners were not compared.
 * The fit is run 13's layout alone. The per-layer values were tried in two
   steps (M4 at 0.2160 and M6 at 0.2290 fF/um first, which read -95.2 ps and

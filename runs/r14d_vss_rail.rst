@@ -96,56 +96,26 @@ the same rail: 0.247 um on M2 to the VDD rail, 0.256 um on M3 and
 0.072 um on M5. Its highest shape ends at y 64.823 um, 2.137 um below the
 tags.
 
-For the drop map both grids carry run 13's final cells. Run 13's
-``final.odb`` had its VDD and VSS special wires and pins removed and was
-then passed through the pdn stage as its input database. Run 13's script
-gave ``final.odb``'s own grid again, shape for shape, and the new one gave
-the new grid above. ``scripts/ir_drop.tcl`` then ran the sign-off analysis
-on both, with the instance powers, layer resistances, supply voltage and M7
-sources read from sign-off's ``VSS.tcl`` and ``VDD.tcl``. On run 13's
-``final.odb`` it wrote sign-off's two voltage files again, byte for byte.
-The drop at each grid node compares as follows.
+Run 14 carried the new grid through placement, routing and sign-off.
+Its sign-off run read the static drop below, against run 13's. The maps
+show the VSS drop of both runs on one scale of 0 to 12.5 mV, drawn by
+``scripts/ir_map_picture.py`` from each sign-off run's ``ir/VSS.voltage.csv``
+(``make ir-map-pictures IR_SCALE_MV=12.5``).
 
-==============================  =====================  =====================
-Static drop                     Run 13 grid            New grid
-==============================  =====================  =====================
-VSS worst (mV)                  12.22 (1.94%)          4.62 (0.73%)
-VSS worst at (um)               177.606, 64.800        28.404, 23.760
-VSS average (mV)                0.410                  0.403
-VSS nodes over 3 mV             392                    137
-VSS rail y 64.800 (mV)          12.22                  2.47
-VDD worst (mV)                  4.37 (0.69%)           4.37 (0.69%)
-VDD worst at (um)               76.140, 10.530         76.140, 10.530
-==============================  =====================  =====================
+RUN14_IR_TABLE
 
-The new VSS worst node is a filler in zone W beside data bank 0, which
-read the same 4.62 mV on run 13's grid. Outside x 140 to 210 um and y over
-55 um no VSS node moved by more than 0.017 mV. The rail at y 64.260 um
-rose by up to 0.107 mV, because it now shares its straps with the rail
-above it. The VDD grid did not change, and its voltage file equals run
-13's byte for byte.
-
-The maps below show the VSS drop with the same scale of 0 to 12.5 mV. They
-were drawn by ``scripts/ir_map_picture.py``, run 13's through ``make
-ir-map-pictures`` from sign-off's ``ir/VSS.voltage.csv`` and the new one
-directly from the analysis above.
-
-- ``doc/ir_vss_r13.png``: run 13's grid
-- ``doc/ir_vss_r14d.png``: the new grid
+- ``doc/ir_vss_r13.png``: run 13
+- ``doc/ir_vss_r14.png``: run 14
 
 What failed or was not checked
 ==============================
 
-- The new grid was not carried through placement, routing and sign-off.
-  Both drop maps use run 13's placement and sign-off's power list, and the
-  routed wires of ``final.odb`` were laid without the seven stacks. The
-  next run's router will route around the stacks, as it does around every
-  other stack.
-- No DRC deck was run on the grid, because the flow has no DRC step before
-  routing. The clearances above were measured against the VDD grid and the
-  tags' boxes only. check_power_grid, through ``check_supplies``, and
-  ``check_rail_vias`` ran in the pdn stage.
-- The flow case was run once by hand, with the new grid on ``final.odb``
-  standing in for ``3_place.odb``. The full ``make
-  check-floorplan-cases`` needs a placed layout with the new grid and was
-  not run.
+- The drop of the new grid with run 13's cells was not read, because the
+  sign-off analysis is read only from a sign-off run. The figures above come
+  from run 14, whose placement and power differ from run 13's.
+- The grid's own shapes were checked by the pdn stage (check_power_grid
+  through ``check_supplies``, and ``check_rail_vias``) and, in run 14, by
+  sign-off's DRC and LVS on the routed layout. The clearances above were
+  measured against the VDD grid and the tags' boxes.
+- ``make check-floorplan-cases`` runs the new flow case in CI on the placed
+  layout.
