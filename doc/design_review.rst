@@ -365,3 +365,74 @@ names the record that covers it.
        committed first. The clean-checkout run and ``--release`` then run on
        that commit.
      - The release record of release 1.1
+
+4 Changes after RTL freeze
+==========================
+
+Two RTL changes were made after the freeze, both in the atomic unit, for the
+setup miss at SS that run 13's worst paths show: the 64-bit add as a sparse
+prefix tree (``r14b_setup.rst``) and the bank word picked per bank from
+selects registered in P2 (``r14e_bank_picks.rst``). Each was read against
+the released RTL by one reviewer, with formal proofs in Yosys, and its
+findings are listed below with S1 and S2 for the changes themselves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 32 18
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - The sparse add must equal a + b + carry in, with its carry out, at
+       each of its four uses (fetch-add, both increments, barrier compare).
+     - Serious
+     - None needed. Each use was proven equal to a plain reference and to
+       the released Kogge-Stone form by SAT, the proof failed on a copy with
+       one term removed, and the whole unit was proven equivalent to the
+       released one (2,014 equivalence cells, registers matched by name).
+     - ``make bench`` (coverage, mutants), the proofs in ``r14b_setup.rst``
+   * - S1a
+     - The synthesis guard on the carry selection counted wires as well as
+       cells, so it would pass with no cell selected, and the summary
+       reported 1,019 objects as cells.
+     - Minor
+     - The guard and the count take the selection's cells (701). The guard
+       was seen to fail on a small design whose selection held wires only.
+     - ``flow/synth.tcl``, synthesis summary
+   * - S1b
+     - The selection misses 95 of the function's cells: 63 propagate gates
+       merged into the compare-and-swap test, and 32 barrier-compare cells
+       that lost their source line in optimisation. Which cells are caught
+       depends on what the optimisation passes keep.
+     - Minor
+     - None yet. The prefix tree itself is selected and its depth holds
+       (``r14b_setup.rst``). A module of its own, kept through synthesis,
+       would fix the selection.
+     - Listed
+   * - S2
+     - The per-bank picks take the selects one cycle ahead. A stalled P3, a
+       bubble, a flush or a reset could leave a select that does not match
+       the operation in P3.
+     - Serious
+     - None needed. Every P3 register loads from P2 on every edge, as the
+       released row-forward compares already assume. The unit was proven
+       equal to the released one in every valid cycle and in every cycle
+       after a cycle without reset (unbounded, with the real pipeline in
+       front), and mutants without either select mask were caught.
+     - ``make bench`` (coverage, mutants), ``r14e_bank_picks.rst``
+   * - S2a
+     - The select's input gains one gate after the P5-forward term, whose
+       way bit settles last in P2, and drives eight more flops.
+     - Minor
+     - Read at SS in run 14 on the ``u_atomic.word_select`` endpoints.
+     - Run 14
+   * - S2b
+     - ``write_next`` reads like a command, and the select loop uses an
+       integer where the file uses genvars.
+     - Minor
+     - Not taken in this release, since a rename changes the netlist after
+       the run that the views come from.
+     - Listed
