@@ -345,7 +345,7 @@ names the record that covers it.
      - Serious
      - Routed sizing is no counted attempt. The routed stage stays a
        flavour-only ECO that moves no wire.
-     - ``r09f_eco_stage.rst``, the ECO figures of run 14
+     - ``r09f_eco_stage.rst``. Run 14 was stopped before its ECO
    * - C4
      - The tree records were misread. The rebalanced gated subtrees were
        routed (411.6 ps, 67.1 ps of skew at SS) and met the skew, and the
@@ -355,7 +355,7 @@ names the record that covers it.
        (D) is aimed at the entry, trunk and tap stages and keeps the gate
        balance with the SRAM gates early.
      - ``r14c_clock_tree.rst`` (clock check on a trial route at SS, TT and
-       FF), run 14
+       FF). The full route of run 14 did not reach the clock check
    * - C5
      - The release run would fail its own comparisons, since ``make
        signoff`` compares the committed views with the built ones, and the
@@ -364,7 +364,8 @@ names the record that covers it.
      - Views and record are renewed from a full run of the final flow and
        committed first. The clean-checkout run and ``--release`` then run on
        that commit.
-     - The release record of release 1.1
+     - Not yet covered: run 14 was stopped in detailed routing, so no views
+       or record have been renewed
 
 4 Changes after RTL freeze
 ==========================
@@ -427,8 +428,10 @@ findings are listed below with S1 and S2 for the changes themselves.
      - The select's input gains one gate after the P5-forward term, whose
        way bit settles last in P2, and drives eight more flops.
      - Minor
-     - Read at SS in run 14 on the ``u_atomic.word_select`` endpoints.
-     - Run 14
+     - To be read at SS on the ``u_atomic.word_select`` endpoints of a
+       routed run. Run 14's global route met setup at +25.0 ps on every
+       endpoint, these included.
+     - Run 14, global route
    * - S2b
      - ``write_next`` reads like a command, and the select loop uses an
        integer where the file uses genvars.

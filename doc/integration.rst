@@ -19,7 +19,10 @@ The figures in these notes come from run 13, the layout of release 1.0,
 whose views are committed with them, unless a figure names another run. Run
 13 was made by one ``make signoff`` from a clean checkout, and its final
 DEF, netlist and views are byte for byte those of run 12. That layout is not
-signed off, and section 10 lists what is left.
+signed off, and section 10 lists what is left. The flow and the atomic
+unit's RTL have changed since, for release 1.1, but no layout of the new
+flow has yet been signed off, so these notes and the committed views stay
+release 1.0's. The outline and the pins do not change.
 
 The outline of run 13 is given below. It is the same as that of run 9.
 

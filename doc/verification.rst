@@ -512,14 +512,17 @@ handoff path fails the goal.
 7.3 Coverage and mutants
 ------------------------
 
-The coverage and mutant results of the same sign-off run are given below. No
-coverage exclusion is used.
+The coverage and mutant results of the same sign-off run are given below,
+with the counts of the RTL after its two changes after freeze (the bench
+run of CI on commit 87b3bf7) beside them. No coverage exclusion is used.
 
 ===================================  ===============  ===========  ======
 Item                                 Value            Bar          Result
 ===================================  ===============  ===========  ======
 Line coverage                        1,044 of 1,044   90%          Met
+Line coverage, commit 87b3bf7        1,080 of 1,080   90%          Met
 Branch coverage                      558 of 558       90%          Met
+Branch coverage, commit 87b3bf7      562 of 562       90%          Met
 Mutants over all modules             30 of 30 caught  26 of 30     Met
 Mutants in control logic             19 of 20 caught  14 of 20     Met
 ===================================  ===============  ===========  ======

@@ -9,9 +9,12 @@ Run table
 Every run that decided something is listed below, with its record where it has
 one. WNS and TNS are clk_core setup at SS with 5% derates and the setup
 uncertainty, with ideal clocks before the clock tree and propagated clocks
-after it. Hold is the worst hold slack over SS and FF. The DRC counts of runs 6
-and 11 are those of the last detailed-routing iteration before the run
-was stopped, and run 11's WNS, TNS and hold are those of its global route.
+after it. Hold is the worst hold slack over SS and FF. The DRC counts of runs 6,
+11 and 14 are those of the last detailed-routing iteration before the run
+was stopped, and the WNS, TNS and hold of runs 11 and 14 are those of their
+global route. Run 14's figures before routing rest on the fitted parasitic
+values, which read the worst paths about 23 ps less optimistic on average
+than the kit's values that runs 6 to 13 used.
 Runs 7 to 10, 12 and 13 reached the whole sign-off run: their WNS and TNS are read at
 SS from the final SPEF, and their hold is the sign-off command's worst hold
 over both modes, output ports included.
@@ -32,6 +35,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold  Overflow  D
 11   8        Detailed      74,302         -107.2    -9.75     +7.4  0         18,749  11,683      ``r11b_setup.rst``
 12   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r12_slew_closure.rst``
 13   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r13_release.rst``
+14   8        Detailed      73,680         +25.0     0.00      +9.0  0         50      11,621      ``r14_closure.rst``
 ===  =======  ============  =============  ========  ========  ====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -48,5 +52,10 @@ Run 11's setup record is ``r11b_setup.rst``, and ``r11a_clock_trunk.rst``
 records the third clock structure, tried on run 10's scan database. Run
 12's slew class is recorded in ``r12d_slew.rst``. Run 13 is release 1.0,
 one ``make signoff`` from a clean checkout, whose layout and views equal
-run 12's. Run 14's estimate class, fitted on run 13's databases without
-a new layout, is recorded in ``r14a_estimate.rst``.
+run 12's. Run 14 is the closure pass for release 1.1 (``r14_closure.rst``).
+Its classes have records of their own: the parasitic estimate fitted on
+run 13's databases (``r14a_estimate.rst``), the sparse-tree add
+(``r14b_setup.rst``) and the bank word picks (``r14e_bank_picks.rst``), each
+taken through global route, the fourth clock structure on a trial route
+(``r14c_clock_tree.rst``) and the via stacks of the tags' ground rail
+(``r14d_vss_rail.rst``).

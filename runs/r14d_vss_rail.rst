@@ -96,26 +96,23 @@ the same rail: 0.247 um on M2 to the VDD rail, 0.256 um on M3 and
 0.072 um on M5. Its highest shape ends at y 64.823 um, 2.137 um below the
 tags.
 
-Run 14 carried the new grid through placement, routing and sign-off.
-Its sign-off run read the static drop below, against run 13's. The maps
-show the VSS drop of both runs on one scale of 0 to 12.5 mV, drawn by
-``scripts/ir_map_picture.py`` from each sign-off run's ``ir/VSS.voltage.csv``
-(``make ir-map-pictures IR_SCALE_MV=12.5``).
-
-RUN14_IR_TABLE
-
-- ``doc/ir_vss_r13.png``: run 13
-- ``doc/ir_vss_r14.png``: run 14
+Run 14 carries the new grid, but it was stopped in detailed routing before
+its sign-off run (``r14_closure.rst``), so the drop of the new grid has not
+been read. The map of run 13's VSS drop, on a scale of 0 to 12.5 mV, is
+``doc/ir_vss_r13.png``, drawn by ``scripts/ir_map_picture.py`` from run
+13's sign-off file ``ir/VSS.voltage.csv`` (``make ir-map-pictures
+IR_SCALE_MV=12.5``). The next sign-off run draws the new grid's map the
+same way.
 
 What failed or was not checked
 ==============================
 
-- The drop of the new grid with run 13's cells was not read, because the
-  sign-off analysis is read only from a sign-off run. The figures above come
-  from run 14, whose placement and power differ from run 13's.
+- The drop of the new grid was not read, because the sign-off analysis is
+  read only from a sign-off run and run 14 did not reach one.
 - The grid's own shapes were checked by the pdn stage (check_power_grid
-  through ``check_supplies``, and ``check_rail_vias``) and, in run 14, by
-  sign-off's DRC and LVS on the routed layout. The clearances above were
+  through ``check_supplies``, and ``check_rail_vias``). Sign-off's DRC and
+  LVS have not yet run on it. The clearances above were
   measured against the VDD grid and the tags' boxes.
-- ``make check-floorplan-cases`` runs the new flow case in CI on the placed
-  layout.
+- ``make check-floorplan-cases`` ran the new flow case on the placed
+  layout of a clean checkout, where the check stopped the stage as it
+  should.

@@ -19,7 +19,15 @@ modes at every corner, and the own checks on the final layout.
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
 commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
 `signoff run --release` on its files (`runs/r13_release.rst`). Its
-hand-off views are committed in `views/`.
+hand-off views are committed in `views/`, and it stays buildable from that
+commit.
+
+Release 1.1 is in preparation (see Status). The flow on this branch has
+changed since release 1.0: the parasitic estimate is fitted to sign-off
+extraction, the atomic unit's add is a sparse prefix tree and its bank word
+is picked per bank, the clk_core tree has a new trunk, the tags' ground rail
+has its via stacks, and the outline is held at release 1.0's. The figures
+in this README are release 1.0's (run 13) unless a row names run 14.
 
 ![Floorplan of run 13](doc/layout.png)
 
@@ -59,8 +67,9 @@ clock pins.
 
 ## Targets and results
 
-The bench figures come from `make ci` on a clean clone of commit afd706b,
-whose RTL is that of the RTL freeze (commit 8d3e9b5). The flow and sign-off
+The bench figures come from `make ci` on a clean clone of commit 87b3bf7,
+whose RTL holds both changes after the freeze (the workload figures are
+those of the frozen RTL, commit 8d3e9b5). The flow and sign-off
 figures come from run 13, the release run, made from a clean clone of
 commit 10a8c48 (`runs/r13_release.rst`). Its final DEF, netlists and views
 are byte for byte those of run 12, so its figures equal run 12's. Runs are
@@ -73,7 +82,7 @@ figures.
 | Tile requests with a snoop every 4 core cycles | 500 permille | 750 | bench `+test=workload` |
 | Release to next waiter's grant | at most 10 core cycles | 10 | bench `+test=workload` |
 | Compare-and-swap stream | 500 permille (two flits) | 500 | bench `+test=workload` |
-| Line and branch coverage | 90% each | 100% (1,044 lines, 558 branches) | `make bench` |
+| Line and branch coverage | 90% each | 100% (1,080 lines, 562 branches) | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
@@ -103,9 +112,14 @@ figures.
 
 ## Status
 
-RTL freeze is declared at commit 8d3e9b5, whose RTL every run since run 5
-built. Later RTL changes need a reason from a report, a review or a failing
-test; none was made.
+RTL freeze is declared at commit 8d3e9b5, whose RTL every run from run 5
+to run 13 built. Two RTL changes were made after it, both in the atomic
+unit for the setup miss at SS that run 13's worst paths show: the 64-bit
+add as a sparse prefix tree (`runs/r14b_setup.rst`) and the bank word
+picked per bank from selects registered in P2 (`runs/r14e_bank_picks.rst`).
+Each passes the locked testbench with coverage and mutants, keeps both fixed
+latencies, and was proven equal to the released unit (review rows S1 and S2
+in `doc/design_review.rst`).
 
 Closed:
 
@@ -139,31 +153,53 @@ Closed:
   SS).
 - Power, static drop, the global-route congestion picture and the clk_core
   tree picture (`make pictures`).
+- The parasitic estimate before routing, fitted to sign-off's extraction
+  on run 13's databases (`flow/parasitics.tcl`, `make
+  estimate-correlation`). Its mean error on the worst 1,000 endpoints at
+  SS is +1.0 ps and its clk_core insertion within 10 ps. The worst path
+  still reads 30.6 ps optimistic, which the repair margin of 30 ps covers,
+  so the judge of that make target still fails on run 13's database.
+- Via stacks on every M2 rail at least every 5.4 um, checked in the grid
+  stage (`runs/r14d_vss_rail.rst`).
+- The outline held at release 1.0's (32,028.9 um2 of die), so that a later
+  netlist stays within the outline goal.
 
-Open (figures from run 13, in `signoff/pending` with their checks):
+Open (sign-off figures from run 13, in `signoff/pending` with their
+checks; run 14 figures as named):
 
-- Setup: -126.7 ps at SS on 65 endpoints (run 10: -124.2 ps on 64), from
-  the data banks' read data through the atomic unit's word select and
-  64-bit add into buffer_write_row. Four attempts have missed
-  (`runs/r09b_setup.rst`, `runs/r10b_setup.rst`, `runs/r11b_setup.rst`): a
-  lower synthesis delay target, threshold swaps on the routed database (the
-  paths were SLVT already), moving the add into the next stage (-110.2 ps
-  at placement against -34.0), and mapping the add's prefix carries for
-  delay in synthesis, which met timing at placement (+0.5 ps) but crowded
-  global route (run 11: -107.2 ps against -72.3). The figure stays listed,
-  and the block is not signed off.
+- Setup: -126.7 ps at SS on 65 endpoints in run 13, from the data banks'
+  read data through the atomic unit's word select and 64-bit add into
+  buffer_write_row. Four earlier attempts missed (`runs/r09b_setup.rst`,
+  `runs/r10b_setup.rst`, `runs/r11b_setup.rst`). For release 1.1 the
+  estimate before routing was first fitted to sign-off's extraction, so
+  that its mean error on the worst 1,000 endpoints fell from +23.1 to +1.0
+  ps (`runs/r14a_estimate.rst`), and the repair margin went to 30 ps. On
+  that estimate the sparse-tree add (attempt A) read +5.1 ps after the
+  global-route repair, and A with the bank word picks (attempt B) +25.0 ps,
+  against run 13's -72.3 ps on the old estimate (`runs/r14b_setup.rst`,
+  `runs/r14e_bank_picks.rst`). Run 14 took A and B into detailed
+  routing, which converged slowly and was stopped with 78 violations left,
+  before the routed ECO and the sign-off run (`runs/r14_closure.rst`), so
+  the signed-off setup figure is still run 13's. Attempt C (the add in P4 with carry-free word
+  tests, with the barrier compare from P4 registers) comes next if A and B
+  miss at sign-off, and was not tried.
 - Clock trees (own check): clk_core insertion 426 ps at SS against 350, and
-  skew 85 ps against 80; TT and FF meet both. Three structures have missed
-  at SS (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
-  `runs/r11a_clock_trunk.rst`): wider leaves did not shorten the tree, a
-  rebalancing of the gated subtrees met the skew routed (67.1 ps at SS)
-  with 411.6 ps of insertion but cost 21.5 ps of setup, and a trunk along
-  the strip with taps per zone read 366.1 ps and 50.9 ps of skew on the
-  placement estimate, short of the 350 ps before any routed wire. The figure
-  stays listed with its cause, the wire and buffer delay from the west-edge
-  entry along the 350 um strip at SS.
-- The static drop on VSS (1.94%, within the 3% limit) sits on one rail
-  under the tag macros that the grid's vias skip (`runs/r12_slew_closure.rst`).
+  skew 85 ps against 80 in run 13; TT and FF meet both. A fourth structure
+  (D, a trunk of three buffers without repeaters on M6 and M7, with the
+  gate balance and the SRAM gates early) read 331.5 ps and 57.4 ps of skew
+  at SS on a trial route of the clock nets alone, against 360.1 and 76.7
+  ps for run 13's tree routed the same way (`runs/r14c_clock_tree.rst`).
+  Set against run 13's gap between trial and full route, that stands for
+  about 397 ps, so the insertion at SS is expected to miss still.
+  Run 14 did not reach the clock check, so the figure stays run 13's.
+- The static drop on VSS (1.94% in run 13, within the 3% limit) sat on one
+  rail under the tag macros whose via stacks the grid dropped. The grid now
+  gives that rail its stacks (`runs/r14d_vss_rail.rst`).
+  Run 14 did not reach sign-off, so the drop of the new grid is not yet
+  read.
+- Release 1.1 itself: the views and `runs/signoff.csv` are to be renewed
+  from a full run of the final flow, and one `make signoff` from a clean
+  checkout of that commit, with `signoff run --release`, is not yet made.
 
 Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) is made with these
 items open. `make signoff` gave SIGNOFF OPEN (28 checks pass, slack open),
@@ -188,6 +224,8 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
 | `make eco` | The threshold-flavour ECO on the routed database (`flow/eco.tcl`), which the final stage reads |
 | `make model` | The Murphi models (outside CI) |
+| `make estimate-correlation` | The placement and global-route estimates against the extracted SPEF on the global-route database, judged on the worst 1,000 endpoints and the clk_core insertion at SS |
+| `make ir-map-pictures` | Maps of the static drop of VDD and VSS from a sign-off run's voltage files |
 | `make pictures` | The layout picture, the global-route congestion picture and the clk_core tree picture from the build folder's final DEF and databases, in `build/pictures/`; `make update-pictures` copies them into `doc/` |
 
 `build/` may be a link to a scratch folder. Every stage is redone when the
