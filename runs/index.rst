@@ -35,7 +35,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold  Overflow  D
 11   8        Detailed      74,302         -107.2    -9.75     +7.4  0         18,749  11,683      ``r11b_setup.rst``
 12   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r12_slew_closure.rst``
 13   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r13_release.rst``
-14   8        Detailed      73,680         +25.0     0.00      +9.0  0         50      11,621      ``r14_closure.rst``
+14   8        Detailed      73,680         +25.0     0.00      +9.0  0         48      11,621      ``r14_closure.rst``
 ===  =======  ============  =============  ========  ========  ====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3

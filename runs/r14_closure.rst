@@ -63,14 +63,15 @@ passes read the violations below, against run 13's 39,404, 8,497, 7,183,
 
 .. code-block:: text
 
-   44560 11814 10923 1562 624 324 224 194 165 140 89
+   44560 11814 10923 1562 624 324 224 194 165 140 89 50 48
 
-After its tenth pass the router spent over 20 minutes on one thread in a
-single region with 78 violations left. The pass that left 140
+From its eleventh pass on, the router spent 10 to 20 minutes of each pass
+on one thread, in the last worker of the pass. The run was stopped in the
+fourteenth and last pass, at 160 minutes of detailed routing. The pass that left 140
 violations held 16 shorts on M2, 21 and 21 end-of-line keep-outs on M2 and
 M3 and 12 cut spacings on V3, and the routed wire was 855,374 um against
-790,336 um. The run was stopped there, before the routed ECO and the
-sign-off run, so no extracted or signed-off figure of A and B exists yet.
+790,336 um. The stop came before the routed ECO and the sign-off run, so no
+extracted or signed-off figure of A and B exists yet.
 
 What was not checked
 ====================

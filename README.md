@@ -178,7 +178,8 @@ checks; run 14 figures as named):
   global-route repair, and A with the bank word picks (attempt B) +25.0 ps,
   against run 13's -72.3 ps on the old estimate (`runs/r14b_setup.rst`,
   `runs/r14e_bank_picks.rst`). Run 14 took A and B into detailed
-  routing, which converged slowly and was stopped with 78 violations left,
+  routing, which converged slowly and was stopped with 48 violations left
+in its last pass,
   before the routed ECO and the sign-off run (`runs/r14_closure.rst`), so
   the signed-off setup figure is still run 13's. Attempt C (the add in P4 with carry-free word
   tests, with the barrier compare from P4 registers) comes next if A and B
