@@ -31,9 +31,15 @@ remove_buffers
 # placer packs at its full density: it reads no per-cell padding. A partial
 # blockage there caps the global placer's density; it is taken away before
 # legalization, which would count the taps under it as out of their rows.
-lassign $place(spot_box) x0 y0 x1 y1
-set spot_blockage [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
-$spot_blockage setMaxDensity $place(spot_density)
+# A second spot below the east tag macro's corner is capped the same way
+# (flow/settings.tcl).
+set spot_blockages {}
+foreach spot $place(spots) {
+    lassign $spot x0 y0 x1 y1 density
+    set blockage [odb::dbBlockage_create [block] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+    $blockage setMaxDensity $density
+    lappend spot_blockages $blockage
+}
 
 # One timing-driven net reweight, late in the spreading, keeps its repair:
 # each reweight runs a full repair_design, which costs about ten minutes at
@@ -41,7 +47,9 @@ $spot_blockage setMaxDensity $place(spot_density)
 global_placement -timing_driven -routability_driven -density $place(density) \
     -timing_driven_net_reweight_overflow [list $place(reweight_overflow)] \
     -pad_left $place(pad_left) -pad_right $place(pad_right)
-odb::dbBlockage_destroy $spot_blockage
+foreach blockage $spot_blockages {
+    odb::dbBlockage_destroy $blockage
+}
 
 # =============================================================================
 # Electrical repair

@@ -139,10 +139,20 @@ set place(pad_right)         1
 # each side through every legalization.
 set place(padded_cells)      {XOR2x2* XNOR2x2* XOR2x1* XNOR2x1* AO221x* AO222x* OA222x* OA221x* OR5x* OR4x* AND5x* AND4x*}
 set place(cell_pad)          1
-# The spot of zone C where the comparators crowd the router, in um, and the
-# global placer's density cap over it in percent of the free area.
-set place(spot_box)          {120 25 160 75}
-set place(spot_density)      65
+# Spots where the global placer's density is capped, each as a box in um and
+# the cap in percent of the free area. The first is the spot of zone C where
+# the comparators crowd the router. The second lies below the east tag
+# macro's corner: that macro is mirrored, so its 137 signal pins face east at
+# x = 190.5 um, and their nets turn round its south-east corner into zone C
+# through the channel between the tag macros and the waiter queue macro. Run
+# 14 left 81 of the 89 violations of its tenth detailed-routing pass in
+# x = 186 to 200 um, y = 50 to 66 um, where its global route held 1.8 times
+# the M2 and 3.8 times the M4 guides per area of a zone C reference box, and
+# from its eleventh pass on one worker there took 10 to 20 minutes a pass.
+set place(spots) {
+    {120 25 160 75 65}
+    {184 48 204 66 45}
+}
 set place(min_layer)         M2
 set place(max_layer)         M7
 set place(clock_min_layer)   M4
