@@ -20,11 +20,12 @@ FINAL_FILES     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/fi
 # Stages
 # =============================================================================
 
-.PHONY: scan cts groute route eco finish gds views
+.PHONY: scan cts groute route route-fix eco finish gds views
 scan:   $(BUILD_DIR)/4_1_scan.odb
 cts:    $(BUILD_DIR)/4_2_cts.odb
 groute: $(BUILD_DIR)/5_1_groute.odb
 route:  $(BUILD_DIR)/5_2_route.odb
+route-fix: $(BUILD_DIR)/5_2_route_fix.odb
 eco:    $(BUILD_DIR)/5_3_eco.odb
 finish: $(FINAL_FILES)
 gds:    $(BUILD_DIR)/final.gds
@@ -42,8 +43,11 @@ $(STAMPS)/groute.sha: FORCE $(BUILD_DIR)/4_2_cts.odb
 $(STAMPS)/route.sha: FORCE $(BUILD_DIR)/5_1_groute.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_1_groute.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/route.tcl
 
-$(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_2_route.odb
-	@$(STAMP) $@ $(BUILD_DIR)/5_2_route.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco.tcl
+$(STAMPS)/route_fix.sha: FORCE $(BUILD_DIR)/5_2_route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_2_route.odb $(REPORTS)/5_2_route_drc.rpt $(BACKEND_LIBRARY) $(SDC_FILES) flow/route_fix.tcl
+
+$(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_2_route_fix.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_2_route_fix.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco.tcl
 
 $(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_3_eco.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/finish.tcl flow/stream_gds.py
@@ -69,6 +73,11 @@ $(BUILD_DIR)/5_1_groute.odb: $(STAMPS)/groute.sha
 
 $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	FLOW_ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
+
+# The nets of the detailed router's last violations are routed again, with
+# every other wire kept; with none left the database passes unchanged.
+$(BUILD_DIR)/5_2_route_fix.odb: $(STAMPS)/route_fix.sha
+	$(OPENROAD) -log $(LOGS)/5_2_route_fix.log flow/route_fix.tcl
 
 # The ECO changes threshold flavours alone, so the routed wires stay. Its
 # first session extracts the routed database and writes the SPEF alone,
