@@ -428,10 +428,11 @@ findings are listed below with S1 and S2 for the changes themselves.
      - The select's input gains one gate after the P5-forward term, whose
        way bit settles last in P2, and drives eight more flops.
      - Minor
-     - To be read at SS on the ``u_atomic.word_select`` endpoints of a
-       routed run. Run 14's global route met setup at +25.0 ps on every
-       endpoint, these included.
-     - Run 14, global route
+     - Read at SS on run 15's final netlist and SPEF (func mode, 5% derate,
+       3% uncertainty): the worst path into ``u_atomic.word_select`` (from
+       ``u_line_cache.busy_held``) meets setup by 46.5 ps, and the worst
+       from it, into ``buffer_write_row``, by 92.4 ps. No change is needed.
+     - Run 15, sign-off netlist
    * - S2b
      - ``write_next`` reads like a command, and the select loop uses an
        integer where the file uses genvars.

@@ -73,11 +73,18 @@ M3 and 12 cut spacings on V3, and the routed wire was 855,374 um against
 790,336 um. The stop came before the routed ECO and the sign-off run, so no
 extracted or signed-off figure of A and B exists yet.
 
+The detailed route was taken up again later from the same global-route
+database, with the same 8 threads. Its passes repeated the counts above
+one for one, and the fourteenth ended with 48 violations after about 165 minutes
+of detailed routing. That make run was then stopped, before the routed ECO,
+to give the cores to run 15 (``r15_release.rst``), whose detailed route by
+then had two violations left. The region where the route stalled is
+located in ``r15_release.rst``.
+
 What was not checked
 ====================
 
 * No sign-off run, no extracted timing and no own clock check were made on
   run 14. The setup, clock, drop and slew figures of release 1.0 (run 13)
   stay the listed ones.
-* The region where the detailed route stalled was not located.
 * Each layout was placed once, so a few ps between them may be noise.
