@@ -15,23 +15,24 @@ The AHB-Lite fabric, the chip's clock and reset and the test controller reach
 it from the west, and the east edge has no pins. The zones and macro places
 behind the outline are derived in the Goldfinch-LBA specification, section 12.
 
-The figures in these notes come from run 13, the layout of release 1.0,
-whose views are committed with them, unless a figure names another run. Run
-13 was made by one ``make signoff`` from a clean checkout, and its final
-DEF, netlist and views are byte for byte those of run 12. That layout is not
-signed off, and section 10 lists what is left. The flow and the atomic
-unit's RTL have changed since, for release 1.1, but no layout of the new
-flow has yet been signed off, so these notes and the committed views stay
-release 1.0's. The outline and the pins do not change.
+The figures in these notes come from run 15, the layout of release 1.1,
+unless a figure names another run. Run 15 takes the release 1.1 flow and RTL
+from a clean checkout through a full layout (``runs/r15_release.rst``).
+Release 1.0 was made from run 13. The two layouts share the outline, the
+pins, the abstract and the pin order byte for byte, and differ in the
+netlist, the clock trees, the power grid below the tag macros, the scan
+chains and the timing models. Run 15 is not signed off, and section 10 lists
+what is left.
 
-The outline of run 13 is given below. It is the same as that of run 9.
+The outline of run 15 is given below. It is the same as that of run 13 and
+run 9.
 
 ==========================  ====================  ==============
 Quantity                    Value                 Run
 ==========================  ====================  ==============
-Die (width by height)       353.052 by 90.720 um  run 13
-Core (width by height)      348.732 by 86.400 um  run 13
-Core inset on each side     2.160 um              run 13
+Die (width by height)       353.052 by 90.720 um  run 15
+Core (width by height)      348.732 by 86.400 um  run 15
+Core inset on each side     2.160 um              run 15
 Origin                      South-west corner of
                             the die
 ==========================  ====================  ==============
@@ -59,14 +60,14 @@ BUFx2_ASAP7_75t_R and each output as loaded by 4 fF.
 2.1 Pin sides
 -------------
 
-The pins of run 13 lie as listed below. Run 13's abstract and pin order are
-the same as run 9's, byte for byte. Positions along the north and south edges
-are x from the die's west edge, and those along the west edge are y from its
-south edge. Every pin is 0.24 um long, reaching into the block from
-the die edge.
+The pins of run 15 lie as listed below. Run 15's abstract and pin order are
+the same as those of run 13 and run 9, byte for byte. Positions along the
+north and south edges are x from the die's west edge, and those along the
+west edge are y from its south edge. Every pin is 0.24 um long, reaching
+into the block from the die edge.
 
 =====  =====  ======  ========================================================
-Edge   Pins   Layers  Placement (run 13)
+Edge   Pins   Layers  Placement (run 15)
 =====  =====  ======  ========================================================
 North  1,217  M5, M7  Host data bits 128k to 128k+127 of both data channels
                       above data slice k: slice 0 from 74.8 to 99.6 um, slice
@@ -130,30 +131,30 @@ test_mode at 1 all three trees run from scan_clk and the dividers are
 bypassed. The host link controller and the tile network stop must take their
 clocks from the same root as clk_core.
 
-The trees of run 13 reach their registers as listed below. The mean arrival is
+The trees of run 15 reach their registers as listed below. The mean arrival is
 the one that the port budgets count from, measured by the sign-off run of run
-13 from the clk_core pin. It is the mean over each clock's registers that the
+15 from the clk_core pin. It is the mean over each clock's registers that the
 sign-off clock check records for each corner, and from which it measures the
 port registers' skew. The insertion and skew figures come from the project's
-clock check on run 13, and the insertion is the latest arrival at a register
-of the tree.
+clock check (``scripts/check_clocks.tcl``) on run 15, and the insertion is
+the latest arrival at a register of the tree.
 
 ==================================  ========  ========  ========  ======
 Figure (ps)                         SS        TT        FF        Target
 ==================================  ========  ========  ========  ======
-Mean arrival, clk_core registers    351.3     282.2     247.1
-Mean arrival, clk_half registers    327.0     249.0     206.6
-Mean arrival, clk_fab registers     323.0     233.7     183.0
-clk_core insertion                  426.0     342.1     303.3     350
-clk_half insertion                  360.1     274.9     229.6     420
-clk_fab insertion                   350.4     253.5     198.7     420
-Skew within clk_core                85.4      70.4      67.7      80
+Mean arrival, clk_core registers    358.1     287.9     251.0
+Mean arrival, clk_half registers    342.8     262.2     217.8
+Mean arrival, clk_fab registers     375.8     270.7     210.6
+clk_core insertion                  418.6     338.6     297.1     350
+clk_half insertion                  382.7     295.0     246.7     420
+clk_fab insertion                   407.0     293.2     228.4     420
+Skew within clk_core                89.2      77.5      72.9      80
 ==================================  ========  ========  ========  ======
 
 The clk_core insertion and skew misses at SS are open items (section 10).
-The skew between clk_core and a divided clock is within 71.3 ps at every
+The skew between clk_core and a divided clock is within 67.0 ps at every
 crossing register pair, against 80 ps, in both modes and at every corner
-(run 13).
+(run 15).
 
 3.2 Divided clocks at the tile and AHB-Lite ports
 -------------------------------------------------
@@ -163,10 +164,10 @@ clk_half (clk_core divided by 2) times the tile port and clk_fab (divided by
 clk_core pin. After align is sampled at 1 on clk_core edge E, clk_half rises
 on edges E + 4 + 2k and clk_fab on edges E + 4 + 4k, as the Goldfinch-LBA port
 and register guide, section 6.1, states with the phase after rst_core_n.
-Inside the block the divided clocks reach their registers earlier than
-clk_core reaches its own, by 24.3 ps (clk_half) and 28.3 ps (clk_fab) at SS,
-33.2 and 48.5 ps at TT, and 40.5 and 64.1 ps at FF (run 13, from the mean
-arrivals above).
+Inside the block clk_half reaches its registers earlier than clk_core
+reaches its own, by 15.3 ps at SS, 25.7 ps at TT and 33.2 ps at FF. clk_fab
+reaches them 17.8 ps later than clk_core at SS, and 17.2 and 40.5 ps earlier
+at TT and FF (run 15, from the mean arrivals above).
 
 The tile network stop divides its clk_half from the same root with the same
 align pulse, so that its clk_half rises on the same clk_core edges as the
@@ -352,11 +353,22 @@ a release of rst_half_n or rst_fab_n during it does not shorten it.
 In functional operation test_mode and scan_en are 0. For scan shift both are
 1, all three clock trees run from scan_clk at up to 200 MHz and the dividers
 are bypassed. The block has 16 chains, from scan_in[15:0] to scan_out[15:0].
-In run 13 chain 0 holds 221 flops on the clk_half tree, chain 4 holds 76 on
-the clk_fab tree, and the other 14 hold 1,008 or 1,009 flops each on the
-clk_core tree. The ASAP7 scan flop has only an inverted output, so values
-invert along a chain. Run 13's chains passed a shift simulation on the final
-netlist, 17,872 bits through all 16 with none wrong.
+The chains of run 15 are listed below.
+
+===================  ==========  =======================
+Chains               Tree        Flops in each (run 15)
+===================  ==========  =======================
+0                    clk_half    221
+5                    clk_fab     76
+1 to 4 and 6 to 14   clk_core    1,009
+15                   clk_core    1,010
+===================  ==========  =======================
+
+In run 13 the clk_fab chain was chain 4, so the test program must take the
+chain order from the layout that it tests. The ASAP7 scan flop has only an
+inverted output, so values invert along a chain. Run 15's chains passed the
+shift simulation of ``scripts/scan_shift_sim.sh`` on the final netlist,
+17,896 bits through all 16 with none wrong.
 
 8 Power
 =======
@@ -368,7 +380,7 @@ The supply pins VDD and VSS are the block's M7 straps. Each is 0.544 um wide
 and runs from y = 2.151 to 88.569 um, and each net has 33 of them, one every
 10.8 um, with VSS and VDD side by side 1.088 um apart (centres). The first
 VSS strap is centred at x = 4.160 um and the last VDD strap at x = 350.848 um
-(run 13). The layers of the grid are listed below.
+(run 15). The layers of the grid are listed below.
 
 =====  ==========  =========  ===============  ================================
 Layer  Direction   Width      Pitch per net    Role
@@ -381,13 +393,22 @@ M6     Horizontal  0.288 um   5.4 um           Straps
 M7     Vertical    0.544 um   10.8 um          Top straps and supply pins
 =====  ==========  =========  ===============  ================================
 
+Every M2 rail reaches a via stack to M5 at least every 5.4 um, the M5 strap
+pitch, and the grid stage stops if one does not. All 1,864 rails of run 15
+pass. The keep-out that the grid sets around each SRAM is 2.160 um wide on
+the west, north and east sides and 2.025 um, half a row less, on the south
+side. At the full width the ground rail at y = 64.800 um, along the south
+edge of the tag macros' halo, lost its seven stacks under the tags in run 13
+(``runs/r14d_vss_rail.rst``). In run 15 it has a stack under every VSS M5
+strap from x = 159.06 to 191.46 um.
+
 8.2 Feeding the grid
 --------------------
 
 The chip connects to the block from M8. The chip's M8 straps of each net must
 cross the block's M7 straps of that net at most 20 um apart along each strap,
 with vias at every crossing, in rows centred on the core height. For the
-core of run 13 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
+core of run 15 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
 south edge (15.36, 35.36, 55.36 and 75.36 um above the die's). The drops of
 the two levels add, so the chip's drop from its bumps to these crossings must
 be budgeted on top of the block's share of the 18.9 mV limit (3% of 0.63 V at
@@ -396,7 +417,7 @@ SS).
 8.3 Power and static drop
 -------------------------
 
-The figures below come from the sign-off run of run 13, on the workload run
+The figures below come from the sign-off run of run 15, on the workload run
 (test=workload) in func mode at SS. They rest on the typical-only SRAM models
 and the SRAM power budgets of the Goldfinch-LBA specification, section 11.1,
 so they are estimates. The switching activity comes from a simulation without
@@ -405,18 +426,18 @@ cell delays, so glitch power is left out.
 ========================  ===============================  ==============
 Figure                    Value                            Run
 ========================  ===============================  ==============
-Total power               35.63 mW (estimate)              run 13
-SRAM power                17.39 mW (estimate)              run 13
-Clock network power       8.44 mW (estimate)               run 13
-Leakage power             3.06 mW (estimate)               run 13
-Static drop on VDD        4.37 mV, 0.69% (estimate)        run 13
-Static drop on VSS        12.22 mV, 1.94% (estimate)       run 13
+Total power               35.76 mW (estimate)              run 15
+SRAM power                17.39 mW (estimate)              run 15
+Clock network power       8.57 mW (estimate)               run 15
+Leakage power             3.02 mW (estimate)               run 15
+Static drop on VDD        5.01 mV, 0.80% (estimate)        run 15
+Static drop on VSS        5.00 mV, 0.79% (estimate)        run 15
 ========================  ===============================  ==============
 
 The sign-off drop analysis held each net at its supply along all 33 of its M7
 straps, so it leaves out the drop along the M7 straps between the chip's feed
 rows. The Goldfinch-LBA specification, section 12.6, estimates that part at
-22 uV for each mW, about 0.8 mV at the workload's power of run 13.
+22 uV for each mW, about 0.8 mV at the workload's power of run 15.
 
 9 Hand-off views
 ================
@@ -467,7 +488,7 @@ case analysis, the port budgets, the drivers and loads, and the exceptions
 with their reasons. A port budget counts from the clock arrival at a named
 reference register, the register of the port's clock nearest that clock's
 mean arrival over SS, TT and FF. ``make views`` reads each SDC in OpenSTA
-against ``final.v`` and fails on any warning. Both modes of run 13 read
+against ``final.v`` and fails on any warning. Both modes of run 15 read
 without one.
 
 Read with ``final.v`` and ``final.spef`` of run 9 at SS, each stand-alone SDC
@@ -475,7 +496,7 @@ gave the same worst setup slack as the project's SDC of its mode, and a worst
 hold slack within 1.1 ps of it (18.2 against 19.1 ps in func, -0.8 against
 -1.9 ps in shift). The difference comes from the reference register, which the
 project's SDC chooses for one corner at a time. These figures are run 9's, as
-this comparison was not repeated on run 13.
+this comparison was not repeated on run 13 or run 15.
 
 9.3 Timing models
 -----------------
@@ -499,13 +520,13 @@ below.
   constant outputs carry no arc.
 - VDD and VSS are supply pins, and the area is that of the die.
 
-The clock tree arcs of run 13 are listed below.
+The clock tree arcs of run 15 are listed below.
 
 ==========================  ========  ========  ========
 Arc (ps, rise)              SS        TT        FF
 ==========================  ========  ========  ========
-min_clock_tree_path         318.4     254.9     221.7
-max_clock_tree_path         399.7     321.9     286.2
+min_clock_tree_path         308.0     244.9     211.0
+max_clock_tree_path         393.0     318.8     280.4
 ==========================  ========  ========  ========
 
 The tile and AHB-Lite arcs relate to clk_core too, although their registers
@@ -526,78 +547,72 @@ ahb_* outputs                -setup 4 -start                    -hold 3 -start
 -------------------------------------
 
 Each model was checked against the full netlist at SS and FF with
-``make compare-views``. The netlist figures come from OpenSTA on ``final.v``
-and ``final.spef`` with the project's func SDC and no uncertainty. Each input
-is launched from clk_core with no delay, its setup is one clk_core period less
-the setup slack, and its hold is the negated hold slack. The clock-to-output
-figure is
-the arrival at the pin under 4 fF, without derates, and the model's table is
-read at the same load. The results of run 13's views are listed below, rise
+``scripts/compare_views.tcl``, as ``make compare-views`` runs it. The
+netlist figures come from OpenSTA on ``final.v`` and ``final.spef`` with the
+project's func SDC and no uncertainty. Each input is launched from clk_core
+with no delay, its setup is one clk_core period less the setup slack, and
+its hold is the negated hold slack. The clock-to-output figure is the
+arrival at the pin under 4 fF, without derates, and the model's table is
+read at the same load. The results of run 15's views are listed below, rise
 and fall.
 
 ======================  ============  ======  ================  ================
 Port                    Arc           Corner  Model (ps)        Netlist (ps)
 ======================  ============  ======  ================  ================
-host_h2d_req_valid      Setup         SS      -116.0 / -88.8    -116.0 / -88.8
-host_h2d_req_valid      Hold          SS      228.2 / 221.3     228.2 / 221.3
-host_h2d_req_valid      Setup         FF      -121.5 / -112.4   -121.5 / -112.4
-host_h2d_req_valid      Hold          FF      189.9 / 189.1     189.9 / 189.1
-tile_req_valid          Setup         SS      365.5 / 360.0     365.5 / 360.0
-tile_req_valid          Hold          SS      239.7 / 249.8     239.7 / 249.8
-tile_req_valid          Setup         FF      246.8 / 214.5     246.8 / 214.5
-tile_req_valid          Hold          FF      160.9 / 162.4     160.9 / 162.4
-ahb_hwrite              Setup         SS      -37.9 / -2.7      -37.9 / -2.7
-ahb_hwrite              Hold          SS      228.7 / 174.3     228.7 / 174.3
-ahb_hwrite              Setup         FF      -40.5 / -32.9     -40.5 / -32.9
-ahb_hwrite              Hold          FF      137.5 / 112.4     137.5 / 112.4
-align                   Setup         SS      -79.6 / -28.9     -79.6 / -28.9
-align                   Hold          SS      174.1 / 137.3     174.1 / 137.3
-align                   Setup         FF      -107.4 / -93.9    -107.4 / -93.9
-align                   Hold          FF      164.6 / 160.2     164.6 / 160.2
-host_d2h_req_valid      Clock to out  SS      635.6 / 636.0     634.6 / 635.2
-host_d2h_req_valid      Clock to out  FF      409.2 / 407.7     409.0 / 407.5
-tile_gnt_flit[0]        Clock to out  SS      494.5 / 486.7     494.5 / 486.7
-tile_gnt_flit[0]        Clock to out  FF      289.4 / 290.3     289.4 / 290.3
-ahb_hrdata[0]           Clock to out  SS      550.9 / 526.9     550.9 / 526.9
-ahb_hrdata[0]           Clock to out  FF      294.8 / 288.3     294.8 / 288.3
+host_h2d_req_valid      Setup         SS      -121.7 / -93.4    -121.7 / -93.4
+host_h2d_req_valid      Hold          SS      238.3 / 233.1     238.3 / 233.1
+host_h2d_req_valid      Setup         FF      -127.7 / -118.3   -127.7 / -118.3
+host_h2d_req_valid      Hold          FF      200.3 / 200.1     200.3 / 200.1
+tile_req_valid          Setup         SS      148.8 / 141.7     148.8 / 141.7
+tile_req_valid          Hold          SS      256.9 / 267.7     256.9 / 267.7
+tile_req_valid          Setup         FF      68.7 / 55.2       68.7 / 55.2
+tile_req_valid          Hold          FF      172.7 / 175.5     172.7 / 175.5
+ahb_hwrite              Setup         SS      -86.0 / -51.3     -86.0 / -51.3
+ahb_hwrite              Hold          SS      284.2 / 221.8     284.2 / 221.8
+ahb_hwrite              Setup         FF      -65.6 / -58.3     -65.6 / -58.3
+ahb_hwrite              Hold          FF      164.8 / 138.4     164.8 / 138.4
+align                   Setup         SS      -73.7 / -24.2     -73.7 / -24.2
+align                   Hold          SS      169.9 / 133.5     169.9 / 133.5
+align                   Setup         FF      -97.0 / -84.1     -97.0 / -84.1
+align                   Hold          FF      153.4 / 148.8     153.4 / 148.8
+host_d2h_req_valid      Clock to out  SS      546.2 / 552.7     545.3 / 552.0
+host_d2h_req_valid      Clock to out  FF      351.4 / 349.6     351.2 / 349.4
+tile_gnt_flit[0]        Clock to out  SS      512.1 / 505.0     512.1 / 505.0
+tile_gnt_flit[0]        Clock to out  FF      303.9 / 304.8     303.9 / 304.8
+ahb_hrdata[0]           Clock to out  SS      605.4 / 582.2     605.4 / 582.2
+ahb_hrdata[0]           Clock to out  FF      323.1 / 316.8     323.1 / 316.8
 ======================  ============  ======  ================  ================
 
-The model and the netlist agree within 1.1 ps at SS and within 0.2 ps at FF
-(run 13). The largest difference, on
-host_d2h_req_valid, is the straight-line reading of the load table between
-2.88 and 5.76 fF.
+The model and the netlist agree within 0.9 ps at SS and within 0.2 ps at FF
+(run 15). The largest difference, on host_d2h_req_valid, is the
+straight-line reading of the load table between 2.88 and 5.76 fF.
 
 10 Open items
 =============
 
-The block is not signed off. Release 1.0 is made from run 13 with the items
-below open, and each stands in the project's list of open sign-off items
-with its check. Four attempts have not closed the setup miss, and three
-clock structures have not closed the insertion and skew at SS, so both stay
-listed. The best routed setup figure is run 10's, -124.2 ps.
+The block is not signed off. Release 1.1 is made from run 15 with the items
+below open, and each stands in the project's list of open sign-off items.
+Setup at SS, open in release 1.0 at -126.7 ps, is met in run 15 at +11.3 ps.
 
 ============================  ====================================================
-Item                          Run 13
+Item                          Run 15
 ============================  ====================================================
-Setup                         -126.7 ps at SS on 65 of 29,693 endpoints (4.11 ns
-                              in all), from the data banks' read data (bank 2
-                              worst) through the atomic unit's word select and
-                              64-bit add into buffer_write_row
-Clock trees                   clk_core insertion 340.6 to 426.0 ps and skew 85.4
+Routing                       One M3 spacing violation between
+                              u_pipeline.address_tag_p2[0] and a VDD via pad at
+                              (105.3, 38.61) um, left by the detailed route and
+                              by the route-fix stage. LVS passes
+Clock trees                   clk_core insertion 329.4 to 418.6 ps and skew 89.2
                               ps at SS, against 350 and 80 ps. Both are met at
                               TT and FF
 ============================  ====================================================
 
-The worst setup paths start at an SRAM, whose timing model is typical only,
-so the setup figure is an estimate too.
+Paths that start at an SRAM are timed on the SRAMs' typical-only models, so
+their setup figures are estimates too.
 
-Routing, LVS, DRC and output hold, which were open in run 9, are closed
-since run 10, and slew, which was open in run 10, is closed since run 12. The
-detailed route of run 13 has no violation, and LVS and DRC are
-clean. The sign-off run of run 13 traced the GDS's metal and vias to the
-cells' pins, because the kit has no LVS deck, and extracted no device. Its
-DRC deck ran on 72 of the die's 360 windows, and it does not judge the
-markers in 13 rules that stock blocks break too. The SRAMs have no layout in
-the kit and are checked as their LEF pins. Output hold is met in both modes
-at every corner, and the worst output hold slack is +10.3 ps in func mode and
-+12.5 ps in shift mode, both at FF.
+The sign-off run of run 15 traced the GDS's metal and vias to the cells'
+pins, because the kit has no LVS deck, and extracted no device. Its DRC deck
+ran on 72 of the die's 360 windows and passed there, and it does not judge
+the markers in 16 rules that stock blocks break too. The SRAMs have no
+layout in the kit and are checked as their LEF pins. Hold, slew and output
+hold are met in both modes at every corner, and the worst hold slack is
++5.0 ps in shift mode at FF.

@@ -96,23 +96,32 @@ the same rail: 0.247 um on M2 to the VDD rail, 0.256 um on M3 and
 0.072 um on M5. Its highest shape ends at y 64.823 um, 2.137 um below the
 tags.
 
-Run 14 carries the new grid, but it was stopped in detailed routing before
-its sign-off run (``r14_closure.rst``), so the drop of the new grid has not
-been read. The map of run 13's VSS drop, on a scale of 0 to 12.5 mV, is
-``doc/ir_vss_r13.png``, drawn by ``scripts/ir_map_picture.py`` from run
-13's sign-off file ``ir/VSS.voltage.csv`` (``make ir-map-pictures
-IR_SCALE_MV=12.5``). The next sign-off run draws the new grid's map the
-same way.
+Run 14 carries the new grid but was stopped in detailed routing before its
+sign-off run (``r14_closure.rst``). Run 15 (``r15_release.rst``) carries
+it too, and its sign-off run read the drop below. The maps, on a scale of 0
+to 12.5 mV, are ``doc/ir_vss_r13.png`` and ``doc/ir_vss_r15.png``, drawn by
+``scripts/ir_map_picture.py`` from each run's sign-off file
+``ir/VSS.voltage.csv`` (``make ir-map-pictures IR_SCALE_MV=12.5``).
+
+=====================  ====================  ====================
+Static drop            Run 13                Run 15
+=====================  ====================  ====================
+VSS, worst             12.2 mV, 1.94%        5.00 mV, 0.79%
+VDD, worst             4.37 mV, 0.69%        5.01 mV, 0.80%
+=====================  ====================  ====================
+
+Run 15's worst VSS node lies at (53.7, 64.3) um, in the column of rows
+between data banks 0 and 1, and the rail under the tags no longer stands
+out.
 
 What failed or was not checked
 ==============================
 
-- The drop of the new grid was not read, because the sign-off analysis is
-  read only from a sign-off run and run 14 did not reach one.
 - The grid's own shapes were checked by the pdn stage (check_power_grid
-  through ``check_supplies``, and ``check_rail_vias``). Sign-off's DRC and
-  LVS have not yet run on it. The clearances above were
-  measured against the VDD grid and the tags' boxes.
+  through ``check_supplies``, and ``check_rail_vias``), and sign-off's LVS
+  and DRC passed on run 15, whose DRC deck ran on 72 of the die's 360
+  windows. The clearances above were measured against the VDD grid and the
+  tags' boxes.
 - ``make check-floorplan-cases`` ran the new flow case on the placed
   layout of a clean checkout, where the check stopped the stage as it
   should.
