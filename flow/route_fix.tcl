@@ -8,6 +8,16 @@
 # router's report, removes their wires, gives them new global-route guides
 # and routes them again, with every other wire kept. With no violation left
 # the database passes through unchanged.
+#
+# Routing the net again alone left run 15's violation where it was: the
+# wire has to come down on an M1 pin that stands beside the power grid's via
+# pad, and the pad and the pin stay where they are. Where a violation names a
+# supply net, the stage therefore first moves one cell of the signal net by
+# the fewest sites that put its pin at least two track pitches of the layer
+# away from the violation, into free sites of its own row, and routes every
+# signal net of that cell again. It takes the cell whose pin lies nearest to
+# the violation, and a cell without a clock pin first, so that no clock net
+# is routed again.
 
 source flow/backend_common.tcl
 
@@ -81,6 +91,120 @@ foreach violation $violations {
     }
 }
 
+# -----------------------------------------------------------------------------
+# One-cell moves for violations against a supply net
+# -----------------------------------------------------------------------------
+
+proc box_microns {text} {
+    if {![regexp {^\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} \
+            [string trim $text] -> x0 y0 x1 y1 layer]} {
+        error "route_fix: unread box '$text'"
+    }
+    return [list $x0 $y0 $x1 $y1 $layer]
+}
+
+# True when the cell's library view has a clock pin (USE CLOCK).
+proc has_clock_pin {inst} {
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# True when the sites from x0 to x1 (database units) of the row at y are
+# inside a row and free of every other instance.
+proc sites_free {inst x0 x1 y0 y1} {
+    set inside 0
+    foreach row [[block] getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] == $y0 && [$box xMin] <= $x0 && [$box xMax] >= $x1} {
+            set inside 1
+            break
+        }
+    }
+    if {!$inside} {
+        return 0
+    }
+    foreach other [[block] getInsts] {
+        if {$other eq $inst} continue
+        set box [$other getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+        if {[$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+        return 0
+    }
+    return 1
+}
+
+# Finds the move for one violation: {instance dx} in database units, or {}.
+proc plan_move {net_name box_text} {
+    lassign [box_microns $box_text] x0 y0 x1 y1 layer_name
+    set tech_layer [[[block] getTech] findLayer $layer_name]
+    if {$tech_layer eq "NULL"} {
+        error "route_fix: layer $layer_name of the report is not in the technology"
+    }
+    set pitch [$tech_layer getPitch]
+    set bx0 [dbu $x0]
+    set bx1 [dbu $x1]
+    set by [expr {([dbu $y0] + [dbu $y1]) / 2}]
+    set candidates {}
+    foreach iterm [[[block] findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getPlacementStatus] ni {PLACED}} continue
+        if {[[$inst getMaster] getType] ne "CORE"} continue
+        set pin [$iterm getBBox]
+        set gap [expr {max([$pin xMin] - $bx1, $bx0 - [$pin xMax], 0)}]
+        set rise [expr {max([$pin yMin] - $by, $by - [$pin yMax], 0)}]
+        set clocked [has_clock_pin $inst]
+        lappend candidates [list $clocked [expr {$gap + $rise}] $inst $pin]
+    }
+    # lsort is stable: by distance first, then cells without a clock pin first.
+    foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {
+        lassign $candidate clocked distance inst pin
+        set site [[[lindex [[block] getRows] 0] getSite] getWidth]
+        set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set away [expr {$centre >= ($bx0 + $bx1) / 2 ? 1 : -1}]
+        set bbox [$inst getBBox]
+        foreach direction [list $away [expr {-$away}]] {
+            for {set sites 1} {$sites <= 8} {incr sites} {
+                set dx [expr {$direction * $sites * $site}]
+                set gap [expr {$direction > 0 ? [$pin xMin] + $dx - $bx1 : $bx0 - [$pin xMax] - $dx}]
+                if {$gap < 2 * $pitch} continue
+                if {[sites_free $inst [expr {[$bbox xMin] + $dx}] [expr {[$bbox xMax] + $dx}] \
+                        [$bbox yMin] [$bbox yMax]]} {
+                    return [list $inst $dx]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set moves {}
+foreach violation $violations {
+    lassign $violation type sources box
+    set supply 0
+    set signals {}
+    foreach source [split [string trim $sources]] {
+        if {![regexp {^net:(.*)$} $source -> name]} continue
+        set net [[block] findNet $name]
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            set supply 1
+        } else {
+            lappend signals $name
+        }
+    }
+    if {!$supply} continue
+    foreach name $signals {
+        set move [plan_move $name $box]
+        if {$move eq {}} {
+            error "route_fix: no free site moves a pin of $name away from $box"
+        }
+        lappend moves $move
+    }
+}
+
 if {[llength $violations] == 0} {
     puts "route_fix: no violation left by the detailed router"
     set left 0
@@ -92,6 +216,19 @@ if {[llength $violations] == 0} {
     }
     set_global_routing_layer_adjustment M4 0.15
     global_route -start_incremental
+    foreach move $moves {
+        lassign $move inst dx
+        lassign [$inst getLocation] x y
+        $inst setLocation [expr {$x + $dx}] $y
+        puts "route_fix: [$inst getName] moved by [microns $dx] um to [microns [expr {$x + $dx}]] [microns $y]"
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            if {[$net getName] ni $names} {
+                lappend names [$net getName]
+            }
+        }
+    }
     foreach name $names {
         set net [[block] findNet $name]
         set wire [$net getWire]
@@ -112,5 +249,5 @@ if {[llength $violations] == 0} {
 }
 
 estimate_parasitics -global_routing
-stage_status route_fix "drc $left nets_rerouted [llength $names]"
+stage_status route_fix "drc $left cells_moved [llength $moves] nets_rerouted [llength $names]"
 write_stage 5_2_route_fix
