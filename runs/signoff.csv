@@ -19,4 +19,4 @@ goldfinch_lba,power_mw,35.7642
 goldfinch_lba,setup_slack_ns,0.011272
 goldfinch_lba,synth_cells,61860
 goldfinch_lba,timed_endpoints,60988
-goldfinch_lba,wire_length_um,850857
+goldfinch_lba,wire_length_um,850854
