@@ -326,7 +326,8 @@ names the record that covers it.
      - The bank select (attempt B) is judged only together with the add
        (attempt A), and every trial reports both path classes.
      - ``r14b_setup.rst``, ``r14e_bank_picks.rst`` (worst path of each class
-       at placement and global route), run 14
+       at placement and global route), run 14, and setup at sign-off in
+       runs 15 and 16 (+11.3 ps at SS)
    * - C2
      - A carry-free word test does not touch the failing path. The word
        tests read the old word and never the sum, and the barrier compare is
@@ -345,7 +346,8 @@ names the record that covers it.
      - Serious
      - Routed sizing is no counted attempt. The routed stage stays a
        flavour-only ECO that moves no wire.
-     - ``r09f_eco_stage.rst``. Run 14 was stopped before its ECO
+     - ``r09f_eco_stage.rst``, and the ECO of runs 15 and 16 (78 threshold
+       swaps, -15.0 to +11.3 ps at SS, no wire moved), ``r15_release.rst``
    * - C4
      - The tree records were misread. The rebalanced gated subtrees were
        routed (411.6 ps, 67.1 ps of skew at SS) and met the skew, and the
@@ -355,7 +357,8 @@ names the record that covers it.
        (D) is aimed at the entry, trunk and tap stages and keeps the gate
        balance with the SRAM gates early.
      - ``r14c_clock_tree.rst`` (clock check on a trial route at SS, TT and
-       FF). The full route of run 14 did not reach the clock check
+       FF), and the own clock check on the full routes of runs 15 and 16
+       (418.6 ps, 89.2 ps at SS, still a miss), ``r16_release.rst``
    * - C5
      - The release run would fail its own comparisons, since ``make
        signoff`` compares the committed views with the built ones, and the
@@ -364,8 +367,9 @@ names the record that covers it.
      - Views and record are renewed from a full run of the final flow and
        committed first. The clean-checkout run and ``--release`` then run on
        that commit.
-     - Not yet covered: run 14 was stopped in detailed routing, so no views
-       or record have been renewed
+     - Views and record renewed from the record build and committed
+       (d445e61), then run 16 and its release run on that commit,
+       ``r16_release.rst``
 
 4 Changes after RTL freeze
 ==========================

@@ -15,24 +15,24 @@ The AHB-Lite fabric, the chip's clock and reset and the test controller reach
 it from the west, and the east edge has no pins. The zones and macro places
 behind the outline are derived in the Goldfinch-LBA specification, section 12.
 
-The figures in these notes come from run 15, the layout of release 1.1,
-unless a figure names another run. Run 15 takes the release 1.1 flow and RTL
-from a clean checkout through a full layout (``runs/r15_release.rst``).
+The figures in these notes come from run 16, the layout of release 1.1,
+unless a figure names another run. Run 16 is made by one ``make signoff``
+from a clean checkout, and its run record is ``runs/r16_release.rst``.
 Release 1.0 was made from run 13. The two layouts share the outline, the
 pins, the abstract and the pin order byte for byte, and differ in the
 netlist, the clock trees, the power grid below the tag macros, the scan
-chains and the timing models. Run 15 is not signed off, and section 10 lists
+chains and the timing models. Run 16 is not signed off, and section 10 lists
 what is left.
 
-The outline of run 15 is given below. It is the same as that of run 13 and
+The outline of run 16 is given below. It is the same as that of run 13 and
 run 9.
 
 ==========================  ====================  ==============
 Quantity                    Value                 Run
 ==========================  ====================  ==============
-Die (width by height)       353.052 by 90.720 um  run 15
-Core (width by height)      348.732 by 86.400 um  run 15
-Core inset on each side     2.160 um              run 15
+Die (width by height)       353.052 by 90.720 um  run 16
+Core (width by height)      348.732 by 86.400 um  run 16
+Core inset on each side     2.160 um              run 16
 Origin                      South-west corner of
                             the die
 ==========================  ====================  ==============
@@ -60,14 +60,14 @@ BUFx2_ASAP7_75t_R and each output as loaded by 4 fF.
 2.1 Pin sides
 -------------
 
-The pins of run 15 lie as listed below. Run 15's abstract and pin order are
+The pins of run 16 lie as listed below. Run 16's abstract and pin order are
 the same as those of run 13 and run 9, byte for byte. Positions along the
 north and south edges are x from the die's west edge, and those along the
 west edge are y from its south edge. Every pin is 0.24 um long, reaching
 into the block from the die edge.
 
 =====  =====  ======  ========================================================
-Edge   Pins   Layers  Placement (run 15)
+Edge   Pins   Layers  Placement (run 16)
 =====  =====  ======  ========================================================
 North  1,217  M5, M7  Host data bits 128k to 128k+127 of both data channels
                       above data slice k: slice 0 from 74.8 to 99.6 um, slice
@@ -131,12 +131,12 @@ test_mode at 1 all three trees run from scan_clk and the dividers are
 bypassed. The host link controller and the tile network stop must take their
 clocks from the same root as clk_core.
 
-The trees of run 15 reach their registers as listed below. The mean arrival is
+The trees of run 16 reach their registers as listed below. The mean arrival is
 the one that the port budgets count from, measured by the sign-off run of run
-15 from the clk_core pin. It is the mean over each clock's registers that the
+16 from the clk_core pin. It is the mean over each clock's registers that the
 sign-off clock check records for each corner, and from which it measures the
 port registers' skew. The insertion and skew figures come from the project's
-clock check (``scripts/check_clocks.tcl``) on run 15, and the insertion is
+clock check (``scripts/check_clocks.tcl``) on run 16, and the insertion is
 the latest arrival at a register of the tree.
 
 ==================================  ========  ========  ========  ======
@@ -154,7 +154,7 @@ Skew within clk_core                89.2      77.5      72.9      80
 The clk_core insertion and skew misses at SS are open items (section 10).
 The skew between clk_core and a divided clock is within 67.0 ps at every
 crossing register pair, against 80 ps, in both modes and at every corner
-(run 15).
+(run 16).
 
 3.2 Divided clocks at the tile and AHB-Lite ports
 -------------------------------------------------
@@ -167,7 +167,7 @@ and register guide, section 6.1, states with the phase after rst_core_n.
 Inside the block clk_half reaches its registers earlier than clk_core
 reaches its own, by 15.3 ps at SS, 25.7 ps at TT and 33.2 ps at FF. clk_fab
 reaches them 17.8 ps later than clk_core at SS, and 17.2 and 40.5 ps earlier
-at TT and FF (run 15, from the mean arrivals above).
+at TT and FF (run 16, from the mean arrivals above).
 
 The tile network stop divides its clk_half from the same root with the same
 align pulse, so that its clk_half rises on the same clk_core edges as the
@@ -353,10 +353,10 @@ a release of rst_half_n or rst_fab_n during it does not shorten it.
 In functional operation test_mode and scan_en are 0. For scan shift both are
 1, all three clock trees run from scan_clk at up to 200 MHz and the dividers
 are bypassed. The block has 16 chains, from scan_in[15:0] to scan_out[15:0].
-The chains of run 15 are listed below.
+The chains of run 16 are listed below.
 
 ===================  ==========  =======================
-Chains               Tree        Flops in each (run 15)
+Chains               Tree        Flops in each (run 16)
 ===================  ==========  =======================
 0                    clk_half    221
 5                    clk_fab     76
@@ -366,7 +366,7 @@ Chains               Tree        Flops in each (run 15)
 
 In run 13 the clk_fab chain was chain 4, so the test program must take the
 chain order from the layout that it tests. The ASAP7 scan flop has only an
-inverted output, so values invert along a chain. Run 15's chains passed the
+inverted output, so values invert along a chain. Run 16's chains passed the
 shift simulation of ``scripts/scan_shift_sim.sh`` on the final netlist,
 17,896 bits through all 16 with none wrong.
 
@@ -380,7 +380,7 @@ The supply pins VDD and VSS are the block's M7 straps. Each is 0.544 um wide
 and runs from y = 2.151 to 88.569 um, and each net has 33 of them, one every
 10.8 um, with VSS and VDD side by side 1.088 um apart (centres). The first
 VSS strap is centred at x = 4.160 um and the last VDD strap at x = 350.848 um
-(run 15). The layers of the grid are listed below.
+(run 16). The layers of the grid are listed below.
 
 =====  ==========  =========  ===============  ================================
 Layer  Direction   Width      Pitch per net    Role
@@ -394,12 +394,12 @@ M7     Vertical    0.544 um   10.8 um          Top straps and supply pins
 =====  ==========  =========  ===============  ================================
 
 Every M2 rail reaches a via stack to M5 at least every 5.4 um, the M5 strap
-pitch, and the grid stage stops if one does not. All 1,864 rails of run 15
+pitch, and the grid stage stops if one does not. All 1,864 rails of run 16
 pass. The keep-out that the grid sets around each SRAM is 2.160 um wide on
 the west, north and east sides and 2.025 um, half a row less, on the south
 side. At the full width the ground rail at y = 64.800 um, along the south
 edge of the tag macros' halo, lost its seven stacks under the tags in run 13
-(``runs/r14d_vss_rail.rst``). In run 15 it has a stack under every VSS M5
+(``runs/r14d_vss_rail.rst``). In run 16 it has a stack under every VSS M5
 strap from x = 159.06 to 191.46 um.
 
 8.2 Feeding the grid
@@ -408,7 +408,7 @@ strap from x = 159.06 to 191.46 um.
 The chip connects to the block from M8. The chip's M8 straps of each net must
 cross the block's M7 straps of that net at most 20 um apart along each strap,
 with vias at every crossing, in rows centred on the core height. For the
-core of run 15 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
+core of run 16 that puts the rows 13.2, 33.2, 53.2 and 73.2 um above the core's
 south edge (15.36, 35.36, 55.36 and 75.36 um above the die's). The drops of
 the two levels add, so the chip's drop from its bumps to these crossings must
 be budgeted on top of the block's share of the 18.9 mV limit (3% of 0.63 V at
@@ -417,7 +417,7 @@ SS).
 8.3 Power and static drop
 -------------------------
 
-The figures below come from the sign-off run of run 15, on the workload run
+The figures below come from the sign-off run of run 16, on the workload run
 (test=workload) in func mode at SS. They rest on the typical-only SRAM models
 and the SRAM power budgets of the Goldfinch-LBA specification, section 11.1,
 so they are estimates. The switching activity comes from a simulation without
@@ -426,18 +426,18 @@ cell delays, so glitch power is left out.
 ========================  ===============================  ==============
 Figure                    Value                            Run
 ========================  ===============================  ==============
-Total power               35.76 mW (estimate)              run 15
-SRAM power                17.39 mW (estimate)              run 15
-Clock network power       8.57 mW (estimate)               run 15
-Leakage power             3.02 mW (estimate)               run 15
-Static drop on VDD        5.01 mV, 0.80% (estimate)        run 15
-Static drop on VSS        5.00 mV, 0.79% (estimate)        run 15
+Total power               35.76 mW (estimate)              run 16
+SRAM power                17.39 mW (estimate)              run 16
+Clock network power       8.57 mW (estimate)               run 16
+Leakage power             3.02 mW (estimate)               run 16
+Static drop on VDD        5.01 mV, 0.80% (estimate)        run 16
+Static drop on VSS        5.00 mV, 0.79% (estimate)        run 16
 ========================  ===============================  ==============
 
 The sign-off drop analysis held each net at its supply along all 33 of its M7
 straps, so it leaves out the drop along the M7 straps between the chip's feed
 rows. The Goldfinch-LBA specification, section 12.6, estimates that part at
-22 uV for each mW, about 0.8 mV at the workload's power of run 15.
+22 uV for each mW, about 0.8 mV at the workload's power of run 16.
 
 9 Hand-off views
 ================
@@ -488,7 +488,7 @@ case analysis, the port budgets, the drivers and loads, and the exceptions
 with their reasons. A port budget counts from the clock arrival at a named
 reference register, the register of the port's clock nearest that clock's
 mean arrival over SS, TT and FF. ``make views`` reads each SDC in OpenSTA
-against ``final.v`` and fails on any warning. Both modes of run 15 read
+against ``final.v`` and fails on any warning. Both modes of run 16 read
 without one.
 
 Read with ``final.v`` and ``final.spef`` of run 9 at SS, each stand-alone SDC
@@ -496,7 +496,7 @@ gave the same worst setup slack as the project's SDC of its mode, and a worst
 hold slack within 1.1 ps of it (18.2 against 19.1 ps in func, -0.8 against
 -1.9 ps in shift). The difference comes from the reference register, which the
 project's SDC chooses for one corner at a time. These figures are run 9's, as
-this comparison was not repeated on run 13 or run 15.
+this comparison was not repeated on run 13 or run 16.
 
 9.3 Timing models
 -----------------
@@ -520,7 +520,7 @@ below.
   constant outputs carry no arc.
 - VDD and VSS are supply pins, and the area is that of the die.
 
-The clock tree arcs of run 15 are listed below.
+The clock tree arcs of run 16 are listed below.
 
 ==========================  ========  ========  ========
 Arc (ps, rise)              SS        TT        FF
@@ -553,7 +553,7 @@ project's func SDC and no uncertainty. Each input is launched from clk_core
 with no delay, its setup is one clk_core period less the setup slack, and
 its hold is the negated hold slack. The clock-to-output figure is the
 arrival at the pin under 4 fF, without derates, and the model's table is
-read at the same load. The results of run 15's views are listed below, rise
+read at the same load. The results of run 16's views are listed below, rise
 and fall.
 
 ======================  ============  ======  ================  ================
@@ -584,32 +584,34 @@ ahb_hrdata[0]           Clock to out  FF      323.1 / 316.8     323.1 / 316.8
 ======================  ============  ======  ================  ================
 
 The model and the netlist agree within 0.9 ps at SS and within 0.2 ps at FF
-(run 15). The largest difference, on host_d2h_req_valid, is the
+(run 16). The largest difference, on host_d2h_req_valid, is the
 straight-line reading of the load table between 2.88 and 5.76 fF.
 
 10 Open items
 =============
 
-The block is not signed off. Release 1.1 is made from run 15 with the items
-below open, and each stands in the project's list of open sign-off items.
-Setup at SS, open in release 1.0 at -126.7 ps, is met in run 15 at +11.3 ps.
+The block is still not signed off, because the project's clock check misses
+the clk_core insertion and skew targets at SS. Release 1.1 is made from run
+16 with the item below open, and it stands in the project's list of open
+sign-off items. Setup at SS, open in release 1.0 at -126.7 ps, is met in run
+16 at +11.3 ps.
 
 ============================  ====================================================
-Item                          Run 15
+Item                          Run 16
 ============================  ====================================================
-Routing                       One M3 spacing violation between
-                              u_pipeline.address_tag_p2[0] and a VDD via pad at
-                              (105.3, 38.61) um, left by the detailed route and
-                              by the route-fix stage. LVS passes
 Clock trees                   clk_core insertion 329.4 to 418.6 ps and skew 89.2
                               ps at SS, against 350 and 80 ps. Both are met at
                               TT and FF
 ============================  ====================================================
 
+The routing item of run 15 is closed. The route-fix stage moved the AO221 cell
+``_101946_`` one site (0.054 um) east and routed its six signal nets again, and
+the router ended with no violation. LVS and the deck's DRC pass.
+
 Paths that start at an SRAM are timed on the SRAMs' typical-only models, so
 their setup figures are estimates too.
 
-The sign-off run of run 15 traced the GDS's metal and vias to the cells'
+The sign-off run of run 16 traced the GDS's metal and vias to the cells'
 pins, because the kit has no LVS deck, and extracted no device. Its DRC deck
 ran on 72 of the die's 360 windows and passed there, and it does not judge
 the markers in 16 rules that stock blocks break too. The SRAMs have no

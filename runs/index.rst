@@ -15,7 +15,7 @@ was stopped, and the WNS, TNS and hold of runs 11 and 14 are those of their
 global route. Run 14's figures before routing rest on the fitted parasitic
 values, which read the worst paths about 23 ps less optimistic on average
 than the kit's values that runs 6 to 13 used.
-Runs 7 to 10, 12, 13 and 15 reached the whole sign-off run: their WNS and TNS are read at
+Runs 7 to 10, 12, 13, 15 and 16 reached the whole sign-off run: their WNS and TNS are read at
 SS from the final SPEF, and their hold is the sign-off command's worst hold
 over both modes, output ports included.
 
@@ -37,6 +37,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold  Overflow  D
 13   8        Sign-off      72,225         -126.7    -4.11     +4.0  0         0       11,436      ``r13_release.rst``
 14   8        Detailed      73,680         +25.0     0.00      +9.0  0         48      11,621      ``r14_closure.rst``
 15   8        Sign-off      73,825         +11.3     0.00      +5.0  0         1       11,657      ``r15_release.rst``
+16   8        Sign-off      73,825         +11.3     0.00      +5.0  0         0       11,657      ``r16_release.rst``
 ===  =======  ============  =============  ========  ========  ====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -59,6 +60,10 @@ run 13's databases (``r14a_estimate.rst``), the sparse-tree add
 (``r14b_setup.rst``) and the bank word picks (``r14e_bank_picks.rst``), each
 taken through global route, the fourth clock structure on a trial route
 (``r14c_clock_tree.rst``) and the via stacks of the tags' ground rail
-(``r14d_vss_rail.rst``). Run 15 is release 1.1, the closure flow with a
+(``r14d_vss_rail.rst``). Run 15 was the first layout of release 1.1, the closure flow with a
 density cap below the east tag macro's corner and a route-fix stage, made
-from clean clones (``r15_release.rst``).
+from clean clones (``r15_release.rst``), and it left one router violation.
+Run 16 is release 1.1, one ``make signoff`` from a clean checkout of the
+flow whose route-fix stage moves a cell away from a supply via, with the
+views and record taken from run 15's folder rebuilt from that stage
+(``r16_release.rst``).

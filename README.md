@@ -10,30 +10,35 @@ waiters. The host may snoop any line at any time.
 
 The block is one flat level, `goldfinch_lba`, in the ASAP7 PDK at 850 MHz, with
 nine SRAM macros and on-block divide-by-2 (clk_half) and divide-by-4 (clk_fab)
-clocks. It is not signed off: release 1.1 (run 15) gives SIGNOFF OPEN, with
-one M3 spacing violation as the sign-off command's only open item, and the
-own clock check misses clk_core's insertion and skew at SS (see Status). `make signoff`
-runs from a clean checkout through scan, clock trees, global and detailed
-routing, fill and GDS to the hand-off views, the whole `signoff run` in both
-modes at every corner, and the own checks on the final layout.
+clocks. It is not signed off: release 1.1 (run 16) gives SIGNOFF PASS
+from the sign-off command, also with `--release`, but the own clock check
+misses clk_core's insertion and skew at SS (see Status). `make signoff` runs from a clean
+checkout through scan, clock trees, global and detailed routing, fill and
+GDS to the hand-off views, the whole `signoff run` in both modes at every
+corner, and the own checks on the final layout.
 
-Release 1.1 is run 15 (`runs/r15_release.rst`): `make signoff THREADS=6`
-on a clean clone of commit 2b318c6 from synthesis through detailed routing,
-and on a clean clone of commit 25dbbbd, seeded with that build folder, from
-the route-fix stage through the views. The sign-off run and the own checks
-that the figures below come from ran on that folder from commit 8e68e51,
-which adds the views and open items of run 15 to 25dbbbd. Its hand-off
-views are committed in `views/`.
+Release 1.1 is run 16 (`runs/r16_release.rst`): one `make signoff
+THREADS=6` on a clean clone of commit 3ba1dee with an empty build folder,
+started on 2026-12-27, whose clone was fast-forwarded during the detailed
+route to commit d445e61. That commit adds only the hand-off views, the
+recorded figures and the open items of the same flow, which no stage reads,
+so the sign-off run and the own checks read commit d445e61's files.
+`signoff run --release` ran on the same build folder, with an output
+folder of its own, beside the sign-off run of `make signoff`. Both gave
+SIGNOFF PASS with 29 checks passed, and `make signoff` then failed on the
+own clock check. The hand-off views in `views/` and `runs/signoff.csv` were
+taken from a build of the same flow that began at the route-fix stage from
+run 15's folder, and run 16 rebuilt the views byte for byte.
 
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
 commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
 `signoff run --release` on its files (`runs/r13_release.rst`). It stays
 buildable from that commit.
 
-![Floorplan of run 15](doc/layout.png)
+![Floorplan of run 16](doc/layout.png)
 
 The picture, drawn by `scripts/floorplan_picture.py` from the final DEF of
-run 15, shades the standard-cell area in 2 um tiles (darker is denser), draws
+run 16, shades the standard-cell area in 2 um tiles (darker is denser), draws
 the SRAM macros in blue and the clock buffers and gates in red. From west to
 east it shows zone W at the west edge, the bank pair of data slices 0 and 1,
 the logic of those slices, zone C with the tag pair at the north edge and the
@@ -43,10 +48,10 @@ two lighter patches are the spots where the global placer's density is
 capped: the comparator spot in zone C, and the corner below the east tag
 macro, whose pins face east.
 
-![Global-route usage of run 15 around the spot of zone C](doc/congestion.png)
+![Global-route usage of run 16 around the spot of zone C](doc/congestion.png)
 
 The picture, drawn by `scripts/congestion_picture.py` from the table that
-`scripts/congestion_table.tcl` writes from run 15's global-routed database
+`scripts/congestion_table.tcl` writes from run 16's global-routed database
 (`make pictures`), colours each global-route cell by the share of its tracks
 left after the layer adjustment that wires and blockages take. The top strip
 adds M2, M3 and M4 over the whole block, and the panels below show each layer
@@ -57,10 +62,10 @@ tracks are taken (run 13: 73.4%), 59.1% of M3 (66.3%) and 67.1% of M4
 `doc/congestion_r09.png`. Blockages count as used, so the router's own
 report, which leaves them out, reads lower figures.
 
-![The clk_core tree of run 15](doc/clock_tree.png)
+![The clk_core tree of run 16](doc/clock_tree.png)
 
 The picture, drawn by `scripts/clock_tree_picture.py` from the table that
-`scripts/clock_tree_table.tcl` writes from run 15's final database, follows
+`scripts/clock_tree_table.tcl` writes from run 16's final database, follows
 clk_core from its port on the west edge through the clock mux, the root
 buffer and trunk of structure D, 1,734 buffers and 136 clock gates and gate
 clones over 13 levels, coloured by level. Coloured flight lines join each
@@ -72,10 +77,11 @@ register, SRAM and dummy-load clock pins.
 The bench figures come from `make ci` on a clean clone of commit 87b3bf7,
 whose RTL holds both changes after the freeze (the workload figures are
 those of the frozen RTL, commit 8d3e9b5). The flow and sign-off figures
-come from run 15, release 1.1 (`runs/r15_release.rst`): its stages were
-built from commits 2b318c6 and 25dbbbd, and its sign-off run and own checks
-ran from commit 8e68e51. Runs are listed in `runs/index.rst`, and
-`runs/signoff.csv` holds run 15's recorded figures. Release 1.0's figures
+come from run 16, release 1.1 (`runs/r16_release.rst`): its stages were
+built from commit 3ba1dee, and its sign-off run and own checks ran from
+commit d445e61. Runs are listed in `runs/index.rst`, and
+`runs/signoff.csv` holds the figures recorded from the same flow and
+layout (the record build of `runs/r16_release.rst`). Release 1.0's figures
 are in `runs/r13_release.rst`.
 
 | Target | Specification | Measured | Run |
@@ -88,28 +94,28 @@ are in `runs/r13_release.rst`.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
-| Placed clk_core WNS at SS | -59 ps or better | -10.2 ps | run 15 |
-| Die area (outline goal) | 31,500 to 32,500 um2 | 32,028.9 um2 | run 15, sign-off |
-| Starting utilization, 4:1 strip | 53% | 53.8% (outline set by release 1.0's netlist; 54.4% for run 15's) | run 15 |
-| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 15 |
-| Placed instances | about 50,000 (estimate; corrected plan about 72,000, specification 13.3) | 66,081 placed, 73,825 after the clock tree and repairs | run 15 |
-| Scan chains | 16, one tree each | 16 over 14,424 flops | run 15 |
-| Global route overflow | none | none | run 15 |
-| Detailed route DRC | none | 1 (M3 spacing to a VDD via pad, left by the route-fix stage too; miss) | run 15 |
-| LVS and DRC | clean | LVS clean; the deck's DRC clean on the windows it ran; the routing check fails on the one router violation | run 15, sign-off |
-| Setup at SS | met | +11.3 ps (met; run 13: -126.7 ps) | run 15, sign-off |
-| Hold at SS and FF, both modes | met | met (worst +5.0 ps, shift mode at FF) | run 15, sign-off |
-| Slew at most 0.32 ns | met | met at every corner in both modes | run 15, sign-off |
-| Clock slew | at most 60 ps | 57.6 ps | run 15, sign-off |
-| clk_core insertion delay | 350 ps | 419 ps at SS (miss; run 13: 426), 339 ps at TT, 297 ps at FF | run 15, own check |
-| Divided clocks' insertion delay | 420 ps | clk_half 383 ps, clk_fab 407 ps at SS | run 15, own check |
-| Skew within clk_core | 80 ps | 89 ps at SS (miss; run 13: 85), 78 ps at TT, 73 ps at FF | run 15, own check |
-| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 67.0 ps at most (shift mode, FF) | run 15, own check |
-| SLVT share | at most 28% | 4.3% (3,187 of 73,825 cells) | run 15, own check |
-| Utilization of the final layout | reported | 63.8% (cells, taps and SRAMs over the core, fill left out) | run 15, own check |
-| Scan shift through every chain | every bit | 17,896 bits through 16 chains, none wrong | run 15, own check |
-| Static IR drop | under 3% | 0.80% (5.0 mV on VDD, and 5.0 mV on VSS), an estimate on typical-only SRAM models | run 15, sign-off |
-| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF OPEN: 27 pass; routing fails only where `signoff/pending` lists it | run 15 |
+| Placed clk_core WNS at SS | -59 ps or better | -10.2 ps | run 16 |
+| Die area (outline goal) | 31,500 to 32,500 um2 | 32,028.9 um2 | run 16, sign-off |
+| Starting utilization, 4:1 strip | 53% | 53.8% (outline set by release 1.0's netlist; 54.4% for run 16's) | run 16 |
+| Data banks upright, core at least 312 rows | 312 rows | 320 rows, upright | run 16 |
+| Placed instances | about 50,000 (estimate; corrected plan about 72,000, specification 13.3) | 66,081 placed, 73,825 after the clock tree and repairs | run 16 |
+| Scan chains | 16, one tree each | 16 over 14,424 flops | run 16 |
+| Global route overflow | none | none | run 16 |
+| Detailed route DRC | none | none, after the route-fix stage moved one cell a site (run 15: 1) | run 16 |
+| LVS and DRC | clean | LVS clean; the deck's DRC clean on the windows it ran | run 16, sign-off |
+| Setup at SS | met | +11.3 ps (met; run 13: -126.7 ps) | run 16, sign-off |
+| Hold at SS and FF, both modes | met | met (worst +5.0 ps, shift mode at FF) | run 16, sign-off |
+| Slew at most 0.32 ns | met | met at every corner in both modes | run 16, sign-off |
+| Clock slew | at most 60 ps | 57.6 ps | run 16, sign-off |
+| clk_core insertion delay | 350 ps | 419 ps at SS (miss; run 13: 426), 339 ps at TT, 297 ps at FF | run 16, own check |
+| Divided clocks' insertion delay | 420 ps | clk_half 383 ps, clk_fab 407 ps at SS | run 16, own check |
+| Skew within clk_core | 80 ps | 89 ps at SS (miss; run 13: 85), 78 ps at TT, 73 ps at FF | run 16, own check |
+| Skew at clk_core/clk_half and clk_core/clk_fab register pairs | 80 ps | 67.0 ps at most (shift mode, FF) | run 16, own check |
+| SLVT share | at most 28% | 4.3% (3,187 of 73,825 cells) | run 16, own check |
+| Utilization of the final layout | reported | 63.8% (cells, taps and SRAMs over the core, fill left out) | run 16, own check |
+| Scan shift through every chain | every bit | 17,896 bits through 16 chains, none wrong | run 16, own check |
+| Static IR drop | under 3% | 0.80% (5.0 mV on VDD, and 5.0 mV on VSS), an estimate on typical-only SRAM models | run 16, sign-off |
+| Full sign-off, both modes, every corner | SIGNOFF PASS | SIGNOFF PASS: 29 pass, also at `--release`; the own clock check fails | run 16 |
 | Constraints and taps (`signoff run --early`) | pass | pass | CI |
 
 ## Status
@@ -121,7 +127,7 @@ add as a sparse prefix tree (`runs/r14b_setup.rst`) and the bank word
 picked per bank from selects registered in P2 (`runs/r14e_bank_picks.rst`).
 Each passes the locked testbench with coverage and mutants, keeps both fixed
 latencies, and was proven equal to the released unit (review rows S1 and S2
-in `doc/design_review.rst`). Runs 14 and 15 build them.
+in `doc/design_review.rst`). Runs 14 to 16 build them.
 
 Closed:
 
@@ -133,12 +139,12 @@ Closed:
 - Full-size RTL of every unit, with TRACKER_ENTRIES of 8.
 - Self-checking testbench with reference model: twelve runs pass, with
   coverage and mutants in CI. The gate-level runs pass on the synthesized
-  and final netlists of run 15.
+  and final netlists of run 16.
 - Per-mode SDC (`func`, `shift`) and the Tcl flow from synthesis to GDS and
   the hand-off views, driven by make, with the floorplan and scan target
   check and its bad cases in CI. CI runs its checks side by side.
-- Setup at SS: +11.3 ps (met; run 13: -126.7 ps) at sign-off in run 15, after the sparse-tree add
-  (attempt A) and the bank word picks (attempt B). The routed ECO's
+- Setup at SS: +11.3 ps (met; run 13: -126.7 ps) at sign-off in runs 15
+  and 16, after the sparse-tree add (attempt A) and the bank word picks (attempt B). The routed ECO's
   threshold swaps took the extracted figure from -15.0 ps on 9 endpoints
   to +11.3 ps. Attempt C was not needed.
 - Hold in both modes at every corner, output ports included, after the
@@ -150,7 +156,7 @@ Closed:
 - Hand-off views from the final database (`make views`): abstract LEF,
   Liberty models at SS, TT and FF, a stand-alone SDC per mode and the pin
   order. The LEF, models and pin order are committed in `views/` (run
-  15's; its LEF and pin order equal release 1.0's) and compared with each
+  16's; its LEF and pin order equal release 1.0's) and compared with each
   run's own by the sign-off command.
 - Slew at every corner in both modes: the global-route stage repairs slew
   again on its final route (`runs/r12d_slew.rst`).
@@ -160,42 +166,43 @@ Closed:
   on run 13's databases (`flow/parasitics.tcl`, `make
   estimate-correlation`), with a setup repair margin of 30 ps.
 - Via stacks on every M2 rail at least every 5.4 um, checked in the grid
-  stage (`runs/r14d_vss_rail.rst`). Run 15's static drop is 0.80% (5.0 mV on VDD, and 5.0 mV on VSS)
-  (run 13: 1.94%, 12.2 mV on VSS).
+  stage (`runs/r14d_vss_rail.rst`). Run 16's static drop is 0.80% (5.0
+  mV on VDD, and 5.0 mV on VSS; run 13: 1.94%, 12.2 mV on VSS).
 - The outline held at release 1.0's (32,028.9 um2 of die), so that a later
   netlist stays within the outline goal.
-- Detailed routing converges again, to one violation (listed below): the
-  global placer's density is capped
-  over the comparator spot of zone C and, since run 15, over the corner
-  below the east tag macro, where run 14's route stalled
-  (`runs/r15_release.rst`). Run 15's route took 98 minutes against run
-  14's 165 and more.
+- Detailed routing without a violation: the global placer's density is
+  capped over the comparator spot of zone C and, since run 15, over the
+  corner below the east tag macro, where run 14's route stalled
+  (`runs/r15_release.rst`). The route-fix stage (`flow/route_fix.tcl`)
+  routes again the nets of the router's last violations, and where one
+  names a supply net it first moves a cell of the signal net by the fewest
+  free sites that take its pin away from the violation. In run 16 it moved
+  one AO221 a site east, away from a VDD via pad, and routed its six nets
+  again, and no violation was left (`runs/r16_release.rst`).
+- The release run: `signoff run --release` on run 16's files gave SIGNOFF
+  PASS (29 pass), with the record check within its bounds of
+  `runs/signoff.csv` and the rebuilt views equal to `views/`.
 
-Open (in `signoff/pending` with their checks):
+Open:
 
-- Routing: one M3 spacing violation in run 15, between
-  `u_pipeline.address_tag_p2[0]` and a VDD via pad at (105.3, 38.61) um.
-  The detailed route's last pass left it, and the route-fix stage
-  (`flow/route_fix.tcl`), which removes the wires of the nets that the
-  router names and routes them again, left it at the same place, because
-  the net's two pins and the pad stay where they are. Moving one of the
-  two cells by a site is the fix, and was not made.
-- Clock trees (own check): clk_core insertion 418.6 ps at SS against 350,
-  and skew 89.2 ps against 80 in run 15, with structure D (a trunk of
-  three buffers without repeaters on M6 and M7, the gate balance, and the
-  SRAM gates 30 ps early for the bank read paths, which makes the SRAM
-  clock pins the earliest sinks). TT and FF meet both. Four structures
-  have missed at SS (`runs/r09a_clock_trees.rst`,
-  `runs/r10a_clock_structure.rst`, `runs/r11a_clock_trunk.rst`,
-  `runs/r14c_clock_tree.rst`). Run 13's tree read 426.0 and 85.4 ps.
-- The estimate before routing reads optimistic again on run 15's own
-  layout: on the worst 1,000 endpoints at SS its mean error is +12.3 ps and
-  its 90th percentile 48.4 ps, against the extracted SPEF of the same
-  database, and its clk_core insertion is within 2.3 ps
-  (`make estimate-correlation` on run 15's first build), so the judge of
-  that target fails. The fit was made on run 13's layout.
-- The release run: `signoff run --release` was not made on run 15, since
-  the release bars fail any open item and the routing item is open.
+- Clock trees (own check, `clocks` row of `signoff/pending`): clk_core
+  insertion 418.6 ps at SS against 350, and skew 89.2 ps against 80 in
+  run 16 (the same as run 15), with structure D (a trunk of three buffers
+  without repeaters on M6 and M7, the gate balance, and the SRAM gates 30
+  ps early for the bank read paths, which makes the SRAM clock pins the
+  earliest sinks). TT and FF meet both. Four structures have missed at SS
+  (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
+  `runs/r11a_clock_trunk.rst`, `runs/r14c_clock_tree.rst`). Run 13's tree
+  read 426.0 and 85.4 ps. Because of this miss the block is not signed off
+  at the specification's clock targets, whatever the sign-off command's
+  verdict.
+- The estimate before routing reads optimistic again on run 15's layout,
+  whose global-route figures run 16 repeats: on the worst 1,000 endpoints
+  at SS its mean error is +12.3 ps and its 90th percentile 48.4 ps,
+  against the extracted SPEF of the same database, and its clk_core
+  insertion is within 2.3 ps (`make estimate-correlation` on run 15's
+  first build), so the judge of that target fails. The fit was made on run
+  13's layout.
 
 Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) was made with setup
 and the clock tree open; `make signoff` gave SIGNOFF OPEN there and
