@@ -4,8 +4,8 @@
 
 # Sourced right after the kit's setRC.tcl, whose values it replaces. Units
 # are the Liberty's: kohm and fF per um of wire, kohm per cut. The figures
-# were fitted on run 13's routed nets against sign-off's SS extraction
-# (r14a_estimate.rst).
+# were fitted on the routed nets of runs 13 and 16 against sign-off's SS
+# extraction (r14a_estimate.rst, r17b_estimate.rst).
 
 # =============================================================================
 # Routing layers (global-route estimate)
@@ -13,12 +13,17 @@
 
 # Coupling makes up about two thirds of a long net's capacitance. Long M6
 # runs across the data banks are packed side by side, so M6 reads 30% above
-# the kit's figure, and M4 14%. The kit's M2 and M3 resistance is high
-# against extraction.
-set_layer_rc -layer M2 -resistance 3.700E-02 -capacitance 1.845E-01
-set_layer_rc -layer M3 -resistance 3.380E-02 -capacitance 1.663E-01
-set_layer_rc -layer M4 -resistance 2.031E-02 -capacitance 2.190E-01
-set_layer_rc -layer M5 -resistance 1.790E-02 -capacitance 1.819E-01
+# the kit's figure, and M4 14%.
+#
+# M2 and M3 carry more resistance than extraction shows per um of wire. The
+# estimate reads wire delay about 20% short on the worst paths and leaves out
+# the via stacks to the pins, which sit on these layers. M4 and M5 sit 10%
+# below run 14's values, towards the clock nets' own fit, because the clock
+# trunks run on them and the tree otherwise reads late.
+set_layer_rc -layer M2 -resistance 4.830E-02 -capacitance 1.845E-01
+set_layer_rc -layer M3 -resistance 5.680E-02 -capacitance 1.663E-01
+set_layer_rc -layer M4 -resistance 1.828E-02 -capacitance 2.190E-01
+set_layer_rc -layer M5 -resistance 1.611E-02 -capacitance 1.819E-01
 set_layer_rc -layer M6 -resistance 1.140E-02 -capacitance 2.400E-01
 set_layer_rc -layer M7 -resistance 1.190E-02 -capacitance 1.617E-01
 
@@ -42,5 +47,5 @@ set_layer_rc -via V8 -resistance 6.30E-03
 
 # The clock value replaces M5's, which the flow used before. Clock nets end
 # on M2 and M3 at their sinks, so they read 40% more resistance than M5.
-set_wire_rc -signal -resistance 3.460E-02 -capacitance 2.184E-01
+set_wire_rc -signal -resistance 3.496E-02 -capacitance 2.235E-01
 set_wire_rc -clock  -resistance 2.740E-02 -capacitance 1.905E-01

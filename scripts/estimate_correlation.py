@@ -12,7 +12,8 @@ a missing file or a line that does not parse. Estimates given with
 --reported are shown only.
 
 nets: net by net, the estimated SPEFs against the extracted SPEF, with the
-routed layer use from the final DEF and the global-route layer use.
+routed layer use from the final DEF and the global-route layer use. Every
+input may be given once for each layout, and the layouts are fitted together.
 """
 
 import argparse
@@ -300,45 +301,108 @@ def fit(rows, targets):
     return full
 
 
+def read_values(path):
+    """Layer and wire values of a parasitics script, in ohm and fF per um."""
+    layers = {}
+    wires = {}
+    for line in read_lines(path):
+        fields = line.split()
+        if len(fields) < 5 or fields[0] not in ("set_layer_rc", "set_wire_rc"):
+            continue
+        flags = [field for field in fields[1:] if field in ("-signal", "-clock")]
+        options = dict(zip(*[iter(field for field in fields[1:] if field not in flags)] * 2))
+        values = (float(options.get("-resistance", 0)) * 1e3, float(options.get("-capacitance", 0)))
+        if fields[0] == "set_layer_rc" and "-layer" in options:
+            layers[options["-layer"]] = values
+        elif fields[0] == "set_wire_rc":
+            for flag in flags:
+                wires[flag.lstrip("-")] = values
+    return layers, wires
+
+
+def path_nets(path):
+    """Nets on the reported worst paths."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, json.JSONDecodeError) as error:
+        raise Unparsed(f"{path}: {error}")
+    found = set()
+    for check in report.get("checks", []):
+        for point in check.get("source_path", []):
+            if point.get("net"):
+                found.add(point["net"].replace("\\", ""))
+    return found
+
+
+def wire_fit(rows, targets, weights):
+    """Weighted least squares of targets on lengths, without negative terms."""
+    matrix = numpy.array(rows, dtype=float) * numpy.sqrt(weights)[:, None]
+    target = numpy.array(targets, dtype=float) * numpy.sqrt(weights)
+    active = [column for column in range(matrix.shape[1]) if matrix[:, column].any()]
+    full = numpy.zeros(matrix.shape[1])
+    while active:
+        solution, *_ = numpy.linalg.lstsq(matrix[:, active], target, rcond=None)
+        if (solution >= 0).all():
+            full[active] = solution
+            break
+        active.pop(int(numpy.argmin(solution)))
+    return full
+
+
 def nets(args):
-    extracted = read_spef(args.extracted_spef)
-    estimates = {label: read_spef(path) for label, path in (
-        ("placement", args.placement_spef), ("groute", args.groute_spef))}
-    routed = read_def(args.routed_def)
-    groute = read_groute_lengths(args.groute_lengths)
+    layout_count = len(args.extracted_spef)
+    for option in ("placement_spef", "groute_spef", "routed_def", "groute_lengths"):
+        if len(getattr(args, option)) != layout_count:
+            fail(f"--{option.replace('_', '-')} given {len(getattr(args, option))} times for {layout_count} layouts")
+    if args.paths and len(args.paths) != layout_count:
+        fail(f"--paths given {len(args.paths)} times for {layout_count} layouts")
+    layer_values, wire_values = read_values(args.values)
 
     bins = defaultdict(lambda: defaultdict(list))
     rows = {kind: defaultdict(list) for kind in ("SIGNAL", "CLOCK")}
-    for name, (use, pins, lengths, cuts) in routed.items():
-        if use not in ("SIGNAL", "CLOCK") or name not in extracted or name not in groute:
-            continue
-        total, coupling, resistance, _ = extracted[name]
-        routed_length = sum(lengths.values())
-        global_length = sum(groute[name].values())
-        if routed_length <= 0 or total <= 0:
-            continue
-        top = max(LAYERS, key=lambda layer: lengths.get(layer, 0.0))
-        span = next(label for limit, label in ((5, "0-5"), (20, "5-20"), (50, "20-50"),
-                                               (100, "50-100"), (1e9, "100+")) if routed_length < limit)
-        key = (use, top, span)
-        bins[key]["count"].append(1)
-        bins[key]["routed"].append(routed_length)
-        bins[key]["global"].append(global_length)
-        bins[key]["coupling"].append(coupling / total)
-        bins[key]["c_ext"].append(total)
-        bins[key]["r_ext"].append(resistance)
-        for label, estimate in estimates.items():
-            if name in estimate:
-                bins[key][f"c_{label}"].append(estimate[name][0])
-                bins[key][f"r_{label}"].append(estimate[name][2])
-        rows[use]["routed"].append([lengths.get(layer, 0.0) for layer in LAYERS] + [pins])
-        rows[use]["routed_r"].append([lengths.get(layer, 0.0) for layer in LAYERS] +
-                                     [cuts.get(cut, 0) for cut in CUTS])
-        rows[use]["global"].append([groute[name][layer] for layer in LAYERS] + [pins])
-        rows[use]["c_ext"].append(total)
-        rows[use]["r_ext"].append(resistance)
-        rows[use]["c_groute"].append(estimates["groute"].get(name, (0, 0, 0, 0))[0])
-        rows[use]["r_groute"].append(estimates["groute"].get(name, (0, 0, 0, 0))[2])
+    for layout in range(layout_count):
+        extracted = read_spef(args.extracted_spef[layout])
+        estimates = {label: read_spef(path) for label, path in (
+            ("placement", args.placement_spef[layout]), ("groute", args.groute_spef[layout]))}
+        routed = read_def(args.routed_def[layout])
+        groute = read_groute_lengths(args.groute_lengths[layout])
+        critical = path_nets(args.paths[layout]) if args.paths else set()
+        for name, (use, pins, lengths, cuts) in routed.items():
+            if use not in ("SIGNAL", "CLOCK") or name not in extracted or name not in groute:
+                continue
+            total, coupling, resistance, _ = extracted[name]
+            routed_length = sum(lengths.values())
+            global_length = sum(groute[name].values())
+            if routed_length <= 0 or total <= 0:
+                continue
+            top = max(LAYERS, key=lambda layer: lengths.get(layer, 0.0))
+            span = next(label for limit, label in ((5, "0-5"), (20, "5-20"), (50, "20-50"),
+                                                   (100, "50-100"), (1e9, "100+")) if routed_length < limit)
+            key = (use, top, span)
+            bins[key]["count"].append(1)
+            bins[key]["routed"].append(routed_length)
+            bins[key]["global"].append(global_length)
+            bins[key]["coupling"].append(coupling / total)
+            bins[key]["c_ext"].append(total)
+            bins[key]["r_ext"].append(resistance)
+            for label, estimate in estimates.items():
+                if name in estimate:
+                    bins[key][f"c_{label}"].append(estimate[name][0])
+                    bins[key][f"r_{label}"].append(estimate[name][2])
+            data = rows[use]
+            data["layout"].append(layout)
+            data["length"].append(routed_length)
+            data["critical"].append(name in critical)
+            data["routed"].append([lengths.get(layer, 0.0) for layer in LAYERS] + [pins])
+            data["routed_r"].append([lengths.get(layer, 0.0) for layer in LAYERS] +
+                                    [cuts.get(cut, 0) for cut in CUTS])
+            data["global"].append([groute[name][layer] for layer in LAYERS] + [pins])
+            data["c_ext"].append(total)
+            data["r_ext"].append(resistance)
+            for label in ("groute", "placement"):
+                data[f"c_{label}"].append(estimates[label].get(name, (0, 0, 0, 0))[0])
+                data[f"r_{label}"].append(estimates[label].get(name, (0, 0, 0, 0))[2])
 
     print("Nets by use, most used routed layer and routed length (um); sums over the bin.")
     print(f"{'use':<6} {'layer':<5} {'length':<7} {'nets':>6} {'routed':>9} {'detour':>6} "
@@ -368,10 +432,57 @@ def nets(args):
             "R_ext on global length": fit([row[:-1] for row in data["global"]], data["r_ext"]),
             "R_groute on global length": fit([row[:-1] for row in data["global"]], data["r_groute"]),
         }
-        names = LAYERS + ["pin"]
         for label, values in fits.items():
             labels = LAYERS + (CUTS if "cuts" in label else ["pin"] if label.startswith("C") else [])
             print(f"  {label:<32} " + " ".join(f"{name}={value:.4g}" for name, value in zip(labels, values)))
+
+    # The estimate has no term per pin, so the wire values are fitted on
+    # length alone, weighted by length, over nets of args.min_length or more.
+    # The global-route estimate's vias and the placement estimate's pin
+    # resistance are taken off the extracted resistance first, since the
+    # estimate adds them itself.
+    for use in ("SIGNAL", "CLOCK"):
+        data = rows[use]
+        if len(data["c_ext"]) < 50:
+            continue
+        kind = "signal" if use == "SIGNAL" else "clock"
+        global_rows = numpy.array([row[:-1] for row in data["global"]])
+        old_r = numpy.array([layer_values.get(layer, (0.0, 0.0))[0] for layer in LAYERS])
+        old_c_wire, old_r_wire = wire_values[kind][1], wire_values[kind][0]
+        c_ext = numpy.array(data["c_ext"])
+        r_ext = numpy.array(data["r_ext"])
+        c_groute = numpy.array(data["c_groute"])
+        r_groute = numpy.array(data["r_groute"])
+        c_placement = numpy.array(data["c_placement"])
+        r_placement = numpy.array(data["r_placement"])
+        r_vias = numpy.maximum(r_groute - global_rows @ old_r, 0.0)
+        steiner = c_placement / old_c_wire
+        r_pins = numpy.maximum(r_placement - steiner * old_r_wire, 0.0)
+        length = numpy.array(data["length"])
+        layout = numpy.array(data["layout"])
+        critical = numpy.array(data["critical"])
+        selections = [("every net", length >= args.min_length)]
+        if critical.any():
+            selections.append(("worst paths", (length >= args.min_length) & critical))
+        print(f"\n{use} wire values on nets of {args.min_length:g} um or more, weighted by length")
+        for label, chosen in selections:
+            for part, members in [("both", chosen)] + [(f"layout {index + 1}", chosen & (layout == index))
+                                                      for index in range(layout_count)]:
+                if members.sum() < 20:
+                    continue
+                weight = 1.0 / numpy.maximum(length[members], 1.0)
+                c_layer = wire_fit(global_rows[members], c_ext[members], weight)
+                r_layer = wire_fit(global_rows[members], (r_ext - r_vias)[members], weight)
+                c_wire = c_ext[members].sum() / max(steiner[members].sum(), 1e-9)
+                r_wire = (r_ext - r_pins)[members].sum() / max(steiner[members].sum(), 1e-9)
+                print(f"  {label:<12} {part:<9} nets {members.sum():6d} "
+                      f"C_gr/ext {c_groute[members].sum() / c_ext[members].sum():.3f} "
+                      f"R_gr/ext {r_groute[members].sum() / r_ext[members].sum():.3f} "
+                      f"C_pl/ext {c_placement[members].sum() / c_ext[members].sum():.3f} "
+                      f"R_pl/ext {r_placement[members].sum() / r_ext[members].sum():.3f}")
+                print("    layer C " + " ".join(f"{name}={value:.4f}" for name, value in zip(LAYERS, c_layer)))
+                print("    layer R " + " ".join(f"{name}={value:.2f}" for name, value in zip(LAYERS, r_layer)))
+                print(f"    wire  C {c_wire:.4f}  R {r_wire:.2f}")
 
 
 def main():
@@ -385,11 +496,14 @@ def main():
     command.add_argument("--stages", action="store_true")
     command.set_defaults(run=judge)
     command = commands.add_parser("nets")
-    command.add_argument("--extracted-spef", required=True)
-    command.add_argument("--placement-spef", required=True)
-    command.add_argument("--groute-spef", required=True)
-    command.add_argument("--routed-def", required=True)
-    command.add_argument("--groute-lengths", required=True)
+    command.add_argument("--extracted-spef", action="append", required=True)
+    command.add_argument("--placement-spef", action="append", required=True)
+    command.add_argument("--groute-spef", action="append", required=True)
+    command.add_argument("--routed-def", action="append", required=True)
+    command.add_argument("--groute-lengths", action="append", required=True)
+    command.add_argument("--paths", action="append", default=[])
+    command.add_argument("--values", default="flow/parasitics.tcl")
+    command.add_argument("--min-length", type=float, default=20.0)
     command.set_defaults(run=nets)
     args = parser.parse_args()
     args.run(args)
