@@ -770,10 +770,11 @@ of the strip, which drives two taps, each feeding the zone buffers of four
 zones, so that every zone buffer is three buffers from the mux. These trunk
 nets run without repeaters on a wide rule on M6 and M7. Each clock gate is
 cloned once for every zone that holds at least 12 of its registers and
-stands at the middle of them, and each SRAM gate stands beside its macro's
-clock pin. The groups of registers behind each zone buffer and each gate are
-then balanced with delay cells to the latest group, and the SRAM gates are
-held 30 ps ahead of it, which gives the bank read paths time. After the tree
+stands at the middle of them, and each SRAM gate, a larger one, stands
+beside its macro's clock pin. The groups of registers behind each zone
+buffer and each gate are then balanced with delay cells to the latest group
+that needs none, timed on a global route of the block, and the SRAM gates
+are held 15 ps ahead of it, which gives the bank read paths time. After the tree
 is built, each scan chain takes its flops leaf by leaf, so that most shift
 paths start and end on one leaf buffer and need no hold buffer.
 

@@ -49,6 +49,18 @@ proc set_backend_rc {} {
     set_routing_layers -signal $::route(signal_layers) -clock $::route(clock_layers)
 }
 
+# M2 to M5 keep a quarter of their tracks back for the detailed router. M4
+# keeps 15% only, because the pin edges of the data banks crowd it: a
+# quarter left 10 overflows there after 20 extra iterations. M6 and M7 keep
+# none, because their straps already take a tenth of each and M6 is the only
+# layer that crosses the data banks east and west.
+proc set_global_route_adjustments {} {
+    foreach {layer adjustment} $::route(adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_global_routing_layer_adjustment M4 0.15
+}
+
 proc set_repair_cells {} {
     set_dont_use $::synth(dont_use)
     foreach pattern $::repair(hold_cells) {

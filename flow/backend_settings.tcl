@@ -38,6 +38,8 @@ set cts(entry_vt)            SL
 set cts(dividers)            {u_clock_reset.half_divider* u_clock_reset.fab_divider*}
 set cts(cluster_offset)      3.0
 set cts(gate_cell)           ICGx4_ASAP7_75t_SL
+# An SRAM clock pin takes 25 fF, and an ICGx4 took 47 ps to drive it at SS.
+set cts(macro_gate_cell)     ICGx8DC_ASAP7_75t_SL
 # A gate's share of a zone under this many registers joins a neighbour.
 set cts(gate_min_loads)      12
 set cts(gate_buffers)        2
@@ -63,7 +65,10 @@ set cts(balance_cell)        BUFx2_ASAP7_75t_SL
 set cts(delay_limit)         16
 set cts(balance_tolerance)   10
 set cts(balance_passes)      10
-set cts(sram_lead)           30
+# Run 16's bank read setup was +34.9 ps with a lead of 30 ps and about +4.9
+# ps without one, so 15 ps leaves some 20 ps and takes half the lead out of
+# the skew.
+set cts(sram_lead)           15
 # Leaf clusters of 50 sinks within 60 um left the 524 flops behind the D2H
 # data gate on 12 leaf buffers, with 230 um of wire a sink on average and a
 # clock slew of 253 ps at TT against 60 (a whole signoff run on a trial-routed

@@ -107,6 +107,7 @@ foreach {clock prefix} $scan(trees) {
 # the clk_core registers, each with a local tree fed from the trunk.
 set core_tree [[block] findNet clk_core_tree]
 set gate_master [[ord::get_db] findMaster $cts(gate_cell)]
+set macro_gate_master [[ord::get_db] findMaster $cts(macro_gate_cell)]
 
 proc iterm_center {iterm} {
     set box [$iterm getBBox]
@@ -186,23 +187,24 @@ proc clear_of_macros {x y} {
 # out. Each gate is upsized, cloned once for every zone that holds its
 # registers, and each copy is moved to the middle of its registers. A zone
 # share under cts(gate_min_loads) registers joins the nearest other share.
-# An SRAM's gate goes beside the macro's clock pin.
+# An SRAM's gate is a larger one beside the macro's clock pin.
 set clone_count 0
 foreach gate $gates {
-    $gate swapMaster $gate_master
     set loads [gate_loads $gate]
     if {[is_macro_gate $gate]} {
+        $gate swapMaster $macro_gate_master
         set first [lindex $loads 0]
         set macro_box [[$first getInst] getBBox]
         lassign [iterm_center $first] pin_x pin_y
         if {$pin_x < ([$macro_box xMin] + [$macro_box xMax]) / 2} {
-            set x [expr {[$macro_box xMin] - [$gate_master getWidth] - [dbu 0.5]}]
+            set x [expr {[$macro_box xMin] - [$macro_gate_master getWidth] - [dbu 0.5]}]
         } else {
             set x [expr {[$macro_box xMax] + [dbu 0.5]}]
         }
         place_at $gate $x $pin_y
         continue
     }
+    $gate swapMaster $gate_master
 
     set shares [dict create]
     foreach iterm $loads {
@@ -438,12 +440,12 @@ clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter) \
-    -repair_clock_nets \
     -apply_ndr none
 
-# No wire repair follows the builder: the trunk keeps its own repeaters, and
-# the resizer's repair of long clock wires once put a repeater on the tap net
-# of the eastern zones that made them 30 ps late.
+# The builder repairs no wires: its repair put a BUFx12f on run 16's root
+# net, whose M4 net after it took 67 ps to the top node against 42 ps for
+# the unrepeated net, and the resizer's repair once put a repeater on the
+# tap net of the eastern zones that made them 30 ps late.
 set core_root [[[mux_cell [lindex $scan(trees) 1]] findITerm Y] getNet]
 foreach inst $dividers {
     [$inst findITerm CLK] connect $core_root
@@ -480,8 +482,30 @@ foreach net $zone_nets {
 }
 puts "clock trunk: $collapsed tree top buffers taken out"
 
-estimate_parasitics -placement
+# =============================================================================
+# Clock estimate on a global route
+# =============================================================================
+
+# The balances below time the tree on a global route of the whole block,
+# kept open so that each pass reroutes only the nets it changed. On run 16's
+# layout that estimate read the groups' means within 2.4 ps of extraction
+# (standard deviation), against 12 ps for the placement estimate, which also
+# prices the unrepeated trunk at the clock wire's resistance. The tree and
+# each pass's delay cells are legalized before they are timed, since a BUFx2
+# that the last legalization left 22 um from its gate took 58 ps.
+detailed_placement
+set_global_route_adjustments
+global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
+global_route -start_incremental
+estimate_parasitics -global_routing
 set_propagated_clock [all_clocks]
+
+proc clock_estimate {} {
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+}
 
 proc arrival {pin} {
     return [get_property [get_pins $pin] arrival_max_rise]
@@ -545,7 +569,7 @@ set delay_cells 0
 
 # The builder balances none of the trees below the trunk against another.
 # Each zone's registers and each clock gate's registers form a group, and
-# every group earlier than the latest mean by more than the tolerance gets
+# every group earlier than the target by more than the tolerance gets
 # one delay cell at its input in each pass. The nets are estimated again
 # after each pass, because an edited net is otherwise timed without its
 # wire, which made every group read 10 to 20 ps early. The SRAM gates are
@@ -565,18 +589,64 @@ proc group_means {groups} {
     return [lmap group $groups {mean_arrival [lindex $group 1]}]
 }
 
-set target [tcl::mathfunc::max {*}[group_means $groups]]
+proc balance_cells {iterm} {
+    set count 0
+    set net [$iterm getNet]
+    while {[set driver [driver_of $net]] ne "NULL" && [string match clock_balance_* [$driver getName]]} {
+        incr count
+        set net [[$driver findITerm A] getNet]
+    }
+    return $count
+}
+
+# Takes out the balance cell right ahead of a pin.
+proc delay_out {iterm} {
+    set cell [driver_of [$iterm getNet]]
+    set delayed [$iterm getNet]
+    set upstream [[$cell findITerm A] getNet]
+    $iterm disconnect
+    $iterm connect $upstream
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed
+}
+
+# The target is the latest group that carries no balance cell, taken again
+# after each pass: a balance cell takes load off the gate buffers, so that a
+# target read once before the first pass left every group padded.
 for {set pass 0} {$pass < $cts(balance_passes)} {incr pass} {
-    set added 0
-    foreach group $groups mean [group_means $groups] {
-        if {$target - [lindex $group 2] - $mean > $cts(balance_tolerance)} {
-            delay_ahead [lindex $group 0] 1 clock_balance $cts(balance_cell)
-            incr added
+    set means [group_means $groups]
+    set counts [lmap group $groups {balance_cells [lindex $group 0]}]
+    set free {}
+    foreach group $groups mean $means count $counts {
+        if {!$count} {
+            lappend free [expr {$mean + [lindex $group 2]}]
         }
     }
-    puts [format "gate balance: pass %d, target %.1f ps, %d delay cells" $pass $target $added]
-    if {!$added} break
-    estimate_parasitics -placement
+    set added 0
+    set removed 0
+    if {![llength $free]} {
+        # A cell that every group carries only adds delay.
+        foreach group $groups {
+            delay_out [lindex $group 0]
+            incr removed
+        }
+    } else {
+        set target [tcl::mathfunc::max {*}$free]
+        foreach group $groups mean $means count $counts {
+            set gap [expr {$target - [lindex $group 2] - $mean}]
+            if {$gap > $cts(balance_tolerance)} {
+                delay_ahead [lindex $group 0] 1 clock_balance $cts(balance_cell)
+                incr added
+            } elseif {$count > 1 && -$gap > $cts(balance_tolerance)} {
+                delay_out [lindex $group 0]
+                incr removed
+            }
+        }
+    }
+    puts [format "gate balance: pass %d, target %.1f ps, %d delay cells in, %d out" \
+        $pass [expr {[llength $free] ? $target : 0.0}] $added $removed]
+    if {!$added && !$removed} break
+    clock_estimate
 }
 set means [group_means $groups]
 puts [format "gate balance: group means %.1f to %.1f ps over %d groups" \
@@ -645,7 +715,7 @@ while {[set branch [expr {[arrival [$first getName]/B1] - [arrival $core_prefix.
 foreach mux [lrange $divided 1 end] {
     [$mux findITerm B1] connect [[$first findITerm B1] getNet]
 }
-estimate_parasitics -placement
+clock_estimate
 puts [format "shift balance: %d delay cells, divider path %.1f ps, scan_clk branch %.1f ps" $added $target $branch]
 delete_clock [get_clocks shift_probe]
 
@@ -760,6 +830,7 @@ proc reorder_chains {chain_count} {
 
 lassign [reorder_chains $scan(chains)] moved hops removed
 puts "scan reorder: $moved scan inputs moved, $hops hops between leaves, $removed buffers removed"
+
 estimate_parasitics -placement
 
 foreach inst $cluster {

@@ -31,16 +31,7 @@ if {$step eq "global"} {
     set_backend_rc
     set_repair_cells
 
-    # M2 to M5 keep a quarter of their tracks back for the detailed router.
-    # M6 and M7 keep none, because their straps already take a tenth of each
-    # and M6 is the only layer that crosses the data banks east and west.
-    foreach {layer adjustment} $route(adjustment) {
-        set_global_routing_layer_adjustment $layer $adjustment
-    }
-
-    # M4 keeps 15% only, because the pin edges of the data banks crowd it:
-    # a quarter left 10 overflows there after 20 extra iterations.
-    set_global_routing_layer_adjustment M4 0.15
+    set_global_route_adjustments
 
     # Overflow that the extra iterations leave is passed on to the detailed
     # router, and the stage reports the congested cells that it counted: run 7
