@@ -38,6 +38,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold  Overflow  D
 14   8        Detailed      73,680         +25.0     0.00      +9.0  0         48      11,621      ``r14_closure.rst``
 15   8        Sign-off      73,825         +11.3     0.00      +5.0  0         1       11,657      ``r15_release.rst``
 16   8        Sign-off      73,825         +11.3     0.00      +5.0  0         0       11,657      ``r16_release.rst``
+17   8        Global route  73,619         +28.6     0.00      +1.8  0         \-      11,656      ``r17c_clock_tree.rst``
 ===  =======  ============  =============  ========  ========  ====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -67,3 +68,9 @@ Run 16 is release 1.1, one ``make signoff`` from a clean checkout of the
 flow whose route-fix stage moves a cell away from a supply via, with the
 views and record taken from run 15's folder rebuilt from that stage
 (``r16_release.rst``).
+Run 17 split run 16's clock miss by stage (``r17a_clock_split.rst``),
+fitted the estimate before routing on runs 13 and 16 together
+(``r17b_estimate.rst``), and took the fifth clock structure, E, through
+the tree and global-route stages on run 16's scan database
+(``r17c_clock_tree.rst``). Its row gives structure E's global-route stage,
+with setup and hold on the global-route estimate.

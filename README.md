@@ -30,6 +30,14 @@ own clock check. The hand-off views in `views/` and `runs/signoff.csv` were
 taken from a build of the same flow that began at the route-fix stage from
 run 15's folder, and run 16 rebuilt the views byte for byte.
 
+The flow at this commit is newer than release 1.1's. Run 17 changed the
+clock tree stage (structure E, `runs/r17c_clock_tree.rst`) and the wire
+values of the estimate before routing (`runs/r17b_estimate.rst`), and took
+them only as far as global route on run 16's scan database. No layout has
+been routed in detail or signed off from this flow, so every layout,
+sign-off and view figure below is release 1.1's, from commit d445e61's
+files. Release 1.1 stays buildable from that commit.
+
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
 commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
 `signoff run --release` on its files (`runs/r13_release.rst`). It stays
@@ -163,8 +171,9 @@ Closed:
 - Power, static drop, the global-route congestion picture and the clk_core
   tree picture (`make pictures`).
 - The parasitic estimate before routing, fitted to sign-off's extraction
-  on run 13's databases (`flow/parasitics.tcl`, `make
-  estimate-correlation`), with a setup repair margin of 30 ps.
+  on the databases of runs 13 and 16 together (`flow/parasitics.tcl`, `make
+  estimate-correlation`, `runs/r17b_estimate.rst`), with a setup repair
+  margin of 30 ps.
 - Via stacks on every M2 rail at least every 5.4 um, checked in the grid
   stage (`runs/r14d_vss_rail.rst`). Run 16's static drop is 0.80% (5.0
   mV on VDD, and 5.0 mV on VSS; run 13: 1.94%, 12.2 mV on VSS).
@@ -187,22 +196,29 @@ Open:
 
 - Clock trees (own check, `clocks` row of `signoff/pending`): clk_core
   insertion 418.6 ps at SS against 350, and skew 89.2 ps against 80 in
-  run 16 (the same as run 15), with structure D (a trunk of three buffers
-  without repeaters on M6 and M7, the gate balance, and the SRAM gates 30
-  ps early for the bank read paths, which makes the SRAM clock pins the
-  earliest sinks). TT and FF meet both. Four structures have missed at SS
-  (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
-  `runs/r11a_clock_trunk.rst`, `runs/r14c_clock_tree.rst`). Run 13's tree
-  read 426.0 and 85.4 ps. Because of this miss the block is not signed off
-  at the specification's clock targets, whatever the sign-off command's
-  verdict.
-- The estimate before routing reads optimistic again on run 15's layout,
-  whose global-route figures run 16 repeats: on the worst 1,000 endpoints
-  at SS its mean error is +12.3 ps and its 90th percentile 48.4 ps,
-  against the extracted SPEF of the same database, and its clk_core
-  insertion is within 2.3 ps (`make estimate-correlation` on run 15's
-  first build), so the judge of that target fails. The fit was made on run
-  13's layout.
+  run 16 (the same as run 15), with structure D. TT and FF meet both.
+  Four structures have missed at SS (`runs/r09a_clock_trees.rst`,
+  `runs/r10a_clock_structure.rst`, `runs/r11a_clock_trunk.rst`,
+  `runs/r14c_clock_tree.rst`). Run 17 split run 16's miss by stage
+  (`runs/r17a_clock_split.rst`): coupling to signal wires added 62 ps to
+  the latest sink, balance cells 60 ps, about 20 of them because the gate
+  balance set its target once, and the builder's wire repair a repeater
+  and an M4 net on the trunk's root. The fifth structure, E, is in the
+  flow (`runs/r17c_clock_tree.rst`). On the global-route estimate, which
+  read run 16's latest sink 2.9 ps early, it reads 311.8 to 352.7 ps and
+  40.9 ps of skew at SS, against 326.0 to 415.7 ps and 89.7 ps for run
+  16's tree, with every crossing pair within 37 ps. It was not routed in
+  detail, because it misses the 330 ps at which a full route is made, so
+  it has no extracted figure. Because of this miss the block is not
+  signed off at the specification's clock targets, whatever the sign-off
+  command's verdict.
+- The estimate before routing, fitted again on runs 13 and 16 together,
+  reads the worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run
+  16) from the extracted SPEF on average, and the clk_core insertion
+  within 6.4 ps, but `make estimate-correlation` still fails on both
+  layouts on the 90th percentile of the endpoint error (40.3 and 44.9 ps)
+  and on WNS (`runs/r17b_estimate.rst`). No stage has been run from
+  placement with the new values.
 
 Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) was made with setup
 and the clock tree open; `make signoff` gave SIGNOFF OPEN there and
