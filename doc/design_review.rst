@@ -358,7 +358,9 @@ names the record that covers it.
        balance with the SRAM gates early.
      - ``r14c_clock_tree.rst`` (clock check on a trial route at SS, TT and
        FF), and the own clock check on the full routes of runs 15 and 16
-       (418.6 ps, 89.2 ps at SS, still a miss), ``r16_release.rst``
+       (418.6 ps, 89.2 ps at SS, still a miss), ``r16_release.rst``.
+       Structure E on the global-route estimate (352.7 ps, 40.9 ps at SS,
+       not routed in detail), ``r17c_clock_tree.rst``
    * - C5
      - The release run would fail its own comparisons, since ``make
        signoff`` compares the committed views with the built ones, and the

@@ -132,9 +132,11 @@ Cells after global route     73,823     73,514     73,807    73,652     73,676  
 ===========================  =========  =========  ========  =========  =========  ========
 
 E's global-route stage left hold at +1.8 ps, against the margin of 15 ps
-that the stage asks of its repair. Its status line before the repair read
--94.9 ps of setup (TNS -7.16 ns) and -19.3 ps of hold. Neither path was
-read.
+that the stage asks of its repair. That path is a scan hop at FF, from
+``buffer_write_row[9]`` to ``buffer_write_row[111]``, whose capture leaf in
+zone 5's register tree took 56.2 ps against 18.7 ps for the launch leaf.
+The stage's status line before its repair read -94.9 ps of setup (TNS
+-7.16 ns) and -19.3 ps of hold, and those paths were not read.
 
 Tried and not taken
 ===================
