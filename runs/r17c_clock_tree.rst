@@ -73,7 +73,8 @@ The following table gives the clock figures of each variant on the
 global-route estimate at SS in func mode. Variant E-R keeps the builder's
 wire repair, E0 drops it, E0+S adds the spacing rule of the next section,
 E1 adds the lead of 15 ps, the new wire values and the balances on the
-global route to E0, and E adds the legalization in each pass. Every
+global route to E0, E adds the legalization in each pass, and E+T extends
+the trunk's spacing of 0.072 um to M4 and M5. Every
 variant carries the first two changes. A crossing figure is the capture
 arrival less the launch arrival of the worst register pair.
 
@@ -88,6 +89,7 @@ E0+S                              305.9-379.6  73.6   369.4-406.9  422.3-426.1  
 E0+S, lead 15, new values         327.9-390.8  62.9   369.2-406.7  422.6-426.4  71.4     -49.0    88.3     -87.3
 E1                                324.9-386.6  61.7   321.4-358.5  347.2-350.4  -31.9    38.2     10.4     -10.4
 E                                 311.8-352.7  40.9   318.4-356.6  345.1-348.8  36.9     -24.4    26.3     -25.1
+E+T                               314.7-364.4  49.6   318.1-356.5  345.1-348.8  37.1     29.1     26.2     -25.5
 ================================  ===========  =====  ===========  ===========  =======  =======  =======  =======
 
 E0 drops the latest sink by 28.7 ps against E-R, but its crossing balance,
@@ -141,10 +143,11 @@ The stage's status line before its repair read -94.9 ps of setup (TNS
 Tried and not taken
 ===================
 
-These were read in the tree stage with the probe, on the placement
-estimate, where run 16's stage read 354.7 to 406.4 ps, the new balance
-target alone 339.0 to 390.3 ps, and the target with the larger SRAM gates
-331.0 to 387.8 ps.
+The first two were read on the global-route estimate as above. The others
+were read in the tree stage with the probe, on the placement estimate,
+where run 16's stage read 354.7 to 406.4 ps, the new balance target alone
+339.0 to 390.3 ps, and the target with the larger SRAM gates 331.0 to
+387.8 ps.
 
 * A rule of one free track on each side (0.072 um of spacing on M4 and M5,
   0.096 um on M6 and M7, no width) on the trunk and on the 551 other clock
@@ -153,6 +156,10 @@ target alone 339.0 to 390.3 ps, and the target with the larger SRAM gates
   26.5 ps at the latest sink (E0+S against E0), since the global router took
   longer or lower ways for the spaced nets, so it was not taken without a
   routed reading.
+* The trunk's spacing of 0.072 um extended to M4 and M5, where run 16's
+  trunk ran below the top node (E+T). On the global-route estimate it cost
+  11.7 ps at the latest sink and 8.7 ps of skew, and the global-route
+  stage ended at -38.0 ps of setup (TNS -1.01 ns) against +28.6 ps.
 * Cutting every gate share of over 80 registers by height into clones of
   its own: 391.8 ps, as the 95 clones load the gate buffers more. With
   three gate buffers per zone as well: 394.0 ps. With each group's latest
@@ -184,10 +191,10 @@ Coupling to signal wires added 62.2 ps to run 16's latest sink, mostly on
 the trunk's nets below the top node (``r17a_clock_split.rst``), and
 neither estimate holds it, so the margin that E leaves on the global route
 is spent on extraction again unless the trunk is kept apart from signal
-wires. The spacing rule tried here cost more on the global route than its
-coupling gain could be read before a detailed route. The next step is one
-full route of E with the trunk's rule extended to M4 and M5, where the
-trunk lands, to read both on a SPEF.
+wires. Both spacing rules tried here cost time on the global route (26.5 ps on
+every upper net, 11.7 ps on the trunk alone), and their gain in coupling
+can only be read on a detailed route. A full route of E, and one of E+T,
+would read both on a SPEF.
 The tree itself still has the mux, three trunk buffers, a zone buffer, a
 gate and two builder levels in its latest path, with 20 to 40 ps of
 balance cells.
