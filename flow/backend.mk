@@ -298,7 +298,7 @@ signoff: $(FINAL_FILES) views $(BUILD_DIR)/scan_chains.txt
 	    > $(REPORTS)/signoff.log 2>&1; echo $$? > $(SIGNOFF_STATUS)
 	@echo "signoff: $$(tail -n 1 $(REPORTS)/signoff.log) (log $(REPORTS)/signoff.log)"
 	@status=$$(cat $(SIGNOFF_STATUS) 2>/dev/null || echo 1); \
-	for check in check-clocks scan-sim slvt-share utilization; do \
+	for check in check-clocks scan-sim phase-sim reset-xcheck slvt-share utilization; do \
 	    if $(MAKE) --no-print-directory $$check > $(REPORTS)/signoff_$$check.log 2>&1; then \
 	        echo "signoff: own check $$check PASS"; \
 	    else \

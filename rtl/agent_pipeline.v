@@ -24,8 +24,11 @@ module agent_pipeline (
   output wire         gnt_push,
   output wire [95:0]  gnt_flit,
   output wire [39:0]  gnt_line,
+  output wire [8:0]   gnt_slot,
   output wire [39:0]  guard_line,
   input  wire         guard_hit,
+  output wire [6:0]   victim_set,
+  input  wire [1:0]   victim_guard,
 
   // host snoops and responses
   input  wire         h2d_req_valid,
@@ -318,6 +321,7 @@ module agent_pipeline (
   reg         tag_write_p4;
   reg         tag_valid_p4;
   reg [7:0]   slot_p4;
+  reg         slot_held_p4;
 
   // P5
   reg         valid_p5;
@@ -345,14 +349,18 @@ module agent_pipeline (
   assign tile_opcode     = req_flit[`GF_REQ_OPCODE];
   assign tile_line       = req_flit[`GF_REQ_LINE];
   assign tile_is_cas     = (tile_opcode == `GF_OP_CAS);
-  assign tile_pair       = req_second_valid & (req_second_flit[`GF_REQ_OPCODE] == `GF_OP_CAS_SWAP);
+  assign tile_pair       = req_second_valid &
+                           (req_second_flit[`GF_REQ_OPCODE] == `GF_OP_CAS_SWAP) &
+                           (req_second_flit[`GF_REQ_TILE] == req_flit[`GF_REQ_TILE]) &
+                           (req_second_flit[`GF_REQ_TAG] == req_flit[`GF_REQ_TAG]);
   assign tile_known      = (tile_opcode >= `GF_OP_LOCK_ACQUIRE) & (tile_opcode <= `GF_OP_CAS);
   assign tile_lock_word  = (tile_opcode == `GF_OP_LOCK_ACQUIRE) |
                            (tile_opcode == `GF_OP_LOCK_RELEASE) |
                            (tile_opcode == `GF_OP_BARRIER_ARRIVE);
 
-  // A CAS whose next flit is not its CAS_SWAP, a lone CAS_SWAP or an unknown
-  // opcode is refused like any request while CTRL.ENABLE is 0.
+  // A CAS whose next flit is not its CAS_SWAP (same tile and tag), a lone
+  // CAS_SWAP or an unknown opcode is refused like any request while
+  // CTRL.ENABLE is 0.
   assign tile_refuse     = !cfg_enable | !tile_known | (tile_is_cas & !tile_pair);
   assign tile_queue_op   = tile_lock_word & !tile_refuse;
   assign tile_enqueue_op = tile_queue_op & (tile_opcode != `GF_OP_LOCK_RELEASE);
@@ -756,6 +764,20 @@ module agent_pipeline (
   wire [1:0]  refetch_way_p2;
   wire [1:0]  free_way_p2;
 
+  // A way whose line has a grant formed in P3, in P4, in the egress queue or
+  // on the port until the stop samples it is no victim, because a clean
+  // victim is given up at once and the grant must leave for a held line.
+  wire [1:0]  granted_p2;
+  wire        grant_in_p3;
+  wire        grant_in_p4;
+
+  assign victim_set  = set_p2;
+  assign grant_in_p3 = valid_p3 & execute_p3 & !noway_replay_p3 & (slot_p3[6:0] == set_p2);
+  assign grant_in_p4 = valid_p4 & grant_p4 & slot_held_p4 & !retry_p4 & (slot_p4[6:0] == set_p2);
+  assign granted_p2  = victim_guard |
+                       {grant_in_p3 & slot_p3[7], grant_in_p3 & !slot_p3[7]} |
+                       {grant_in_p4 & slot_p4[7], grant_in_p4 & !slot_p4[7]};
+
   genvar way;
   generate
     for (way = 0; way < 2; way = way + 1) begin : g_way
@@ -799,7 +821,7 @@ module agent_pipeline (
                                              macro_next;
       assign hit_way_p2[way]     = tag_match_p2[way] & tag_valid_p2[way] & !state_busy[way];
       assign refetch_way_p2[way] = tag_match_p2[way] & !tag_valid_p2[way] & waiter_p2[way] & !state_busy[way];
-      assign free_way_p2[way]    = !state_busy[way] & !waiter_p2[way];
+      assign free_way_p2[way]    = !state_busy[way] & !waiter_p2[way] & !granted_p2[way];
     end
   endgenerate
 
@@ -1194,6 +1216,7 @@ module agent_pipeline (
     tag_write_p4    <= tag_write_p3;
     tag_valid_p4    <= tag_valid_p3;
     slot_p4         <= slot_p3;
+    slot_held_p4    <= execute_p3 & !noway_replay_p3;
   end
 
   // ===========================================================================
@@ -1220,6 +1243,7 @@ module agent_pipeline (
   assign gnt_unreserve = valid_p4 & reserved_p4 & !(grant_p4 | retry_p4);
   assign gnt_flit      = {grant_result, 12'b0, grant_tag, grant_tile, grant_opcode, grant_status};
   assign gnt_line      = line_p4;
+  assign gnt_slot      = {slot_held_p4 & !retry_p4, slot_p4};
   assign ev_retry      = valid_p4 & retry_p4;
 
   // ===========================================================================

@@ -224,8 +224,11 @@ module goldfinch_lba #(
   wire         gnt_push;
   wire [95:0]  gnt_flit;
   wire [39:0]  gnt_line;
+  wire [8:0]   gnt_slot;
   wire [39:0]  guard_line;
   wire         guard_hit;
+  wire [6:0]   victim_set;
+  wire [1:0]   victim_guard;
   wire         gnt_sent;
 
   tile_port u_tile_port (
@@ -253,8 +256,11 @@ module goldfinch_lba #(
     .gnt_push         (gnt_push),
     .gnt_flit         (gnt_flit),
     .gnt_line         (gnt_line),
+    .gnt_slot         (gnt_slot),
     .guard_line       (guard_line),
     .guard_hit        (guard_hit),
+    .victim_set       (victim_set),
+    .victim_guard     (victim_guard),
     .gnt_sent         (gnt_sent)
   );
 
@@ -706,8 +712,11 @@ module goldfinch_lba #(
     .gnt_push             (gnt_push),
     .gnt_flit             (gnt_flit),
     .gnt_line             (gnt_line),
+    .gnt_slot             (gnt_slot),
     .guard_line           (guard_line),
     .guard_hit            (guard_hit),
+    .victim_set           (victim_set),
+    .victim_guard         (victim_guard),
     .h2d_req_valid        (h2d_req_valid),
     .h2d_req_ready        (h2d_req_ready),
     .h2d_req_addr         (h2d_req_addr),

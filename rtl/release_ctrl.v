@@ -78,9 +78,9 @@ module release_ctrl (
   // Walk records
   // ===========================================================================
 
-  // Each completed barrier with waiters saves its queue count and generation.
-  // The walk grants exactly that many head waiters, so later arrivals stay
-  // queued for the next generation.
+  // Each completed barrier saves the number of its own waiters and its
+  // generation. The walk grants exactly that many head waiters, so later
+  // arrivals stay queued for the next generation.
   reg  [39:0] record_line       [0:3];
   reg  [31:0] record_generation [0:3];
   reg  [9:0]  record_remaining  [0:3];
@@ -129,27 +129,52 @@ module release_ctrl (
     end
   end
 
+  // Own waiters
+  //
+  // The queue count at a completion also holds the waiters that open records
+  // of the same line have still to grant. Those are taken off one cycle
+  // later, once every earlier step has counted down, and a completion left
+  // with no waiter of its own pushes no record.
+  reg  [9:0]  owed;
+  reg  [1:0]  distance;
+  wire [9:0]  own_remaining;
+  wire        write_record;
+  integer     record;
+
+  always @(*) begin
+    owed = 10'd0;
+    for (record = 0; record < 4; record = record + 1) begin
+      distance = record[1:0] - read_pointer;
+      if (({1'b0, distance} < record_count) && (record_line[record] == pending_line)) begin
+        owed = owed + record_remaining[record];
+      end
+    end
+  end
+
+  assign own_remaining = pending_remaining - owed;
+  assign write_record  = push_pending & (pending_remaining > owed);
+
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       read_pointer  <= 2'd0;
       write_pointer <= 2'd0;
       record_count  <= 3'd0;
     end else begin
-      if (push_pending) begin
+      if (write_record) begin
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      record_count <= record_count + {2'b0, push_pending} - {2'b0, pop};
+      record_count <= record_count + {2'b0, write_record} - {2'b0, pop};
     end
   end
 
   always @(posedge core_clk) begin
-    if (push_pending) begin
+    if (write_record) begin
       record_line[write_pointer]       <= pending_line;
       record_generation[write_pointer] <= pending_generation;
-      record_remaining[write_pointer]  <= pending_remaining;
+      record_remaining[write_pointer]  <= own_remaining;
     end
     if (step_pending) begin
       record_remaining[read_pointer] <= record_remaining[read_pointer] - 10'd1;

@@ -33,8 +33,11 @@ module tile_port (
   input  wire         gnt_push,
   input  wire [95:0]  gnt_flit,
   input  wire [39:0]  gnt_line,
+  input  wire [8:0]   gnt_slot,
   input  wire [39:0]  guard_line,
   output wire         guard_hit,
+  input  wire [6:0]   victim_set,
+  output wire [1:0]   victim_guard,
   output wire         gnt_sent
 );
 
@@ -136,11 +139,14 @@ module tile_port (
   reg  [95:0] grant_flit;
   reg         offer_valid;
   reg  [39:0] sent_line;
+  reg  [8:0]  sent_slot;
   wire        grant_pop = half_rose & grant_valid;
   wire        grant_filled_next;
   wire [95:0] head_flit;
   wire [39:0] head_line;
+  wire [8:0]  head_slot;
   wire        queue_hit;
+  wire [1:0]  queue_victim_hit;
 
   grant_queue u_grant_queue (
     .clk         (core_clk),
@@ -150,13 +156,17 @@ module tile_port (
     .push        (gnt_push),
     .push_flit   (gnt_flit),
     .push_line   (gnt_line),
+    .push_slot   (gnt_slot),
     .pop         (grant_pop),
     .can_reserve (gnt_can_reserve),
     .filled_next (grant_filled_next),
     .head_flit   (head_flit),
     .head_line   (head_line),
+    .head_slot   (head_slot),
     .guard_line  (guard_line),
-    .guard_hit   (queue_hit)
+    .guard_hit   (queue_hit),
+    .victim_set  (victim_set),
+    .victim_hit  (queue_victim_hit)
   );
 
   // The head is offered to clk_half only from core edges where clk_half does
@@ -170,16 +180,20 @@ module tile_port (
     end
   end
 
-  // A popped grant stays guarded until the stop has sampled it. The line is
-  // compared only while grant_valid is set, so it needs no reset.
+  // A popped grant stays guarded until the stop has sampled it. The line and
+  // slot are compared only while grant_valid is set, so they need no reset.
   always @(posedge core_clk) begin
     if (grant_pop) begin
       sent_line <= head_line;
+      sent_slot <= head_slot;
     end
   end
 
-  assign guard_hit = queue_hit | (grant_valid & (sent_line == guard_line));
-  assign gnt_sent  = grant_pop;
+  wire sent_in_set = grant_valid & sent_slot[8] & (sent_slot[6:0] == victim_set);
+
+  assign guard_hit    = queue_hit | (grant_valid & (sent_line == guard_line));
+  assign victim_guard = queue_victim_hit | {sent_in_set & sent_slot[7], sent_in_set & !sent_slot[7]};
+  assign gnt_sent     = grant_pop;
 
   // ---------------------------------------------------------------------------
   // Grant credits and flit register (clk_half)

@@ -236,7 +236,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make ci` | The test command that `.ci/run` calls: bench, coverage and mutants through `signoff`, the phase and four-state simulations with their bad cases, the flow through global placement with the floorplan check and its bad cases, and `signoff run --early` on the placed database |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make place` | Synthesis through global placement, in `build/goldfinch_lba/` |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and the own checks on the final layout (clock tree, scan shift, SLVT share, utilization); `SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and the own checks (clock tree, scan shift, divider phase and four-state reset simulations, SLVT share, utilization); `SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | The hand-off views from the final database, in `build/goldfinch_lba/views/`; `make update-views` copies the LEF, models and pin order into `views/` |
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
 | `make eco` | The threshold-flavour ECO on the routed database (`flow/eco.tcl`), which the final stage reads |
