@@ -157,8 +157,8 @@ The findings and their fixes are listed below.
      - No reset reaches the tag, queue-table and pool contents, so lines and
        waiters from before rst_core_n reappear after it.
      - Serious
-     - A clearing pass of 256 core cycles follows rst_core_n, and no port
-       accepts a transfer until it ends.
+     - A clearing pass of 256 core cycles follows rst_core_n, and neither the
+       host port nor the tile port accepts a transfer until it ends.
      - ``+test=resets`` (each reset in random traffic, first access after
        each reset), ``+test=credits`` (rst_core_n alone, first access
        refetches), four-state reset simulation

@@ -172,9 +172,11 @@ at TT and FF (run 16, from the mean arrivals above).
 The tile network stop divides its clk_half from the same root with the same
 align pulse, so that its clk_half rises on the same clk_core edges as the
 block's, and any divided clock of the host link controller or the fabric takes
-the same pulse. The release of rst_core_n loads the divider phase without an
-align pulse. The stop's divider must follow the same rule, or the chip must
-pulse align once after rst_core_n and before any traffic.
+the same pulse. The divided edges between E and E + 6 are not stated, so the
+ports on the divided clocks must be idle across an align pulse (section 3.3).
+The release of rst_core_n loads the divider phase without an align pulse. The
+stop's divider must follow the same rule, or the chip must pulse align once
+after rst_core_n and before any traffic.
 
 3.3 align
 ---------
@@ -186,7 +188,9 @@ align while rst_core_n is asserted and on edges R and R + 1 of the guide's
 numbering. Successive pulses must be at least eight clk_core cycles apart.
 While the dividers move to a new phase they hold their state for up to three
 clk_core cycles, so that clk_half then rises at most five clk_core cycles
-apart and clk_fab at most seven, and no divided phase is shortened.
+apart and clk_fab at most seven, and no divided phase is shortened. The tile
+port and the AHB-Lite slave must be idle (no flit, credit, grant or transfer)
+from edge E to E + 8 of an align pulse.
 
 3.4 Port budgets
 ----------------
@@ -248,7 +252,9 @@ across all resets.
 - The stop synchronizes rst_half_n on its clk_half, as the agent does. A flit
   that is valid on the port on a clk_half edge at which rst_half_n still reads
   1 at the pin is accepted by the agent, and the stop must expect its grant
-  after the reset. The stop must send no flit once its own pin reads 0,
+  after the reset. A grant on the port at the clk_half edge on which
+  rst_half_n first reads 0 at the pin has been sent and is not sent again, so
+  the stop must take it. The stop must send no flit once its own pin reads 0,
   because the agent may or may not take such a flit. Anything on the port
   while rst_core_n is asserted is void.
 - Grant credits must not wait for any progress on the host port. A snoop
@@ -278,19 +284,19 @@ it.
   GO arrives after that GO.
 - The host may hold a RdOwn while a snoop or a write pull of the same line is
   open. The agent answers a snoop that it takes before the GO of the fetch at
-  once, with RspIHitI. A snoop that crosses that GO, for example while the GO
-  waits in the agent's input buffer, may therefore be answered with RspIHitI,
-  or after the install with the line's state, and the link controller must
-  accept either.
+  once, with RspIHitI. A snoop taken on the same clk_core edge as the GO may
+  be answered RspIHitI or after the install with the line's state, and the
+  link controller must accept either. One taken on a later edge is answered
+  after the install.
 - Ready on any channel may be low for any time. The agent holds its messages
   and loses none.
 
 The agent has ``TRACKER_ENTRIES`` entries (8), whose numbers are the RdOwn
 CQIDs (0 to 7). The DirtyEvict CQIDs are 0x800 to 0x807. The TRACKER register
-gives the number of entries. A GO or data that arrives before its RdOwn has
-left the agent, or a GO_WritePull before its DirtyEvict, is dropped and sets
-STATUS.PROTOCOL_ERROR, so the link controller must not answer ahead of the
-request.
+gives the number of entries. A GO or data is taken once its RdOwn has been
+queued for the pins, and a GO_WritePull once its DirtyEvict has. The link
+controller must not answer a request before it has taken it, and such an
+answer is not detected once the request has been queued.
 
 Two properties of the agent need care at the chip level. A snoop response can
 be delayed without bound while a grant for the snooped line waits at the tile
@@ -324,11 +330,13 @@ port and register guide, section 6.2.
 Reset       Minimum length      Alone, at the ports
 ==========  ==================  ===============================================
 rst_core_n  16 clk_core cycles  Every port. Host valids and readys and
-                                tile_gnt_valid are 0, no request credit is
-                                returned and ahb_hreadyout is 1, until the
-                                clearing pass of 256 clk_core cycles after the
-                                release has ended. All lines that the agent
-                                held are lost
+                                tile_gnt_valid are 0 and no request credit is
+                                returned until the clearing pass of 256
+                                clk_core cycles after the release has ended.
+                                The pass holds only the host and tile ports,
+                                and the AHB-Lite slave leaves reset as after
+                                rst_fab_n alone, with ahb_hreadyout at 1 in
+                                reset. All lines that the agent held are lost
 rst_half_n  8 clk_core cycles   The tile port only. tile_gnt_valid is 0 and no
                                 request credit is returned. Queued requests,
                                 unsent grants, lines and waiters stay, and the
@@ -340,12 +348,12 @@ rst_fab_n   16 clk_core cycles  The AHB-Lite slave only. ahb_hreadyout stays 1,
                                 The registers stay
 ==========  ==================  ===============================================
 
-rst_half_n and rst_fab_n are synchronized for release too, so their ports
-accept transfers again from the second rising edge of clk_half or clk_fab
-after the pin reads 1. The first AHB-Lite address phase that the agent acts
-on after rst_fab_n is therefore the one sampled on the second clk_fab edge
-after the pin reads 1. After rst_core_n the clearing pass ends the reset, and
-a release of rst_half_n or rst_fab_n during it does not shorten it.
+rst_half_n and rst_fab_n are synchronized for assertion and release, and each
+reaches its domain's flops on the third edge of the domain's clock (clk_half
+or clk_fab) that samples the pin at its new level. The first AHB-Lite address
+phase that the agent acts on after rst_fab_n is therefore the one sampled on
+the third clk_fab edge that reads rst_fab_n at 1. A release of rst_half_n
+during the clearing pass does not shorten the pass.
 
 7.2 Test
 --------
@@ -477,6 +485,10 @@ The abstract holds every signal pin, the VDD and VSS straps on M7 as supply
 pins, and obstructions on every layer that the block uses, each covering the
 whole outline. The abstract, the timing models and the pin order name their
 generator in their first line.
+
+The divider phase flops (``phase`` in ``u_clock_reset``) have no reset,
+because they run through reset. A four-state gate-level simulation of the
+netlist must give them a start value, or they stay unknown for good.
 
 9.2 Stand-alone SDC
 -------------------

@@ -98,7 +98,7 @@ D2H request           RdOwn            5'h02   Fetch a line in E or M
 D2H request           DirtyEvict       5'h0A   Write back a modified victim
 D2H response          RspIHitSE        5'h05   Line was held clean, now I
 D2H response          RspIHitI         5'h04   Line not held
-D2H response          RspIFwdM         5'h0F   Line was M, data follows, now I
+D2H response          RspIFwdM         5'h0F   Line was M, data sent, now I
 H2D request           SnpData          3'h1    Snoop, treated as SnpInv
 H2D request           SnpInv           3'h2    Invalidating snoop
 H2D request           SnpCur           3'h3    Snoop, treated as SnpInv
@@ -107,9 +107,9 @@ H2D response          GO_WritePull     4'h5    Observation of DirtyEvict
 ====================  ===============  ======  =============================
 
 For GO, rspdata bits 3 to 0 give the granted state: 4'b0010 for E and 4'b0110
-for M. For GO_WritePull, rspdata is the UQID that the agent puts on the D2H
-data channel with the victim's line. The agent keeps no line in S, so every
-snoop leaves the line in I.
+for M. rspdata bits 11 to 4 of a GO are ignored. For GO_WritePull, rspdata is
+the UQID that the agent puts on the D2H data channel with the victim's line.
+The agent keeps no line in S, so every snoop leaves the line in I.
 
 2.3 Tile port
 -------------
@@ -134,9 +134,10 @@ tile_gnt_credit  in   1      One grant credit returned to the agent
 
 The register block is an AHB-Lite slave on clk_fab. It accepts 32-bit
 transfers (ahb_hsize of 3'b010) at word-aligned addresses. ahb_hresp is always
-0 (OKAY). A read is extended by one wait state and a write by none, so no
-transfer takes more than two. A transfer of another size or at an address
-that is not word-aligned completes with OKAY, changes nothing and reads 0.
+0 (OKAY). A transfer of another size or at an address that is not
+word-aligned is refused, so it completes with OKAY, changes nothing and reads
+0. Every read takes one wait state, also a refused one, and a write takes
+none.
 
 ==============  ===  =====
 Port            Dir  Width
@@ -174,6 +175,10 @@ Bits       Field    Content
 127:64     operand  Addend, compare value, swap value or participant count
 =========  =======  =========================================================
 
+Fields that a request kind does not use are ignored: the word of lock and
+barrier requests, the operand of lock requests and operand bits 63:16 of
+BARRIER_ARRIVE.
+
 The grant flit is laid out as below.
 
 =========  ======  ==========================================================
@@ -187,11 +192,16 @@ Bits       Field   Content
 95:32      result  Result of the request (section 3.2), 0 for RETRY
 =========  ======  ==========================================================
 
+The grant of a compare-and-swap carries opcode CAS (4'h5).
+
 3.2 Request kinds
 -----------------
 
 The request kinds are listed below. A lock or barrier variable is word 0 of its
-line, and its waiters queue on that line. FETCH_ADD and CAS work on any word.
+line, and its waiters queue on that line. A line serves either a lock or a
+barrier. LOCK_ACQUIRE and LOCK_RELEASE must not be sent to a line that takes
+BARRIER_ARRIVE, nor the reverse. FETCH_ADD and CAS may be used on any word of
+either.
 
 ======  ==============  ====================================================
 Value   Request         Effect and grant
@@ -220,9 +230,10 @@ Value   Request         Effect and grant
                         compare value.
 4'h6    CAS_SWAP        Second flit, sent as the next flit after its CAS,
                         with the same tile and tag. The operand is the swap
-                        value. The word is replaced by the swap value if it
-                        equals the compare value. The result is the old
-                        word.
+                        value. The line and word of a CAS_SWAP are ignored,
+                        and those of its CAS are used. The word is replaced
+                        by the swap value if it equals the compare value.
+                        The result is the old word.
 ======  ==============  ====================================================
 
 A request with an opcode outside 1 to 6, a CAS_SWAP that does not follow its
@@ -246,6 +257,10 @@ nothing. The tile sends it again later. The agent refuses a request when:
   have to wait (a request that completes at once runs in a tracker entry
   without taking a way)
 - CTRL.ENABLE is 0.
+
+The participant count N of a barrier is at most 513, and the barriers waiting
+at one time may need at most 512 waiters together, because an arrival that
+finds the pool full is refused.
 
 3.4 Order and outcome
 ---------------------
@@ -306,11 +321,12 @@ M) and exactly one H2D data message with the same CQID, in either order and at
 any distance. The line is installed and the parked request executed only when
 both have arrived.
 
-Messages that depend on each other leave in order. A RdOwn is sent only after
-every snoop that the agent took before it has been answered at the pins.
-Write-pull data leaves after the responses to earlier snoops, and a
-DirtyEvict is sent only once no earlier line data is left in the agent, so that
-no CQID is reused while its data is in flight.
+Messages that depend on each other leave in order. A RdOwn is queued for the
+pins only when every snoop that has left the H2D request buffer has had its
+response taken at the pins. Write-pull data leaves after the responses to
+earlier snoops. A DirtyEvict is queued for the pins only when no line data
+waits in the agent or at the pins, so that no CQID is reused while its data is
+in flight.
 
 4.2 Eviction
 ------------
@@ -319,22 +335,29 @@ A victim in E is dropped without a message. A victim in M is copied into the
 entry's line buffer and written back with DirtyEvict, whose CQID is the entry
 number with bit 11 set, so that it never shares a CQID with the entry's RdOwn.
 The host answers with GO_WritePull carrying that CQID, and the agent sends the
-line on the D2H data channel with the UQID from rspdata. Until that data has
-been sent, a snoop to the victim is answered from the line buffer with RspIFwdM
-and the line, and a tile request to the victim is refused.
+line on the D2H data channel with the UQID from rspdata. Until the write-back
+data has left the line buffer, a snoop to the victim is answered from it with
+RspIFwdM and the line, and a tile request to the victim is refused.
 
 4.3 Snoops
 ----------
 
 The agent answers every snoop with one D2H response carrying its UQID. A line
-in M is answered with RspIFwdM, followed by the line on the D2H data channel
-with the same UQID. A line in E is answered with RspIHitSE, and a line that is
-not held with RspIHitI. A snoop to a line whose RdOwn has not yet received its
-GO is answered with RspIHitI at once, because the host has not yet given the
-line to the agent. A snoop that arrives after the GO waits until the data has
-also arrived, the line is installed and the parked request has executed, and is
-then answered as above. A snooped line with waiters keeps its tag and queue in
-state I, and the next request on it fetches it again into the same way.
+in M is answered with RspIFwdM and the line on the D2H data channel with the
+same UQID. The response and the data may leave in either order. A line in E is
+answered with RspIHitSE, and a line that is not held with RspIHitI. Whether an
+executed request that leaves the data unchanged (a failing CAS or a FETCH_ADD
+of 0) makes the line M is not specified, and the host accepts RspIFwdM and a
+DirtyEvict with unchanged data.
+
+A snoop to a line whose RdOwn has not yet received its GO is answered with
+RspIHitI at once, because the host has not yet given the line to the agent. A
+snoop taken on a later clk_core edge than the GO waits until the data has also
+arrived, the line is installed and the parked request has executed, and is then
+answered as above. A snoop taken on the same clk_core edge as the GO may be
+answered RspIHitI or after the install. A snooped line with waiters keeps its
+tag and queue in state I, and the next request on it fetches it again into the
+same way.
 
 A message that the agent does not expect (a GO, data or GO_WritePull whose CQID
 names no waiting entry) is dropped and sets STATUS.PROTOCOL_ERROR.
@@ -342,33 +365,40 @@ names no waiting entry) is dropped and sets STATUS.PROTOCOL_ERROR.
 5 Registers
 ===========
 
-The registers are listed below. Addresses are byte offsets of ahb_haddr bits
-11 to 0. Other addresses read as 0 and ignore writes. The registers are held in
-clk_core, so a write made through AHB-Lite takes effect in clk_core at the end
-of the transfer.
+The registers are listed below. Addresses are byte offsets of ahb_haddr bits 11
+to 0. Other addresses, and bits that the table does not list, read 0 and ignore
+writes. The registers are held in clk_core, so a write made through AHB-Lite
+takes effect in clk_core at the end of the transfer.
 
 =======  ===============  ====  ===========  =================================
 Offset   Name             Type  Reset        Content
 =======  ===============  ====  ===========  =================================
 0x000    ID               RO    0x474C4241   Block identifier
 0x004    CTRL             RW    0x00000001   Bit 0 ENABLE: tile requests are
-                                             executed (0 refuses them all)
+                                             executed (0 refuses them all).
+                                             Handoffs and barrier walks of
+                                             requests executed before ENABLE
+                                             fell go on while it is 0
 0x008    STATUS           RW1C  0x00000000   Bit 0 CLEARING (RO), bit 1
                                              PROTOCOL_ERROR, bit 2
                                              RELEASE_ERROR
 0x00C    SCRATCH          RW    0x00000000   Free for software
-0x010    REQUESTS         RO    0            Tile requests accepted
+0x010    REQUESTS         RO    0            Tile requests taken from the
+                                             ingress queue (a CAS with its
+                                             CAS_SWAP once)
 0x014    GRANTS           RO    0            Grants sent, DONE and RETRY
-0x018    RETRIES          RO    0            RETRY grants sent
-0x01C    SNOOPS           RO    0            Snoops answered
+0x018    RETRIES          RO    0            RETRY grants, counted when
+                                             formed
+0x01C    SNOOPS           RO    0            Snoops answered, counted when
+                                             the response is formed
 0x020    FETCHES          RO    0            RdOwn requests sent
 0x024    TRACKER          RO    entries      TRACKER_ENTRIES
 =======  ===============  ====  ===========  =================================
 
 The counters are 32 bits wide, wrap, and count in clk_core. An event is
-counted on the second clk_core edge after it occurs. A CAS and its
-CAS_SWAP count as one request. rst_fab_n alone does not reset CTRL, SCRATCH,
-the status bits or the counters.
+counted on the second clk_core edge after it occurs. A status event in the
+clk_core cycle in which a clearing write takes effect sets the bit. rst_fab_n
+alone does not reset CTRL, SCRATCH, the status bits or the counters.
 
 6 Clocks, phase and resets
 ==========================
@@ -386,6 +416,8 @@ rst_core_n is released, let R be the first rising edge of clk_core at which it
 reads 1. The dividers then take the phase that an align pulse sampled on edge
 R + 1 gives. align is ignored while rst_core_n is asserted and on edges R and
 R + 1. Successive align pulses must be at least eight clk_core cycles apart.
+The tile port and the AHB-Lite slave must be idle (no flit, credit, grant or
+transfer) from edge E to E + 8 of an align pulse.
 
 6.2 Resets
 ----------
@@ -409,16 +441,21 @@ rst_fab_n   16 clk_core cycles     The AHB-Lite transfer in progress. The
 rst_core_n is asserted asynchronously and released through a synchronizer.
 rst_half_n and rst_fab_n are synchronized in their own domains for both
 assertion and release, so a partial reset never corrupts the clk_core state
-that must survive it. While a reset or the clearing pass is in effect, no port
-behind it accepts a transfer and no output of it shows one: valids are 0,
-readys are 0 and no credit is returned. ahb_hreadyout is the exception, as
-AHB-Lite requires: it stays 1 during reset, and a transfer started then is
-ignored (a write changes nothing and a read returns 0).
+that must survive it. While a reset is in effect, no port behind it accepts a
+transfer and its outputs are quiet: valids are 0, readys are 0 and no credit is
+returned. ahb_hreadyout is the exception, as AHB-Lite requires: it stays 1
+during reset, and a transfer started then is ignored (a write changes nothing
+and a read returns 0). After rst_core_n falls, each output is quiet from the
+second rising edge of its port's clock, and ahb_hreadyout is 1 at once.
 
-Because rst_half_n and rst_fab_n are synchronized for release too, a reset
-ends, and its port accepts transfers again, on the second rising edge of the
-domain's clock after the pin reads 1 (clk_half for rst_half_n, clk_fab for
-rst_fab_n). The first AHB-Lite address phase that may be sent after rst_fab_n
-rises is therefore the one sampled on that second clk_fab edge. For rst_core_n
-the clearing pass ends the reset, as the table gives. The first transfer after
-a reset ends is accepted normally.
+rst_half_n and rst_fab_n each reach their domain's flops on the third edge of
+the domain's clock that samples the pin at its new level (clk_half for
+rst_half_n, clk_fab for rst_fab_n), both when the reset is asserted and when
+it is released. The first AHB-Lite address phase acted on after rst_fab_n is
+therefore the one sampled on the third clk_fab edge that reads rst_fab_n at 1.
+The first transfer after a reset ends is accepted normally.
+
+The clearing pass after rst_core_n holds only the host and tile ports. The H2D
+readys are first 1 after clk_core edge R + 258 (R as in section 6.1). After
+rst_core_n the AHB-Lite slave leaves reset as after rst_fab_n alone, so
+STATUS.CLEARING can be read during the pass.

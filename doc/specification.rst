@@ -271,13 +271,13 @@ A request that misses reserves a tracker entry and is parked in it, and the
 entry sends RdOwn. The victim is the invalid way of the set if there is one,
 and the LRU way otherwise. A way that has waiters or a fetch in progress is
 never chosen. The victim's tag becomes unhittable at once. A clean victim is
-dropped. A dirty victim is copied into the entry's line buffer and written
-back with DirtyEvict, whose CQID is the entry number with bit 11 set. Until
-its write pull ends, the entry answers a snoop to the victim from the line
-buffer, and a tile request to the victim is refused. A GO_WritePull sets its
-entry's pull flag one cycle after it is taken. The replay entry, the waiting
-write pull and the line-buffer read select are chosen a cycle ahead from the
-next state of the entry flags and held one-hot in flops.
+dropped. A dirty victim is copied into the entry's line buffer and written back
+with DirtyEvict, whose CQID is the entry number with bit 11 set. Until the
+write-back data has left the line buffer, the entry answers a snoop to the
+victim from it, and a tile request to the victim is refused. A GO_WritePull
+sets its entry's pull flag one cycle after it is taken. The replay entry, the
+waiting write pull and the line-buffer read select are chosen a cycle ahead
+from the next state of the entry flags and held one-hot in flops.
 
 The fill is written to the data banks as it arrives. The tag is set, the
 parked request replayed and a snoop waiting on the line released only when
@@ -285,9 +285,11 @@ both the GO and all the data have arrived, and the replay issues ahead of that
 snoop. A request to a line that is being fetched, and a miss with no free
 entry, get a RETRY grant.
 
-A GO or data message is accepted only after its RdOwn has left, and a
-GO_WritePull only after its DirtyEvict. Any other H2D response or data is
-dropped and sets STATUS.PROTOCOL_ERROR.
+A GO or data is taken once its RdOwn has been queued for the pins, and a
+GO_WritePull once its DirtyEvict has. Any other H2D response or data is
+dropped and sets STATUS.PROTOCOL_ERROR. The link controller must not answer a
+request before it has taken it, and such an answer is not detected once the
+request has been queued.
 
 3.6 Lines with waiters
 ----------------------
@@ -440,8 +442,8 @@ No reset reaches the SRAM contents. After rst_core_n a clearing pass of 256
 core cycles writes every tag entry of both ways and every queue-table entry,
 and fills the pool free list. The per-line flops take their reset directly.
 The data banks and the pool are not cleared, because no row or entry is read
-before it has been written. No port accepts a transfer until the pass ends,
-and STATUS.CLEARING reads 1 meanwhile.
+before it has been written. Neither the host port nor the tile port accepts a
+transfer until the pass ends, and STATUS.CLEARING reads 1 meanwhile.
 
 5 Host protocol subset
 ======================
@@ -750,7 +752,9 @@ Flop                  Function
 Because the root flops drive nothing but the clock muxes, no data path starts
 at the clock root, and none needs hold repair against the tree. ``phase`` has
 no reset value, as it must run through reset. It is written as a case
-statement so that a four-state simulation settles from unknown.
+statement so that a four-state RTL simulation settles from unknown. The
+mapped flops do not settle, so a gate-level simulation must give ``phase`` a
+start value.
 
 8.3 Clock trees
 ---------------
@@ -835,16 +839,16 @@ output shows one. Valids and readys are 0 and no credit is returned.
 rst_core_n is asserted asynchronously at its reset synchronizer and released
 through two stages. rst_half_n and rst_fab_n are synchronized in their own
 domains for assertion as well as release, by two flops without asynchronous
-reset, and take effect on the second edge of their own clock. rst_core_n clears
-those two synchronizers asynchronously as well. An asynchronous assertion just
-before a clk_half edge could otherwise leave a flit-valid flop metastable where
-the clk_core ingress queue samples it on a timed path. All other flops take
-their reset synchronously, because the ASAP7 scan flops have no reset pin.
-Storage that is always written before it is read has no reset: the line
-buffers and allocation fields of the tracker, the host data buffers, the
-request-queue entries and the grant-queue flits and lines. Their valid flags
-are reset, and the four-state reset simulation shows no control output unknown
-after reset.
+reset. Each reaches its domain's flops on the third edge of its own clock that
+samples the pin at its new level. rst_core_n clears those two synchronizers
+asynchronously as well. An asynchronous assertion just before a clk_half edge
+could otherwise leave a flit-valid flop metastable where the clk_core ingress
+queue samples it on a timed path. All other flops take their reset
+synchronously, because the ASAP7 scan flops have no reset pin. Storage that is
+always written before it is read has no reset: the line buffers and allocation
+fields of the tracker, the host data buffers, the request-queue entries and the
+grant-queue flits and lines. Their valid flags are reset, and the four-state
+reset simulation shows no control output unknown after reset.
 
 The synchronizers are listed below. Each has the flops ``stage1`` and
 ``stage2``.
@@ -967,7 +971,8 @@ clk_core register to register        1,141 ps     1,176 less 35 of uncertainty
 From an SRAM output                  901 ps       Less 240 of derated clock to
                                                   data
 Into an SRAM input                   1,086 ps     Less 55 of derated setup
-clk_core to a divided clock or back  1,061 ps     One core period, less 80 of
+clk_core to a divided clock or back  1,061 ps     One core period, less 35 of
+                                                  uncertainty and 80 of
                                                   crossing skew
 Host input pin to its register       612 ps       1,176 less 529 less 35
 Host output register to its pin      612 ps       The same

@@ -259,8 +259,8 @@ its own models to these choices.
 - The refusals of the guide, section 3.3, are the only ones. A miss in a set
   with a way free, with a tracker entry free and on a line that is neither
   fetched nor a victim, must not be refused.
-- A GO_WritePull sent before its DirtyEvict has been seen at the pins names
-  no waiting entry.
+- A GO_WritePull sent before its DirtyEvict has been queued for the pins
+  names no waiting entry.
 - The set of a line is bits 6 to 0 of its line address.
 - A DirtyEvict may reach the host after a RspIFwdM snoop of the same line.
   The host then answers with GO_WritePull and checks that the data equals the
