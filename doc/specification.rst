@@ -198,8 +198,8 @@ The other stalls are these:
 - The pool write buffer must have room for two entries for each operation in
   P1 to P4 that can enqueue, plus two for the new one.
 - A barrier that completes needs a free walk record. The four records are a
-  FIFO, each holding the line, the generation and the queue count at
-  completion.
+  FIFO, each holding the line, the generation and the number of the
+  barrier's own waiters.
 - A compare-and-swap waits until its second flit is in the ingress queue.
 - Only one walk step is in P1 to P3 at a time.
 - A request or replay on the line of a release in P1 waits one cycle, because
@@ -270,14 +270,18 @@ added by either.
 A request that misses reserves a tracker entry and is parked in it, and the
 entry sends RdOwn. The victim is the invalid way of the set if there is one,
 and the LRU way otherwise. A way that has waiters or a fetch in progress is
-never chosen. The victim's tag becomes unhittable at once. A clean victim is
-dropped. A dirty victim is copied into the entry's line buffer and written back
-with DirtyEvict, whose CQID is the entry number with bit 11 set. Until the
-write-back data has left the line buffer, the entry answers a snoop to the
-victim from it, and a tile request to the victim is refused. A GO_WritePull
-sets its entry's pull flag one cycle after it is taken. The replay entry, the
-waiting write pull and the line-buffer read select are chosen a cycle ahead
-from the next state of the entry flags and held one-hot in flops.
+never chosen, and neither is a way whose line has a grant formed in P3 or P4,
+queued in the egress queue or on the port until the stop samples it. Each
+egress entry holds the cache slot of its grant's line for that compare, so it
+needs only the set of the request in P2. The victim's tag becomes unhittable at
+once. A clean victim is dropped. A dirty victim is copied into the entry's line
+buffer and written back with DirtyEvict, whose CQID is the entry number with
+bit 11 set. Until the write-back data has left the line buffer, the entry
+answers a snoop to the victim from it, and a tile request to the victim is
+refused. A GO_WritePull sets its entry's pull flag one cycle after it is taken.
+The replay entry, the waiting write pull and the line-buffer read select are
+chosen a cycle ahead from the next state of the entry flags and held one-hot in
+flops.
 
 The fill is written to the data banks as it arrives. The tag is set, the
 parked request replayed and a snoop waiting on the line released only when
@@ -299,7 +303,7 @@ that matches such a tag, including the release walk before its next grant,
 fetches the line back into the same way and keeps its queue.
 
 A request runs in a tracker entry without a way whenever no way of its set is
-free of waiters and fetches. This covers both ways holding waiters, and one
+free of waiters, fetches and grants that have not left. This covers both ways holding waiters, and one
 way fetching while the other holds waiters. The line is fetched into the
 entry's line buffer, the request executes there, and the line is always
 written back with DirtyEvict afterwards. Such a request is refused only if it
@@ -321,9 +325,12 @@ A release that hits an owned line with waiters removes the head waiter, writes
 its tile number plus one to word 0 and forms its DONE grant in one pass
 through the pipeline.
 
-When a barrier completes, its line, generation and queue count are saved in a
-walk record, and the release controller walks the queue in arrival order, one
-grant a walk step. The walk ends after the saved number of grants. A tile that
+When a barrier completes, its line, generation and number of waiters are
+saved in a walk record, and the release controller walks the queue in arrival
+order, one grant a walk step. The walk ends after the saved number of grants.
+The saved number is the queue count at completion less the grants that open
+records of the same line still owe, taken one cycle later, and a completion
+that leaves no waiter of its own saves no record. A tile that
 has been released and arrives again therefore joins the next generation
 behind the walk, and is not granted by it. Each step issues like any other
 operation, and S3 pauses the walk while no egress slot is free. A record is
@@ -409,9 +416,9 @@ Tracker entry      Line address, victim line address, cache slot, no-way
                    flag, GO, GO-in-M and data flags, RdOwn, DirtyEvict, sent
                    and write-pull flags, the parked request with 128 bits of
                    operands, the write-pull UQID and the 512-bit line buffer
-Walk records       Four, each with the line, the generation and the queue
-                   count at completion, written one cycle after the
-                   completion
+Walk records       Four, each with the line, the generation and the
+                   number of the barrier's own waiters, written one cycle
+                   after the completion
 Pool write buffer  Eight pool writes waiting for a cycle without a pool read
 =================  ============================================================
 
@@ -838,17 +845,17 @@ output shows one. Valids and readys are 0 and no credit is returned.
 
 rst_core_n is asserted asynchronously at its reset synchronizer and released
 through two stages. rst_half_n and rst_fab_n are synchronized in their own
-domains for assertion as well as release, by two flops without asynchronous
-reset. Each reaches its domain's flops on the third edge of its own clock that
-samples the pin at its new level. rst_core_n clears those two synchronizers
-asynchronously as well. An asynchronous assertion just before a clk_half edge
-could otherwise leave a flit-valid flop metastable where the clk_core ingress
-queue samples it on a timed path. All other flops take their reset
-synchronously, because the ASAP7 scan flops have no reset pin. Storage that is
-always written before it is read has no reset: the line buffers and allocation
-fields of the tracker, the host data buffers, the request-queue entries and the
-grant-queue flits and lines. Their valid flags are reset, and the four-state
-reset simulation shows no control output unknown after reset.
+domains for assertion as well as release, by two flops that only rst_core_n
+clears asynchronously. Each reaches its domain's flops on the third edge of its
+own clock that samples the pin at its new level. An asynchronous assertion of
+rst_half_n just before a clk_half edge could otherwise leave a flit-valid flop
+metastable where the clk_core ingress queue samples it on a timed path. All
+other flops take their reset synchronously, because the ASAP7 scan flops have
+no reset pin. Storage that is always written before it is read has no reset:
+the line buffers and allocation fields of the tracker, the host data buffers,
+the request-queue entries and the grant-queue flits, lines and slots. Their
+valid flags are reset, and the four-state reset simulation shows no control
+output unknown after reset.
 
 The synchronizers are listed below. Each has the flops ``stage1`` and
 ``stage2``.
