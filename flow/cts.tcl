@@ -496,15 +496,25 @@ puts "clock trunk: $collapsed tree top buffers taken out"
 detailed_placement
 set_global_route_adjustments
 global_route -congestion_iterations $route(congestion_iterations) -allow_congestion
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 estimate_parasitics -global_routing
 set_propagated_clock [all_clocks]
 
+# An incremental route that ends with overflow left no routes to estimate in
+# run 18 (EST-0005 after the first gate balance pass, at 125 delay cells), so
+# the route is opened with -allow_congestion too, and a pass whose estimate
+# still finds no route is routed again in full.
 proc clock_estimate {} {
     detailed_placement
     global_route -end_incremental -allow_congestion
-    global_route -start_incremental
-    estimate_parasitics -global_routing
+    global_route -start_incremental -allow_congestion
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        puts "clock estimate: $message, routed again in full"
+        global_route -end_incremental -allow_congestion
+        global_route -congestion_iterations $::route(congestion_iterations) -allow_congestion
+        global_route -start_incremental -allow_congestion
+        estimate_parasitics -global_routing
+    }
 }
 
 proc arrival {pin} {

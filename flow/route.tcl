@@ -47,7 +47,7 @@ if {$step eq "global"} {
     stage_status groute_built
 
     # Electrical, setup and hold repair on global-route parasitics.
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
     repair_timing -setup \
         -setup_margin $repair(setup_margin) \
@@ -79,7 +79,7 @@ if {$step eq "global"} {
     # slew limit at sign-off. Only the nets that this repair changes are
     # routed again.
     estimate_parasitics -global_routing
-    global_route -start_incremental
+    global_route -start_incremental -allow_congestion
     repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
     detailed_placement
     file delete -force $reports/5_1_congestion_repair.rpt
