@@ -131,28 +131,35 @@ module release_ctrl (
 
   // Own waiters
   //
-  // The queue count at a completion also holds the waiters that open records
-  // of the same line have still to grant. Those are taken off one cycle
-  // later, once every earlier step has counted down, and a completion left
-  // with no waiter of its own pushes no record.
+  // The queue count at a completion also holds the grants that open records
+  // of the same line still owe. They are summed from flops in the completion
+  // cycle, less a count-down still pending on the head, and taken off in the
+  // next. The record is written on push_pending alone, as the late compare
+  // must not drive its enables, and it is counted only if it has a waiter of
+  // its own, so that no walk steps for a line with nothing left to grant.
   reg  [9:0]  owed;
+  reg  [9:0]  owed_count;
   reg  [1:0]  distance;
   wire [9:0]  own_remaining;
-  wire        write_record;
+  wire        count_record;
   integer     record;
 
   always @(*) begin
     owed = 10'd0;
     for (record = 0; record < 4; record = record + 1) begin
       distance = record[1:0] - read_pointer;
-      if (({1'b0, distance} < record_count) && (record_line[record] == pending_line)) begin
-        owed = owed + record_remaining[record];
+      if (({1'b0, distance} < record_count) && (record_line[record] == complete_line)) begin
+        owed = owed + record_remaining[record] - {9'd0, step_pending && (distance == 2'd0)};
       end
     end
   end
 
-  assign own_remaining = pending_remaining - owed;
-  assign write_record  = push_pending & (pending_remaining > owed);
+  always @(posedge core_clk) begin
+    owed_count <= owed;
+  end
+
+  assign own_remaining = pending_remaining - owed_count;
+  assign count_record  = push_pending & (pending_remaining > owed_count);
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -160,18 +167,18 @@ module release_ctrl (
       write_pointer <= 2'd0;
       record_count  <= 3'd0;
     end else begin
-      if (write_record) begin
+      if (count_record) begin
         write_pointer <= write_pointer + 2'd1;
       end
       if (pop) begin
         read_pointer <= read_pointer + 2'd1;
       end
-      record_count <= record_count + {2'b0, write_record} - {2'b0, pop};
+      record_count <= record_count + {2'b0, count_record} - {2'b0, pop};
     end
   end
 
   always @(posedge core_clk) begin
-    if (write_record) begin
+    if (push_pending) begin
       record_line[write_pointer]       <= pending_line;
       record_generation[write_pointer] <= pending_generation;
       record_remaining[write_pointer]  <= own_remaining;
