@@ -70,15 +70,15 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=hazards",
+      "+test=hazards,victim_grant",
       "+test=protocol",
-      "+test=waiters",
+      "+test=waiters,walk_generations",
       "+test=credits",
       "+test=handoff_reset",
       "+test=resets",
       "+test=resets +seed=8",
       "+test=resets +seed=14",
-      "+test=registers",
+      "+test=registers,cas_pairing",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],
