@@ -65,14 +65,20 @@ Reference model        lba_tb_pkg.sv            Each word, the holder and
                                                 waiters of each lock, the
                                                 count and generation of each
                                                 barrier, and the grants that
-                                                each line owes
+                                                each line owes. It takes the
+                                                flits as captured, and pairs
+                                                a CAS with the next flit only
+                                                if that is a CAS_SWAP of the
+                                                same tile and tag
 Tests                  lba_tests_pkg.sv         The runs of section 2.3
 =====================  =======================  ================================
 
-The run is chosen with ``+test=NAME`` and the random runs take ``+seed=N``. A
-run ends with BENCH PASS or BENCH FAIL. The tile network model takes its
-divided clocks by the stated rule, as a neighbour would, so a divider in the
-wrong phase fails all runs.
+The run is chosen with ``+test=NAME`` and the random runs take ``+seed=N``.
+Several names joined by commas run in that order after one bring-up, and each
+test ends with the end-of-run checks of section 2.2. A run ends with BENCH
+PASS or BENCH FAIL. The tile network model takes its divided clocks by the
+stated rule, as a neighbour would, so a divider in the wrong phase fails all
+runs.
 
 2.2 Checks on every run
 -----------------------
@@ -88,7 +94,10 @@ held.
   result, mutual exclusion on every lock, and that every barrier releases all
   of its waiters.
 - No DONE grant leaves for a line that the host model does not show as held
-  by the agent in M or E.
+  by the agent in M or E. The grant is mapped to its line through the tile
+  and tag of its request. A line is held from the edge by which both the GO
+  and the data of its fetch have been sent, until a RdOwn, a snoop response
+  or the end of its write back gives it up.
 - The agent sends a grant only with a credit and returns no more request
   credits than it has free slots.
 - At the end of the run the counters read over AHB-Lite equal the
@@ -99,124 +108,171 @@ held.
 --------
 
 The runs are listed below with the review findings that each one covers. The
-findings are given in the Goldfinch-LBA design review.
+findings are given in the Goldfinch-LBA design review. The testbench is held
+to twelve runs, so three tests run behind another test in the same run
+(``+test=hazards,victim_grant``, ``+test=waiters,walk_generations`` and
+``+test=registers,cas_pairing``). The table names each test by its own
+``+test`` value.
 
-=========================  ============  ======================================
-Run                        Findings      Content
-=========================  ============  ======================================
-``+test=hazards``          DR1           Fetch-adds on one word one clk_half
-                                         cycle apart, on words 2 and 3 one
-                                         cycle apart, two CAS on a free lock, a
-                                         SnpInv 0 to 7 cycles around an
-                                         acquire, and a victim copy right
-                                         behind an atomic. Results and final
-                                         memory are checked
-``+test=hazards``          DR2           Two acquires of a held lock one cycle
-                                         apart, two barrier arrivals one cycle
-                                         apart, and 16 tiles on one lock for
-                                         three rounds. Every waiter is granted
-                                         exactly once
-``+test=hazards``          R1            A fetch-add 0 to 6 cycles behind an
-                                         invalidating snoop of its line must
-                                         refetch and keep its increment. Two
-                                         close misses to one line make exactly
-                                         one RdOwn
-``+test=hazards``          R1            A miss that evicts a dirty line from
-                                         way 0 or way 1, followed at issue 0
-                                         to 4 core cycles later by a SnpInv of
-                                         a third line of the set, which must
-                                         get RspIHitI, or 1 to 4 cycles later
-                                         by a miss on a third line of the set
-                                         or on the same tag in another set,
-                                         which must not be refused
-``+test=protocol``         DR4           A snoop and a request on the victim
-                                         between DirtyEvict and write pull,
-                                         while the new fill is open and after
-                                         the install. The snoop gets RspIFwdM
-                                         with the write-back data and the
-                                         request gets RETRY
-``+test=protocol``         DR5           GO 20 cycles before the data and data
-                                         20 cycles before the GO, both orders
-                                         across concurrent fetches, fills with
-                                         a waiting snoop and dirty victims
-``+test=protocol``         DR6           Every line snooped at its RdOwn and
-                                         again at its GO, with the GO held
-                                         while a snoop is open. All requests
-                                         must finish
-``+test=protocol``         R5, tracker   A grant queued at 12 depths of the
-                                         grant queue while the host snoops its
-                                         line. All tracker entries busy with
-                                         dirty victims, each snooped and
-                                         requested, and misses with no free
-                                         entry refused
-``+test=protocol``         Tracker       A write back on every tracker entry,
-                                         then a GO_WritePull for every entry
-                                         while all DirtyEvicts wait behind
-                                         write-pull data held at the pins,
-                                         which must be dropped with
-                                         PROTOCOL_ERROR. Write backs of
-                                         neighbouring entries in both orders
-``+test=waiters``          DR7           A barrier at 7 of 8 snooped away,
-                                         with the other way free and with it
-                                         holding waiters. The 8th arrival
-                                         refetches and all 8 are granted
-``+test=waiters``          DR8           A holder acquires a third lock in a
-                                         pinned set and is granted, a request
-                                         that would wait gets RETRY, and
-                                         fetch-adds on every word of that line
-                                         at five tracker occupancies
-``+test=waiters``          DR9           Grant credits withheld during the
-                                         release of a 64-tile and a
-                                         512-arrival barrier
-``+test=waiters``          R2, R6, pool  512 waiters and a refused 513th, a
-                                         64-tile barrier whose tile 1 arrives
-                                         again 40 cycles after its grant, the
-                                         alternating acquire and release
-                                         stream, and a release followed at
-                                         once by a request on its line behind
-                                         a full grant queue
-``+test=credits``          DR9, R3       Host readys low for 8 cycles while
-                                         snoops are answered. A full ingress
-                                         queue, then rst_half_n alone, then
-                                         rst_core_n alone, after which the
-                                         first access refetches
-``+test=handoff_reset``    DR10, R4      rst_half_n in each core cycle 0 to 10
-                                         of a handoff, and at 12 random
-                                         offsets with flits in flight.
-                                         rst_fab_n at random offsets during an
-                                         AHB-Lite transfer, registers kept
-``+test=resets``           DR11, R4      Each reset alone and all together at
-                                         minimum length in random traffic,
-                                         resets in each cycle of a flit, grant
-                                         and register-write crossing, and the
-                                         first access after each reset.
-                                         rst_half_n alone in the first or
-                                         second core cycle after a CAS leaves
-                                         the stop (splitting it from its
-                                         CAS_SWAP) and in the third or fourth,
-                                         on a hit and on a miss, with a
-                                         fetch-add on the same word queued
-                                         behind
-``+test=resets +seed=8``   DR11, R4      The same with a seed whose random
-                                         traffic splits a compare-and-swap
-                                         with rst_half_n alone
-``+test=resets +seed=14``  DR11, R4      The same with a second such seed
-``+test=registers``        Registers     ID, CTRL, STATUS write-one-to-clear,
-                                         SCRATCH, unused addresses, exact
-                                         counters, ENABLE at 0 refusing every
-                                         request, RELEASE_ERROR,
-                                         PROTOCOL_ERROR for each unexpected
-                                         message, and align pulses at the four
-                                         phases
-``+test=random +seed=1``   All           32 tiles mixing fetch-add, CAS, locks
-                                         and barriers, with random snoops,
-                                         readys, GO and data order and credit
-                                         drain
-``+test=random +seed=2``   All           The same with another seed
-``+test=workload``         DR3, DR16     The streams of section 2.4, then mixed
-                                         traffic across all units for the
-                                         power activity
-=========================  ============  ======================================
+==========================  ============  ======================================
+Run                         Findings      Content
+==========================  ============  ======================================
+``+test=hazards``           DR1           Fetch-adds on one word one clk_half
+                                          cycle apart, on words 2 and 3 one
+                                          cycle apart, two CAS on a free lock, a
+                                          SnpInv 0 to 7 cycles around an
+                                          acquire, and a victim copy right
+                                          behind an atomic. Results and final
+                                          memory are checked
+``+test=hazards``           DR2           Two acquires of a held lock one cycle
+                                          apart, two barrier arrivals one cycle
+                                          apart, and 16 tiles on one lock for
+                                          three rounds. Every waiter is granted
+                                          exactly once
+``+test=hazards``           R1            A fetch-add 0 to 6 cycles behind an
+                                          invalidating snoop of its line must
+                                          refetch and keep its increment. Two
+                                          close misses to one line make exactly
+                                          one RdOwn
+``+test=hazards``           R1            A miss that evicts a dirty line from
+                                          way 0 or way 1, followed at issue 0
+                                          to 4 core cycles later by a SnpInv of
+                                          a third line of the set, which must
+                                          get RspIHitI, or 1 to 4 cycles later
+                                          by a miss on a third line of the set
+                                          or on the same tag in another set,
+                                          which must not be refused
+``+test=protocol``          DR4           A snoop and a request on the victim
+                                          between DirtyEvict and write pull,
+                                          while the new fill is open and after
+                                          the install. The snoop gets RspIFwdM
+                                          with the write-back data and the
+                                          request gets RETRY
+``+test=protocol``          DR5           GO 20 cycles before the data and data
+                                          20 cycles before the GO, both orders
+                                          across concurrent fetches, fills with
+                                          a waiting snoop and dirty victims
+``+test=protocol``          DR6           Every line snooped at its RdOwn and
+                                          again at its GO, with the GO held
+                                          while a snoop is open. All requests
+                                          must finish
+``+test=protocol``          R5, tracker   A grant queued at 12 depths of the
+                                          grant queue while the host snoops its
+                                          line. All tracker entries busy with
+                                          dirty victims, each snooped and
+                                          requested, and misses with no free
+                                          entry refused
+``+test=protocol``          Tracker       A write back on every tracker entry,
+                                          then a GO_WritePull for every entry
+                                          while all DirtyEvicts wait behind
+                                          write-pull data held at the pins,
+                                          which must be dropped with
+                                          PROTOCOL_ERROR. Write backs of
+                                          neighbouring entries in both orders
+``+test=waiters``           DR7           A barrier at 7 of 8 snooped away,
+                                          with the other way free and with it
+                                          holding waiters. The 8th arrival
+                                          refetches and all 8 are granted
+``+test=waiters``           DR8           A holder acquires a third lock in a
+                                          pinned set and is granted, a request
+                                          that would wait gets RETRY, and
+                                          fetch-adds on every word of that line
+                                          at five tracker occupancies
+``+test=waiters``           DR9           Grant credits withheld during the
+                                          release of a 64-tile and a
+                                          512-arrival barrier
+``+test=waiters``           R2, R6, pool  512 waiters and a refused 513th, a
+                                          64-tile barrier whose tile 1 arrives
+                                          again 40 cycles after its grant, the
+                                          alternating acquire and release
+                                          stream, and a release followed at
+                                          once by a request on its line behind
+                                          a full grant queue
+``+test=credits``           DR9, R3       Host readys low for 8 cycles while
+                                          snoops are answered. A full ingress
+                                          queue, then rst_half_n alone, then
+                                          rst_core_n alone, after which the
+                                          first access refetches
+``+test=handoff_reset``     DR10, R4      rst_half_n in each core cycle 0 to 10
+                                          of a handoff, and at 12 random
+                                          offsets with flits in flight.
+                                          rst_fab_n at random offsets during an
+                                          AHB-Lite transfer, registers kept
+``+test=resets``            DR11, R4      Each reset alone and all together at
+                                          minimum length in random traffic,
+                                          resets in each cycle of a flit, grant
+                                          and register-write crossing, and the
+                                          first access after each reset.
+                                          rst_half_n alone in the first or
+                                          second core cycle after a CAS leaves
+                                          the stop (splitting it from its
+                                          CAS_SWAP) and in the third or fourth,
+                                          on a hit and on a miss, with a
+                                          fetch-add on the same word queued
+                                          behind
+``+test=resets +seed=8``    DR11, R4      The same with a seed whose random
+                                          traffic splits a compare-and-swap
+                                          with rst_half_n alone
+``+test=resets +seed=14``   DR11, R4      The same with a second such seed
+``+test=registers``         Registers     ID, CTRL, STATUS write-one-to-clear,
+                                          SCRATCH, unused addresses, exact
+                                          counters, ENABLE at 0 refusing every
+                                          request, RELEASE_ERROR,
+                                          PROTOCOL_ERROR for each unexpected
+                                          message, and align pulses at the four
+                                          phases
+``+test=random +seed=1``    All           32 tiles mixing fetch-add, CAS, locks
+                                          and barriers, with random snoops,
+                                          readys, GO and data order and credit
+                                          drain
+``+test=random +seed=2``    All           The same with another seed
+``+test=workload``          DR3, DR16     The streams of section 2.4, then mixed
+                                          traffic across all units for the
+                                          power activity
+``+test=cas_pairing``       CAS pairing   A CAS followed at once by a CAS_SWAP
+                                          of another tag, of another tile and
+                                          of both, on a cached line whose word 2
+                                          holds the compare value. Both flits
+                                          must get RETRY and the word must keep
+                                          its value, and a pair of matching tile
+                                          and tag must still execute (port and
+                                          register guide, section 3.2)
+``+test=walk_generations``  Walk count    A barrier completes generations 0 and
+                                          1 and takes an arrival of generation
+                                          2 while its walk records wait behind
+                                          the walk of another barrier, whose
+                                          refetch the host holds. Generation 1
+                                          completes during the walk of
+                                          generation 0, with and without a
+                                          waiter of its own. No walk may release
+                                          an arrival of a later generation (port
+                                          and register guide, section 3.2, and
+                                          specification, section 3.7). A miss
+                                          in the barrier's set, whose other way
+                                          holds a lock with a waiter, 1 to 8
+                                          cycles around the end of the first
+                                          walk must be granted, and the
+                                          barrier's write-back data must follow
+                                          its write pull (integration notes,
+                                          section 5)
+``+test=victim_grant``      Victims       A barrier snooped during its walk is
+                                          fetched again clean, and its walk
+                                          grants wait for credits while the
+                                          other way of the set is fetched. A
+                                          miss on a third line then follows,
+                                          once the walk is over, and 4 to 9
+                                          cycles after the refetch of a walk
+                                          with a single grant (walk step in P3,
+                                          grant in P4 or in the egress queue),
+                                          and a fetch-add on the barrier line
+                                          comes last. Every DONE grant must
+                                          leave while the agent holds its line
+                                          (port and register guide, section
+                                          3.4). The same with the grant of a
+                                          failed CAS, whose line is dirty and
+                                          written back (specification, section
+                                          3.3)
+==========================  ============  ======================================
 
 2.4 Figures
 -----------
@@ -446,6 +502,9 @@ Test                                    Findings
 ``+test=resets +seed=8``                DR11, R4
 ``+test=resets +seed=14``               DR11, R4
 ``+test=registers``                     None (every register and counter)
+``+test=cas_pairing``                   None (guide, section 3.2)
+``+test=walk_generations``              None (guide, section 3.2)
+``+test=victim_grant``                  None (guide, section 3.4)
 ``+test=random +seed=1``                DR1, DR4, DR6, R1, R5
 ``+test=random +seed=2``                DR1, DR4, DR6, R1, R5
 ``+test=workload``                      DR3, DR16, R6
@@ -469,8 +528,9 @@ Workload run in ``runs/``               DR3
 
 The runs below are from ``signoff run signoff/goldfinch_lba.toml --only
 design,bench,coverage,mutants`` of the RTL as committed at 8d3e9b5, with the
-testbench of this revision. Every run ended with BENCH PASS. The times are the
-wall-clock times that each run's log reports, 3.3 s for all twelve.
+testbench before the tests of section 7.8. Every run ended with BENCH PASS.
+The times are the wall-clock times that each run's log reports, 3.3 s for all
+twelve.
 
 =========================  ========  ===============
 Run                        Time (s)  clk_core cycles
@@ -666,7 +726,58 @@ Script                         Design                         Bad case
 ``scripts/reset_xcheck.sh``    PASS, 5,093 checks             FAIL (exit 1)
 =============================  =============================  ==================
 
-7.8 Not yet run
+7.8 Compare-and-swap pairing, walk counts and victims with grants
+------------------------------------------------------------------
+
+The tests ``cas_pairing``, ``walk_generations`` and ``victim_grant`` were run
+on the RTL of this revision and on a copy of it with three changes, which is
+not part of this revision. In the copy a CAS pairs only with a CAS_SWAP of
+the same tile and tag, a walk record saves only the completion's own waiters
+(and a completion with none pushes no record), and a way whose line has a
+grant between P3 and the stop's sample is never chosen as a victim. The
+results are given below.
+
+===================================  ==========================================  =================
+Run                                  RTL of this revision                        With the changes
+===================================  ==========================================  =================
+``+test=registers,cas_pairing``      FAIL: "op 5 tile 18 tag 0 line 000000e00c   PASS, 3,495
+                                     word 2 answered with status 1 result        cycles
+                                     0000000000000006, expected RETRY"
+``+test=waiters,walk_generations``   FAIL: "op 3 tile 34 tag 31 line 000000e815  PASS, 27,569
+                                     word 0 granted before its barrier           cycles
+                                     completed"
+``+test=hazards,victim_grant``       FAIL: "grant for line 000000f0bf that the   PASS, 16,444
+                                     agent does not hold"                        cycles
+===================================  ==========================================  =================
+
+Each part was also run alone on the RTL of this revision, from a copy of the
+testbench with switches that skip the others. Both generation cases of
+``walk_generations`` release tile 43 early, and its miss sweep leaves the
+barrier's write back open at offsets 4 and 5 ("write-back data of 000000e922
+did not follow its write pull in 2000 cycles"). The single-grant sweep of
+``victim_grant`` fails at offsets 5 to 9 and passes at offset 4. The
+failed-CAS part passes on both, because the CAS marks its line dirty and the
+write-back data is held while the grant waits. With the held line counted from
+the GO alone, as before this revision, ``victim_grant`` passes on the RTL of
+this revision.
+
+On the changed RTL with single terms of the victim guard removed,
+``victim_grant`` fails without the P4 term (first at offset 5 of the
+single-grant sweep) and without the egress-queue term (in the first walk
+case). Removing the P3 term or the term for the grant flit register changes no
+result. A walk step in P3 still holds its waiter bit, and a grant in the flit
+register is sampled before any refetch, so no test at the ports separates
+those two terms.
+
+``signoff run signoff/goldfinch_lba.toml --only design,bench,coverage,mutants``
+on the changed RTL with this testbench passed every check. Every run ended
+with BENCH PASS, lines and branches were covered at 1,094 of 1,094 and 566 of
+566, and 30 of 30 mutants over all modules and 19 of 20 in control logic were
+caught. The survivor is the ``lookup_valid`` reset of section 7.3. The twelve
+runs took 2.2 s of simulation together, the longest being
+``+test=waiters,walk_generations`` at 0.60 s.
+
+7.9 Not yet run
 ---------------
 
 The items below have not been run in this revision, and nothing is claimed for
