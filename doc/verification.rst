@@ -304,7 +304,6 @@ handoff_stream_rate_permille  waiters    Alternating waiting acquires and       
 The guide leaves the points below open, and the testbench holds the agent and
 its own models to these choices.
 
-- A compare-and-swap grant is accepted with opcode CAS or CAS_SWAP.
 - After rst_half_n alone the stop returns its grant credits 8 clk_half cycles
   after the release, or at the first request credit if that comes sooner.
   After rst_core_n it waits for the first request credit.
@@ -730,15 +729,14 @@ Script                         Design                         Bad case
 ------------------------------------------------------------------
 
 The tests ``cas_pairing``, ``walk_generations`` and ``victim_grant`` were run
-on the RTL of this revision and on a copy of it with three changes, which is
-not part of this revision. In the copy a CAS pairs only with a CAS_SWAP of
-the same tile and tag, a walk record saves only the completion's own waiters
-(and a completion with none pushes no record), and a way whose line has a
-grant between P3 and the stop's sample is never chosen as a victim. The
-results are given below.
+on the RTL of commit e962eac, before its three mends, and on the RTL of this
+revision, in which a CAS pairs only with a CAS_SWAP of the same tile and tag,
+a walk record saves only the completion's own waiters (and a completion with
+none counts no record), and a way whose line has a grant between P3 and the
+stop's sample is never chosen as a victim. The results are given below.
 
 ===================================  ==========================================  =================
-Run                                  RTL of this revision                        With the changes
+Run                                  RTL of commit e962eac                       This revision
 ===================================  ==========================================  =================
 ``+test=registers,cas_pairing``      FAIL: "op 5 tile 18 tag 0 line 000000e00c   PASS, 3,495
                                      word 2 answered with status 1 result        cycles
@@ -750,7 +748,7 @@ Run                                  RTL of this revision                       
                                      agent does not hold"                        cycles
 ===================================  ==========================================  =================
 
-Each part was also run alone on the RTL of this revision, from a copy of the
+Each part was also run alone on the RTL of commit e962eac, from a copy of the
 testbench with switches that skip the others. Both generation cases of
 ``walk_generations`` release tile 43 early, and its miss sweep leaves the
 barrier's write back open at offsets 4 and 5 ("write-back data of 000000e922
@@ -758,21 +756,33 @@ did not follow its write pull in 2000 cycles"). The single-grant sweep of
 ``victim_grant`` fails at offsets 5 to 9 and passes at offset 4. The
 failed-CAS part passes on both, because the CAS marks its line dirty and the
 write-back data is held while the grant waits. With the held line counted from
-the GO alone, as before this revision, ``victim_grant`` passes on the RTL of
-this revision.
+the GO alone, as the model did before these tests, ``victim_grant`` passes on
+the RTL of commit e962eac.
 
-On the changed RTL with single terms of the victim guard removed,
+On the mended RTL with single terms of the victim guard removed,
 ``victim_grant`` fails without the P4 term (first at offset 5 of the
 single-grant sweep) and without the egress-queue term (in the first walk
 case). Removing the P3 term or the term for the grant flit register changes no
 result. A walk step in P3 still holds its waiter bit, and a grant in the flit
 register is sampled before any refetch, so no test at the ports separates
-those two terms.
+those two terms. These removals were run on the first form of the walk count
+mend, which summed the owed grants one cycle after the completion, and were not
+repeated on the registered sum of this revision.
+
+The weaknesses below are known. The host cannot see a clean line being dropped
+until that line's next RdOwn, so ``victim_grant`` forces a refetch before it
+returns the credits. Every committed atomic, lock or barrier operation marks
+its line dirty, so only walk grants wait for a clean line, and grants of other
+kinds reach the victim guard only through the dirty path. The hang of
+``walk_generations`` shows at two offsets (4 and 5) of its 1 to 8 sweep, and
+a timing change of the RTL could move it out of the sweep. The test checks the
+open write back, the lock waiter and the drain at the end of the run, not a
+grant stall on other lines.
 
 ``signoff run signoff/goldfinch_lba.toml --only design,bench,coverage,mutants``
-on the changed RTL with this testbench passed every check. Every run ended
-with BENCH PASS, lines and branches were covered at 1,094 of 1,094 and 566 of
-566, and 30 of 30 mutants over all modules and 19 of 20 in control logic were
+on this revision (commit 22dd1bb) passed every check. Every run ended with
+BENCH PASS, lines and branches were covered at 1,096 of 1,096 and 566 of 566,
+and 30 of 30 mutants over all modules and 19 of 20 in control logic were
 caught. The survivor is the ``lookup_valid`` reset of section 7.3. The twelve
 runs took 2.2 s of simulation together, the longest being
 ``+test=waiters,walk_generations`` at 0.60 s.
