@@ -203,7 +203,7 @@ module agent_pipeline (
   // ===========================================================================
 
   // After reset every tag and queue-table row is written once, 256 cycles in
-  // all, and no port accepts a transfer until the pass has ended.
+  // all, and the host and tile ports accept no transfer until it has ended.
   reg [7:0] clear_count;
   reg       clear_done;
 
