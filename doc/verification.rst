@@ -780,7 +780,7 @@ open write back, the lock waiter and the drain at the end of the run, not a
 grant stall on other lines.
 
 ``signoff run signoff/goldfinch_lba.toml --only design,bench,coverage,mutants``
-on this revision (commit 22dd1bb) passed every check. Every run ended with
+on commit c17c1cf passed every check. Every run ended with
 BENCH PASS, lines and branches were covered at 1,096 of 1,096 and 566 of 566,
 and 30 of 30 mutants over all modules and 19 of 20 in control logic were
 caught. The survivor is the ``lookup_valid`` reset of section 7.3. The twelve
