@@ -24,6 +24,11 @@ netlist, the clock trees, the power grid below the tag macros, the scan
 chains and the timing models. Run 16 is not signed off, and section 10 lists
 what is left.
 
+The RTL of this revision holds three mends of the tile port's behaviour that
+release 1.1 lacks (section 10). The views and every layout figure in these
+notes are release 1.1's, built from the RTL before the mends. The mended RTL
+has the same ports, and no layout of it meets sign-off yet.
+
 The outline of run 16 is given below. It is the same as that of run 13 and
 run 9.
 
@@ -615,6 +620,14 @@ Clock trees                   clk_core insertion 329.4 to 418.6 ps and skew 89.2
                               ps at SS, against 350 and 80 ps. Both are met at
                               TT and FF
 ============================  ====================================================
+
+Release 1.1's netlist and views carry three defects that the RTL of this
+revision mends. A CAS is paired with a following CAS_SWAP of another tile or
+tag. A barrier walk may grant a waiter of the next generation, and may then
+hang the agent. A clean line may be dropped while a grant of it waits to
+leave, so the grant leaves for a line that the agent no longer holds. Runs 18
+and 19 lay out the mended RTL and miss setup at SS (``runs/index.rst``), so
+no views of it are given.
 
 The routing item of run 15 is closed. The route-fix stage moved the AO221 cell
 ``_101946_`` one site (0.054 um) east and routed its six signal nets again, and

@@ -790,8 +790,8 @@ runs took 2.2 s of simulation together, the longest being
 7.9 Not yet run
 ---------------
 
-The items below have not been run in this revision, and nothing is claimed for
-them: gate-level simulation of the testbench, the
-scan shift simulation, the floorplan and clock checks, the SLVT share, and
-every check of ``make signoff`` after the bench (equiv, crossings, timing,
-layout, decks and the flow-based goals).
+The sign-off runs of runs 18 and 19 (``runs/index.rst``) ran the testbench
+of their own commits, 182edf1 and c228c4d, without the three tests of
+section 7.8, on RTL, on the synthesized netlist and on the final netlist,
+and every run passed. The three tests have not been run on a netlist, and
+nothing is claimed for them there.

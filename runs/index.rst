@@ -15,7 +15,7 @@ was stopped, and the WNS, TNS and hold of runs 11 and 14 are those of their
 global route. Run 14's figures before routing rest on the fitted parasitic
 values, which read the worst paths about 23 ps less optimistic on average
 than the kit's values that runs 6 to 13 used.
-Runs 7 to 10, 12, 13, 15 and 16 reached the whole sign-off run: their WNS and TNS are read at
+Runs 7 to 10, 12, 13, 15, 16, 18 and 19 reached the whole sign-off run: their WNS and TNS are read at
 SS from the final SPEF, and their hold is the sign-off command's worst hold
 over both modes, output ports included.
 
@@ -39,6 +39,8 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold  Overflow  D
 15   8        Sign-off      73,825         +11.3     0.00      +5.0  0         1       11,657      ``r15_release.rst``
 16   8        Sign-off      73,825         +11.3     0.00      +5.0  0         0       11,657      ``r16_release.rst``
 17   8        Global route  73,619         +28.6     0.00      +1.8  0         \-      11,656      ``r17c_clock_tree.rst``
+18   8        Sign-off      75,263         -102.7    -18.11    +2.0  0         0       11,866      ``r18_structure_e_routed.rst``
+19   8        Sign-off      75,098         -74.3     -1.95     -0.5  0         0       11,822      ``r19_mended_layout.rst``
 ===  =======  ============  =============  ========  ========  ====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -74,3 +76,11 @@ fitted the estimate before routing on runs 13 and 16 together
 the tree and global-route stages on run 16's scan database
 (``r17c_clock_tree.rst``). Its row gives structure E's global-route stage,
 with setup and hold on the global-route estimate.
+Run 18 is the first full build of the three RTL mends after release 1.1
+and of structure E, one ``make signoff`` from a clean checkout, and the
+first layout placed with the wire values of run 17
+(``r18_structure_e_routed.rst``). It routed without a violation and
+misses setup at SS.
+Run 19 is the same flow on the RTL whose walk record count is summed from
+flops, and the layout of this RTL (``r19_mended_layout.rst``). It routed
+without a violation and misses setup at SS by less than run 18.

@@ -30,13 +30,17 @@ own clock check. The hand-off views in `views/` and `runs/signoff.csv` were
 taken from a build of the same flow that began at the route-fix stage from
 run 15's folder, and run 16 rebuilt the views byte for byte.
 
-The flow at this commit is newer than release 1.1's. Run 17 changed the
-clock tree stage (structure E, `runs/r17c_clock_tree.rst`) and the wire
-values of the estimate before routing (`runs/r17b_estimate.rst`), and took
-them only as far as global route on run 16's scan database. No layout has
-been routed in detail or signed off from this flow, so every layout,
-sign-off and view figure below is release 1.1's, from commit d445e61's
-files. Release 1.1 stays buildable from that commit.
+The RTL and flow at this commit are newer than release 1.1's. Three RTL
+mends after release 1.1 (a CAS pairs only with a CAS_SWAP of the same tile
+and tag, a barrier's walk record holds only its own waiters, and a way whose
+line has a grant that has not left the port is no victim) and clock
+structure E (`runs/r17c_clock_tree.rst`) were taken through two full builds
+from clean clones, runs 18 and 19. Both routed without a violation and both
+miss setup at SS, so neither is a release (`runs/r18_structure_e_routed.rst`,
+`runs/r19_mended_layout.rst`). The layout, sign-off and view figures below,
+the hand-off views in `views/`, `runs/signoff.csv` and the pictures stay
+release 1.1's, from commit d445e61, whose RTL is the one before the mends.
+Release 1.1 stays buildable from that commit.
 
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
 commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
@@ -82,9 +86,10 @@ register, SRAM and dummy-load clock pins.
 
 ## Targets and results
 
-The bench figures come from `make ci` on a clean clone of commit 87b3bf7,
-whose RTL holds both changes after the freeze (the workload figures are
-those of the frozen RTL, commit 8d3e9b5). The flow and sign-off figures
+The bench figures come from `signoff run --only
+design,bench,coverage,mutants` on commit c17c1cf, whose RTL holds the three
+mends after release 1.1 and whose workload figures equal those of the frozen
+RTL (commit 8d3e9b5). The flow and sign-off figures
 come from run 16, release 1.1 (`runs/r16_release.rst`): its stages were
 built from commit 3ba1dee, and its sign-off run and own checks ran from
 commit d445e61. Runs are listed in `runs/index.rst`, and
@@ -98,7 +103,7 @@ are in `runs/r13_release.rst`.
 | Tile requests with a snoop every 4 core cycles | 500 permille | 750 | bench `+test=workload` |
 | Release to next waiter's grant | at most 10 core cycles | 10 | bench `+test=workload` |
 | Compare-and-swap stream | 500 permille (two flits) | 500 | bench `+test=workload` |
-| Line and branch coverage | 90% each | 100% (1,080 lines, 562 branches) | `make bench` |
+| Line and branch coverage | 90% each | 100% (1,096 lines, 566 branches) | `make bench` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
@@ -137,6 +142,30 @@ Each passes the locked testbench with coverage and mutants, keeps both fixed
 latencies, and was proven equal to the released unit (review rows S1 and S2
 in `doc/design_review.rst`). Runs 14 to 16 build them.
 
+Three defects of release 1.1's RTL were mended after it, each where its
+cause lay, and each has a test that fails on the RTL of commit e962eac and
+passes on this one (`doc/verification.rst`, section 7.8):
+
+- A CAS paired with the next flit's CAS_SWAP by opcode alone, so a CAS_SWAP
+  of another tile or tag completed it. The pair now also compares tile and
+  tag, and both flits of a mismatched pair are refused with RETRY
+  (`+test=registers,cas_pairing`).
+- A completed barrier saved the whole queue count as its walk's number of
+  grants, which included the waiters that earlier walks of the same line
+  still owed. A tile could pass a barrier before its generation was
+  complete, and a walk left with grants on an empty queue could take the
+  line as a victim and hang the agent. The record now holds only the
+  completion's own waiters, and one with none counts no record
+  (`+test=waiters,walk_generations`).
+- A clean line could be chosen as a victim, and dropped, while a grant of
+  it waited in the egress queue, so the grant left for a line that the
+  agent no longer held. A way whose line has a grant formed in P3 or P4,
+  queued, or on the port until the stop samples it is no longer a victim
+  (`+test=hazards,victim_grant`).
+
+Runs 18 and 19 build the mended RTL (run 18 the first form of the walk
+count, run 19 the registered one) and neither meets setup at SS.
+
 Closed:
 
 - Specification (with the corrected size plan by unit), port and register
@@ -147,11 +176,14 @@ Closed:
 - Full-size RTL of every unit, with TRACKER_ENTRIES of 8.
 - Self-checking testbench with reference model: twelve runs pass, with
   coverage and mutants in CI. The gate-level runs pass on the synthesized
-  and final netlists of run 16.
+  and final netlists of runs 16, 18 and 19.
+- `make signoff` runs the divider phase and four-state reset simulations
+  among its own checks, beside the clock, scan shift, SLVT share and
+  utilization checks.
 - Per-mode SDC (`func`, `shift`) and the Tcl flow from synthesis to GDS and
   the hand-off views, driven by make, with the floorplan and scan target
   check and its bad cases in CI. CI runs its checks side by side.
-- Setup at SS: +11.3 ps (met; run 13: -126.7 ps) at sign-off in runs 15
+- Setup at SS in release 1.1: +11.3 ps (met; run 13: -126.7 ps) at sign-off in runs 15
   and 16, after the sparse-tree add (attempt A) and the bank word picks (attempt B). The routed ECO's
   threshold swaps took the extracted figure from -15.0 ps on 9 endpoints
   to +11.3 ps. Attempt C was not needed.
@@ -160,7 +192,7 @@ Closed:
   threshold flavours, so no wire moves (`runs/r09f_eco_stage.rst`).
 - Clock trees in SLVT with each clock gate beside its registers, and scan
   chains ordered by leaf after the tree; the divided clocks' insertion, the
-  clock slew and port skew are met.
+  clock slew and port skew are met in release 1.1.
 - Hand-off views from the final database (`make views`): abstract LEF,
   Liberty models at SS, TT and FF, a stand-alone SDC per mode and the pin
   order. The LEF, models and pin order are committed in `views/` (run
@@ -196,29 +228,43 @@ Open:
 
 - Clock trees (own check, `clocks` row of `signoff/pending`): clk_core
   insertion 418.6 ps at SS against 350, and skew 89.2 ps against 80 in
-  run 16 (the same as run 15), with structure D. TT and FF meet both.
-  Four structures have missed at SS (`runs/r09a_clock_trees.rst`,
+  release 1.1 (run 16, structure D). TT and FF meet both. Four structures
+  have missed at SS (`runs/r09a_clock_trees.rst`,
   `runs/r10a_clock_structure.rst`, `runs/r11a_clock_trunk.rst`,
   `runs/r14c_clock_tree.rst`). Run 17 split run 16's miss by stage
-  (`runs/r17a_clock_split.rst`): coupling to signal wires added 62 ps to
-  the latest sink, balance cells 60 ps, about 20 of them because the gate
-  balance set its target once, and the builder's wire repair a repeater
-  and an M4 net on the trunk's root. The fifth structure, E, is in the
-  flow (`runs/r17c_clock_tree.rst`). On the global-route estimate, which
-  read run 16's latest sink 2.9 ps early, it reads 311.8 to 352.7 ps and
-  40.9 ps of skew at SS, against 326.0 to 415.7 ps and 89.7 ps for run
-  16's tree, with every crossing pair within 37 ps. It was not routed in
-  detail, because it misses the 330 ps at which a full route is made, so
-  it has no extracted figure. Because of this miss the block is not
-  signed off at the specification's clock targets, whatever the sign-off
-  command's verdict.
+  (`runs/r17a_clock_split.rst`) and put the fifth structure, E, into the
+  flow (`runs/r17c_clock_tree.rst`). Run 18 routed E in full: on the
+  extracted SPEF it reads 294.2 to 375.6 ps and 81.4 ps of skew at SS, and
+  meets both at TT (311.0, 73.4) and FF (278.6, 73.0), with every crossing
+  pair within 47.3 ps. It also breaks the clock slew limit at TT (73.1 ps
+  against 60, on 13 pins of tracker entry 4), which structure D met
+  (`runs/r18_structure_e_routed.rst`). Run 19, the layout of this RTL,
+  reads 299.7 to 379.6 ps and 79.9 ps of skew at SS, meets the clock slew
+  (33.9 ps), and misses the clk_half to clk_core pairs at FF by 0.3 ps
+  (80.3 ps, `runs/r19_mended_layout.rst`). Because of this miss
+  the block is not signed off at the specification's clock targets,
+  whatever the sign-off command's verdict.
+- Setup at SS of the mended RTL (`slack` rows of `signoff/pending`): run
+  18 ends at -102.7 ps and run 19 at -74.3 ps (82 endpoints) after the
+  routed ECO. Both
+  placements read worse than run 16's from the placement stage on, and run
+  16's placement, timed with the same wire values from the tree stage on,
+  reached +28.6 ps at global route (run 17). Which of the RTL change and the
+  new wire values at placement causes it was not separated. Run 19 also
+  leaves one shift-mode hold endpoint at FF at -0.5 ps and four pins over
+  the slew limit (0.436 ns against 0.32), both met in release 1.1.
+  Runs 18 and 19 routed without a router violation, so the route-fix stage
+  changed nothing in either.
 - The estimate before routing, fitted again on runs 13 and 16 together,
   reads the worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run
   16) from the extracted SPEF on average, and the clk_core insertion
   within 6.4 ps, but `make estimate-correlation` still fails on both
   layouts on the 90th percentile of the endpoint error (40.3 and 44.9 ps)
-  and on WNS (`runs/r17b_estimate.rst`). No stage has been run from
-  placement with the new values.
+  and on WNS (`runs/r17b_estimate.rst`). Runs 18 and 19 are placed with
+  these values, and `make estimate-correlation` was not run on them.
+- The views in `views/` and `runs/signoff.csv` are release 1.1's, so the
+  sign-off command's `rebuilt` and `record` checks fail on a layout of
+  this RTL (rows in `signoff/pending`).
 
 Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) was made with setup
 and the clock tree open; `make signoff` gave SIGNOFF OPEN there and
