@@ -132,11 +132,13 @@ module release_ctrl (
   // Own waiters
   //
   // The queue count at a completion also holds the grants that open records
-  // of the same line still owe. They are summed from flops in the completion
-  // cycle, less a count-down still pending on the head, and taken off in the
-  // next. The record is written on push_pending alone, as the late compare
-  // must not drive its enables, and it is counted only if it has a waiter of
-  // its own, so that no walk steps for a line with nothing left to grant.
+  // of the same line still owe: the records already counted, less a
+  // count-down still pending on the head, and the pending record of the
+  // completion one cycle earlier, if it is counted. They are summed from
+  // flops in the completion cycle and taken off in the next. The record is
+  // written on push_pending alone, as the late compare must not drive its
+  // enables, and it is counted only if it has a waiter of its own, so that
+  // no walk steps for a line with nothing left to grant.
   reg  [9:0]  owed;
   reg  [9:0]  owed_count;
   reg  [1:0]  distance;
@@ -146,6 +148,9 @@ module release_ctrl (
 
   always @(*) begin
     owed = 10'd0;
+    if (count_record && (pending_line == complete_line)) begin
+      owed = own_remaining;
+    end
     for (record = 0; record < 4; record = record + 1) begin
       distance = record[1:0] - read_pointer;
       if (({1'b0, distance} < record_count) && (record_line[record] == complete_line)) begin
