@@ -33,6 +33,17 @@ if {$step eq "global"} {
 
     set_global_route_adjustments
 
+    # Layer assignment weighs each layer's resistance for the worst tenth of
+    # the nets, and every route of the stage asks for it. M2 and M3 carry
+    # three to five times the resistance of M4 to M7 (flow/parasitics.tcl),
+    # and without it the router put long nets of the worst paths on them: on
+    # run 19's tree-stage database one 180 um net into the line buffer's row
+    # logic took 194 ps, the built route read -115.9 ps, and the electrical
+    # repair's buffers on such nets took it to -222.8 ps before the setup
+    # repair. With it the same database read -10.8 ps built and +30.0 ps after
+    # the setup repair.
+    set global_args {-resistance_aware -critical_nets_percentage 10}
+
     # Overflow that the extra iterations leave is passed on to the detailed
     # router, and the stage reports the congested cells that it counted: run 7
     # kept 2 overflows on M6 after 20 iterations.
@@ -41,7 +52,7 @@ if {$step eq "global"} {
         -congestion_iterations $route(congestion_iterations) \
         -congestion_report_file $reports/5_1_congestion.rpt \
         -allow_congestion \
-        -verbose
+        -verbose {*}$global_args
     set congested [congested_cells $reports/5_1_congestion.rpt]
     estimate_parasitics -global_routing
     stage_status groute_built
@@ -68,7 +79,7 @@ if {$step eq "global"} {
         -max_utilization $repair(max_utilization) \
         -verbose
     detailed_placement
-    global_route -end_incremental -allow_congestion \
+    global_route -end_incremental -allow_congestion {*}$global_args \
         -congestion_report_file $reports/5_1_congestion_repair.rpt
 
     # Electrical repair on the final global route
@@ -83,7 +94,7 @@ if {$step eq "global"} {
     repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
     detailed_placement
     file delete -force $reports/5_1_congestion_repair.rpt
-    global_route -end_incremental -allow_congestion \
+    global_route -end_incremental -allow_congestion {*}$global_args \
         -congestion_report_file $reports/5_1_congestion_repair.rpt
     set congested [congested_cells $reports/5_1_congestion_repair.rpt]
 
