@@ -253,9 +253,9 @@ nothing. The tile sends it again later. The agent refuses a request when:
   back has not ended
 - it misses and no tracker entry is free
 - it would queue a waiter and the waiter pool (512 entries) is full
-- it misses in a set whose two ways both hold lines with waiters, and it would
-  have to wait (a request that completes at once runs in a tracker entry
-  without taking a way)
+- it misses in a set in which no way is free of waiters, fetches and grants
+  that have not left the port, and it would have to wait (a request that
+  completes at once runs in a tracker entry without taking a way)
 - CTRL.ENABLE is 0.
 
 The participant count N of a barrier is at most 513, and the barriers waiting
