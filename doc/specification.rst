@@ -303,8 +303,8 @@ that matches such a tag, including the release walk before its next grant,
 fetches the line back into the same way and keeps its queue.
 
 A request runs in a tracker entry without a way whenever no way of its set is
-free of waiters, fetches and grants that have not left. This covers both ways holding waiters, and one
-way fetching while the other holds waiters. The line is fetched into the
+free of waiters, fetches and grants that have not left. This covers both ways
+holding waiters, and one way fetching while the other holds waiters. The line is fetched into the
 entry's line buffer, the request executes there, and the line is always
 written back with DirtyEvict afterwards. Such a request is refused only if it
 would have to wait, so nested locks cannot deadlock on a set.
@@ -330,9 +330,10 @@ saved in a walk record, and the release controller walks the queue in arrival
 order, one grant a walk step. The walk ends after the saved number of grants.
 The saved number is the queue count at completion less the grants that open
 records of the same line still owe, taken one cycle later, and a completion
-that leaves no waiter of its own saves no record. A tile that
-has been released and arrives again therefore joins the next generation
-behind the walk, and is not granted by it. Each step issues like any other
+that leaves no waiter of its own saves no record. The open records include
+the record of a completion of the same line in the previous cycle, which is
+not yet written. A tile that has been released and arrives again therefore
+joins the next generation behind the walk, and is not granted by it. Each step issues like any other
 operation, and S3 pauses the walk while no egress slot is free. A record is
 written in the cycle after its barrier completes, and until then the walk reads
 the line and generation from the completion registers.
