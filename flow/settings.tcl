@@ -149,16 +149,9 @@ set place(cell_pad)          1
 # x = 186 to 200 um, y = 50 to 66 um, where its global route held 1.8 times
 # the M2 and 3.8 times the M4 guides per area of a zone C reference box, and
 # from its eleventh pass on one worker there took 10 to 20 minutes a pass.
-# The third lies south of the tag macros, east of the first: with the
-# resistance-aware global route of run 20 (flow/route.tcl), 1,123 of the
-# 1,186 violations of its tenth detailed-routing pass stood in x = 155 to
-# 180 um, y = 30 to 60 um, mostly end-of-line keep-outs and shorts on M2 to
-# M4, and the route did not converge in 15 passes. Run 20's placement packed
-# that box at 50% to 64% of its area, against 30% to 40% in the first spot.
 set place(spots) {
     {120 25 160 75 65}
     {184 48 204 66 45}
-    {160 20 195 62 60}
 }
 set place(min_layer)         M2
 set place(max_layer)         M7
