@@ -244,10 +244,15 @@ Run                         Findings      Content
                                           refetch the host holds. Generation 1
                                           completes during the walk of
                                           generation 0, with and without a
-                                          waiter of its own. No walk may release
-                                          an arrival of a later generation (port
-                                          and register guide, section 3.2, and
-                                          specification, section 3.7). A miss
+                                          waiter of its own, and a generation
+                                          of N = 1 completes in the core cycle
+                                          after the completion of the one before
+                                          it, with two snoops ahead of the
+                                          arrivals at leads of 0 to 7 cycles. No
+                                          walk may release an arrival of a later
+                                          generation (port and register guide,
+                                          section 3.2, and specification,
+                                          section 3.7). A miss
                                           in the barrier's set, whose other way
                                           holds a lock with a waiter, 1 to 8
                                           cycles around the end of the first
@@ -729,14 +734,14 @@ Script                         Design                         Bad case
 ------------------------------------------------------------------
 
 The tests ``cas_pairing``, ``walk_generations`` and ``victim_grant`` were run
-on the RTL of commit e962eac, before its three mends, and on the RTL of this
-revision, in which a CAS pairs only with a CAS_SWAP of the same tile and tag,
+on the RTL of commit e962eac, before its three mends, and on the RTL of commit
+c17c1cf, in which a CAS pairs only with a CAS_SWAP of the same tile and tag,
 a walk record saves only the completion's own waiters (and a completion with
 none counts no record), and a way whose line has a grant between P3 and the
 stop's sample is never chosen as a victim. The results are given below.
 
 ===================================  ==========================================  =================
-Run                                  RTL of commit e962eac                       This revision
+Run                                  RTL of commit e962eac                       Commit c17c1cf
 ===================================  ==========================================  =================
 ``+test=registers,cas_pairing``      FAIL: "op 5 tile 18 tag 0 line 000000e00c   PASS, 3,495
                                      word 2 answered with status 1 result        cycles
@@ -779,13 +784,30 @@ a timing change of the RTL could move it out of the sweep. The test checks the
 open write back, the lock waiter and the drain at the end of the run, not a
 grant stall on other lines.
 
-``signoff run signoff/goldfinch_lba.toml --only design,bench,coverage,mutants``
-on commit c17c1cf passed every check. Every run ended with
-BENCH PASS, lines and branches were covered at 1,096 of 1,096 and 566 of 566,
-and 30 of 30 mutants over all modules and 19 of 20 in control logic were
-caught. The survivor is the ``lookup_valid`` reset of section 7.3. The twelve
-runs took 2.2 s of simulation together, the longest being
-``+test=waiters,walk_generations`` at 0.60 s.
+The case of two completions of one line in consecutive core cycles was added
+to ``walk_generations`` after the runs above, with a mend of the walk count:
+a completion now also counts the grants of the record that the previous
+cycle's completion of the same line has not yet written. Tile 1 waits in
+generation 0x20, two snoops to lines that the agent does not hold take issue
+slots, and tiles 40 (N = 2), 41 (N = 1) and 42 (N = 2) arrive on consecutive
+clk_half edges, swept over snoop leads of 0 to 7 core cycles. Tile 42 must
+wait for the completion of generation 0x22. On the RTL before that mend
+(commit e95874d), with a copy of the testbench that runs one lead at a time,
+leads 0 and 1 fail ("op 3 tile 42 tag 2 line 000000ea8a word 0 granted before
+its barrier completed") and leads 2 to 7 pass; the committed sweep fails at
+lead 0. On commit c4e5afd, with the mend, ``+test=waiters,walk_generations``
+passes, as do ``+test=hazards,victim_grant``, ``+test=workload`` and
+``+test=random`` with seeds 1 and 2. The case shows at two of the eight leads,
+and a timing change of the RTL could move it out of the sweep. No random test
+sends arrivals of various N to a few barrier lines.
+
+``signoff run signoff/goldfinch_lba.toml --only lock,design,bench,coverage,mutants``
+(``make bench``) on commit f5c8d98, whose RTL and testbench are those of commit
+c4e5afd with the consecutive-completion case and its mend, passed every check.
+Every run ended with BENCH PASS, lines and branches were covered at 1,098 of
+1,098 and 568 of 568, and 30 of 30 mutants over all modules and 19 of 20 in
+control logic were caught. The survivor is the ``lookup_valid`` reset of
+section 7.3. The twelve runs took 2.1 s of simulation together.
 
 7.9 Not yet run
 ---------------
