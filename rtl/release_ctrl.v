@@ -134,29 +134,56 @@ module release_ctrl (
   // The queue count at a completion also holds the grants that open records
   // of the same line still owe: the records already counted, less a
   // count-down still pending on the head, and the pending record of the
-  // completion one cycle earlier, if it is counted. They are summed from
-  // flops in the completion cycle and taken off in the next. The record is
-  // written on push_pending alone, as the late compare must not drive its
-  // enables, and it is counted only if it has a waiter of its own, so that
-  // no walk steps for a line with nothing left to grant.
+  // completion one cycle earlier, if it is counted. They are summed in the
+  // completion cycle and taken off in the next. Each record's share and the
+  // sums of the two record pairs come from flops; only the line compares are
+  // late, and they pick a pair sum, a single share or none, so that two adds
+  // follow them. The record is written on push_pending alone, as the late
+  // compare must not drive its enables, and it is counted only if it has a
+  // waiter of its own, so that no walk steps for a line with nothing left to
+  // grant.
   reg  [9:0]  owed;
   reg  [9:0]  owed_count;
   reg  [1:0]  distance;
+  reg  [9:0]  share [0:3];
+  reg  [3:0]  open;
+  reg  [3:0]  match;
+  reg  [9:0]  pair_low;
+  reg  [9:0]  pair_high;
+  wire [9:0]  sum_low;
+  wire [9:0]  sum_high;
+  wire        pending_match;
   wire [9:0]  own_remaining;
   wire        count_record;
   integer     record;
 
   always @(*) begin
-    owed = 10'd0;
-    if (count_record && (pending_line == complete_line)) begin
-      owed = own_remaining;
-    end
     for (record = 0; record < 4; record = record + 1) begin
-      distance = record[1:0] - read_pointer;
-      if (({1'b0, distance} < record_count) && (record_line[record] == complete_line)) begin
-        owed = owed + record_remaining[record] - {9'd0, step_pending && (distance == 2'd0)};
-      end
+      distance      = record[1:0] - read_pointer;
+      open[record]  = ({1'b0, distance} < record_count);
+      share[record] = record_remaining[record] - {9'd0, step_pending && (distance == 2'd0)};
+      match[record] = open[record] && (record_line[record] == complete_line);
     end
+  end
+
+  assign sum_low       = share[0] + share[1];
+  assign sum_high      = share[2] + share[3];
+  assign pending_match = count_record && (pending_line == complete_line);
+
+  always @(*) begin
+    case (match[1:0])
+      2'b01:   pair_low = share[0];
+      2'b10:   pair_low = share[1];
+      2'b11:   pair_low = sum_low;
+      default: pair_low = 10'd0;
+    endcase
+    case (match[3:2])
+      2'b01:   pair_high = share[2];
+      2'b10:   pair_high = share[3];
+      2'b11:   pair_high = sum_high;
+      default: pair_high = 10'd0;
+    endcase
+    owed = pair_low + pair_high + (pending_match ? own_remaining : 10'd0);
   end
 
   always @(posedge core_clk) begin
