@@ -381,7 +381,9 @@ setup miss at SS that run 13's worst paths show: the 64-bit add as a sparse
 prefix tree (``r14b_setup.rst``) and the bank word picked per bank from
 selects registered in P2 (``r14e_bank_picks.rst``). Each was read against
 the released RTL by one reviewer, with formal proofs in Yosys, and its
-findings are listed below with S1 and S2 for the changes themselves.
+findings are listed below with S1 and S2 for the changes themselves. S3 is
+a third change for timing, in the release controller's walk count
+(``r21_walk_count_layout.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -446,3 +448,17 @@ findings are listed below with S1 and S2 for the changes themselves.
      - Not taken in this release, since a rename changes the netlist after
        the run that the views come from.
      - Listed
+   * - S3
+     - The owed sum of the walk count, with the pending record's share,
+       chained five adds after the late line compares (-95.7 ps at SS on the
+       placement of commit c4e5afd). Its new form picks pair sums of shares
+       read from flops after the compares. It must be the same function of
+       the same registers.
+     - Serious
+     - None needed. The release controller of commit 245690d was proven
+       equal to that of commit c4e5afd in Yosys (equiv_make, equiv_simple
+       and equiv_induct over 5 cycles; 578 equivalence cells proven, none
+       unproven), and the proof failed (10 unproven cells) on a copy
+       without the pending record's share. The proof ran as a scratch
+       script that is not in the tree.
+     - ``make bench`` (coverage, mutants), ``r21_walk_count_layout.rst``

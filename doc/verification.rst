@@ -802,12 +802,17 @@ and a timing change of the RTL could move it out of the sweep. No random test
 sends arrivals of various N to a few barrier lines.
 
 ``signoff run signoff/goldfinch_lba.toml --only lock,design,bench,coverage,mutants``
-(``make bench``) on commit f5c8d98, whose RTL and testbench are those of commit
-c4e5afd with the consecutive-completion case and its mend, passed every check.
-Every run ended with BENCH PASS, lines and branches were covered at 1,098 of
-1,098 and 568 of 568, and 30 of 30 mutants over all modules and 19 of 20 in
+(``make bench``) on commit 245690d, whose walk count picks pair sums of the
+record shares after the line compares (review row S3), passed every check.
+Every run ended with BENCH PASS, lines were covered at 1,107 of 1,108 and
+branches at 571 of 572, and 30 of 30 mutants over all modules and 19 of 20 in
 control logic were caught. The survivor is the ``lookup_valid`` reset of
-section 7.3. The twelve runs took 2.1 s of simulation together.
+section 7.3. The line and branch left uncovered are the same one,
+``rtl/release_ctrl.v`` line 183, where records 2 and 3 of the ring both belong
+to the completing line: no run completes a barrier while two open records of
+its line sit in those two slots. The twelve runs took 2.5 s of simulation
+together. The same command on commit f5c8d98, with the chained form of the
+sum, had covered 1,098 of 1,098 lines and 568 of 568 branches.
 
 7.9 Not yet run
 ---------------
