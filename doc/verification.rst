@@ -248,9 +248,12 @@ Run                         Findings      Content
                                           of N = 1 completes in the core cycle
                                           after the completion of the one before
                                           it, with two snoops ahead of the
-                                          arrivals at leads of 0 to 7 cycles. No
-                                          walk may release an arrival of a later
-                                          generation (port and register guide,
+                                          arrivals at leads of 0 to 7 cycles.
+                                          Three generations complete behind a
+                                          held walk in each alignment of the
+                                          record ring. No walk may release an
+                                          arrival of a later generation (port
+                                          and register guide,
                                           section 3.2, and specification,
                                           section 3.7). A miss
                                           in the barrier's set, whose other way
@@ -803,16 +806,16 @@ sends arrivals of various N to a few barrier lines.
 
 ``signoff run signoff/goldfinch_lba.toml --only lock,design,bench,coverage,mutants``
 (``make bench``) on commit 245690d, whose walk count picks pair sums of the
-record shares after the line compares (review row S3), passed every check.
-Every run ended with BENCH PASS, lines were covered at 1,107 of 1,108 and
-branches at 571 of 572, and 30 of 30 mutants over all modules and 19 of 20 in
+record shares after the line compares (review row S3), passed every check,
+but left ``rtl/release_ctrl.v`` line 183 uncovered (1,107 of 1,108 lines, 571
+of 572 branches): no run completed a barrier while two open records of its
+line stood in ring slots 2 and 3. ``walk_generations`` then gained the case of
+three generations behind a held walk in each alignment of the ring. The same
+command on the commit that adds it (its RTL is 245690d's) passed every check.
+Every run ended with BENCH PASS, lines and branches were covered at 1,108 of
+1,108 and 572 of 572, and 30 of 30 mutants over all modules and 19 of 20 in
 control logic were caught. The survivor is the ``lookup_valid`` reset of
-section 7.3. The line and branch left uncovered are the same one,
-``rtl/release_ctrl.v`` line 183, where records 2 and 3 of the ring both belong
-to the completing line: no run completes a barrier while two open records of
-its line sit in those two slots. The twelve runs took 2.5 s of simulation
-together. The same command on commit f5c8d98, with the chained form of the
-sum, had covered 1,098 of 1,098 lines and 568 of 568 branches.
+section 7.3. The longest run took 33,946 core cycles.
 
 7.9 Not yet run
 ---------------
