@@ -33,6 +33,18 @@ if {$step eq "global"} {
 
     set_global_route_adjustments
 
+    # The tracker's line buffers south of the tag macros keep fewer M2 to M4
+    # tracks for the router's guides. With the resistance-aware layer
+    # assignment below, run 20 left 1,123 of the 1,186 violations of its
+    # tenth detailed-routing pass in x = 155 to 180 um, y = 30 to 60 um,
+    # mostly end-of-line keep-outs and shorts on M2 to M4. A trial with 0.5
+    # on those layers over x = 150 to 180 um, y = 35 to 57 um left 226, 203
+    # of them just south of that box, so the box reaches y = 15 um.
+    foreach {layer adjustment} {M2 0.4 M3 0.4 M4 0.3} {
+        set_global_routing_region_adjustment {150 15 185 60} \
+            -layer $layer -adjustment $adjustment
+    }
+
     # Layer assignment weighs each layer's resistance for the worst tenth of
     # the nets, and every route of the stage asks for it. M2 and M3 carry
     # three to five times the resistance of M4 to M7 (flow/parasitics.tcl),
