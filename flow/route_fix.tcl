@@ -201,6 +201,16 @@ foreach violation $violations {
         if {$move eq {}} {
             error "route_fix: no free site moves a pin of $name away from $box"
         }
+        # Each move is planned from the cell's place before any move, so a
+        # second violation at the same pin would move the cell again, into
+        # sites that the plan did not check. Run 21 left two violations at
+        # one pin, the cell moved two sites, and the router stopped on a
+        # neighbour's pin without an access point (DRT-1231).
+        set inst [lindex $move 0]
+        if {[lsearch -exact [lmap planned $moves {lindex $planned 0}] $inst] >= 0} {
+            puts "route_fix: [$inst getName] already moves for an earlier violation"
+            continue
+        }
         lappend moves $move
     }
 }
