@@ -248,10 +248,57 @@ if {[llength $violations] == 0} {
         puts "route_fix: wires of $name removed"
     }
     global_route -end_incremental
-    detailed_route \
-        -output_drc $new_report \
-        -droute_end_iter $route(end_iteration) \
-        -verbose 1
+
+    # The router can stop with DRT-1231 on a pin of a net that this stage did
+    # not touch: in run 21, the SE pin of a tracker line-buffer flop 70 um
+    # from every moved cell. The pins are read from the stage's log, their
+    # nets' wires are removed as well, and the route runs again, up to three
+    # times. A stop without a pin in the log is no pass.
+    set log $build/logs/5_2_route_fix.log
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {
+            detailed_route \
+                -output_drc $new_report \
+                -droute_end_iter $route(end_iteration) \
+                -verbose 1
+        } message]} break
+        if {![string match *DRT-1231* $message] || $attempt == 3} {
+            error "route_fix: detailed route stopped: $message"
+        }
+        if {![file exists $log]} {
+            error "route_fix: DRT-1231 and no log $log to read its pins from"
+        }
+        set handle [open $log]
+        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+        close $handle
+        set again {}
+        foreach {line pin} $pins {
+            set iterm [[block] findITerm $pin]
+            if {$iterm eq "NULL"} {
+                error "route_fix: DRT-1231 names pin $pin, which the block does not have"
+            }
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getName] ni $again} {
+                lappend again [$net getName]
+            }
+        }
+        if {[llength $again] == 0} {
+            error "route_fix: DRT-1231 and no pin of it in $log"
+        }
+        global_route -start_incremental
+        foreach name $again {
+            set net [[block] findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            if {$name ni $names} {
+                lappend names $name
+            }
+            puts "route_fix: DRT-1231, wires of $name removed (attempt $attempt)"
+        }
+        global_route -end_incremental
+    }
     if {![design_is_routed]} {
         error "route_fix: nets remain unrouted"
     }
