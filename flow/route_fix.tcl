@@ -269,10 +269,10 @@ if {[llength $violations] == 0} {
             error "route_fix: DRT-1231 and no log $log to read its pins from"
         }
         set handle [open $log]
-        set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+        set blocked_pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
         close $handle
         set again {}
-        foreach {line pin} $pins {
+        foreach {line pin} $blocked_pins {
             set iterm [[block] findITerm $pin]
             if {$iterm eq "NULL"} {
                 error "route_fix: DRT-1231 names pin $pin, which the block does not have"
