@@ -251,26 +251,25 @@ if {[llength $violations] == 0} {
 
     # The router can stop with DRT-1231 on a pin of a net that this stage did
     # not touch: in run 21, the SE pin of a tracker line-buffer flop 70 um
-    # from every moved cell. The pins are read from the stage's log, their
-    # nets' wires are removed as well, and the route runs again, up to three
-    # times. A stop without a pin in the log is no pass.
-    set log $build/logs/5_2_route_fix.log
+    # from every moved cell. The error carries only its number, and the log
+    # file may not hold the line yet, so the pins are read from the route's
+    # own output. Their nets' wires are removed as well, and the route runs
+    # again, up to three times. A stop without a pin in the output is no
+    # pass.
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {
+        utl::teeStringBegin
+        set failed [catch {
             detailed_route \
                 -output_drc $new_report \
                 -droute_end_iter $route(end_iteration) \
                 -verbose 1
-        } message]} break
+        } message]
+        set output [utl::teeStringEnd]
+        if {!$failed} break
         if {![string match *DRT-1231* $message] || $attempt == 3} {
             error "route_fix: detailed route stopped: $message"
         }
-        if {![file exists $log]} {
-            error "route_fix: DRT-1231 and no log $log to read its pins from"
-        }
-        set handle [open $log]
-        set blocked_pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-        close $handle
+        set blocked_pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
         set again {}
         foreach {line pin} $blocked_pins {
             set iterm [[block] findITerm $pin]
@@ -283,7 +282,7 @@ if {[llength $violations] == 0} {
             }
         }
         if {[llength $again] == 0} {
-            error "route_fix: DRT-1231 and no pin of it in $log"
+            error "route_fix: DRT-1231 and no pin of it in the route's output"
         }
         global_route -start_incremental
         foreach name $again {
