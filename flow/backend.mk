@@ -75,9 +75,22 @@ $(BUILD_DIR)/5_2_route.odb: $(STAMPS)/route.sha
 	FLOW_ROUTE_STEP=detailed $(OPENROAD) -log $(LOGS)/5_2_route.log flow/route.tcl
 
 # The nets of the detailed router's last violations are routed again, with
-# every other wire kept; with none left the database passes unchanged.
+# every other wire kept; with none left the database passes unchanged. Each
+# detailed route runs in a session of its own, and one that stops on pins
+# without an access point (exit code 3) has their nets released and runs
+# again, three times at most.
 $(BUILD_DIR)/5_2_route_fix.odb: $(STAMPS)/route_fix.sha
+	rm -f $@
 	$(OPENROAD) -log $(LOGS)/5_2_route_fix.log flow/route_fix.tcl
+	@for attempt in 1 2 3; do \
+	    [ -f $@ ] && break; \
+	    FLOW_ROUTE_FIX_STEP=route $(OPENROAD) -log $(LOGS)/5_2_route_fix_route$$attempt.log flow/route_fix.tcl; \
+	    status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "route_fix: route session $$attempt failed ($$status)"; exit 1; fi; \
+	    FLOW_ROUTE_FIX_STEP=release $(OPENROAD) -log $(LOGS)/5_2_route_fix_release$$attempt.log flow/route_fix.tcl || exit 1; \
+	done; \
+	[ -f $@ ]
 
 # The ECO changes threshold flavours alone, so the routed wires stay. Its
 # first session extracts the routed database and writes the SPEF alone,

@@ -62,12 +62,128 @@ proc count_violations {file} {
     return [llength [report_violations $file]]
 }
 
-read_stage 5_2_route
-set ::clock_tree_built 1
-read_flow_constraints
-set_backend_rc
-set_thread_count $route(threads)
+# The stage runs in up to three kinds of session. The first plans the moves,
+# removes the wires and routes globally again, and writes 5_2_route_fix_prep.
+# A route session routes that database in detail. The detailed router can
+# stop with DRT-1231 (a pin without an access point) on a net that the stage
+# did not touch: in run 21, the SE pin of a tracker line-buffer flop 70 um
+# from every moved cell. A second detailed route in the same session then
+# read 29,832 violations at 80% of its first pass, against none before the
+# stop, so each route runs in a fresh session. It writes the pins that it
+# names to 5_2_route_fix_blocked.txt and exits with code 3, a release
+# session removes the wires of their nets from the prepared database, and
+# make routes again, three times at most.
+set step [expr {[info exists ::env(FLOW_ROUTE_FIX_STEP)] ? $::env(FLOW_ROUTE_FIX_STEP) : "prepare"}]
+set prepared $build/5_2_route_fix_prep
+set blocked_file $build/5_2_route_fix_blocked.txt
 
+proc route_session {stage} {
+    read_stage $stage
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_backend_rc
+    set_thread_count $::route(threads)
+}
+
+# =============================================================================
+# Route session
+# =============================================================================
+
+if {$step eq "route"} {
+    route_session 5_2_route_fix_prep
+    file delete -force $blocked_file
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $new_report \
+            -droute_end_iter $route(end_iteration) \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![string match *DRT-1231* $message]} {
+            error "route_fix: detailed route stopped: $message"
+        }
+        # The error carries only its number, so the pins are read from the
+        # route's own output.
+        set pins_found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {[llength $pins_found] == 0} {
+            error "route_fix: DRT-1231 and no pin of it in the route's output"
+        }
+        set handle [open $blocked_file w]
+        foreach {line pin} $pins_found {
+            puts $handle $pin
+        }
+        close $handle
+        puts "route_fix: DRT-1231 on [expr {[llength $pins_found] / 2}] pins, written to $blocked_file"
+        exit 3
+    }
+    if {![design_is_routed]} {
+        error "route_fix: nets remain unrouted"
+    }
+    set left [count_violations $new_report]
+    set names [split [string trim [read [open $build/5_2_route_fix_nets.txt]]] \n]
+    set moves [split [string trim [read [open $build/5_2_route_fix_moves.txt]]] \n]
+    estimate_parasitics -global_routing
+    stage_status route_fix "drc $left cells_moved [llength $moves] nets_rerouted [llength $names]"
+    write_stage 5_2_route_fix
+    exit
+}
+
+# =============================================================================
+# Release session
+# =============================================================================
+
+if {$step eq "release"} {
+    route_session 5_2_route_fix_prep
+    set names [split [string trim [read [open $build/5_2_route_fix_nets.txt]]] \n]
+    set again {}
+    foreach pin [split [string trim [read [open $blocked_file]]] \n] {
+        set iterm [[block] findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "route_fix: DRT-1231 names pin $pin, which the block does not have"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] ni $again} {
+            lappend again [$net getName]
+        }
+    }
+    if {[llength $again] == 0} {
+        error "route_fix: the pins of $blocked_file are on no net"
+    }
+    foreach {layer adjustment} $route(adjustment) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set_global_routing_layer_adjustment M4 0.15
+    global_route -start_incremental
+    foreach name $again {
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        if {$name ni $names} {
+            lappend names $name
+        }
+        puts "route_fix: DRT-1231, wires of $name removed"
+    }
+    global_route -end_incremental
+    set handle [open $build/5_2_route_fix_nets.txt w]
+    puts $handle [join $names \n]
+    close $handle
+    write_stage 5_2_route_fix_prep
+    exit
+}
+
+if {$step ne "prepare"} {
+    error "FLOW_ROUTE_FIX_STEP must be prepare, route or release, not $step"
+}
+
+# =============================================================================
+# Prepare session
+# =============================================================================
+
+route_session 5_2_route
+file delete -force $prepared.odb $blocked_file
 set violations [report_violations $report]
 set names {}
 foreach violation $violations {
@@ -217,7 +333,6 @@ foreach violation $violations {
 
 if {[llength $violations] == 0} {
     puts "route_fix: no violation left by the detailed router"
-    set left 0
 } elseif {[llength $names] == 0} {
     error "route_fix: [llength $violations] violations name no signal net to route again"
 } else {
@@ -249,61 +364,16 @@ if {[llength $violations] == 0} {
     }
     global_route -end_incremental
 
-    # The router can stop with DRT-1231 on a pin of a net that this stage did
-    # not touch: in run 21, the SE pin of a tracker line-buffer flop 70 um
-    # from every moved cell. The error carries only its number, and the log
-    # file may not hold the line yet, so the pins are read from the route's
-    # own output. Their nets' wires are removed as well, and the route runs
-    # again, up to three times. A stop without a pin in the output is no
-    # pass.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $new_report \
-                -droute_end_iter $route(end_iteration) \
-                -verbose 1
-        } message]
-        set output [utl::teeStringEnd]
-        if {!$failed} break
-        if {![string match *DRT-1231* $message] || $attempt == 3} {
-            error "route_fix: detailed route stopped: $message"
-        }
-        set blocked_pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-        set again {}
-        foreach {line pin} $blocked_pins {
-            set iterm [[block] findITerm $pin]
-            if {$iterm eq "NULL"} {
-                error "route_fix: DRT-1231 names pin $pin, which the block does not have"
-            }
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getName] ni $again} {
-                lappend again [$net getName]
-            }
-        }
-        if {[llength $again] == 0} {
-            error "route_fix: DRT-1231 and no pin of it in the route's output"
-        }
-        global_route -start_incremental
-        foreach name $again {
-            set net [[block] findNet $name]
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-            if {$name ni $names} {
-                lappend names $name
-            }
-            puts "route_fix: DRT-1231, wires of $name removed (attempt $attempt)"
-        }
-        global_route -end_incremental
-    }
-    if {![design_is_routed]} {
-        error "route_fix: nets remain unrouted"
-    }
-    set left [count_violations $new_report]
+    set handle [open $build/5_2_route_fix_nets.txt w]
+    puts $handle [join $names \n]
+    close $handle
+    set handle [open $build/5_2_route_fix_moves.txt w]
+    puts $handle [join [lmap move $moves {list [[lindex $move 0] getName] [lindex $move 1]}] \n]
+    close $handle
+    write_stage 5_2_route_fix_prep
+    exit
 }
 
 estimate_parasitics -global_routing
-stage_status route_fix "drc $left cells_moved [llength $moves] nets_rerouted [llength $names]"
+stage_status route_fix "drc 0 cells_moved 0 nets_rerouted 0"
 write_stage 5_2_route_fix
