@@ -30,20 +30,24 @@ own clock check. The hand-off views in `views/` and `runs/signoff.csv` were
 taken from a build of the same flow that began at the route-fix stage from
 run 15's folder, and run 16 rebuilt the views byte for byte.
 
-The RTL and flow at this commit are newer than release 1.1's. Three RTL
-mends after release 1.1 (a CAS pairs only with a CAS_SWAP of the same tile
-and tag, a barrier's walk record holds only its own waiters, and a way whose
-line has a grant that has not left the port is no victim) and clock
-structure E (`runs/r17c_clock_tree.rst`) were taken through two full builds
-from clean clones, runs 18 and 19. Both routed without a violation and both
-miss setup at SS, so neither is a release (`runs/r18_structure_e_routed.rst`,
-`runs/r19_mended_layout.rst`). Run 20 (`runs/r20_resistance_aware_route.rst`)
-found the cause of the setup miss at the global route and met setup there,
-but its detailed route did not converge, and the flow at this commit routes
-as run 19 does. The layout, sign-off and view figures below,
-the hand-off views in `views/`, `runs/signoff.csv` and the pictures stay
-release 1.1's, from commit d445e61, whose RTL is the one before the mends.
-Release 1.1 stays buildable from that commit.
+The RTL and flow at this commit are newer than release 1.1's. The RTL holds
+three mends after release 1.1 (a CAS pairs only with a CAS_SWAP of the same
+tile and tag, a barrier's walk record holds only its own waiters, and a way
+whose line has a grant that has not left the port is no victim) and a fourth
+for two completions of one barrier line in consecutive core cycles. No
+layout of this RTL has reached sign-off yet. Runs 18 and 19 routed the first
+three mends without a violation and missed setup at SS
+(`runs/r18_structure_e_routed.rst`, `runs/r19_mended_layout.rst`). Runs 21
+and 22 lay out this commit's RTL with the global route that weighs each
+layer's resistance and keeps more tracks free over the tracker's line
+buffers: both detailed routes left five violations, and the route-fix stage
+stopped on a pin without an access point (`runs/r21_walk_count_layout.rst`,
+`runs/r22_route_fix_sessions.rst`). Run 22's route-fix stage stops in each
+of three fresh sessions on the scan-enable pin of another line-buffer flop,
+so it has no final layout. The layout, sign-off and view figures below, the
+hand-off views in `views/`, `runs/signoff.csv` and the pictures stay release
+1.1's, from commit d445e61, whose RTL is the one before the mends. Release
+1.1 stays buildable from that commit.
 
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
 commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
@@ -89,9 +93,10 @@ register, SRAM and dummy-load clock pins.
 
 ## Targets and results
 
-The bench figures come from `signoff run --only
-design,bench,coverage,mutants` on commit c17c1cf, whose RTL holds the three
-mends after release 1.1 and whose workload figures equal those of the frozen
+The coverage and mutant figures come from `make bench` on commit c2649de,
+whose RTL is this commit's. The workload figures come from `signoff run
+--only design,bench,coverage,mutants` on commit c17c1cf, whose RTL holds
+the first three mends and whose workload figures equal those of the frozen
 RTL (commit 8d3e9b5). The flow and sign-off figures
 come from run 16, release 1.1 (`runs/r16_release.rst`): its stages were
 built from commit 3ba1dee, and its sign-off run and own checks ran from
@@ -106,8 +111,8 @@ are in `runs/r13_release.rst`.
 | Tile requests with a snoop every 4 core cycles | 500 permille | 750 | bench `+test=workload` |
 | Release to next waiter's grant | at most 10 core cycles | 10 | bench `+test=workload` |
 | Compare-and-swap stream | 500 permille (two flits) | 500 | bench `+test=workload` |
-| Line and branch coverage | 90% each | 100% (1,096 lines, 566 branches) | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` |
+| Line and branch coverage | 90% each | 100% (1,108 lines, 572 branches) | `make bench` on c2649de |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `make bench` on c2649de |
 | Divider phase after reset and align | stated phase | 856 checks pass | `make phase-sim` |
 | No control output unknown after reset | none | 5,093 checks pass | `make reset-xcheck` |
 | Placed clk_core WNS at SS | -59 ps or better | -10.2 ps | run 16 |
@@ -157,20 +162,21 @@ passes on this one (`doc/verification.rst`, section 7.8):
   grants, which included the waiters that earlier walks of the same line
   still owed. A tile could pass a barrier before its generation was
   complete, and a walk left with grants on an empty queue could take the
-  line as a victim and hang the agent. The record now holds only the
-  completion's own waiters, and one with none counts no record
-  (`+test=waiters,walk_generations`).
+  line as a victim and hang the agent. The record now holds the queue count
+  less the grants that open records of the same line still owe, those of
+  the record that the previous core cycle's completion has not yet written
+  included, and a completion with none saves no record
+  (`+test=waiters,walk_generations`, whose case of two completions in
+  consecutive core cycles fails on commit e95874d).
 - A clean line could be chosen as a victim, and dropped, while a grant of
   it waited in the egress queue, so the grant left for a line that the
   agent no longer held. A way whose line has a grant formed in P3 or P4,
   queued, or on the port until the stop samples it is no longer a victim
   (`+test=hazards,victim_grant`).
 
-Runs 18 and 19 build the mended RTL (run 18 the first form of the walk
-count, run 19 the registered one) and neither meets setup at SS. Run 20
-took run 19's tree-stage database through a global route that weighs each
-layer's resistance, which met setup there, and stopped in a detailed route
-that did not converge.
+The walk count's owed sum is taken from flops, and the late line compares
+pick a pair sum of the record shares, for setup at placement. That form
+was proven equal to the one before it in Yosys (review row S3).
 
 Closed:
 
@@ -244,7 +250,7 @@ Open:
   meets both at TT (311.0, 73.4) and FF (278.6, 73.0), with every crossing
   pair within 47.3 ps. It also breaks the clock slew limit at TT (73.1 ps
   against 60, on 13 pins of tracker entry 4), which structure D met
-  (`runs/r18_structure_e_routed.rst`). Run 19, the layout of this RTL,
+  (`runs/r18_structure_e_routed.rst`). Run 19, the last layout of the mended RTL to reach the clock check,
   reads 299.7 to 379.6 ps and 79.9 ps of skew at SS, meets the clock slew
   (33.9 ps), and misses the clk_half to clk_core pairs at FF by 0.3 ps
   (80.3 ps, `runs/r19_mended_layout.rst`). Because of this miss
@@ -252,27 +258,32 @@ Open:
   whatever the sign-off command's verdict.
 - Setup at SS of the mended RTL (`slack` rows of `signoff/pending`): run
   18 ends at -102.7 ps and run 19 at -74.3 ps (82 endpoints) after the
-  routed ECO. The loss lies in the global route. On run 19's
-  tree-stage database the router laid long nets of the worst paths on M2
-  and M3, which carry three to five times the resistance of M4 to M7: one
-  180 um net into the line buffer's row logic took 194 ps, the built route
-  read -115.9 ps, and the electrical repair's buffers on such nets took it
-  to -222.8 ps. Run 20 asked the router for resistance-aware routes of the
-  worst 10% of the nets (commit ba845c6): the built route read -10.8 ps and
-  the stage ended at +29.0 ps with hold at +12.8 ps, but the detailed route
-  left 937 violations after 14 passes, most of them in one spot of the
-  tracker (x = 155 to 180 um, y = 30 to 60 um), and was stopped
-  (`runs/r20_resistance_aware_route.rst`). Two trials stopped after eleven
-  passes did not solve it: 5% of the nets left 1,556 violations at the
-  tenth pass, and a raised router adjustment over the spot moved the
-  crowding just south of it (226 left) and ended the stage at -95.7 ps.
-  Spreading the tracker's cells at placement is the untried candidate.
-  Commit cfa53ef takes the change
-  out again, so the flow at this commit routes as in run 19. Run 19 also
-  leaves one shift-mode hold endpoint at FF at -0.5 ps and four pins over
-  the slew limit (0.436 ns against 0.32), both met in release 1.1.
-  Runs 18 and 19 routed without a router violation, so the route-fix stage
-  changed nothing in either.
+  routed ECO. The loss lies in the global route, which laid long nets of
+  the worst paths on M2 and M3, which carry three to five times the
+  resistance of M4 to M7 (`runs/r20_resistance_aware_route.rst`). Run 20
+  asked the router for resistance-aware routes of the worst 10% of the
+  nets and met setup at the global route (+29.0 ps), but its detailed route
+  left 937 violations in the tracker's line buffers south of the tag
+  macros. A placer density cap over that spot stretched the worst paths
+  (-340 to -464 ps at the scan stage, `runs/r21_walk_count_layout.rst`).
+  The flow at this commit keeps the resistance-aware routes and gives the
+  router fewer M2 to M4 tracks over x = 150 to 185 um, y = 15 to 60 um
+  (commit b4ba2dd). Runs 21 and 22 read -47.2 ps at SS on the detailed
+  route's estimate (run 19: -148.4 ps, which its extracted SPEF read as
+  -118.5 ps before the ECO), with hold at +31.9 ps and five router
+  violations. Their extracted figure and the ECO's result are not known,
+  since neither reached the ECO stage. Run 19 also leaves one shift-mode
+  hold endpoint at FF at -0.5 ps and four pins over the slew limit (0.436
+  ns against 0.32), both met in release 1.1.
+- The route-fix stage on the five violations of runs 21 and 22: its detailed
+  route stops with DRT-1231 at the SE pin of `u_tracker.buffer[3][153]`, a
+  flop that no moved cell or rerouted net touches. A second detailed route
+  in the same session read 29,832 violations at 80% of its first pass, so
+  the stage now routes in a fresh session for each attempt and releases the
+  named pins' nets between them (commit 1839867). Run 22's three sessions
+  each stopped on the SE pin of another line-buffer flop, so releasing one
+  net at a time does not converge, and the cause is not found
+  (`runs/r22_route_fix_sessions.rst`).
 - The estimate before routing, fitted again on runs 13 and 16 together,
   reads the worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run
   16) from the extracted SPEF on average, and the clk_core insertion
