@@ -5,8 +5,9 @@
 # The detailed route stops after its last pass with whatever it has left. Run
 # 15 left one M3 spacing violation between a signal wire and a VDD via pad
 # after its fourteenth pass. This stage takes the signal nets named in the
-# router's report, removes their wires, gives them new global-route guides
-# and routes them again, with every other wire kept. With no violation left
+# router's report, and the nets of the SE pins, removes their
+# wires, gives them new global-route guides and routes them again, with
+# every other wire kept. With no violation left
 # the database passes through unchanged.
 #
 # Routing the net again alone left run 15's violation where it was: the
@@ -336,6 +337,30 @@ if {[llength $violations] == 0} {
 } elseif {[llength $names] == 0} {
     error "route_fix: [llength $violations] violations name no signal net to route again"
 } else {
+    # Every route session of this stage in runs 21 and 22 stopped with
+    # DRT-1231 at the SE pin of a scan flop whose net had kept its wires, a
+    # different flop in each session. It stopped in the same way with no
+    # cell moved, and with the detailed route's own access points kept
+    # (detailed_route -no_pin_access), so neither the moves nor the pin
+    # access analysis is the cause. With the wires of every net that
+    # reaches an SE pin (scan flops and clock gates) removed as well, and
+    # those nets routed again from new global-route guides, run 22's
+    # database routed with no violation left.
+    set scan_enable_nets 0
+    foreach inst [[block] getInsts] {
+        set iterm [$inst findITerm SE]
+        if {$iterm eq "NULL"} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] in $names} continue
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+        lappend names [$net getName]
+        incr scan_enable_nets
+    }
+    if {$scan_enable_nets == 0} {
+        error "route_fix: no SE pin is on a net"
+    }
+    puts "route_fix: $scan_enable_nets nets of SE pins routed again"
+
     foreach {layer adjustment} $route(adjustment) {
         set_global_routing_layer_adjustment $layer $adjustment
     }
