@@ -627,9 +627,10 @@ tag. A barrier walk may grant a waiter of the next generation, and may then
 hang the agent. A clean line may be dropped while a grant of it waits to
 leave, so the grant leaves for a line that the agent no longer holds. Runs 18
 and 19 lay out the mended RTL and miss setup at SS, run 20 met setup at the
-global route but did not finish its detailed route, and runs 21 and 22 stopped
-in the route-fix stage on pins without an access point (``runs/index.rst``),
-so no views of it are given.
+global route but did not finish its detailed route, runs 21 and 22 stopped
+in the route-fix stage on pins without an access point, and run 23 missed
+setup, hold, slew and routing at sign-off (``runs/index.rst``), so no views
+of it are given.
 
 The routing item of run 15 is closed. The route-fix stage moved the AO221 cell
 ``_101946_`` one site (0.054 um) east and routed its six signal nets again, and

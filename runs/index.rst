@@ -16,7 +16,7 @@ their global route. Run 21's figures are those of its detailed route's status
 line. Run 14's figures before routing rest on the fitted parasitic values,
 which read the worst paths about 23 ps less optimistic on average than the
 kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19 and
-22 reached the whole sign-off run: their WNS and TNS are read at SS from the
+23 reached the whole sign-off run: their WNS and TNS are read at SS from the
 final SPEF, and their hold is the sign-off command's worst hold over both
 modes, output ports included.
 
@@ -45,6 +45,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 20   8        Detailed      74,829         +29.0     0.00      +12.8  0         937     11,772      ``r20_resistance_aware_route.rst``
 21   8        Detailed      74,456         -47.2     -1.14     +31.9  0         5       11,772      ``r21_walk_count_layout.rst``
 22   8        Route fix     74,456         -47.2     -1.14     +31.9  0         5       11,772      ``r22_route_fix_sessions.rst``
+23   8        Sign-off      74,456         -31.7     -0.27     -27.9  0         0       11,772      ``r23_route_fix_se_nets.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -104,3 +105,8 @@ run each detailed route in a session of its own, stopped three times on the
 scan-enable pins of line-buffer flops without an access point
 (``r22_route_fix_sessions.rst``). Its figures are those of the detailed
 route's status line.
+Run 23 is run 22's build folder taken on from the route-fix stage of the
+flow that routes the nets of every SE pin again, through the ECO, the
+final stage, the views and ``make signoff`` (``r23_route_fix_se_nets.rst``).
+Its DRC count is the router's; the sign-off command's routing check found
+ten M6 spacing markers.

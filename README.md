@@ -41,12 +41,17 @@ three mends without a violation and missed setup at SS
 and 22 lay out this commit's RTL with the global route that weighs each
 layer's resistance and keeps more tracks free over the tracker's line
 buffers: both detailed routes left five violations, and the route-fix stage
-stopped on a pin without an access point (`runs/r21_walk_count_layout.rst`,
-`runs/r22_route_fix_sessions.rst`). Run 22's route-fix stage stops in each
-of three fresh sessions on the scan-enable pin of another line-buffer flop,
-so it has no final layout. The layout, sign-off and view figures below, the
-hand-off views in `views/`, `runs/signoff.csv` and the pictures stay release
-1.1's, from commit d445e61, whose RTL is the one before the mends. Release
+stopped on pins without an access point (`runs/r21_walk_count_layout.rst`,
+`runs/r22_route_fix_sessions.rst`). Run 23 took run 22's folder on from the
+route-fix stage of commit 21f82cf, which routes the nets of every SE pin
+again with the report's nets, and which left no router violation. Its
+`make signoff` gave SIGNOFF FAIL: setup at SS -31.7 ps and hold at FF
+-27.9 ps after the routed ECO, 17 pins over the slew limit, and ten M6
+spacing markers between clock nets and signal nets that the route-fix
+stage's router did not count (`runs/r23_route_fix_se_nets.rst`). The
+layout, sign-off and view figures below, the hand-off views in `views/`,
+`runs/signoff.csv` and the pictures stay release 1.1's, from commit
+d445e61, whose RTL is the one before the mends. Release
 1.1 stays buildable from that commit.
 
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
@@ -202,6 +207,9 @@ Closed:
 - Hold in both modes at every corner, output ports included, after the
   routed ECO stage (`make eco`), which changes cells only between their
   threshold flavours, so no wire moves (`runs/r09f_eco_stage.rst`).
+  Every ECO of every layout is that stage, and the only metal change after
+  the detailed route is the route-fix stage, both inside the flow: no ECO
+  script or metal patch of an earlier layout stands outside the build.
 - Clock trees in SLVT with each clock gate beside its registers, and scan
   chains ordered by leaf after the tree; the divided clocks' insertion, the
   clock slew and port skew are met in release 1.1.
@@ -231,7 +239,11 @@ Closed:
   names a supply net it first moves a cell of the signal net by the fewest
   free sites that take its pin away from the violation. In run 16 it moved
   one AO221 a site east, away from a VDD via pad, and routed its six nets
-  again, and no violation was left (`runs/r16_release.rst`).
+  again, and no violation was left (`runs/r16_release.rst`). Since commit
+  21f82cf it also routes again the nets of every SE pin, and in run 23 it
+  left no router violation after moving three cells
+  (`runs/r23_route_fix_se_nets.rst`); the sign-off command's routing check
+  fails on that layout (see Open).
 - The release run: `signoff run --release` on run 16's files gave SIGNOFF
   PASS (29 pass), with the record check within its bounds of
   `runs/signoff.csv` and the rebuilt views equal to `views/`.
@@ -253,7 +265,9 @@ Open:
   (`runs/r18_structure_e_routed.rst`). Run 19, the last layout of the mended RTL to reach the clock check,
   reads 299.7 to 379.6 ps and 79.9 ps of skew at SS, meets the clock slew
   (33.9 ps), and misses the clk_half to clk_core pairs at FF by 0.3 ps
-  (80.3 ps, `runs/r19_mended_layout.rst`). Because of this miss
+  (80.3 ps, `runs/r19_mended_layout.rst`). Run 23 reads 300.1 to 397.0 ps
+  and 96.9 ps of skew at SS, skew of 90.3 ps at TT and 90.1 ps at FF, and
+  the clk_half to clk_core pairs at 91.9 ps at FF and 81.9 ps at TT (`runs/r23_route_fix_se_nets.rst`). Because of this miss
   the block is not signed off at the specification's clock targets,
   whatever the sign-off command's verdict.
 - Setup at SS of the mended RTL (`slack` rows of `signoff/pending`): run
@@ -268,22 +282,30 @@ Open:
   (-340 to -464 ps at the scan stage, `runs/r21_walk_count_layout.rst`).
   The flow at this commit keeps the resistance-aware routes and gives the
   router fewer M2 to M4 tracks over x = 150 to 185 um, y = 15 to 60 um
-  (commit b4ba2dd). Runs 21 and 22 read -47.2 ps at SS on the detailed
-  route's estimate (run 19: -148.4 ps, which its extracted SPEF read as
-  -118.5 ps before the ECO), with hold at +31.9 ps and five router
-  violations. Their extracted figure and the ECO's result are not known,
-  since neither reached the ECO stage. Run 19 also leaves one shift-mode
-  hold endpoint at FF at -0.5 ps and four pins over the slew limit (0.436
-  ns against 0.32), both met in release 1.1.
-- The route-fix stage on the five violations of runs 21 and 22: its detailed
-  route stops with DRT-1231 at the SE pin of `u_tracker.buffer[3][153]`, a
-  flop that no moved cell or rerouted net touches. A second detailed route
-  in the same session read 29,832 violations at 80% of its first pass, so
-  the stage now routes in a fresh session for each attempt and releases the
-  named pins' nets between them (commit 1839867). Run 22's three sessions
-  each stopped on the SE pin of another line-buffer flop, so releasing one
-  net at a time does not converge, and the cause is not found
-  (`runs/r22_route_fix_sessions.rst`).
+  (commit b4ba2dd). Run 23, the layout of this commit's RTL, reads -47.2
+  ps at SS on the detailed route's estimate (run 19: -148.4 ps), -87.2 ps
+  on 210 endpoints from its extracted SPEF before the ECO, and -31.7 ps on
+  19 endpoints after it, worst `u_atomic.word_select[2]` to
+  `buffer_write_row[8]` through the bank word picks; the ECO found no
+  faster flavour on that path after its second round
+  (`runs/r23_route_fix_se_nets.rst`).
+- Hold and slew of the mended RTL (`slack` and `electrical` rows of
+  `signoff/pending`): run 23's extracted SPEF read hold at FF -40.8 ps
+  against +31.9 ps on the detailed route's estimate, and its ECO's swaps
+  left -27.9 ps at FF in both modes (29 endpoints each, and 2 at TT), worst
+  `u_pipeline.other_swap_p1[26]` to `u_pipeline.swap_p2[26]`. 17 pins stay
+  over the slew limit at SS, worst 0.431 ns against 0.32. Run 19 read hold
+  -0.5 ps on one endpoint and four pins over the slew limit. Release 1.1
+  meets both.
+- Routing of run 23 (`routing` row of `signoff/pending`): the sign-off
+  command finds ten M6 spacing markers between the clock trunk and tap
+  nets, which have a non-default rule, and signal nets, seven of them at x
+  = 157.6 to 163.0 um, y = 12 um, within 9 um of the buffer that the
+  route-fix stage moved, while the stage's router counted none. The route-fix stage now routes the nets of every SE pin
+  again (commit 21f82cf), because each of its route sessions had stopped
+  with DRT-1231 at the SE pin of a scan flop whose net kept its wires, with
+  or without the cell moves and with or without new pin access; the cause
+  inside the router is not found.
 - The estimate before routing, fitted again on runs 13 and 16 together,
   reads the worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run
   16) from the extracted SPEF on average, and the clk_core insertion
