@@ -255,7 +255,7 @@ clock-tree-picture: $(PICTURE_DIR)/clock_tree.png
 pictures:           $(PICTURES)
 
 $(PICTURE_DIR)/congestion.txt: $(BUILD_DIR)/5_1_groute.odb scripts/congestion_table.tcl \
-                               flow/route.tcl flow/backend_settings.tcl
+                               flow/route.tcl flow/backend_common.tcl flow/backend_settings.tcl
 	@mkdir -p $(@D)
 	CONGESTION_ODB=$< CONGESTION_OUT=$@ $(OPENROAD) -log $(PICTURE_DIR)/congestion_table.log \
 	    scripts/congestion_table.tcl

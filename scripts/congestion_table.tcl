@@ -40,24 +40,49 @@ if {![file exists $odb]} {
 # =============================================================================
 
 # The stage sets the common adjustment per layer from the settings and then
-# overrides single layers with literal values, which are read from its script.
+# overrides single layers with literal values, which are read from its
+# script and from the session setup that it calls.
 set adjustment [dict create {*}$route(adjustment)]
-set handle [open flow/route.tcl]
 set overrides 0
-foreach line [split [read $handle] \n] {
-    if {[regexp {^\s*set_global_routing_layer_adjustment\s+(\S+)\s+(\S+)\s*$} $line -> layer value]} {
-        if {[string index $layer 0] eq "\$"} continue
-        if {![string is double -strict $value]} {
-            fail_table "unparsed adjustment line in flow/route.tcl: $line"
+foreach script {flow/backend_common.tcl flow/route.tcl} {
+    set handle [open $script]
+    set text [read $handle]
+    close $handle
+    foreach line [split $text \n] {
+        if {[regexp {^\s*set_global_routing_layer_adjustment\s+(\S+)\s+(\S+)\s*$} $line -> layer value]} {
+            if {[string index $layer 0] eq "\$"} continue
+            if {![string is double -strict $value]} {
+                fail_table "unparsed adjustment line in $script: $line"
+            }
+            dict set adjustment $layer $value
+            incr overrides
         }
-        dict set adjustment $layer $value
-        incr overrides
     }
 }
-close $handle
 if {!$overrides} {
-    fail_table "no literal layer adjustment in flow/route.tcl, so its form has changed"
+    fail_table "no literal layer adjustment in flow/backend_common.tcl or flow/route.tcl, so their form has changed"
 }
+
+# The global-route stage also withholds more tracks of some layers over one
+# box, written as a loop over literal layer and value pairs. Each such loop
+# is read, and any other form of a region adjustment stops the table.
+set handle [open flow/route.tcl]
+set route_text [read $handle]
+close $handle
+set regions {}
+set region_calls [regexp -all {set_global_routing_region_adjustment} $route_text]
+foreach {match pairs box} [regexp -all -inline \
+        {foreach \{layer adjustment\} \{([^\}]*)\} \{\s*set_global_routing_region_adjustment \{([^\}]*)\}\s*\\\s*-layer \$layer -adjustment \$adjustment\s*\}} \
+        $route_text] {
+    if {[llength $box] != 4 || [llength $pairs] % 2} {
+        fail_table "unparsed region adjustment in flow/route.tcl: $match"
+    }
+    lappend regions [list $box $pairs]
+}
+if {[llength $regions] != $region_calls} {
+    fail_table "$region_calls region adjustments in flow/route.tcl, [llength $regions] of them read"
+}
+
 foreach layer $layers {
     if {![dict exists $adjustment $layer]} {
         fail_table "no adjustment for $layer"
@@ -120,6 +145,25 @@ proc next_to_macro {column row} {
     return 0
 }
 
+# The share of a layer's tracks that the adjustments withhold in one gcell.
+# A region adjustment takes its share of the tracks that the layer's own
+# adjustment leaves, in every gcell that the region's box overlaps.
+proc gcell_share {layer share column row} {
+    set x0 [expr {double([lindex $::columns $column]) / $::unit}]
+    set y0 [expr {double([lindex $::rows $row]) / $::unit}]
+    set x1 [lindex $::column_edges [expr {$column + 1}]]
+    set y1 [lindex $::row_edges [expr {$row + 1}]]
+    foreach region $::regions {
+        lassign $region box pairs
+        lassign $box bx0 by0 bx1 by1
+        if {$x1 <= $bx0 || $x0 >= $bx1 || $y1 <= $by0 || $y0 >= $by1} continue
+        if {[dict exists $pairs $layer]} {
+            set share [expr {1.0 - (1.0 - $share) * (1.0 - [dict get $pairs $layer])}]
+        }
+    }
+    return $share
+}
+
 # The table is written under a temporary name, so that a failed session
 # leaves no table that make would take for finished.
 set handle [open $out.partial w]
@@ -144,7 +188,8 @@ foreach layer $layers {
         for {set column 0} {$column < [llength $columns]} {incr column} {
             set tracks [expr {int(round([$grid getCapacity $tech_layer $column $row]))}]
             set held   [expr {int(round([$grid getUsage $tech_layer $column $row]))}]
-            set left   [expr {int(floor($tracks * (1.0 - $share) + 1e-6))}]
+            set cell_share [gcell_share $layer $share $column $row]
+            set left   [expr {int(floor($tracks * (1.0 - $cell_share) + 1e-6))}]
             set used   [expr {$held - ($tracks - $left)}]
 
             # The router keeps usage on the edges between gcells, so the last
