@@ -155,3 +155,52 @@ clk_half to clk_core    68.4         81.9         91.9         80
 
 Run 19 read 299.7 to 379.6 ps of insertion and 79.9 ps of skew at SS, and
 80.3 ps on the clk_half to clk_core pairs at FF.
+
+The other own checks passed: the scan shift through the final netlist
+(17,996 bits through 16 chains, longest 1,016 flops, none wrong), the
+divider phase simulation (856 checks) and the four-state reset simulation
+(5,093 checks), each with its bad case failing as it should, the SLVT
+share (5.6% of 74,458 cells against 28%) and the utilization (64.2% of
+the core's 30,130.4 um2).
+
+What was not run or checked
+===========================
+
+* ``signoff run --release`` was not run on run 23, since the layout fails
+  setup, hold, slew and routing in ``make signoff``. The views, the record
+  file and the pictures were not renewed from run 23.
+* Why the route sessions stopped on SE pins whose nets kept their wires,
+  and why the stage's router counts none of the ten M6 markers, was not
+  found inside the router.
+* Run 23 is not one make call from an empty folder: its stages up to the
+  detailed route come from run 22's clean clone of commit d955a4c, whose
+  stage inputs equal commit 21f82cf's.
+* ``make pictures`` at commit 21f82cf drew the layout picture and then
+  stopped at the congestion table: ``congestion_table: FAIL: no literal
+  layer adjustment in flow/route.tcl, so its form has changed``. The M4
+  adjustment had moved into ``flow/backend_common.tcl``, and the global
+  route had gained a region adjustment over the line buffers (commit
+  b4ba2dd). The table now reads both; a region adjustment written in
+  another form stops it (a copy of ``flow/route.tcl`` with a second, plain
+  call: ``2 region adjustments in flow/route.tcl, 0 of them read``). With
+  it, ``make pictures`` drew the pictures below from run 23's databases.
+  Each gcell under the region is taken to lose the region's share of the
+  tracks that the layer's own adjustment leaves; the table's check that no
+  gcell holds fewer tracks than the adjustments withhold passed on that
+  reading, and the router's own rule was not read.
+
+.. image:: r23_layout.png
+   :alt: Layout of run 23
+
+The layout picture, drawn by ``scripts/floorplan_picture.py`` from run 23's
+final DEF, shades the standard-cell area in 2 um tiles (darker is denser) and
+draws the SRAM macros in blue and the clock buffers and gates in red, as
+the README's picture of run 16 does.
+
+.. image:: r23_congestion.png
+   :alt: Global-route usage of run 23
+
+The global-route usage, drawn by ``scripts/congestion_picture.py`` from run
+23's global-route database: M2 to M4 use 54.0%, 39.2% and 41.1% of the
+tracks left after the adjustments over the block, with 8,571, 1,743 and
+6,069 full gcells.

@@ -48,7 +48,9 @@ again with the report's nets, and which left no router violation. Its
 `make signoff` gave SIGNOFF FAIL: setup at SS -31.7 ps and hold at FF
 -27.9 ps after the routed ECO, 17 pins over the slew limit, and ten M6
 spacing markers between clock nets and signal nets that the route-fix
-stage's router did not count (`runs/r23_route_fix_se_nets.rst`). The
+stage's router did not count (`runs/r23_route_fix_se_nets.rst`, with its
+layout and global-route pictures `runs/r23_layout.png` and
+`runs/r23_congestion.png`). The
 layout, sign-off and view figures below, the hand-off views in `views/`,
 `runs/signoff.csv` and the pictures stay release 1.1's, from commit
 d445e61, whose RTL is the one before the mends. Release
