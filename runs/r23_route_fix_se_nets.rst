@@ -130,8 +130,12 @@ Seven of the routing markers lie at x = 157.6 to 163.0 um, y = 11.8 to 12.0
 um, within 9 um of ``load_slew14575``, which the stage moved: two with nets
 whose wires the stage removed (``net14577``, ``net19366``) and five with
 nets that it did not list (``net12475``, ``net18757``, ``net6756``,
-``net7163``, ``net7493``). Whether the router's repair passes routed those
-five again was not checked. The other three lie at (208.9, 45.4) and
+``net7163``, ``net7493``). A comparison of each net's wire data between the
+detailed route's database and the stage's found the wires of these five
+and of ``net14577``, ``net19366`` and ``net19364`` changed, so the stage's
+route also routed the five unlisted nets again, while
+``clock_trunk_1_0_net``'s wire is the same in both and
+``clock_tap_1_net``'s changed. The other three lie at (208.9, 45.4) and
 (209.9, 45.3) um with ``net19364`` and at (120.1, 37.2) um with
 ``u_line_cache.u_data1.read_data[119]``, both routed again by the stage.
 The stage's router counted none of them, and the sign-off command notes
