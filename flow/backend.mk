@@ -20,12 +20,13 @@ FINAL_FILES     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/fi
 # Stages
 # =============================================================================
 
-.PHONY: scan cts groute route route-fix eco finish gds views
+.PHONY: scan cts groute route route-fix eco-route eco finish gds views
 scan:   $(BUILD_DIR)/4_1_scan.odb
 cts:    $(BUILD_DIR)/4_2_cts.odb
 groute: $(BUILD_DIR)/5_1_groute.odb
 route:  $(BUILD_DIR)/5_2_route.odb
 route-fix: $(BUILD_DIR)/5_2_route_fix.odb
+eco-route: $(BUILD_DIR)/5_2_eco_route.odb
 eco:    $(BUILD_DIR)/5_3_eco.odb
 finish: $(FINAL_FILES)
 gds:    $(BUILD_DIR)/final.gds
@@ -46,8 +47,11 @@ $(STAMPS)/route.sha: FORCE $(BUILD_DIR)/5_1_groute.odb
 $(STAMPS)/route_fix.sha: FORCE $(BUILD_DIR)/5_2_route.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_2_route.odb $(REPORTS)/5_2_route_drc.rpt $(BACKEND_LIBRARY) $(SDC_FILES) flow/route_fix.tcl
 
-$(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_2_route_fix.odb
-	@$(STAMP) $@ $(BUILD_DIR)/5_2_route_fix.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco.tcl
+$(STAMPS)/eco_route.sha: FORCE $(BUILD_DIR)/5_2_route_fix.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_2_route_fix.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco_route.tcl
+
+$(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_2_eco_route.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_2_eco_route.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco.tcl
 
 $(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_3_eco.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/finish.tcl flow/stream_gds.py
@@ -89,6 +93,25 @@ $(BUILD_DIR)/5_2_route_fix.odb: $(STAMPS)/route_fix.sha
 	    [ $$status -eq 0 ] && break; \
 	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "route_fix: route session $$attempt failed ($$status)"; exit 1; fi; \
 	    FLOW_ROUTE_FIX_STEP=release $(OPENROAD) -log $(LOGS)/5_2_route_fix_release$$attempt.log flow/route_fix.tcl || exit 1; \
+	done; \
+	[ -f $@ ]
+
+# The clock balance and slew ECO on the extracted wires: its first session
+# writes the SPEF of the route-fix database, the second takes out balance
+# cells, repairs slew and routes the changed nets globally, and each detailed
+# route runs in a session of its own, released and run again after a stop on
+# pins without an access point (exit code 3), as in the route-fix stage.
+$(BUILD_DIR)/5_2_eco_route.odb: $(STAMPS)/eco_route.sha
+	rm -f $@
+	FLOW_ECO_ROUTE_STEP=extract $(OPENROAD) -log $(LOGS)/5_2_eco_route_extract.log flow/eco_route.tcl
+	FLOW_ECO_ROUTE_STEP=prepare $(OPENROAD) -log $(LOGS)/5_2_eco_route.log flow/eco_route.tcl
+	@for attempt in 1 2 3; do \
+	    [ -f $@ ] && break; \
+	    FLOW_ECO_ROUTE_STEP=route $(OPENROAD) -log $(LOGS)/5_2_eco_route_route$$attempt.log flow/eco_route.tcl; \
+	    status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "eco_route: route session $$attempt failed ($$status)"; exit 1; fi; \
+	    FLOW_ECO_ROUTE_STEP=release $(OPENROAD) -log $(LOGS)/5_2_eco_route_release$$attempt.log flow/eco_route.tcl || exit 1; \
 	done; \
 	[ -f $@ ]
 

@@ -14,11 +14,11 @@ set step $::env(FLOW_ECO_STEP)
 # patches, so this session writes the SPEF and nothing else. The kit has one
 # extraction model, and one SPEF serves both corners, as in the final stage.
 if {$step eq "extract"} {
-    read_stage 5_2_route_fix
+    read_stage 5_2_eco_route
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/$finish(rcx_rules)
     write_spef $build/5_3_eco_in.spef
-    puts "eco: parasitics of 5_2_route_fix written in [expr {[clock seconds] - $session_start}] s"
+    puts "eco: parasitics of 5_2_eco_route written in [expr {[clock seconds] - $session_start}] s"
     exit
 }
 
@@ -31,7 +31,7 @@ if {$step ni {func shift check}} {
 # has a session of its own, in place of a timer cleared between modes. The
 # routing layers and the cell padding of the other backend stages are left
 # unset, as nothing here is placed or routed.
-read_corner_stage 5_2_route_fix $backend(repair_corners)
+read_corner_stage 5_2_eco_route $backend(repair_corners)
 set ::clock_tree_built 1
 source $platform/setRC.tcl
 source flow/parasitics.tcl

@@ -1,0 +1,473 @@
+# -----------------------------------------------------------------------------
+# eco_route.tcl: clock balance and slew on extracted wires, routed again
+# -----------------------------------------------------------------------------
+
+# The tree stage balances the clock groups on a global-route estimate. On the
+# routed layout the registers of one zone read up to 30 ps later than the
+# rest at SS, behind a balance cell that the estimate had given them, and
+# they set the skew, the clk_half to clk_core pairs and the worst hold path.
+# This stage times the routed layout on its extracted wires, takes out the
+# balance cells of groups that read later than the target by more than the
+# tolerance, repairs the slew misses, legalizes the new and changed cells
+# alone, and routes their nets again with every other wire kept.
+#
+# The route-fix stage's route kept the trunk nets' wires and laid new signal
+# wires on M6 at the default spacing from their wide wires, where the wide
+# wire needs cts(trunk_spacing_rule). This stage routes such signal nets
+# again together with the trunk nets beside them, as the detailed route does.
+#
+# Sessions: extract writes the SPEF of the route-fix database; prepare edits
+# and routes globally, and writes 5_2_eco_route_prep; route routes it in
+# detail in a session of its own, and one that stops with DRT-1231 (exit
+# code 3) has the named pins' nets released by a release session, as in the
+# route-fix stage.
+
+source flow/backend_common.tcl
+
+set step [expr {[info exists ::env(FLOW_ECO_ROUTE_STEP)] ? $::env(FLOW_ECO_ROUTE_STEP) : "prepare"}]
+set prepared     $build/5_2_eco_route_prep
+set nets_file    $build/5_2_eco_route_nets.txt
+set blocked_file $build/5_2_eco_route_blocked.txt
+set new_report   $reports/5_2_eco_route_drc.rpt
+set spef         $build/5_2_eco_route_in.spef
+
+# Pins whose slew comes within this share of the limit are repaired, in %.
+set eco_route(slew_margin)  5
+
+proc route_session {stage} {
+    read_stage $stage
+    set ::clock_tree_built 1
+    read_flow_constraints
+    set_backend_rc
+}
+
+proc read_lines {file} {
+    if {![file exists $file]} {
+        error "eco_route: $file is missing"
+    }
+    set handle [open $file]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    return $lines
+}
+
+# =============================================================================
+# Extract session
+# =============================================================================
+
+if {$step eq "extract"} {
+    read_stage 5_2_route_fix
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/$finish(rcx_rules)
+    write_spef $spef
+    puts "eco_route: parasitics of 5_2_route_fix written in [expr {[clock seconds] - $session_start}] s"
+    exit
+}
+
+# =============================================================================
+# Route session
+# =============================================================================
+
+if {$step eq "route"} {
+    route_session [file tail $prepared]
+    file delete -force $blocked_file
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route -output_drc $new_report -droute_end_iter $route(end_iteration) -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+        if {![string match *DRT-1231* $message]} {
+            error "eco_route: detailed route stopped: $message"
+        }
+        set pins_found [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
+        if {[llength $pins_found] == 0} {
+            error "eco_route: DRT-1231 and no pin of it in the route's output"
+        }
+        set handle [open $blocked_file w]
+        foreach {line pin} $pins_found {
+            puts $handle $pin
+        }
+        close $handle
+        puts "eco_route: DRT-1231 on [expr {[llength $pins_found] / 2}] pins, written to $blocked_file"
+        exit 3
+    }
+    if {![design_is_routed]} {
+        error "eco_route: nets remain unrouted"
+    }
+    set handle [open $new_report]
+    set left [regexp -all {violation type:} [read $handle]]
+    close $handle
+    estimate_parasitics -global_routing
+    stage_status eco_route "drc $left nets_rerouted [llength [read_lines $nets_file]]"
+    write_stage 5_2_eco_route
+    exit
+}
+
+# =============================================================================
+# Release session
+# =============================================================================
+
+if {$step eq "release"} {
+    route_session [file tail $prepared]
+    set names [read_lines $nets_file]
+    set again {}
+    foreach pin [read_lines $blocked_file] {
+        set iterm [[block] findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco_route: DRT-1231 names pin $pin, which the block does not have"
+        }
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] ni $again} {
+            lappend again [$net getName]
+        }
+    }
+    if {[llength $again] == 0} {
+        error "eco_route: the pins of $blocked_file are on no net"
+    }
+    set_global_route_adjustments
+    global_route -start_incremental
+    foreach name $again {
+        set wire [[[block] findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        if {$name ni $names} {
+            lappend names $name
+        }
+        puts "eco_route: DRT-1231, wires of $name removed"
+    }
+    global_route -end_incremental
+    set handle [open $nets_file w]
+    puts $handle [join $names \n]
+    close $handle
+    write_stage [file tail $prepared]
+    exit
+}
+
+if {$step ne "prepare"} {
+    error "FLOW_ECO_ROUTE_STEP must be extract, prepare, route or release, not $step"
+}
+
+# =============================================================================
+# Prepare session: timing on the extracted wires at SS
+# =============================================================================
+
+route_session 5_2_route_fix
+file delete -force $prepared.odb $blocked_file
+if {![file exists $spef]} {
+    error "eco_route: $spef is missing"
+}
+# The SPEF is read before the SDC, whose port budgets measure the clock
+# arrival, as in the ECO stage.
+read_spef $spef
+read_flow_constraints
+set_repair_cells
+
+proc matches_any {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+proc is_signal {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]}]
+}
+
+# Register and SRAM clock pins below a net, through buffers, inverters and
+# gates, each with its late rising arrival in ps; the divider registers are
+# left out, as in the tree stage and the clock check.
+proc sink_arrivals {net} {
+    set arrivals {}
+    set waiting [list $net]
+    while {[llength $waiting]} {
+        set waiting [lassign $waiting net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[matches_any [[$inst getMaster] getName] $::scan(tree_cells)]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend waiting [$output getNet]
+                    }
+                }
+                continue
+            }
+            if {[matches_any [$inst getName] $::cts(dividers)]} continue
+            set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+            if {$pin ne "" && [get_property $pin is_register_clock]} {
+                set value [get_property $pin arrival_max_rise]
+                if {abs($value) > 1e6} {
+                    error "eco_route: no clock arrives at [get_full_name $pin]"
+                }
+                lappend arrivals [list $iterm $value]
+            }
+        }
+    }
+    if {![llength $arrivals]} {
+        error "eco_route: no register clock pin below net [$net getName]"
+    }
+    return [lsort -real -index 1 $arrivals]
+}
+
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# =============================================================================
+# Clock balance on the extracted wires
+# =============================================================================
+
+# The tree stage puts clock_balance_* cells ahead of the zone buffers and
+# clock gates whose registers its global-route estimate read early. The
+# extracted wires read some of those groups late: in run 23 the registers
+# behind clock_balance_5 held the latest clk_core sinks at every corner (up
+# to 397.0 ps at SS, against 300.1 ps for the earliest). While the skew
+# within clk_core exceeds the specification's 80 ps and its latest sink
+# stands behind a balance cell, the cell nearest that sink's group is taken
+# out and its loads go to the cell's input net, unless the group's earliest
+# sink would then come before the block's earliest. A net that lost a pin
+# is timed without any wire until it is routed again (the second pass of a
+# trial on run 23 read the earliest sink 13 ps early), so the stage takes
+# out one cell a run, and the clock check judges the routed result.
+set eco_route(skew_target)  80
+set eco_route(balance_passes) 1
+
+set core_mux [[block] findInst [lindex $scan(trees) 1].u_mux]
+if {$core_mux eq "NULL"} {
+    error "eco_route: no clock mux [lindex $scan(trees) 1].u_mux"
+}
+set core_root [[$core_mux findITerm Y] getNet]
+set reroute {}
+set removed 0
+for {set pass 0} {$pass < $eco_route(balance_passes)} {incr pass} {
+    set sinks [sink_arrivals $core_root]
+    lassign [lindex $sinks 0] earliest low
+    lassign [lindex $sinks end] latest high
+    set skew [expr {$high - $low}]
+    puts [format "clock balance: pass %d, clk_core sinks %.1f to %.1f ps at SS, skew %.1f ps, latest %s/%s" \
+        $pass $low $high $skew [[$latest getInst] getName] [[$latest getMTerm] getName]]
+    if {$skew <= $eco_route(skew_target)} break
+    # The first balance cell on the way up from the latest sink
+    set cell NULL
+    set net [$latest getNet]
+    while {[set driver [driver_of $net]] ne "NULL" && $driver ne $core_mux} {
+        if {[string match clock_balance_* [$driver getName]]} {
+            set cell $driver
+            break
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} break
+        set net [$input getNet]
+    }
+    if {$cell eq "NULL"} {
+        puts "clock balance: no balance cell ahead of the latest sink"
+        break
+    }
+    set delayed [[$cell findITerm Y] getNet]
+    set group_low [lindex [lindex [sink_arrivals $delayed] 0] 1]
+    set loads {}
+    foreach iterm [$delayed getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    set cell_delay [expr {[pin_arrival [lindex $loads 0]] - [pin_arrival [$cell findITerm A]]}]
+    if {$group_low - $cell_delay < $low} {
+        puts [format "clock balance: %s stays, its group would start at %.1f ps" \
+            [$cell getName] [expr {$group_low - $cell_delay}]]
+        break
+    }
+    set upstream [[$cell findITerm A] getNet]
+    foreach load $loads {
+        $load disconnect
+        $load connect $upstream
+    }
+    puts [format "clock balance: %s taken out (%.1f ps), its loads moved to %s" \
+        [$cell getName] $cell_delay [$upstream getName]]
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $delayed
+    if {[$upstream getName] ni $reroute} {
+        lappend reroute [$upstream getName]
+    }
+    incr removed
+}
+
+# =============================================================================
+# Slew repair
+# =============================================================================
+
+proc instance_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $snapshot
+}
+
+set before [instance_snapshot]
+repair_design -slew_margin $eco_route(slew_margin) -cap_margin 0
+set repaired [instance_snapshot]
+
+# Only new and resized cells are legalized: the others are locked for the
+# placer and get their status back after it.
+set held {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set changed {}
+foreach inst [[block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        lappend changed $inst
+    }
+}
+puts "eco_route: repair_design and the placer added or changed [llength $changed] cells"
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[is_signal $net] && [$net getName] ni $reroute} {
+            lappend reroute [$net getName]
+        }
+    }
+}
+
+# =============================================================================
+# Signal wires beside the trunk
+# =============================================================================
+
+# Every shape of a net's wire on the given layers, as {layer x0 y0 x1 y1}.
+proc wire_shapes {net layers} {
+    set shapes {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $shapes
+    }
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+        while {[$paths getNextShape $item]} {
+            set shape [$item cget -shape]
+            if {[$shape isVia]} continue
+            set layer [[$item cget -layer] getName]
+            if {$layer in $layers} {
+                lappend shapes [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    return $shapes
+}
+
+lassign $cts(trunk_spacing_rule) trunk_layers trunk_spacing
+lassign [split $trunk_layers :] first_layer last_layer
+set layers {}
+set inside 0
+foreach layer [[[block] getTech] getLayers] {
+    if {[$layer getName] eq $first_layer} {
+        set inside 1
+    }
+    if {$inside && [$layer getType] eq "ROUTING"} {
+        lappend layers [$layer getName]
+    }
+    if {[$layer getName] eq $last_layer} break
+}
+set keep [dbu $trunk_spacing]
+set trunk_shapes {}
+set trunk_nets {}
+foreach net [[block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        lappend trunk_nets $net
+        foreach shape [wire_shapes $net $layers] {
+            lappend trunk_shapes [list [$net getName] {*}$shape]
+        }
+    }
+}
+if {![llength $trunk_shapes]} {
+    error "eco_route: no wire of a net with a non-default rule on $layers"
+}
+
+# A signal shape on the same layer whose gap to a trunk shape is under the
+# rule's spacing, measured edge to edge, puts both nets on the list.
+set near 0
+foreach net [[block] getNets] {
+    if {![is_signal $net] || [$net getNonDefaultRule] ne "NULL"} continue
+    foreach shape [wire_shapes $net $layers] {
+        lassign $shape layer x0 y0 x1 y1
+        foreach trunk $trunk_shapes {
+            lassign $trunk trunk_name trunk_layer tx0 ty0 tx1 ty1
+            if {$trunk_layer ne $layer} continue
+            set dx [expr {max($tx0 - $x1, $x0 - $tx1, 0)}]
+            set dy [expr {max($ty0 - $y1, $y0 - $ty1, 0)}]
+            if {$dx >= $keep || $dy >= $keep || ($dx > 0 && $dy > 0)} continue
+            foreach name [list [$net getName] $trunk_name] {
+                if {$name ni $reroute} {
+                    lappend reroute $name
+                }
+            }
+            incr near
+        }
+    }
+}
+puts "eco_route: $near signal shapes within [format %.3f $trunk_spacing] um of a trunk shape on $layers"
+
+# The route sessions of the route-fix stage stopped with DRT-1231 on SE pins
+# whose nets kept their wires, so those nets are routed again here too.
+foreach inst [[block] getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[is_signal $net] && [$net getName] ni $reroute} {
+        lappend reroute [$net getName]
+    }
+}
+
+# =============================================================================
+# Global route of the listed nets
+# =============================================================================
+
+set_global_route_adjustments
+global_route -start_incremental
+foreach name $reroute {
+    set net [[block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_route: net $name is not in the database"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+set handle [open $nets_file w]
+puts $handle [join $reroute \n]
+close $handle
+puts "eco_route: $removed balance cells out, [llength $changed] cells placed, [llength $reroute] nets to route"
+write_stage [file tail $prepared]
