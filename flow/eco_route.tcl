@@ -164,6 +164,12 @@ read_spef $spef
 read_flow_constraints
 set_repair_cells
 
+# The incremental global route is opened before any edit, so that it routes
+# every net that the edits create or change; nets that repair_design made
+# before it was opened got no guides and stayed unrouted.
+set_global_route_adjustments
+global_route -start_incremental
+
 proc matches_any {name patterns} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
@@ -452,8 +458,6 @@ foreach inst [[block] getInsts] {
 # Global route of the listed nets
 # =============================================================================
 
-set_global_route_adjustments
-global_route -start_incremental
 foreach name $reroute {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
@@ -465,6 +469,20 @@ foreach name $reroute {
     }
 }
 global_route -end_incremental
+
+# Every signal net of two pins or more needs a wire or guides, or the
+# detailed route leaves it open and the route session fails at its end.
+set open_nets {}
+foreach net [[block] getNets] {
+    if {![is_signal $net]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+        lappend open_nets [$net getName]
+    }
+}
+if {[llength $open_nets]} {
+    error "eco_route: [llength $open_nets] nets have neither wire nor guides: [lrange $open_nets 0 9]"
+}
 
 set handle [open $nets_file w]
 puts $handle [join $reroute \n]
