@@ -96,9 +96,9 @@ $(BUILD_DIR)/5_2_route_fix.odb: $(STAMPS)/route_fix.sha
 	done; \
 	[ -f $@ ]
 
-# The clock balance and slew ECO on the extracted wires: its first session
-# writes the SPEF of the route-fix database, the second takes out balance
-# cells, repairs slew and routes the changed nets globally, and each detailed
+# The clock balance ECO on the extracted wires: its first session writes the
+# SPEF of the route-fix database, the second takes out balance cells and
+# routes the changed nets globally, and each detailed
 # route runs in a session of its own, released and run again after a stop on
 # pins without an access point (exit code 3), as in the route-fix stage.
 $(BUILD_DIR)/5_2_eco_route.odb: $(STAMPS)/eco_route.sha

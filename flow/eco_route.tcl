@@ -1,15 +1,17 @@
 # -----------------------------------------------------------------------------
-# eco_route.tcl: clock balance and slew on extracted wires, routed again
+# eco_route.tcl: clock balance on extracted wires, routed again
 # -----------------------------------------------------------------------------
 
 # The tree stage balances the clock groups on a global-route estimate. On the
 # routed layout the registers of one zone read up to 30 ps later than the
 # rest at SS, behind a balance cell that the estimate had given them, and
 # they set the skew, the clk_half to clk_core pairs and the worst hold path.
-# This stage times the routed layout on its extracted wires, takes out the
-# balance cells of groups that read later than the target by more than the
-# tolerance, repairs the slew misses, legalizes the new and changed cells
-# alone, and routes their nets again with every other wire kept.
+# This stage times the routed layout on its extracted wires at SS, takes out
+# the balance cell ahead of the group of the latest clk_core sink while the
+# skew exceeds the specification's target, and routes the changed nets again
+# with every other wire kept. It repairs no slew: repair_design here timed
+# its new nets without wires, and in run 24 its three buffers took the worst
+# slew from 431 to 723 ps and put 33 ps on the worst setup path.
 #
 # The route-fix stage's route kept the trunk nets' wires and laid new signal
 # wires on M6 at the default spacing from their wide wires, where the wide
@@ -162,11 +164,10 @@ if {![file exists $spef]} {
 # arrival, as in the ECO stage.
 read_spef $spef
 read_flow_constraints
-set_repair_cells
 
 # The incremental global route is opened before any edit, so that it routes
-# every net that the edits create or change; nets that repair_design made
-# before it was opened got no guides and stayed unrouted.
+# every net that the edits change: in a trial, nets made before it was
+# opened got no guides and stayed unrouted.
 set_global_route_adjustments
 global_route -start_incremental
 
@@ -315,55 +316,6 @@ for {set pass 0} {$pass < $eco_route(balance_passes)} {incr pass} {
 }
 
 # =============================================================================
-# Slew repair
-# =============================================================================
-
-proc instance_snapshot {} {
-    set snapshot [dict create]
-    foreach inst [[block] getInsts] {
-        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return $snapshot
-}
-
-set before [instance_snapshot]
-repair_design -slew_margin $eco_route(slew_margin) -cap_margin 0
-set repaired [instance_snapshot]
-
-# Only new and resized cells are legalized: the others are locked for the
-# placer and get their status back after it.
-set held {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
-        }
-    }
-}
-detailed_placement
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-set changed {}
-foreach inst [[block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-        lappend changed $inst
-    }
-}
-puts "eco_route: repair_design and the placer added or changed [llength $changed] cells"
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[is_signal $net] && [$net getName] ni $reroute} {
-            lappend reroute [$net getName]
-        }
-    }
-}
-
-# =============================================================================
 # Signal wires beside the trunk
 # =============================================================================
 
@@ -487,5 +439,5 @@ if {[llength $open_nets]} {
 set handle [open $nets_file w]
 puts $handle [join $reroute \n]
 close $handle
-puts "eco_route: $removed balance cells out, [llength $changed] cells placed, [llength $reroute] nets to route"
+puts "eco_route: $removed balance cells out, [llength $reroute] nets to route"
 write_stage [file tail $prepared]
