@@ -20,7 +20,7 @@ FINAL_FILES     := $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/fi
 # Stages
 # =============================================================================
 
-.PHONY: scan cts groute route route-fix eco-route eco finish gds views
+.PHONY: scan cts groute route route-fix eco-route eco eco-hold finish gds views
 scan:   $(BUILD_DIR)/4_1_scan.odb
 cts:    $(BUILD_DIR)/4_2_cts.odb
 groute: $(BUILD_DIR)/5_1_groute.odb
@@ -28,6 +28,7 @@ route:  $(BUILD_DIR)/5_2_route.odb
 route-fix: $(BUILD_DIR)/5_2_route_fix.odb
 eco-route: $(BUILD_DIR)/5_2_eco_route.odb
 eco:    $(BUILD_DIR)/5_3_eco.odb
+eco-hold: $(BUILD_DIR)/5_4_eco_hold.odb
 finish: $(FINAL_FILES)
 gds:    $(BUILD_DIR)/final.gds
 views:  $(VIEW_FILES) $(SDC_VIEW_CHECKS)
@@ -53,8 +54,11 @@ $(STAMPS)/eco_route.sha: FORCE $(BUILD_DIR)/5_2_route_fix.odb
 $(STAMPS)/eco.sha: FORCE $(BUILD_DIR)/5_2_eco_route.odb
 	@$(STAMP) $@ $(BUILD_DIR)/5_2_eco_route.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco.tcl
 
-$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
-	@$(STAMP) $@ $(BUILD_DIR)/5_3_eco.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/finish.tcl flow/stream_gds.py
+$(STAMPS)/eco_hold.sha: FORCE $(BUILD_DIR)/5_3_eco.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_3_eco.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/eco_hold.tcl
+
+$(STAMPS)/finish.sha: FORCE $(BUILD_DIR)/5_4_eco_hold.odb
+	@$(STAMP) $@ $(BUILD_DIR)/5_4_eco_hold.odb $(BACKEND_LIBRARY) $(SDC_FILES) flow/finish.tcl flow/stream_gds.py
 
 $(STAMPS)/views.sha: FORCE $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
 	@$(STAMP) $@ $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef $(BACKEND_LIBRARY) $(SDC_FILES) flow/views.tcl
@@ -125,6 +129,22 @@ $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha
 	FLOW_ECO_STEP=func $(OPENROAD) -log $(LOGS)/5_3_eco_func.log flow/eco.tcl
 	FLOW_ECO_STEP=shift $(OPENROAD) -log $(LOGS)/5_3_eco_shift.log flow/eco.tcl
 	FLOW_ECO_STEP=check $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+
+# Delay cells for the hold misses that the threshold ECO left, in the
+# sessions of the eco-route stage.
+$(BUILD_DIR)/5_4_eco_hold.odb: $(STAMPS)/eco_hold.sha
+	rm -f $@
+	FLOW_ECO_HOLD_STEP=extract $(OPENROAD) -log $(LOGS)/5_4_eco_hold_extract.log flow/eco_hold.tcl
+	FLOW_ECO_HOLD_STEP=prepare $(OPENROAD) -log $(LOGS)/5_4_eco_hold.log flow/eco_hold.tcl
+	@for attempt in 1 2 3; do \
+	    [ -f $@ ] && break; \
+	    FLOW_ECO_HOLD_STEP=route $(OPENROAD) -log $(LOGS)/5_4_eco_hold_route$$attempt.log flow/eco_hold.tcl; \
+	    status=$$?; \
+	    [ $$status -eq 0 ] && break; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "eco_hold: route session $$attempt failed ($$status)"; exit 1; fi; \
+	    FLOW_ECO_HOLD_STEP=release $(OPENROAD) -log $(LOGS)/5_4_eco_hold_release$$attempt.log flow/eco_hold.tcl || exit 1; \
+	done; \
+	[ -f $@ ]
 
 $(FINAL_FILES) &: $(STAMPS)/finish.sha
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/finish.tcl

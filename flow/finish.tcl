@@ -4,7 +4,7 @@
 
 source flow/backend_common.tcl
 
-read_stage 5_3_eco
+read_stage 5_4_eco_hold
 
 # =============================================================================
 # Fill
