@@ -1,15 +1,15 @@
 # -----------------------------------------------------------------------------
-# eco_route.tcl: clock balance on extracted wires, routed again
+# eco_route.tcl: clock buffer sizes on extracted wires, routed again
 # -----------------------------------------------------------------------------
 
 # The tree stage balances the clock groups on a global-route estimate. On the
 # routed layout the registers of one zone read up to 30 ps later than the
 # rest at SS, behind a balance cell that the estimate had given them, and
 # they set the skew, the clk_half to clk_core pairs and the worst hold path.
-# This stage times the routed layout on its extracted wires at SS, takes out
-# the balance cell ahead of the group of the latest clk_core sink while the
-# skew exceeds the specification's target, and routes the changed nets again
-# with every other wire kept. It repairs no slew: repair_design here timed
+# This stage times the routed layout on its extracted wires at SS, sizes up
+# the buffers on the way to the latest clk_core sink while the skew exceeds
+# the specification's target, and routes the changed nets again with every
+# other wire kept. It repairs no slew: repair_design here timed
 # its new nets without wires, and in run 24 its three buffers took the worst
 # slew from 431 to 723 ps and put 33 ps on the worst setup path.
 #
@@ -234,85 +234,126 @@ proc pin_arrival {iterm} {
 }
 
 # =============================================================================
-# Clock balance on the extracted wires
+# Clock buffer sizes on the extracted wires
 # =============================================================================
 
-# The tree stage puts clock_balance_* cells ahead of the zone buffers and
-# clock gates whose registers its global-route estimate read early. The
-# extracted wires read some of those groups late: in run 23 the registers
-# behind clock_balance_5 held the latest clk_core sinks at every corner (up
-# to 397.0 ps at SS, against 300.1 ps for the earliest). While the skew
-# within clk_core exceeds the specification's 80 ps and its latest sink
-# stands behind a balance cell, the cell nearest that sink's group is taken
-# out and its loads go to the cell's input net, unless the group's earliest
-# sink would then come before the block's earliest. A net that lost a pin
-# is timed without any wire until it is routed again (the second pass of a
-# trial on run 23 read the earliest sink 13 ps early), so the stage takes
-# out one cell a run, and the clock check judges the routed result.
-set eco_route(skew_target)  80
-set eco_route(balance_passes) 1
+# On run 23's extracted wires the latest clk_core sinks (397.0 ps at SS,
+# against 300.1 ps for the earliest) hang on the far leaves of one zone's
+# tree, behind a BUFx2 balance cell and buffers whose wires the tree stage's
+# estimate read short. Taking the balance cell out (run 24) left the zone
+# buffer on the long tap net with a slow input, and the latest sink read
+# 399.4 ps. Here each buffer on the way from the latest sink up to its tap
+# is tried at every larger buffer of its flavour, the timer reading the
+# swapped cell on the extracted wires, and the size that lowers the skew
+# within clk_core most is kept. Passes repeat while the skew exceeds the
+# specification's 80 ps and a swap lowers it by at least the step below.
+# The trunk buffers, which are fixed, stay.
+set eco_route(skew_target)   80
+set eco_route(size_passes)   8
+set eco_route(size_step)     0.5
+set eco_route(size_choices)  4
 
 set core_mux [[block] findInst [lindex $scan(trees) 1].u_mux]
 if {$core_mux eq "NULL"} {
     error "eco_route: no clock mux [lindex $scan(trees) 1].u_mux"
 }
 set core_root [[$core_mux findITerm Y] getNet]
-set reroute {}
-set removed 0
-for {set pass 0} {$pass < $eco_route(balance_passes)} {incr pass} {
-    set sinks [sink_arrivals $core_root]
+
+proc core_skew {} {
+    set sinks [sink_arrivals $::core_root]
     lassign [lindex $sinks 0] earliest low
     lassign [lindex $sinks end] latest high
-    set skew [expr {$high - $low}]
-    puts [format "clock balance: pass %d, clk_core sinks %.1f to %.1f ps at SS, skew %.1f ps, latest %s/%s" \
-        $pass $low $high $skew [[$latest getInst] getName] [[$latest getMTerm] getName]]
-    if {$skew <= $eco_route(skew_target)} break
-    # The first balance cell on the way up from the latest sink
-    set cell NULL
+    return [list [expr {$high - $low}] $low $high $latest]
+}
+
+# The next larger buffers of a cell's flavour, by width
+proc larger_buffers {master} {
+    if {![regexp {^BUFx[0-9]+f?_(ASAP7_75t_[A-Z]+)$} [$master getName] -> suffix]} {
+        return {}
+    }
+    set found {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach other [$lib getMasters] {
+            if {[regexp "^BUFx\[0-9\]+f?_$suffix\$" [$other getName]] &&
+                [$other getWidth] > [$master getWidth]} {
+                lappend found [list $other [$other getWidth]]
+            }
+        }
+    }
+    return [lrange [lmap entry [lsort -integer -index 1 $found] {lindex $entry 0}] 0 $::eco_route(size_choices)-1]
+}
+
+set reroute {}
+set sized {}
+lassign [core_skew] skew low high latest
+puts [format "clock sizes: clk_core sinks %.1f to %.1f ps at SS, skew %.1f ps" $low $high $skew]
+for {set pass 0} {$pass < $eco_route(size_passes) && $skew > $eco_route(skew_target)} {incr pass} {
+    set chain {}
     set net [$latest getNet]
     while {[set driver [driver_of $net]] ne "NULL" && $driver ne $core_mux} {
-        if {[string match clock_balance_* [$driver getName]]} {
-            set cell $driver
-            break
-        }
         set input [$driver findITerm A]
         if {$input eq "NULL"} {
             set input [$driver findITerm CLK]
         }
+        if {[$driver getPlacementStatus] eq "PLACED" && [string match BUF* [[$driver getMaster] getName]]} {
+            lappend chain $driver
+        }
         if {$input eq "NULL"} break
         set net [$input getNet]
     }
-    if {$cell eq "NULL"} {
-        puts "clock balance: no balance cell ahead of the latest sink"
+    set best ""
+    set best_skew $skew
+    foreach cell $chain {
+        set original [$cell getMaster]
+        foreach master [larger_buffers $original] {
+            $cell swapMaster $master
+            set trial [lindex [core_skew] 0]
+            if {$trial < $best_skew - $eco_route(size_step)} {
+                set best [list $cell $master]
+                set best_skew $trial
+            }
+        }
+        $cell swapMaster $original
+    }
+    if {$best eq ""} {
+        puts "clock sizes: no larger buffer on the way up from the latest sink lowers the skew"
         break
     }
-    set delayed [[$cell findITerm Y] getNet]
-    set group_low [lindex [lindex [sink_arrivals $delayed] 0] 1]
-    set loads {}
-    foreach iterm [$delayed getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
+    lassign $best cell master
+    set from [[$cell getMaster] getName]
+    $cell swapMaster $master
+    lappend sized [$cell getName]
+    lassign [core_skew] skew low high latest
+    puts [format "clock sizes: %s %s to %s, clk_core sinks %.1f to %.1f ps, skew %.1f ps, latest %s/%s" \
+        [$cell getName] $from [$master getName] $low $high $skew \
+        [[$latest getInst] getName] [[$latest getMTerm] getName]]
+}
+
+# The larger cells are legalized alone: the others are locked for the
+# placer and get their status back after it. The nets of each sized cell
+# are routed again.
+if {[llength $sized]} {
+    set held {}
+    foreach inst [[block] getInsts] {
+        if {[$inst getName] ni $sized && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
         }
     }
-    set cell_delay [expr {[pin_arrival [lindex $loads 0]] - [pin_arrival [$cell findITerm A]]}]
-    if {$group_low - $cell_delay < $low} {
-        puts [format "clock balance: %s stays, its group would start at %.1f ps" \
-            [$cell getName] [expr {$group_low - $cell_delay}]]
-        break
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
     }
-    set upstream [[$cell findITerm A] getNet]
-    foreach load $loads {
-        $load disconnect
-        $load connect $upstream
+    lassign [core_skew] skew low high latest
+    puts [format "clock sizes: placed, clk_core sinks %.1f to %.1f ps, skew %.1f ps" $low $high $skew]
+    foreach name $sized {
+        foreach iterm [[[block] findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {[is_signal $net] && [$net getName] ni $reroute} {
+                lappend reroute [$net getName]
+            }
+        }
     }
-    puts [format "clock balance: %s taken out (%.1f ps), its loads moved to %s" \
-        [$cell getName] $cell_delay [$upstream getName]]
-    odb::dbInst_destroy $cell
-    odb::dbNet_destroy $delayed
-    if {[$upstream getName] ni $reroute} {
-        lappend reroute [$upstream getName]
-    }
-    incr removed
 }
 
 # =============================================================================
@@ -439,5 +480,5 @@ if {[llength $open_nets]} {
 set handle [open $nets_file w]
 puts $handle [join $reroute \n]
 close $handle
-puts "eco_route: $removed balance cells out, [llength $reroute] nets to route"
+puts "eco_route: [llength $sized] clock buffers sized, [llength $reroute] nets to route"
 write_stage [file tail $prepared]
