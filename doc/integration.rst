@@ -24,10 +24,10 @@ netlist, the clock trees, the power grid below the tag macros, the scan
 chains and the timing models. Run 16 is not signed off, and section 10 lists
 what is left.
 
-The RTL of this revision holds three mends of the tile port's behaviour that
-release 1.1 lacks (section 10). The views and every layout figure in these
-notes are release 1.1's, built from the RTL before the mends. The mended RTL
-has the same ports, and no layout of it meets sign-off yet.
+The RTL of this revision mends four defects of release 1.1's behaviour
+(section 10). The views and every layout figure in these notes are release
+1.1's, built from the RTL before the mends. The mended RTL has the same
+ports, and no layout of it is given.
 
 The outline of run 16 is given below. It is the same as that of run 13 and
 run 9.
@@ -607,34 +607,39 @@ straight-line reading of the load table between 2.88 and 5.76 fF.
 10 Open items
 =============
 
-The block is still not signed off, because the project's clock check misses
-the clk_core insertion and skew targets at SS. Release 1.1 is made from run
-16 with the item below open, and it stands in the project's list of open
-sign-off items. Setup at SS, open in release 1.0 at -126.7 ps, is met in run
-16 at +11.3 ps.
+The hand-off views (``views/``) and the figures of these notes are release
+1.1's, run 16, built from the RTL before the mends. Release 1.1 gives SIGNOFF
+PASS from the sign-off command, also with ``--release``, and is not signed
+off, because the project's clock check misses two of the specification's
+clock targets:
 
 ============================  ====================================================
-Item                          Run 16
+Item                          Release 1.1 (run 16)
 ============================  ====================================================
 Clock trees                   clk_core insertion 329.4 to 418.6 ps and skew 89.2
                               ps at SS, against 350 and 80 ps. Both are met at
-                              TT and FF
+                              TT and FF, and every crossing register pair is
+                              within 80 ps at every corner in both modes (67.0
+                              ps at most, shift mode at FF)
 ============================  ====================================================
 
-Release 1.1's netlist and views carry three defects that the RTL of this
-revision mends. A CAS is paired with a following CAS_SWAP of another tile or
-tag. A barrier walk may grant a waiter of the next generation, and may then
-hang the agent. A clean line may be dropped while a grant of it waits to
-leave, so the grant leaves for a line that the agent no longer holds. Runs 18
-and 19 lay out the mended RTL and miss setup at SS, run 20 met setup at the
-global route but did not finish its detailed route, runs 21 and 22 stopped
-in the route-fix stage on pins without an access point, and run 23 missed
-setup, hold, slew and routing at sign-off (``runs/index.rst``), so no views
-of it are given.
+Release 1.1's netlist and views carry four defects that the RTL of this
+revision mends:
 
-The routing item of run 15 is closed. The route-fix stage moved the AO221 cell
-``_101946_`` one site (0.054 um) east and routed its six signal nets again, and
-the router ended with no violation. LVS and the deck's DRC pass.
+* A CAS is paired with a following CAS_SWAP of another tile or tag, so the
+  swap is done where both should be refused with RETRY.
+* A barrier walk may grant a waiter of the next generation, and may then
+  hang the agent, when an earlier walk of the same line still owes grants.
+* A barrier walk may grant a waiter of the next generation when two
+  completions of one line reach the release controller in consecutive core
+  cycles.
+* A clean line may be dropped as a victim while a grant of it waits to
+  leave, so the grant leaves for a line that the agent no longer holds.
+
+No layout of the mended RTL is given: none has yet met setup, hold, slew
+and routing at sign-off together with clock figures no worse than release
+1.1's. The run table (``runs/index.rst``) and the run records give each
+layout's figures.
 
 Paths that start at an SRAM are timed on the SRAMs' typical-only models, so
 their setup figures are estimates too.

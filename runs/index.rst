@@ -46,6 +46,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 21   8        Detailed      74,456         -47.2     -1.14     +31.9  0         5       11,772      ``r21_walk_count_layout.rst``
 22   8        Route fix     74,456         -47.2     -1.14     +31.9  0         5       11,772      ``r22_route_fix_sessions.rst``
 23   8        Sign-off      74,456         -31.7     -0.27     -27.9  0         0       11,772      ``r23_route_fix_se_nets.rst``
+24   8        Final         74,458         -58.8     -1.67     -37.5  0         0       11,772      ``r24_balance_cell_out.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -110,3 +111,9 @@ flow that routes the nets of every SE pin again, through the ECO, the
 final stage, the views and ``make signoff`` (``r23_route_fix_se_nets.rst``).
 Its DRC count is the router's; the sign-off command's routing check found
 ten M6 spacing markers.
+Run 24 is run 23's folder taken on from the route-fix stage through the
+first eco-route stage, which took out the clock balance cell ahead of the
+latest clk_core group, the threshold ECO and the final stage
+(``r24_balance_cell_out.rst``). Its figures are read from the threshold
+ECO's extracted timing (hold at FF), and its DRC count is the router's; the
+sign-off command was not run on it.
