@@ -33,9 +33,6 @@ set blocked_file $build/5_2_eco_route_blocked.txt
 set new_report   $reports/5_2_eco_route_drc.rpt
 set spef         $build/5_2_eco_route_in.spef
 
-# Pins whose slew comes within this share of the limit are repaired, in %.
-set eco_route(slew_margin)  5
-
 proc route_session {stage} {
     read_stage $stage
     set ::clock_tree_built 1

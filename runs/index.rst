@@ -47,6 +47,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 22   8        Route fix     74,456         -47.2     -1.14     +31.9  0         5       11,772      ``r22_route_fix_sessions.rst``
 23   8        Sign-off      74,456         -31.7     -0.27     -27.9  0         0       11,772      ``r23_route_fix_se_nets.rst``
 24   8        Final         74,458         -58.8     -1.67     -37.5  0         0       11,772      ``r24_balance_cell_out.rst``
+25   8        Final         74,521         -31.6     -0.25     \-     0         0       \-          ``r25_eco_stages.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
@@ -117,3 +118,10 @@ latest clk_core group, the threshold ECO and the final stage
 (``r24_balance_cell_out.rst``). Its figures are read from the threshold
 ECO's extracted timing (hold at FF), and its DRC count is the router's; the
 sign-off command was not run on it.
+Run 25 is run 23's folder taken on from the route-fix stage through the
+eco-route stage that sizes the buffers on the way to the latest clk_core
+sink, the threshold ECO, the eco-hold stage and the final stage
+(``r25_eco_stages.rst``). Its setup figures are the final stage's; its
+hold at FF after the eco-hold stage and its area were not read, and its
+build folder was lost in the views, before the sign-off command and the
+clock check.

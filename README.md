@@ -10,12 +10,23 @@ waiters. The host may snoop any line at any time.
 
 The block is one flat level, `goldfinch_lba`, in the ASAP7 PDK at 850 MHz, with
 nine SRAM macros and on-block divide-by-2 (clk_half) and divide-by-4 (clk_fab)
-clocks. It is not signed off: release 1.1 (run 16) gives SIGNOFF PASS
-from the sign-off command, also with `--release`, but the own clock check
-misses clk_core's insertion and skew at SS (see Status). `make signoff` runs from a clean
-checkout through scan, clock trees, global and detailed routing, fill and
+clocks. `make signoff` runs from a clean checkout through scan, clock trees,
+global and detailed routing, the stages that mend the routed layout, fill and
 GDS to the hand-off views, the whole `signoff run` in both modes at every
 corner, and the own checks on the final layout.
+
+The block is not signed off. The hand-off is release 1.1 (run 16, commit
+d445e61): its GDS, netlist, views in `views/` and `runs/signoff.csv` give
+SIGNOFF PASS from the sign-off command, also with `--release`, but the own
+clock check misses clk_core's insertion and skew at SS (see Status).
+Release 1.1's RTL has the defects that this commit's RTL mends (see Status,
+and the integration notes, section 10), one of which can hang the agent,
+and the mends are in no delivered view. No layout of this commit's RTL has
+passed sign-off: the last to reach `make signoff`, run 23, fails setup,
+hold, slew and routing, and the runs after it stopped before the sign-off
+command (see Open, and the run table `runs/index.rst`). The layout,
+sign-off and view figures below and the pictures are release 1.1's, from
+commit d445e61.
 
 Release 1.1 is run 16 (`runs/r16_release.rst`): one `make signoff
 THREADS=6` on a clean clone of commit 3ba1dee with an empty build folder,
@@ -28,33 +39,8 @@ folder of its own, beside the sign-off run of `make signoff`. Both gave
 SIGNOFF PASS with 29 checks passed, and `make signoff` then failed on the
 own clock check. The hand-off views in `views/` and `runs/signoff.csv` were
 taken from a build of the same flow that began at the route-fix stage from
-run 15's folder, and run 16 rebuilt the views byte for byte.
-
-The RTL and flow at this commit are newer than release 1.1's. The RTL holds
-three mends after release 1.1 (a CAS pairs only with a CAS_SWAP of the same
-tile and tag, a barrier's walk record holds only its own waiters, and a way
-whose line has a grant that has not left the port is no victim) and a fourth
-for two completions of one barrier line in consecutive core cycles. No
-layout of this RTL has reached sign-off yet. Runs 18 and 19 routed the first
-three mends without a violation and missed setup at SS
-(`runs/r18_structure_e_routed.rst`, `runs/r19_mended_layout.rst`). Runs 21
-and 22 lay out this commit's RTL with the global route that weighs each
-layer's resistance and keeps more tracks free over the tracker's line
-buffers: both detailed routes left five violations, and the route-fix stage
-stopped on pins without an access point (`runs/r21_walk_count_layout.rst`,
-`runs/r22_route_fix_sessions.rst`). Run 23 took run 22's folder on from the
-route-fix stage of commit 21f82cf, which routes the nets of every SE pin
-again with the report's nets, and which left no router violation. Its
-`make signoff` gave SIGNOFF FAIL: setup at SS -31.7 ps and hold at FF
--27.9 ps after the routed ECO, 17 pins over the slew limit, and ten M6
-spacing markers between clock nets and signal nets that the route-fix
-stage's router did not count (`runs/r23_route_fix_se_nets.rst`, with its
-layout and global-route pictures `runs/r23_layout.png` and
-`runs/r23_congestion.png`). The
-layout, sign-off and view figures below, the hand-off views in `views/`,
-`runs/signoff.csv` and the pictures stay release 1.1's, from commit
-d445e61, whose RTL is the one before the mends. Release
-1.1 stays buildable from that commit.
+run 15's folder, and run 16 rebuilt the views byte for byte. Release 1.1
+stays buildable from commit d445e61.
 
 Release 1.0 is run 13: one `make signoff THREADS=8` on a clean clone of
 commit 10a8c48 with an empty build folder, on 2026-12-26, followed by
@@ -185,6 +171,31 @@ The walk count's owed sum is taken from flops, and the late line compares
 pick a pair sum of the record shares, for setup at placement. That form
 was proven equal to the one before it in Yosys (review row S3).
 
+After the detailed route, the flow at this commit runs four stages on the
+routed database, each inside the build and read by the next:
+
+- route-fix (`flow/route_fix.tcl`, `make route-fix`): routes again the nets
+  of the router's last violations, moving a cell of a signal net that meets
+  a supply net by the fewest free sites first, and the nets of every SE pin,
+  since a route session otherwise stopped with DRT-1231 at a scan flop's SE
+  pin (`runs/r23_route_fix_se_nets.rst`);
+- eco-route (`flow/eco_route.tcl`, `make eco-route`): on the extracted
+  wires at SS, sizes up the clock buffers on the way to the latest clk_core
+  sink while the skew within clk_core exceeds 80 ps, and routes again the
+  changed nets, the signal nets whose M6 or M7 wires lie within the clock
+  trunk rule's spacing together with the trunk nets, and the SE nets;
+- eco (`flow/eco.tcl`, `make eco`): threshold-flavour swaps for setup,
+  hold and slew on the extracted wires, with no wire moved;
+- eco-hold (`flow/eco_hold.tcl`, `make eco-hold`): a delay cell ahead of
+  each register or SRAM pin that misses hold at FF on the extracted wires,
+  kept only where setup at SS keeps its guard, legalized alone and routed
+  with the SE nets again.
+
+Release 1.1 was made with the route-fix stage (without the SE nets) and
+the threshold ECO alone. The eco-route and eco-hold stages have run in runs
+25 and 26, neither of which reached the sign-off command. No ECO script or
+metal patch stands outside the build.
+
 Closed:
 
 - Specification (with the corrected size plan by unit), port and register
@@ -206,12 +217,10 @@ Closed:
   and 16, after the sparse-tree add (attempt A) and the bank word picks (attempt B). The routed ECO's
   threshold swaps took the extracted figure from -15.0 ps on 9 endpoints
   to +11.3 ps. Attempt C was not needed.
-- Hold in both modes at every corner, output ports included, after the
-  routed ECO stage (`make eco`), which changes cells only between their
-  threshold flavours, so no wire moves (`runs/r09f_eco_stage.rst`).
-  Every ECO of every layout is that stage, and the only metal change after
-  the detailed route is the route-fix stage, both inside the flow: no ECO
-  script or metal patch of an earlier layout stands outside the build.
+- Hold in both modes at every corner, output ports included, in release
+  1.1, after the threshold ECO (`make eco`), which changes cells only
+  between their threshold flavours, so no wire moves
+  (`runs/r09f_eco_stage.rst`).
 - Clock trees in SLVT with each clock gate beside its registers, and scan
   chains ordered by leaf after the tree; the divided clocks' insertion, the
   clock slew and port skew are met in release 1.1.
@@ -241,80 +250,71 @@ Closed:
   names a supply net it first moves a cell of the signal net by the fewest
   free sites that take its pin away from the violation. In run 16 it moved
   one AO221 a site east, away from a VDD via pad, and routed its six nets
-  again, and no violation was left (`runs/r16_release.rst`). Since commit
-  21f82cf it also routes again the nets of every SE pin, and in run 23 it
-  left no router violation after moving three cells
-  (`runs/r23_route_fix_se_nets.rst`); the sign-off command's routing check
-  fails on that layout (see Open).
+  again, and no violation was left (`runs/r16_release.rst`).
 - The release run: `signoff run --release` on run 16's files gave SIGNOFF
   PASS (29 pass), with the record check within its bounds of
   `runs/signoff.csv` and the rebuilt views equal to `views/`.
 
 Open:
 
-- Clock trees (own check, `clocks` row of `signoff/pending`): clk_core
-  insertion 418.6 ps at SS against 350, and skew 89.2 ps against 80 in
-  release 1.1 (run 16, structure D). TT and FF meet both. Four structures
-  have missed at SS (`runs/r09a_clock_trees.rst`,
-  `runs/r10a_clock_structure.rst`, `runs/r11a_clock_trunk.rst`,
-  `runs/r14c_clock_tree.rst`). Run 17 split run 16's miss by stage
-  (`runs/r17a_clock_split.rst`) and put the fifth structure, E, into the
-  flow (`runs/r17c_clock_tree.rst`). Run 18 routed E in full: on the
-  extracted SPEF it reads 294.2 to 375.6 ps and 81.4 ps of skew at SS, and
-  meets both at TT (311.0, 73.4) and FF (278.6, 73.0), with every crossing
-  pair within 47.3 ps. It also breaks the clock slew limit at TT (73.1 ps
-  against 60, on 13 pins of tracker entry 4), which structure D met
-  (`runs/r18_structure_e_routed.rst`). Run 19, the last layout of the mended RTL to reach the clock check,
-  reads 299.7 to 379.6 ps and 79.9 ps of skew at SS, meets the clock slew
-  (33.9 ps), and misses the clk_half to clk_core pairs at FF by 0.3 ps
-  (80.3 ps, `runs/r19_mended_layout.rst`). Run 23 reads 300.1 to 397.0 ps
-  and 96.9 ps of skew at SS, skew of 90.3 ps at TT and 90.1 ps at FF, and
-  the clk_half to clk_core pairs at 91.9 ps at FF and 81.9 ps at TT (`runs/r23_route_fix_se_nets.rst`). Because of this miss
-  the block is not signed off at the specification's clock targets,
-  whatever the sign-off command's verdict.
-- Setup at SS of the mended RTL (`slack` rows of `signoff/pending`): run
-  18 ends at -102.7 ps and run 19 at -74.3 ps (82 endpoints) after the
-  routed ECO. The loss lies in the global route, which laid long nets of
-  the worst paths on M2 and M3, which carry three to five times the
-  resistance of M4 to M7 (`runs/r20_resistance_aware_route.rst`). Run 20
-  asked the router for resistance-aware routes of the worst 10% of the
-  nets and met setup at the global route (+29.0 ps), but its detailed route
-  left 937 violations in the tracker's line buffers south of the tag
-  macros. A placer density cap over that spot stretched the worst paths
-  (-340 to -464 ps at the scan stage, `runs/r21_walk_count_layout.rst`).
-  The flow at this commit keeps the resistance-aware routes and gives the
-  router fewer M2 to M4 tracks over x = 150 to 185 um, y = 15 to 60 um
-  (commit b4ba2dd). Run 23, the layout of this commit's RTL, reads -47.2
-  ps at SS on the detailed route's estimate (run 19: -148.4 ps), -87.2 ps
-  on 210 endpoints from its extracted SPEF before the ECO, and -31.7 ps on
-  19 endpoints after it, worst `u_atomic.word_select[2]` to
-  `buffer_write_row[8]` through the bank word picks; the ECO found no
-  faster flavour on that path after its second round
-  (`runs/r23_route_fix_se_nets.rst`).
-- Hold and slew of the mended RTL (`slack` and `electrical` rows of
-  `signoff/pending`): run 23's extracted SPEF read hold at FF -40.8 ps
-  against +31.9 ps on the detailed route's estimate, and its ECO's swaps
-  left -27.9 ps at FF in both modes (29 endpoints each, and 2 at TT), worst
-  `u_pipeline.other_swap_p1[26]` to `u_pipeline.swap_p2[26]`. 17 pins stay
-  over the slew limit at SS, worst 0.431 ns against 0.32. Run 19 read hold
-  -0.5 ps on one endpoint and four pins over the slew limit. Release 1.1
-  meets both.
-- Routing of run 23 (`routing` row of `signoff/pending`): the sign-off
-  command finds ten M6 spacing markers between the clock trunk and tap
-  nets, which have a non-default rule, and signal nets, seven of them at x
-  = 157.6 to 163.0 um, y = 12 um, within 9 um of the buffer that the
-  route-fix stage moved, while the stage's router counted none. The route-fix stage now routes the nets of every SE pin
-  again (commit 21f82cf), because each of its route sessions had stopped
-  with DRT-1231 at the SE pin of a scan flop whose net kept its wires, with
-  or without the cell moves and with or without new pin access; the cause
-  inside the router is not found.
-- The estimate before routing, fitted again on runs 13 and 16 together,
-  reads the worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run
-  16) from the extracted SPEF on average, and the clk_core insertion
-  within 6.4 ps, but `make estimate-correlation` still fails on both
-  layouts on the 90th percentile of the endpoint error (40.3 and 44.9 ps)
-  and on WNS (`runs/r17b_estimate.rst`). Runs 18 and 19 are placed with
-  these values, and `make estimate-correlation` was not run on them.
+- A layout of this commit's RTL that passes sign-off. Until one does,
+  release 1.1, whose RTL has the defects above, stays the hand-off. The
+  figures below are each item's latest; run 23 (`runs/r23_route_fix_se_nets.rst`,
+  with its layout and global-route pictures `runs/r23_layout.png` and
+  `runs/r23_congestion.png`) is the last layout of this RTL to reach
+  `make signoff`, which gave SIGNOFF FAIL. Run 25
+  (`runs/r25_eco_stages.rst`) took run 23's folder through the eco-route,
+  threshold and eco-hold stages and was lost before the views.
+- Clock trees (own check, `clocks` row of `signoff/pending`). Release 1.1
+  (structure D) reads clk_core insertion 329.4 to 418.6 ps and skew 89.2 ps
+  at SS against 350 and 80 ps, meets both at TT and FF, and keeps every
+  crossing register pair within 67.0 ps. Run 23 (structure E) reads 300.1
+  to 397.0 ps and 96.9 ps of skew at SS, skew of 90.3 ps at TT and 90.1 ps
+  at FF, and the clk_half to clk_core pairs at 91.9 ps at FF and 81.9 ps at
+  TT: worse than release 1.1 in skew at every corner and in the crossing
+  pairs. The latest sinks hang on the far leaves of one zone's tree behind
+  a BUFx2 balance cell; the eco-route stage's buffer sizing, tried on run
+  23's database, took the skew at SS to 90.1 ps
+  (`runs/r25_eco_stages.rst`). Run 19, before the global route's region
+  adjustment over the line buffers, read 79.9 ps at SS, 73.0 and 71.3 ps at
+  TT and FF, and the clk_half to clk_core pairs at 80.3 ps at FF
+  (`runs/r19_mended_layout.rst`). Five structures have missed at SS
+  (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
+  `runs/r11a_clock_trunk.rst`, `runs/r14c_clock_tree.rst`,
+  `runs/r17c_clock_tree.rst` and `runs/r18_structure_e_routed.rst`).
+  Because of this miss the block is not signed off at the specification's
+  clock targets, whatever the sign-off command's verdict.
+- Setup at SS (`slack` row of `signoff/pending`): run 23 reads -31.7 ps on
+  19 endpoints after the threshold ECO (-87.2 ps on 210 endpoints from its
+  extracted SPEF before it), worst `u_atomic.word_select[2]` to
+  `buffer_write_row[8]` through the bank word picks, on which the ECO
+  found no faster flavour; run 25's final stage read -31.6 ps. The global
+  route weighs each layer's resistance for the worst 10% of the nets,
+  whose long nets it had laid on M2 and M3, and keeps more M2 to M4 tracks
+  free over x = 150 to 185 um,
+  y = 15 to 60 um so that the detailed route converges
+  (`runs/r20_resistance_aware_route.rst`,
+  `runs/r21_walk_count_layout.rst`).
+- Hold (`slack` row): run 23 reads -27.9 ps at FF in both modes (29
+  endpoints each, and 2 at TT), worst `u_pipeline.other_swap_p1[26]` to
+  `u_pipeline.swap_p2[26]`; its extracted SPEF read -40.8 ps at FF against
+  +31.9 ps on the detailed route's estimate. Run 25's eco-hold stage put 65
+  delay cells ahead of the pins that missed; its hold at FF afterwards was
+  not read.
+- Slew (`electrical` row): run 23 and run 25 after the threshold ECO leave
+  17 pins over 0.32 ns at SS, worst 0.431 ns.
+- Routing (`routing` row): the sign-off command finds ten M6 spacing
+  markers in run 23 between the clock trunk and tap nets, which have a
+  non-default rule, and signal nets, which the router's own check did not
+  count. The eco-route stage routes those signal nets again with the trunk
+  nets; in runs 24 and 25 its router left no violation, and the sign-off
+  routing check has not run on the result.
+- The estimate before routing, fitted on runs 13 and 16 together, reads the
+  worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run 16) from
+  the extracted SPEF on average, and the clk_core insertion within 6.4 ps,
+  but `make estimate-correlation` fails on both layouts on the 90th
+  percentile of the endpoint error (40.3 and 44.9 ps) and on WNS
+  (`runs/r17b_estimate.rst`). It was not run on a layout of this RTL.
 - The views in `views/` and `runs/signoff.csv` are release 1.1's, so the
   sign-off command's `rebuilt` and `record` checks fail on a layout of
   this RTL (rows in `signoff/pending`).
@@ -338,7 +338,10 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, then the whole `signoff run` and the own checks (clock tree, scan shift, divider phase and four-state reset simulations, SLVT share, utilization); `SIGNOFF_RUN_ARGS=--record` renews `runs/signoff.csv` |
 | `make views` | The hand-off views from the final database, in `build/goldfinch_lba/views/`; `make update-views` copies the LEF, models and pin order into `views/` |
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
-| `make eco` | The threshold-flavour ECO on the routed database (`flow/eco.tcl`), which the final stage reads |
+| `make route-fix` | The route-fix stage on the detailed route's database (`flow/route_fix.tcl`) |
+| `make eco-route` | The clock buffer sizes and the trunk-side and SE nets routed again on the route-fix database (`flow/eco_route.tcl`) |
+| `make eco` | The threshold-flavour ECO on the eco-route database (`flow/eco.tcl`) |
+| `make eco-hold` | The hold delay cells on the threshold ECO's database (`flow/eco_hold.tcl`), which the final stage reads |
 | `make model` | The Murphi models (outside CI) |
 | `make estimate-correlation` | The placement and global-route estimates against the extracted SPEF on the global-route database, judged on the worst 1,000 endpoints and the clk_core insertion at SS |
 | `make ir-map-pictures` | Maps of the static drop of VDD and VSS from a sign-off run's voltage files |
