@@ -25,9 +25,10 @@ chains and the timing models. Run 16 is not signed off, and section 10 lists
 what is left.
 
 The RTL of this revision mends four defects of release 1.1's behaviour
-(section 10). The views and every layout figure in these notes are release
-1.1's, built from the RTL before the mends. The mended RTL has the same
-ports, and no layout of it is given.
+(section 10). The last finished layout is release 1.1 (run 16, commit
+d445e61): the views and every layout figure in these notes are its, built
+from the RTL before the mends, so the mends are in no delivered view. The
+mended RTL has the same ports, and no layout of it is given.
 
 The outline of run 16 is given below. It is the same as that of run 13 and
 run 9.
@@ -636,9 +637,9 @@ revision mends:
 * A clean line may be dropped as a victim while a grant of it waits to
   leave, so the grant leaves for a line that the agent no longer holds.
 
-No layout of the mended RTL is given: none has yet met setup, hold, slew
-and routing at sign-off together with clock figures no worse than release
-1.1's. The run table (``runs/index.rst``) and the run records give each
+The mends are in no delivered view. No layout of the mended RTL is given:
+none has yet met setup, hold, slew and routing at sign-off together with
+clock figures no worse than release 1.1's. The run table (``runs/index.rst``) and the run records give each
 layout's figures.
 
 Paths that start at an SRAM are timed on the SRAMs' typical-only models, so

@@ -50,6 +50,11 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 25   8        Final         74,521         -31.6     -0.25     \-     0         0       \-          ``r25_eco_stages.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
+The last layout that finished, with its views and sign-off, is run 16,
+release 1.1, of commit d445e61, whose RTL has the defects that the RTL of
+later commits mends; no layout of the mended RTL has finished, so the
+mends are in no delivered view.
+
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
 is the placement that ``make ci`` produced on a clean checkout.
 
