@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco_route.tcl: clock buffer sizes on extracted wires, routed again
+# eco_route.tcl: clock buffer sizes and a branch split, routed again
 # -----------------------------------------------------------------------------
 
 # The tree stage balances the clock groups on a global-route estimate. On the
@@ -8,8 +8,9 @@
 # they set the skew, the clk_half to clk_core pairs and the worst hold path.
 # This stage times the routed layout on its extracted wires at SS, sizes up
 # the buffers on the way to the latest clk_core sink while the skew exceeds
-# the specification's target, and routes the changed nets again with every
-# other wire kept. It repairs no slew: repair_design here timed
+# the specification's target, then splits the branch that drives the latest
+# sink's leaf buffer where the skew still exceeds it, and routes the changed
+# nets again with every other wire kept. It repairs no slew: repair_design here timed
 # its new nets without wires, and in run 24 its three buffers took the worst
 # slew from 431 to 723 ps and put 33 ps on the worst setup path.
 #
@@ -326,9 +327,144 @@ for {set pass 0} {$pass < $eco_route(size_passes) && $skew > $eco_route(skew_tar
         [[$latest getInst] getName] [[$latest getMTerm] getName]]
 }
 
-# The larger cells are legalized alone: the others are locked for the
-# placer and get their status back after it. The nets of each sized cell
-# are routed again.
+# =============================================================================
+# Split of the late branch
+# =============================================================================
+
+# Where the skew still exceeds the target, the branch buffer that drives
+# the latest sink's leaf buffer gets a twin of its master when the wire of
+# its branch net itself spreads the arrivals at its leaf buffers by more than
+# the spread below: its leaf buffers are cut into two groups by place (two
+# means, seeded by the two loads farthest apart), the twin drives the second
+# group from the same input, and each buffer stands at the middle of its
+# group. On run 26's detailed route the branch of the latest sinks drove 15
+# leaf buffers over 58 um upright from one BUFx16f, its output at 323.4 ps
+# at SS and its leaf buffers' inputs at 330.8 to 355.3 ps, and the leaves
+# below it held the 14 latest groups of clk_core. The new nets have no
+# extracted wires before the route, so the split is judged after it, by the
+# clock check.
+set eco_route(split_min_loads)  6
+set eco_route(split_spread)     10
+set eco_route(split_rounds)     10
+
+proc load_iterms {net} {
+    return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+}
+
+proc inst_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc middle {points} {
+    set x 0.0
+    set y 0.0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+# Two groups of load pins by place: lists of indices into the loads
+proc two_groups {points} {
+    set seed_a 0
+    set seed_b 0
+    set far -1
+    for {set i 0} {$i < [llength $points]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
+            set d [distance [lindex $points $i] [lindex $points $j]]
+            if {$d > $far} {
+                set far $d
+                set seed_a $i
+                set seed_b $j
+            }
+        }
+    }
+    set centre_a [lindex $points $seed_a]
+    set centre_b [lindex $points $seed_b]
+    for {set round 0} {$round < $::eco_route(split_rounds)} {incr round} {
+        set group_a {}
+        set group_b {}
+        for {set i 0} {$i < [llength $points]} {incr i} {
+            set point [lindex $points $i]
+            if {[distance $point $centre_a] <= [distance $point $centre_b]} {
+                lappend group_a $i
+            } else {
+                lappend group_b $i
+            }
+        }
+        if {![llength $group_a] || ![llength $group_b]} break
+        set centre_a [middle [lmap i $group_a {lindex $points $i}]]
+        set centre_b [middle [lmap i $group_b {lindex $points $i}]]
+    }
+    return [list $group_a $group_b $centre_a $centre_b]
+}
+
+proc place_near {inst centre} {
+    set x [expr {int([lindex $centre 0] - [[$inst getMaster] getWidth] / 2.0)}]
+    set y [expr {int([lindex $centre 1] - [[$inst getMaster] getHeight] / 2.0)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+set split {}
+set timed_on "extracted wires"
+lassign [core_skew] skew low high latest
+if {$skew > $eco_route(skew_target)} {
+    set leaf [driver_of [$latest getNet]]
+    set branch NULL
+    if {$leaf ne "NULL" && [string match BUF* [[$leaf getMaster] getName]]} {
+        set branch_net [[$leaf findITerm A] getNet]
+        set branch [driver_of $branch_net]
+    }
+    if {$branch eq "NULL" || $branch eq $core_mux || ![string match BUF* [[$branch getMaster] getName]]
+        || [$branch getPlacementStatus] ne "PLACED"
+        || [llength [load_iterms $branch_net]] < $eco_route(split_min_loads)} {
+        puts "clock split: the latest sink's branch is no buffer with $eco_route(split_min_loads) loads or more, not split"
+    } else {
+        set loads [load_iterms $branch_net]
+        set input_arrivals [lsort -real [lmap iterm $loads {pin_arrival $iterm}]]
+        set first [lindex $input_arrivals 0]
+        set last [lindex $input_arrivals end]
+        lassign [two_groups [lmap iterm $loads {inst_center [$iterm getInst]}]] group_a group_b centre_a centre_b
+        if {$last - $first <= $eco_route(split_spread)} {
+            puts [format "clock split: the inputs of %s's leaf buffers spread %.1f ps, not split" [$branch getName] [expr {$last - $first}]]
+        } elseif {![llength $group_a] || ![llength $group_b]} {
+            puts "clock split: the loads of [$branch getName] form one group, not split"
+        } else {
+            set input_net [[$branch findITerm A] getNet]
+            set twin [odb::dbInst_create [block] [$branch getMaster] clock_split_0]
+            set twin_net [odb::dbNet_create [block] clock_split_net_0]
+            $twin_net setSigType CLOCK
+            [$twin findITerm A] connect $input_net
+            [$twin findITerm Y] connect $twin_net
+            foreach i $group_b {
+                set iterm [lindex $loads $i]
+                $iterm disconnect
+                $iterm connect $twin_net
+            }
+            place_near $branch $centre_a
+            place_near $twin $centre_b
+            set split [list [$branch getName] [$twin getName]]
+            set timed_on "extracted wires of the nets before the split"
+            if {[$input_net getName] ni $reroute} {
+                lappend reroute [$input_net getName]
+            }
+            puts [format "clock split: %s, leaf buffer inputs %.1f to %.1f ps at SS, %d leaf buffers stay and %d go to %s" \
+                [$branch getName] $first $last [llength $group_a] [llength $group_b] [$twin getName]]
+        }
+    }
+}
+
+# The larger cells and the split buffers are legalized alone: the others
+# are locked for the placer and get their status back after it. The nets
+# of each of them are routed again.
+set sized [concat $sized $split]
 if {[llength $sized]} {
     set held {}
     foreach inst [[block] getInsts] {
@@ -342,7 +478,7 @@ if {[llength $sized]} {
         $inst setPlacementStatus PLACED
     }
     lassign [core_skew] skew low high latest
-    puts [format "clock sizes: placed, clk_core sinks %.1f to %.1f ps, skew %.1f ps" $low $high $skew]
+    puts [format "clock sizes: placed, clk_core sinks %.1f to %.1f ps, skew %.1f ps on the %s" $low $high $skew $timed_on]
     foreach name $sized {
         foreach iterm [[[block] findInst $name] getITerms] {
             set net [$iterm getNet]
@@ -477,5 +613,5 @@ if {[llength $open_nets]} {
 set handle [open $nets_file w]
 puts $handle [join $reroute \n]
 close $handle
-puts "eco_route: [llength $sized] clock buffers sized, [llength $reroute] nets to route"
+puts "eco_route: [llength $sized] clock buffers sized or split, [llength $reroute] nets to route"
 write_stage [file tail $prepared]
