@@ -334,18 +334,18 @@ for {set pass 0} {$pass < $eco_route(size_passes) && $skew > $eco_route(skew_tar
 # Where the skew still exceeds the target, the branch buffer that drives
 # the latest sink's leaf buffer gets a twin of its master when the wire of
 # its branch net itself spreads the arrivals at its leaf buffers by more than
-# the spread below: its leaf buffers are cut into two groups by place (two
-# means, seeded by the two loads farthest apart), the twin drives the second
-# group from the same input, and each buffer stands at the middle of its
-# group. On run 26's detailed route the branch of the latest sinks drove 15
-# leaf buffers over 58 um upright from one BUFx16f, its output at 323.4 ps
-# at SS and its leaf buffers' inputs at 330.8 to 355.3 ps, and the leaves
-# below it held the 14 latest groups of clk_core. The new nets have no
-# extracted wires before the route, so the split is judged after it, by the
-# clock check.
+# the spread below: its leaf buffers are cut into two halves at the median
+# of their places along the longer side, the twin drives the second half
+# from the same input, and each buffer stands at the middle of its half. On
+# run 26's detailed route the branch of the latest sinks drove 15 leaf
+# buffers over 58 um upright from one BUFx16f, its output at 323.4 ps at SS
+# and its leaf buffers' inputs at 330.8 to 355.3 ps, and the leaves below it
+# held the 14 latest groups of clk_core. Cut by two means from the two loads
+# farthest apart, the twin took the one far leaf buffer, and the other 14
+# still spread by 18 ps once routed. The new nets have no extracted wires
+# before the route, so the split is judged after it, by the clock check.
 set eco_route(split_min_loads)  6
 set eco_route(split_spread)     10
-set eco_route(split_rounds)     10
 
 proc load_iterms {net} {
     return [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
@@ -354,10 +354,6 @@ proc load_iterms {net} {
 proc inst_center {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-proc distance {a b} {
-    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
 proc middle {points} {
@@ -370,39 +366,19 @@ proc middle {points} {
     return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
 }
 
-# Two groups of load pins by place: lists of indices into the loads
+# Two halves of the load pins by place, cut at the median along the axis of
+# the larger extent: lists of indices into the loads, and their middles
 proc two_groups {points} {
-    set seed_a 0
-    set seed_b 0
-    set far -1
-    for {set i 0} {$i < [llength $points]} {incr i} {
-        for {set j [expr {$i + 1}]} {$j < [llength $points]} {incr j} {
-            set d [distance [lindex $points $i] [lindex $points $j]]
-            if {$d > $far} {
-                set far $d
-                set seed_a $i
-                set seed_b $j
-            }
-        }
-    }
-    set centre_a [lindex $points $seed_a]
-    set centre_b [lindex $points $seed_b]
-    for {set round 0} {$round < $::eco_route(split_rounds)} {incr round} {
-        set group_a {}
-        set group_b {}
-        for {set i 0} {$i < [llength $points]} {incr i} {
-            set point [lindex $points $i]
-            if {[distance $point $centre_a] <= [distance $point $centre_b]} {
-                lappend group_a $i
-            } else {
-                lappend group_b $i
-            }
-        }
-        if {![llength $group_a] || ![llength $group_b]} break
-        set centre_a [middle [lmap i $group_a {lindex $points $i}]]
-        set centre_b [middle [lmap i $group_b {lindex $points $i}]]
-    }
-    return [list $group_a $group_b $centre_a $centre_b]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+    set half [expr {[llength $order] / 2}]
+    set group_a [lrange $order 0 [expr {$half - 1}]]
+    set group_b [lrange $order $half end]
+    return [list $group_a $group_b \
+        [middle [lmap i $group_a {lindex $points $i}]] [middle [lmap i $group_b {lindex $points $i}]]]
 }
 
 proc place_near {inst centre} {
@@ -613,5 +589,5 @@ if {[llength $open_nets]} {
 set handle [open $nets_file w]
 puts $handle [join $reroute \n]
 close $handle
-puts "eco_route: [llength $sized] clock buffers sized or split, [llength $reroute] nets to route"
+puts "eco_route: [llength [lsort -unique $sized]] clock buffers sized or split, [llength $reroute] nets to route"
 write_stage [file tail $prepared]
