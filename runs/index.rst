@@ -15,8 +15,8 @@ run was stopped, and the WNS, TNS and hold of runs 11, 14 and 20 are those of
 their global route. Run 21's figures are those of its detailed route's status
 line. Run 14's figures before routing rest on the fitted parasitic values,
 which read the worst paths about 23 ps less optimistic on average than the
-kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19 and
-23 reached the whole sign-off run: their WNS and TNS are read at SS from the
+kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19, 23
+and 26 reached the whole sign-off run: their WNS and TNS are read at SS from the
 final SPEF, and their hold is the sign-off command's worst hold over both
 modes, output ports included.
 
@@ -48,6 +48,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 23   8        Sign-off      74,456         -31.7     -0.27     -27.9  0         0       11,772      ``r23_route_fix_se_nets.rst``
 24   8        Final         74,458         -58.8     -1.67     -37.5  0         0       11,772      ``r24_balance_cell_out.rst``
 25   8        Final         74,521         -31.6     -0.25     \-     0         0       \-          ``r25_eco_stages.rst``
+26   8        Sign-off      74,518         -34.1     -0.29     -1.3   0         0       11,776      ``r26_branch_split.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 The last layout that finished, with its views and sign-off, is run 16,
@@ -130,3 +131,9 @@ sink, the threshold ECO, the eco-hold stage and the final stage
 hold at FF after the eco-hold stage and its area were not read, and its
 build folder was lost in the views, before the sign-off command and the
 clock check.
+Run 26 is one ``make signoff`` from a clean clone of the flow with the
+eco-route and eco-hold stages, whose eco-route stage split the late clock
+branch by two means (``r26_branch_split.rst``). Its DRC count is the
+router's; the sign-off command's routing check found 14 M6 spacing markers.
+The record also holds a trial of the median split on run 26's route-fix
+database, taken through the eco-route stage alone.

@@ -22,9 +22,10 @@ clock check misses clk_core's insertion and skew at SS (see Status).
 Release 1.1's RTL has the defects that this commit's RTL mends (see Status,
 and the integration notes, section 10), one of which can hang the agent,
 and the mends are in no delivered view. No layout of this commit's RTL has
-passed sign-off: the last to reach `make signoff`, run 23, fails setup,
-hold, slew and routing, and the runs after it stopped before the sign-off
-command (see Open, and the run table `runs/index.rst`). The layout,
+passed sign-off: the last to reach `make signoff`, run 26, gives SIGNOFF
+OPEN, with setup, hold, slew and routing failing as open items, and its
+clock tree reads worse than release 1.1's at TT and FF (see Open, and the
+run table `runs/index.rst`). The layout,
 sign-off and view figures below and the pictures are release 1.1's, from
 commit d445e61.
 
@@ -192,9 +193,11 @@ routed database, each inside the build and read by the next:
   with the SE nets again.
 
 Release 1.1 was made with the route-fix stage (without the SE nets) and
-the threshold ECO alone. The eco-route and eco-hold stages have run in runs
-25 and 26, neither of which reached the sign-off command. No ECO script or
-metal patch stands outside the build.
+the threshold ECO alone. Run 26 is the one layout through every stage and
+the sign-off command; its eco-route stage split the late clock branch by two
+means, and the median split of this commit has run only as a trial of that
+stage on run 26's route-fix database. No ECO script or metal patch stands
+outside the build.
 
 Closed:
 
@@ -259,56 +262,53 @@ Open:
 
 - A layout of this commit's RTL that passes sign-off. Until one does,
   release 1.1, whose RTL has the defects above, stays the hand-off. The
-  figures below are each item's latest; run 23 (`runs/r23_route_fix_se_nets.rst`,
-  with its layout and global-route pictures `runs/r23_layout.png` and
-  `runs/r23_congestion.png`) is the last layout of this RTL to reach
-  `make signoff`, which gave SIGNOFF FAIL. Run 25
-  (`runs/r25_eco_stages.rst`) took run 23's folder through the eco-route,
-  threshold and eco-hold stages and was lost before the views.
+  figures below are each item's latest. Run 26 (`runs/r26_branch_split.rst`)
+  is one `make signoff` from a clean clone of commit cc17b0c, whose stages
+  from the eco-route stage on are commit cd0392d's, the last layout of this RTL to
+  reach the sign-off command, which gave SIGNOFF OPEN: every failed item
+  is in `signoff/pending`, and none of them is met. Run 23
+  (`runs/r23_route_fix_se_nets.rst`, with its layout and global-route
+  pictures `runs/r23_layout.png` and `runs/r23_congestion.png`) is the
+  layout before the eco-route and eco-hold stages.
 - Clock trees (own check, `clocks` row of `signoff/pending`). Release 1.1
   (structure D) reads clk_core insertion 329.4 to 418.6 ps and skew 89.2 ps
   at SS against 350 and 80 ps, meets both at TT and FF, and keeps every
-  crossing register pair within 67.0 ps. Run 23 (structure E) reads 300.1
-  to 397.0 ps and 96.9 ps of skew at SS, skew of 90.3 ps at TT and 90.1 ps
-  at FF, and the clk_half to clk_core pairs at 91.9 ps at FF and 81.9 ps at
-  TT: worse than release 1.1 in skew at every corner and in the crossing
-  pairs. The latest sinks hang on the far leaves of one zone's tree behind
-  a BUFx2 balance cell; the eco-route stage's buffer sizing, tried on run
-  23's database, took the skew at SS to 90.1 ps
-  (`runs/r25_eco_stages.rst`). Run 19, before the global route's region
-  adjustment over the line buffers, read 79.9 ps at SS, 73.0 and 71.3 ps at
-  TT and FF, and the clk_half to clk_core pairs at 80.3 ps at FF
-  (`runs/r19_mended_layout.rst`). Five structures have missed at SS
-  (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
+  crossing register pair within 67.0 ps. Run 26 (structure E, with the
+  eco-route stage's two-means split) reads 304.4 to 390.4 ps and 86.0 ps of
+  skew at SS, 83.5 ps at TT and 86.3 ps at FF, and the clk_half to clk_core
+  pairs at 97.2 ps at FF and 83.0 ps at TT: better than release 1.1 at SS,
+  worse at TT and FF and in the crossing pairs. On its detailed route, the
+  14 latest clk_core groups hung on one branch buffer whose own wire
+  spread its leaf buffers' inputs by 24.5 ps at SS. The median split of
+  this commit, tried on run 26's route-fix database through the eco-route
+  stage's route, read 304.5 to 374.7 ps and skew of 70.2, 62.7 and 61.7 ps
+  at SS, TT and FF, with every crossing pair within 72.6 ps at every
+  corner in both modes; it has not been through the later stages or sign-off. The
+  insertion at SS misses 350 ps in every layout: five structures have
+  missed it (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
   `runs/r11a_clock_trunk.rst`, `runs/r14c_clock_tree.rst`,
-  `runs/r17c_clock_tree.rst` and `runs/r18_structure_e_routed.rst`).
-  Because of this miss the block is not signed off at the specification's
-  clock targets, whatever the sign-off command's verdict.
-- Setup at SS (`slack` row of `signoff/pending`): run 23 reads -31.7 ps on
-  19 endpoints after the threshold ECO (-87.2 ps on 210 endpoints from its
-  extracted SPEF before it), worst `u_atomic.word_select[2]` to
-  `buffer_write_row[8]` through the bank word picks, on which the ECO
-  found no faster flavour; run 25's final stage read -31.6 ps. The global
-  route weighs each layer's resistance for the worst 10% of the nets,
-  whose long nets it had laid on M2 and M3, and keeps more M2 to M4 tracks
-  free over x = 150 to 185 um,
-  y = 15 to 60 um so that the detailed route converges
+  `runs/r17c_clock_tree.rst`, `runs/r18_structure_e_routed.rst`). Because
+  of this miss the block is not signed off at the specification's clock
+  targets, whatever the sign-off command's verdict.
+- Setup at SS (`slack` row of `signoff/pending`): run 26 reads -34.1 ps on
+  19 endpoints (run 23: -31.7 ps), worst `u_atomic.word_select[2]` to
+  `buffer_write_row[8]` through the bank word picks, on which the threshold
+  ECO finds no faster flavour. The global route weighs each layer's
+  resistance for the worst 10% of the nets, whose long nets it had laid on
+  M2 and M3, and keeps more M2 to M4 tracks free over x = 150 to 185 um, y
+  = 15 to 60 um so that the detailed route converges
   (`runs/r20_resistance_aware_route.rst`,
   `runs/r21_walk_count_layout.rst`).
-- Hold (`slack` row): run 23 reads -27.9 ps at FF in both modes (29
-  endpoints each, and 2 at TT), worst `u_pipeline.other_swap_p1[26]` to
-  `u_pipeline.swap_p2[26]`; its extracted SPEF read -40.8 ps at FF against
-  +31.9 ps on the detailed route's estimate. Run 25's eco-hold stage put 65
-  delay cells ahead of the pins that missed; its hold at FF afterwards was
-  not read.
-- Slew (`electrical` row): run 23 and run 25 after the threshold ECO leave
-  17 pins over 0.32 ns at SS, worst 0.431 ns.
-- Routing (`routing` row): the sign-off command finds ten M6 spacing
-  markers in run 23 between the clock trunk and tap nets, which have a
-  non-default rule, and signal nets, which the router's own check did not
-  count. The eco-route stage routes those signal nets again with the trunk
-  nets; in runs 24 and 25 its router left no violation, and the sign-off
-  routing check has not run on the result.
+- Hold (`slack` row): run 26 reads -1.3 ps at FF in both modes on 2
+  endpoints, a scan input in the request queue, after the eco-hold stage's
+  61 delay cells (run 23, without that stage: -27.9 ps on 29 endpoints).
+- Slew (`electrical` row): run 26 leaves 17 pins over 0.32 ns at SS,
+  worst 0.430 ns, as run 23 did.
+- Routing (`routing` row): the sign-off command finds 14 M6 spacing
+  markers in run 26 between the clock trunk and tap nets, 0.16 um wide,
+  and other nets (run 23: ten). The eco-route stage routes the signal nets
+  that it finds within the trunk's spacing again together with the trunk
+  nets, and its router, like the route-fix stage's, counts no violation.
 - The estimate before routing, fitted on runs 13 and 16 together, reads the
   worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run 16) from
   the extracted SPEF on average, and the clk_core insertion within 6.4 ps,
