@@ -185,7 +185,11 @@ the eco-route stage had found ten such signal shapes and routed their nets
 again together with the trunk nets, and its router again counted no
 violation.
 
-The own clock check of ``make signoff`` on the final layout read:
+The own checks of ``make signoff`` then ran: the scan shift (17,996 bits
+through 16 chains, the longest of 1,016 flops), the divider phase and
+four-state reset simulations, the SLVT share (5.5%) and the utilization
+(64.2%) passed, and the clock check failed. It read, on the final
+layout:
 
 ======================  ===========  ===========  ===========  ======
 Figure (func mode)      SS           TT           FF           Limit
