@@ -49,6 +49,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 24   8        Final         74,458         -58.8     -1.67     -37.5  0         0       11,772      ``r24_balance_cell_out.rst``
 25   8        Final         74,521         -31.6     -0.25     \-     0         0       \-          ``r25_eco_stages.rst``
 26   8        Sign-off      74,518         -34.1     -0.29     -1.3   0         0       11,776      ``r26_branch_split.rst``
+27   8        Final         74,473         -33.6     -0.28     \-     0         0       11,773      ``r27_median_split.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 The last layout that finished, with its views and sign-off, is run 16,
@@ -137,3 +138,8 @@ branch by two means (``r26_branch_split.rst``). Its DRC count is the
 router's; the sign-off command's routing check found 14 M6 spacing markers.
 The record also holds a trial of the median split on run 26's route-fix
 database, taken through the eco-route stage alone.
+Run 27 is a copy of run 26's folder taken on from the eco-route stage at
+commit 0fbf0fb, whose median split brings the skew within 80 ps at every
+corner (``r27_median_split.rst``). Its figures are the final stage's; its
+hold is left out, since its sign-off run had not ended when it was
+recorded.

@@ -24,8 +24,10 @@ and the integration notes, section 10), one of which can hang the agent,
 and the mends are in no delivered view. No layout of this commit's RTL has
 passed sign-off: the last to reach `make signoff`, run 26, gives SIGNOFF
 OPEN, with setup, hold, slew and routing failing as open items, and its
-clock tree reads worse than release 1.1's at TT and FF (see Open, and the
-run table `runs/index.rst`). The layout,
+clock tree reads worse than release 1.1's at TT and FF. Run 27, its folder
+taken on with this commit's eco-route stage, meets every clock target but
+the insertion at SS, and misses setup at SS (see Open, and the run table
+`runs/index.rst`). The layout,
 sign-off and view figures below and the pictures are release 1.1's, from
 commit d445e61.
 
@@ -195,8 +197,8 @@ routed database, each inside the build and read by the next:
 Release 1.1 was made with the route-fix stage (without the SE nets) and
 the threshold ECO alone. Run 26 is the one layout through every stage and
 the sign-off command; its eco-route stage split the late clock branch by two
-means, and the median split of this commit has run only as a trial of that
-stage on run 26's route-fix database. No ECO script or metal patch stands
+means. Run 27 took run 26's folder on from the eco-route stage of this
+commit, which cuts that branch at the median. No ECO script or metal patch stands
 outside the build.
 
 Closed:
@@ -279,11 +281,13 @@ Open:
   pairs at 97.2 ps at FF and 83.0 ps at TT: better than release 1.1 at SS,
   worse at TT and FF and in the crossing pairs. On its detailed route, the
   14 latest clk_core groups hung on one branch buffer whose own wire
-  spread its leaf buffers' inputs by 24.5 ps at SS. The median split of
-  this commit, tried on run 26's route-fix database through the eco-route
-  stage's route, read 304.5 to 374.7 ps and skew of 70.2, 62.7 and 61.7 ps
-  at SS, TT and FF, with every crossing pair within 72.6 ps at every
-  corner in both modes; it has not been through the later stages or sign-off. The
+  spread its leaf buffers' inputs by 24.5 ps at SS. Run 27
+  (`runs/r27_median_split.rst`), with the median split of this commit,
+  reads on its final layout 304.6 to 375.0 ps and skew of 70.4, 62.9 and
+  62.3 ps at SS, TT and FF, with every crossing register pair within 73.1
+  ps at every corner in both modes: only the insertion at SS misses. Its
+  final stage reads setup at SS -33.6 ps, and its sign-off run had not
+  ended when it was recorded. The
   insertion at SS misses 350 ps in every layout: five structures have
   missed it (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
   `runs/r11a_clock_trunk.rst`, `runs/r14c_clock_tree.rst`,
