@@ -139,3 +139,57 @@ proc keep_from_trunk {names} {
     }
     return $given
 }
+
+# After a stage's detailed route, the signal nets that it left with a shape
+# beside the trunk take the trunk-spacing rule, lose their wires and are
+# routed again, for up to cts(keep_rounds) rounds. Clock nets are left as
+# they are, so that the clock figures keep their routes. Routed again
+# without the rule, a net lands beside the trunk again (run 28's eco-hold
+# stage: 29 shapes after its route); given the rule before the route, a net
+# crowded the strip at the tag macro's north edge (run 28's eco-route stage:
+# 11 violations there after 15 passes). Each round keeps the guides of the
+# stage's global route. Returns the shapes left beside the trunk and the
+# nets routed again.
+set cts(keep_rounds) 2
+
+proc route_beside_trunk {tag report} {
+    set routed_again {}
+    for {set round 1} {1} {incr round} {
+        lassign [near_trunk] near names
+        puts "$tag: $near signal shapes within [lindex $::cts(trunk_spacing_rule) 1] um of a trunk shape after route $round"
+        set again {}
+        foreach name $names {
+            set net [[block] findNet $name]
+            if {![is_signal $net] || [$net getSigType] eq "CLOCK"} continue
+            set rule [$net getNonDefaultRule]
+            if {$rule ne "NULL" && [$rule getName] ne $::cts(keep_rule)} continue
+            lappend again $name
+        }
+        if {![llength $again] || $round > $::cts(keep_rounds)} {
+            return [list $near $routed_again]
+        }
+        set given [keep_from_trunk $again]
+        set without_guides {}
+        foreach name $again {
+            set net [[block] findNet $name]
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            if {[llength [$net getGuides]] == 0} {
+                lappend without_guides $name
+            }
+            if {$name ni $routed_again} {
+                lappend routed_again $name
+            }
+        }
+        if {[llength $without_guides]} {
+            error "$tag: nets beside the trunk without guides: [lrange $without_guides 0 9]"
+        }
+        puts "$tag: round $round, $given signal nets take rule $::cts(keep_rule), [llength $again] routed again: [lrange $again 0 9]"
+        detailed_route -output_drc $report -droute_end_iter $::route(end_iteration) -verbose 1
+        if {![design_is_routed]} {
+            error "$tag: nets remain unrouted after round $round beside the trunk"
+        }
+    }
+}

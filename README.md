@@ -192,24 +192,27 @@ routed database, each inside the build and read by the next:
   the latest sink at the median where its own wire spreads its leaf
   buffers' inputs by more than 10 ps, and routes again the changed nets,
   the signal nets whose M6 or M7 wires lie within the clock trunk rule's
-  spacing, which take that spacing as a rule of their own
-  (`flow/eco_common.tcl`), together with the trunk nets, and the SE nets;
+  spacing together with the trunk nets, and the SE nets; the signal nets
+  that its route leaves within that spacing take it as a rule of their own
+  (`flow/eco_common.tcl`) and are routed again, for up to two rounds;
 - eco (`flow/eco.tcl`, `make eco`): threshold-flavour swaps for setup,
   hold and slew on the extracted wires, with no wire moved;
 - eco-hold (`flow/eco_hold.tcl`, `make eco-hold`): on the extracted
   wires, a larger drive of the same function and flavour for the cells of
   each path under 5 ps at SS and for the drivers of pins near the slew
-  limit, where the worst setup slack gets no worse, then a delay cell ahead
-  of each register or SRAM pin under 10 ps of hold at FF, kept only where
-  setup at SS keeps its guard; the new and larger cells are legalized alone
-  and routed with the SE nets again.
+  limit, where the worst setup slack gets no worse and the larger cell fits
+  in the free sites beside it in its row, then a delay cell ahead of each
+  register or SRAM pin under 10 ps of hold at FF, kept only where setup at
+  SS keeps its guard; the new and larger cells are legalized alone and
+  their nets routed again, with the same rounds for the signal nets left
+  within the trunk's spacing.
 
 Release 1.1 was made with the route-fix stage (without the SE nets) and
 the threshold ECO alone. Run 26 is the one layout through every stage and
 the sign-off command; its eco-route stage split the late clock branch by two
 means. Run 27 took run 26's folder on from an eco-route stage that cuts that
 branch at the median. Run 28 is a clean build through the final stage with
-the eco-route and eco-hold stages of this commit. No ECO script or metal
+the eco-route and eco-hold stages of commit 2f7ecf2. No ECO script or metal
 patch stands outside the build.
 
 Closed:
@@ -284,7 +287,7 @@ Open:
   pictures `runs/r23_layout.png` and `runs/r23_congestion.png`) is the
   layout before the eco-route and eco-hold stages. Run 28
   (`runs/r28_drive_sizes.rst`) is a clean build with the eco-route and
-  eco-hold stages of this commit, stopped after its final stage, before
+  eco-hold stages of commit 2f7ecf2, stopped after its final stage, before
   the views and the sign-off run.
 - Clock trees (own check, `clocks` row of `signoff/pending`). Release 1.1
   (structure D) reads clk_core insertion 329.4 to 418.6 ps and skew 89.2 ps
@@ -375,7 +378,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make views` | The hand-off views from the final database, in `build/goldfinch_lba/views/`; `make update-views` copies the LEF, models and pin order into `views/` |
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
 | `make route-fix` | The route-fix stage on the detailed route's database (`flow/route_fix.tcl`) |
-| `make eco-route` | The clock buffer sizes and the split of the late clk_core branch, and the trunk-side and SE nets routed again under the trunk's spacing on M6 and M7, on the route-fix database (`flow/eco_route.tcl`) |
+| `make eco-route` | The clock buffer sizes and the split of the late clk_core branch, the trunk-side and SE nets routed again, and the signal nets left beside the trunk routed again under the trunk's spacing on M6 and M7, on the route-fix database (`flow/eco_route.tcl`) |
 | `make eco` | The threshold-flavour ECO on the eco-route database (`flow/eco.tcl`) |
 | `make eco-hold` | Larger drives on the paths that miss setup at SS and for the drivers of pins near the slew limit, and the hold delay cells, on the threshold ECO's database (`flow/eco_hold.tcl`), which the final stage reads |
 | `make model` | The Murphi models (outside CI) |
