@@ -98,12 +98,12 @@ if {$step eq "route"} {
     if {![design_is_routed]} {
         error "eco_route: nets remain unrouted"
     }
-    lassign [route_beside_trunk eco_route $new_report] near again
+    set near [keep_round eco_route $prepared $nets_file]
     set handle [open $new_report]
     set left [regexp -all {violation type:} [read $handle]]
     close $handle
     estimate_parasitics -global_routing
-    stage_status eco_route "drc $left nets_rerouted [llength [read_lines $nets_file]] near_trunk $near keep_nets [llength $again]"
+    stage_status eco_route "drc $left nets_rerouted [llength [read_lines $nets_file]] near_trunk $near keep_nets [kept_nets]"
     write_stage 5_2_eco_route
     exit
 }
