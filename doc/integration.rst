@@ -638,7 +638,7 @@ revision mends:
   leave, so the grant leaves for a line that the agent no longer holds.
 
 The mends are in no delivered view. No layout of the mended RTL is given:
-none has yet met setup, hold, slew and routing at sign-off together with
+none has yet met setup, hold, slew, routing and LVS at sign-off together with
 clock figures no worse than release 1.1's. The run table (``runs/index.rst``) and the run records give each
 layout's figures.
 

@@ -15,7 +15,11 @@ run was stopped, and the WNS, TNS and hold of runs 11, 14 and 20 are those of
 their global route. Run 21's figures are those of its detailed route's status
 line. Run 28's WNS, TNS and hold are its final stage's status line (hold
 at SS only), and its DRC count is its eco-hold route's; it was stopped
-before the views. Run 14's figures before routing rest on the fitted parasitic values,
+before the views. Run 29's WNS and hold are its eco-hold stage's prepare
+session on the extracted wires before that stage's route (setup at SS, hold
+at FF), its cells the threshold ECO's count with the 16 delay cells, and
+its DRC count its eco-route stage's; it was stopped in its eco-hold stage.
+Run 14's figures before routing rest on the fitted parasitic values,
 which read the worst paths about 23 ps less optimistic on average than the
 kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19, 23
 and 26 reached the whole sign-off run: their WNS and TNS are read at SS from the
@@ -53,6 +57,7 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 26   8        Sign-off      74,518         -34.1     -0.29     -1.3   0         0       11,776      ``r26_branch_split.rst``
 27   8        Final         74,473         -33.6     -0.28     \-     0         0       11,773      ``r27_median_split.rst``
 28   8        Final         74,483         -74.6     -4.36     +24.6  0         9       11,775      ``r28_drive_sizes.rst``
+29   8        Eco-hold      74,473         +0.7      \-        +0.2   0         0       \-          ``r29_keep_rounds.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 The last layout that finished, with its views and sign-off, is run 16,

@@ -31,7 +31,10 @@ build whose eco-hold stage gives larger drives to the cells of the paths
 that miss setup, read setup at SS above 0 before the eco-hold route but
 -74.6 ps on its final layout, its eco-route and eco-hold routes left 11
 and 9 router violations, and it was stopped before the sign-off run (see Open, and
-the run table `runs/index.rst`). The layout,
+the run table `runs/index.rst`). `make signoff` on a clean checkout of
+commit 5b9d842, whose flow this commit keeps, reads LVS shorts and
+routing markers that those routes left, and `signoff/pending` lists them
+with that run's figures; no `make signoff` has run at this commit. The layout,
 sign-off and view figures below and the pictures are release 1.1's, from
 commit d445e61.
 
@@ -192,27 +195,24 @@ routed database, each inside the build and read by the next:
   the latest sink at the median where its own wire spreads its leaf
   buffers' inputs by more than 10 ps, and routes again the changed nets,
   the signal nets whose M6 or M7 wires lie within the clock trunk rule's
-  spacing together with the trunk nets, and the SE nets; the signal nets
-  that its route leaves within that spacing take it as a rule of their own
-  (`flow/eco_common.tcl`) and are routed again, for up to two rounds;
+  spacing, which take that spacing as a rule of their own
+  (`flow/eco_common.tcl`), together with the trunk nets, and the SE nets;
 - eco (`flow/eco.tcl`, `make eco`): threshold-flavour swaps for setup,
   hold and slew on the extracted wires, with no wire moved;
 - eco-hold (`flow/eco_hold.tcl`, `make eco-hold`): on the extracted
   wires, a larger drive of the same function and flavour for the cells of
   each path under 5 ps at SS and for the drivers of pins near the slew
-  limit, where the worst setup slack gets no worse and the larger cell fits
-  in the free sites beside it in its row, then a delay cell ahead of each
-  register or SRAM pin under 10 ps of hold at FF, kept only where setup at
-  SS keeps its guard; the new and larger cells are legalized alone and
-  their nets routed again, with the same rounds for the signal nets left
-  within the trunk's spacing.
+  limit, where the worst setup slack gets no worse, then a delay cell ahead
+  of each register or SRAM pin under 10 ps of hold at FF, kept only where
+  setup at SS keeps its guard; the new and larger cells are legalized alone
+  and routed with the SE nets again.
 
 Release 1.1 was made with the route-fix stage (without the SE nets) and
 the threshold ECO alone. Run 26 is the one layout through every stage and
 the sign-off command; its eco-route stage split the late clock branch by two
 means. Run 27 took run 26's folder on from an eco-route stage that cuts that
 branch at the median. Run 28 is a clean build through the final stage with
-the eco-route and eco-hold stages of commit 2f7ecf2. No ECO script or metal
+the eco-route and eco-hold stages of this commit. No ECO script or metal
 patch stands outside the build.
 
 Closed:
@@ -280,15 +280,18 @@ Open:
   release 1.1, whose RTL has the defects above, stays the hand-off. The
   figures below are each item's latest. Run 26 (`runs/r26_branch_split.rst`)
   is one `make signoff` from a clean clone of commit cc17b0c, whose stages
-  from the eco-route stage on are commit cd0392d's, the last layout of this RTL to
-  reach the sign-off command, which gave SIGNOFF OPEN: every failed item
+  from the eco-route stage on are commit cd0392d's, the last layout of this RTL in
+  the run table to reach the sign-off command, which gave SIGNOFF OPEN: every failed item
   is in `signoff/pending`, and none of them is met. Run 23
   (`runs/r23_route_fix_se_nets.rst`, with its layout and global-route
   pictures `runs/r23_layout.png` and `runs/r23_congestion.png`) is the
   layout before the eco-route and eco-hold stages. Run 28
   (`runs/r28_drive_sizes.rst`) is a clean build with the eco-route and
-  eco-hold stages of commit 2f7ecf2, stopped after its final stage, before
-  the views and the sign-off run.
+  eco-hold stages of this commit, stopped after its final stage, before
+  the views and the sign-off run. Run 29 (`runs/r29_keep_rounds.rst`) is
+  a clean build whose stages from the eco-route stage on are a trial flow,
+  commit f323758, which this commit does not keep, stopped during its
+  eco-hold stage's route.
 - Clock trees (own check, `clocks` row of `signoff/pending`). Release 1.1
   (structure D) reads clk_core insertion 329.4 to 418.6 ps and skew 89.2 ps
   at SS against 350 and 80 ps, meets both at TT and FF, and keeps every
@@ -319,7 +322,10 @@ Open:
   from -34.4 to +8.1 ps on the extracted wires before its route, but its
   final stage read -74.6 ps (TNS -4.36 ns) on the same path, whose AO22
   pick now takes 299.4 ps behind a buffer that the stage's slew step had
-  made a BUFx24: the sizing as it stands makes the final layout worse. The global route weighs each layer's
+  made a BUFx24: the sizing as it stands makes the final layout worse.
+  Run 29's trial flow tries only the sizes that fit between the cell's
+  neighbours in its row, and read +0.7 ps before its route, with that
+  buffer left a BUFx6f; the run was stopped before its final stage. The global route weighs each layer's
   resistance for the worst 10% of the nets, whose long nets it had laid on
   M2 and M3, and keeps more M2 to M4 tracks free over x = 150 to 185 um, y
   = 15 to 60 um so that the detailed route converges
@@ -347,7 +353,18 @@ Open:
   that the stage routes again, the rule left 21 violations after eight
   passes. Run 28's eco-hold route then left 9 M6 violations and 29 signal
   shapes within the trunk's spacing, from the nets that it routed again
-  under the default rule.
+  under the default rule. `make signoff` on a clean checkout of commit
+  5b9d842, whose flow this commit keeps, reads 5 LVS shorts and 6 routing
+  shorts on M6 at that north edge, 6 M6 short markers there, and 7 M7
+  spacing markers between the trunk or tap nets and signal nets such as
+  `alloc_swap[49]` (`lvs` and `routing` rows of `signoff/pending`). Run
+  29's trial flow gives the rule only to the signal nets that a route
+  leaves beside the trunk, in up to two further route sessions, and does
+  not route the SE nets again in the eco-hold stage. Its eco-route stage
+  gave no net the rule and left no router violation and no signal shape
+  within the trunk's spacing. Its eco-hold stage met DRT-1231 on an SE pin
+  in its first route session, and the run was stopped during the second,
+  before its eco-hold route could be read.
 - The estimate before routing, fitted on runs 13 and 16 together, reads the
   worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run 16) from
   the extracted SPEF on average, and the clk_core insertion within 6.4 ps,
@@ -378,7 +395,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make views` | The hand-off views from the final database, in `build/goldfinch_lba/views/`; `make update-views` copies the LEF, models and pin order into `views/` |
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
 | `make route-fix` | The route-fix stage on the detailed route's database (`flow/route_fix.tcl`) |
-| `make eco-route` | The clock buffer sizes and the split of the late clk_core branch, the trunk-side and SE nets routed again, and the signal nets left beside the trunk routed again under the trunk's spacing on M6 and M7, on the route-fix database (`flow/eco_route.tcl`) |
+| `make eco-route` | The clock buffer sizes and the split of the late clk_core branch, and the trunk-side and SE nets routed again under the trunk's spacing on M6 and M7, on the route-fix database (`flow/eco_route.tcl`) |
 | `make eco` | The threshold-flavour ECO on the eco-route database (`flow/eco.tcl`) |
 | `make eco-hold` | Larger drives on the paths that miss setup at SS and for the drivers of pins near the slew limit, and the hold delay cells, on the threshold ECO's database (`flow/eco_hold.tcl`), which the final stage reads |
 | `make model` | The Murphi models (outside CI) |
