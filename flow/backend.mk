@@ -104,17 +104,20 @@ $(BUILD_DIR)/5_2_route_fix.odb: $(STAMPS)/route_fix.sha
 # SPEF of the route-fix database, the second takes out balance cells and
 # routes the changed nets globally, and each detailed
 # route runs in a session of its own, released and run again after a stop on
-# pins without an access point (exit code 3), as in the route-fix stage.
+# pins without an access point (exit code 3), as in the route-fix stage, and
+# run again after a round that gives the signal nets left beside the trunk
+# the trunk's spacing (exit code 4, eco_common.tcl).
 $(BUILD_DIR)/5_2_eco_route.odb: $(STAMPS)/eco_route.sha
 	rm -f $@
 	FLOW_ECO_ROUTE_STEP=extract $(OPENROAD) -log $(LOGS)/5_2_eco_route_extract.log flow/eco_route.tcl
 	FLOW_ECO_ROUTE_STEP=prepare $(OPENROAD) -log $(LOGS)/5_2_eco_route.log flow/eco_route.tcl
-	@for attempt in 1 2 3; do \
+	@keep=0; for attempt in 1 2 3 4 5 6; do \
 	    [ -f $@ ] && break; \
-	    FLOW_ECO_ROUTE_STEP=route $(OPENROAD) -log $(LOGS)/5_2_eco_route_route$$attempt.log flow/eco_route.tcl; \
+	    FLOW_KEEP_ROUND=$$keep FLOW_ECO_ROUTE_STEP=route $(OPENROAD) -log $(LOGS)/5_2_eco_route_route$$attempt.log flow/eco_route.tcl; \
 	    status=$$?; \
 	    [ $$status -eq 0 ] && break; \
-	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "eco_route: route session $$attempt failed ($$status)"; exit 1; fi; \
+	    if [ $$status -eq 4 ] && [ $$attempt -lt 6 ]; then keep=$$((keep + 1)); continue; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then echo "eco_route: route session $$attempt failed ($$status)"; exit 1; fi; \
 	    FLOW_ECO_ROUTE_STEP=release $(OPENROAD) -log $(LOGS)/5_2_eco_route_release$$attempt.log flow/eco_route.tcl || exit 1; \
 	done; \
 	[ -f $@ ]
@@ -136,12 +139,13 @@ $(BUILD_DIR)/5_4_eco_hold.odb: $(STAMPS)/eco_hold.sha
 	rm -f $@
 	FLOW_ECO_HOLD_STEP=extract $(OPENROAD) -log $(LOGS)/5_4_eco_hold_extract.log flow/eco_hold.tcl
 	FLOW_ECO_HOLD_STEP=prepare $(OPENROAD) -log $(LOGS)/5_4_eco_hold.log flow/eco_hold.tcl
-	@for attempt in 1 2 3; do \
+	@keep=0; for attempt in 1 2 3 4 5 6; do \
 	    [ -f $@ ] && break; \
-	    FLOW_ECO_HOLD_STEP=route $(OPENROAD) -log $(LOGS)/5_4_eco_hold_route$$attempt.log flow/eco_hold.tcl; \
+	    FLOW_KEEP_ROUND=$$keep FLOW_ECO_HOLD_STEP=route $(OPENROAD) -log $(LOGS)/5_4_eco_hold_route$$attempt.log flow/eco_hold.tcl; \
 	    status=$$?; \
 	    [ $$status -eq 0 ] && break; \
-	    if [ $$status -ne 3 ] || [ $$attempt -eq 3 ]; then echo "eco_hold: route session $$attempt failed ($$status)"; exit 1; fi; \
+	    if [ $$status -eq 4 ] && [ $$attempt -lt 6 ]; then keep=$$((keep + 1)); continue; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq 6 ]; then echo "eco_hold: route session $$attempt failed ($$status)"; exit 1; fi; \
 	    FLOW_ECO_HOLD_STEP=release $(OPENROAD) -log $(LOGS)/5_4_eco_hold_release$$attempt.log flow/eco_hold.tcl || exit 1; \
 	done; \
 	[ -f $@ ]

@@ -139,3 +139,74 @@ proc keep_from_trunk {names} {
     }
     return $given
 }
+
+# After a stage's detailed route, the signal nets that it left with a shape
+# beside the trunk take the trunk-spacing rule and lose their wires, the
+# database goes back to the stage's prepared file, and the session exits
+# with code 4, so that make runs the route session again; this repeats for
+# up to cts(keep_rounds) rounds (FLOW_KEEP_ROUND counts them). Clock nets
+# are left as they are, so that the clock figures keep their routes. Routed
+# again without the rule, nets land beside the trunk again (run 28's
+# eco-hold stage: 29 shapes after its route); given the rule before the
+# route, one net crowded the strip at the tag macro's north edge (run 28's
+# eco-route stage: 11 violations there after 15 passes). The nets keep the
+# guides of the stage's global route. Returns the count of shapes left
+# beside the trunk when no round follows.
+set cts(keep_rounds) 2
+
+proc keep_round {tag prepared nets_file} {
+    set round [expr {[info exists ::env(FLOW_KEEP_ROUND)] ? $::env(FLOW_KEEP_ROUND) : 0}]
+    lassign [near_trunk] near names
+    puts "$tag: $near signal shapes within [lindex $::cts(trunk_spacing_rule) 1] um of a trunk shape after the route, $round rounds beside the trunk before it"
+    set again {}
+    foreach name $names {
+        set net [[block] findNet $name]
+        if {![is_signal $net] || [$net getSigType] eq "CLOCK"} continue
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] ne $::cts(keep_rule)} continue
+        lappend again $name
+    }
+    if {![llength $again] || $round >= $::cts(keep_rounds)} {
+        return $near
+    }
+    set given [keep_from_trunk $again]
+    set without_guides {}
+    foreach name $again {
+        set net [[block] findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        if {[llength [$net getGuides]] == 0} {
+            lappend without_guides $name
+        }
+    }
+    if {[llength $without_guides]} {
+        error "$tag: nets beside the trunk without guides: [lrange $without_guides 0 9]"
+    }
+    set handle [open $nets_file]
+    set listed [split [string trim [read $handle]] \n]
+    close $handle
+    set handle [open $nets_file a]
+    foreach name $again {
+        if {$name ni $listed} {
+            puts $handle $name
+        }
+    }
+    close $handle
+    write_stage [file tail $prepared]
+    puts "$tag: round [expr {$round + 1}] beside the trunk, $given signal nets take rule $::cts(keep_rule), [llength $again] lose their wires: [lrange $again 0 9]"
+    exit 4
+}
+
+# Signal nets under the trunk-spacing rule
+proc kept_nets {} {
+    set count 0
+    foreach net [[block] getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $::cts(keep_rule)} {
+            incr count
+        }
+    }
+    return $count
+}

@@ -10,9 +10,9 @@
 # cells of the paths that miss setup at SS and to the drivers of pins over
 # the slew limit, and puts delay cells ahead of each register pin that
 # misses hold at FF, while the pin's setup slack at SS keeps a guard. It
-# legalizes the new and larger cells alone and routes their nets and the SE
-# nets again with every other wire kept, in the sessions of the eco-route
-# stage; signal nets found beside the trunk take the trunk-spacing rule of
+# legalizes the new and larger cells alone and routes their nets again with
+# every other wire kept, in the sessions of the eco-route stage; signal nets
+# that its route leaves beside the trunk take the trunk-spacing rule of
 # eco_common.tcl and are routed again with it.
 
 source flow/backend_common.tcl
@@ -91,13 +91,12 @@ if {$step eq "route"} {
     if {![design_is_routed]} {
         error "eco_hold: nets remain unrouted"
     }
+    set near [keep_round eco_hold $prepared $nets_file]
     set handle [open $new_report]
     set left [regexp -all {violation type:} [read $handle]]
     close $handle
-    set near [lindex [near_trunk] 0]
-    puts "eco_hold: $near signal shapes within [lindex $cts(trunk_spacing_rule) 1] um of a trunk shape after the route"
     estimate_parasitics -global_routing
-    stage_status eco_hold "drc $left nets_rerouted [llength [read_lines $nets_file]] near_trunk $near"
+    stage_status eco_hold "drc $left nets_rerouted [llength [read_lines $nets_file]] near_trunk $near keep_nets [kept_nets]"
     write_stage 5_4_eco_hold
     exit
 }
@@ -240,7 +239,8 @@ proc signal_pins {master} {
     return [lsort $names]
 }
 
-# Wider masters of a cell's family with the same pins, narrowest first
+# Wider masters of a cell's family with the same pins that fit in its row's
+# free sites, narrowest first
 proc larger_sizes {inst} {
     set master [$inst getMaster]
     if {![regexp $::eco_hold(drive) [$master getName] -> function suffix] ||
@@ -248,13 +248,87 @@ proc larger_sizes {inst} {
         return {}
     }
     set pins [signal_pins $master]
+    set room [row_room $inst]
     set sizes {}
     foreach candidate [dict get $::size_family ${function}_$suffix] {
-        if {[$candidate getWidth] > [$master getWidth] && [signal_pins $candidate] eq $pins} {
-            lappend sizes [list [$candidate getWidth] $candidate]
+        if {[$candidate getWidth] <= [$master getWidth] || [signal_pins $candidate] ne $pins} continue
+        if {[$candidate getWidth] > $room} {
+            incr ::sizes_without_room
+            continue
         }
+        lappend sizes [list [$candidate getWidth] $candidate]
     }
     return [lmap size [lsort -integer -index 0 $sizes] {lindex $size 1}]
+}
+
+# A larger size is tried only where it fits in the free sites between the
+# cell's neighbours in its row, so that the legalization below leaves it
+# where the timing read it. In run 28 every size was tried, the setup and
+# slew sizes took a BUFx6f on the worst path to BUFx24, and the final stage
+# read that path 82.7 ps worse than this stage had; whether the cell moved
+# was not read there, so this keeps to the sizes that need no move. The
+# index lists, for each row's lower edge, every instance that overlaps the
+# row; the neighbours' boxes are read when a size is tried, so a larger
+# neighbour counts at its new width.
+set row_members [dict create]
+set row_spans [dict create]
+set row_height 0
+set row_bottom ""
+foreach row [[block] getRows] {
+    set box [$row getBBox]
+    set row_height [expr {[$box yMax] - [$box yMin]}]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    if {$row_bottom eq "" || [$box yMin] < $row_bottom} {
+        set row_bottom [$box yMin]
+    }
+}
+if {!$row_height} {
+    error "eco_hold: the block has no rows"
+}
+foreach inst [[block] getInsts] {
+    set box [$inst getBBox]
+    set first [expr {max(0, ([$box yMin] - $row_bottom) / $row_height)}]
+    set last [expr {([$box yMax] - 1 - $row_bottom) / $row_height}]
+    for {set k $first} {$k <= $last} {incr k} {
+        set y [expr {$row_bottom + $k * $row_height}]
+        if {[dict exists $row_spans $y]} {
+            dict lappend row_members $y $inst
+        }
+    }
+}
+
+# Width in dbu between the nearest neighbours left and right of a cell in
+# its row, or the row's end
+proc row_room {inst} {
+    set box [$inst getBBox]
+    set y [$box yMin]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set left ""
+    set right ""
+    if {[dict exists $::row_spans $y]} {
+        foreach span [dict get $::row_spans $y] {
+            lassign $span row_x0 row_x1
+            if {$row_x0 <= [$box xMin] && $row_x1 >= [$box xMax]} {
+                set left $row_x0
+                set right $row_x1
+                break
+            }
+        }
+    }
+    if {$left eq ""} {
+        error "eco_hold: no row holds [$inst getName]"
+    }
+    foreach other [dict get $::row_members $y] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMax] <= $left || [$other_box xMin] >= $right} continue
+        if {([$other_box xMin] + [$other_box xMax]) / 2.0 < $centre} {
+            set left [expr {max($left, [$other_box xMax])}]
+        } else {
+            set right [expr {min($right, [$other_box xMin])}]
+        }
+    }
+    return [expr {$right - $left}]
 }
 
 # Registers, clock gates, delay and physical cells, fixed cells and the
@@ -422,8 +496,10 @@ if {$master eq "NULL"} {
 }
 set before [instance_snapshot]
 report_slack before
+set sizes_without_room 0
 size_for_setup
 size_for_slew
+puts "eco_hold: $sizes_without_room larger sizes not tried, wider than the free sites of their cell's row"
 report_slack sized
 set added 0
 set delay_cells 0
@@ -507,26 +583,18 @@ foreach inst [[block] getInsts] {
 puts "eco_hold: $added delay cells, $changed cells placed or changed"
 report_slack placed
 
-# The route sessions of the route-fix stage stopped with DRT-1231 on SE pins
-# whose nets kept their wires, so those nets are routed again here too.
-foreach inst [[block] getInsts] {
-    set iterm [$inst findITerm SE]
-    if {$iterm eq "NULL"} continue
-    set net [$iterm getNet]
-    if {[is_signal $net] && [$net getName] ni $reroute} {
-        lappend reroute [$net getName]
-    }
-}
-
-# Signal shapes left beside the trunk put their nets and the trunk nets on
-# the list, and those signal nets take the trunk-spacing rule.
+# The SE nets, which the eco-route stage routed again, keep their wires:
+# routed again here too in run 28, they crossed the block beside the trunk
+# again. Signal shapes left beside the trunk put their nets and the trunk
+# nets on the list; the route session gives the signal nets that its route
+# leaves beside the trunk the trunk-spacing rule and routes them again.
 lassign [near_trunk] near names
 foreach name $names {
     if {$name ni $reroute} {
         lappend reroute $name
     }
 }
-puts "eco_hold: $near signal shapes beside the trunk, [keep_from_trunk $names] signal nets take rule $cts(keep_rule)"
+puts "eco_hold: $near signal shapes beside the trunk"
 foreach name $reroute {
     set wire [[[block] findNet $name] getWire]
     if {$wire ne "NULL"} {

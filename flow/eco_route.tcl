@@ -17,8 +17,9 @@
 # The route-fix stage's route kept the trunk nets' wires and laid new signal
 # wires on M6 at the default spacing from their wide wires, where the wide
 # wire needs cts(trunk_spacing_rule). This stage routes such signal nets
-# again together with the trunk nets beside them, and gives each of those
-# signal nets the trunk-spacing rule of eco_common.tcl.
+# again together with the trunk nets beside them; the signal nets that its
+# route leaves beside the trunk take the trunk-spacing rule of
+# eco_common.tcl and are routed again in the route session.
 #
 # Sessions: extract writes the SPEF of the route-fix database; prepare edits
 # and routes globally, and writes 5_2_eco_route_prep; route routes it in
@@ -97,13 +98,12 @@ if {$step eq "route"} {
     if {![design_is_routed]} {
         error "eco_route: nets remain unrouted"
     }
+    set near [keep_round eco_route $prepared $nets_file]
     set handle [open $new_report]
     set left [regexp -all {violation type:} [read $handle]]
     close $handle
-    set near [lindex [near_trunk] 0]
-    puts "eco_route: $near signal shapes within [lindex $cts(trunk_spacing_rule) 1] um of a trunk shape after the route"
     estimate_parasitics -global_routing
-    stage_status eco_route "drc $left nets_rerouted [llength [read_lines $nets_file]] near_trunk $near"
+    stage_status eco_route "drc $left nets_rerouted [llength [read_lines $nets_file]] near_trunk $near keep_nets [kept_nets]"
     write_stage 5_2_eco_route
     exit
 }
@@ -485,7 +485,6 @@ foreach inst [[block] getInsts] {
 # Global route of the listed nets
 # =============================================================================
 
-puts "eco_route: [keep_from_trunk $names] signal nets beside the trunk take rule $cts(keep_rule)"
 foreach name $reroute {
     set net [[block] findNet $name]
     if {$net eq "NULL"} {
