@@ -15,14 +15,10 @@ run was stopped, and the WNS, TNS and hold of runs 11, 14 and 20 are those of
 their global route. Run 21's figures are those of its detailed route's status
 line. Run 28's WNS, TNS and hold are its final stage's status line (hold
 at SS only), and its DRC count is its eco-hold route's; it was stopped
-before the views. Run 29's WNS and hold are its eco-hold stage's prepare
-session on the extracted wires before that stage's route (setup at SS, hold
-at FF), its cells the threshold ECO's count with the 16 delay cells, and
-its DRC count its eco-route stage's; it was stopped in its eco-hold stage.
-Run 14's figures before routing rest on the fitted parasitic values,
+before the views. Run 14's figures before routing rest on the fitted parasitic values,
 which read the worst paths about 23 ps less optimistic on average than the
-kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19, 23
-and 26 reached the whole sign-off run: their WNS and TNS are read at SS from the
+kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19, 23,
+26 and 29 reached the whole sign-off run: their WNS and TNS are read at SS from the
 final SPEF, and their hold is the sign-off command's worst hold over both
 modes, output ports included.
 
@@ -57,13 +53,13 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 26   8        Sign-off      74,518         -34.1     -0.29     -1.3   0         0       11,776      ``r26_branch_split.rst``
 27   8        Final         74,473         -33.6     -0.28     \-     0         0       11,773      ``r27_median_split.rst``
 28   8        Final         74,483         -74.6     -4.36     +24.6  0         9       11,775      ``r28_drive_sizes.rst``
-29   8        Eco-hold      74,473         +0.7      \-        +0.2   0         0       \-          ``r29_keep_rounds.rst``
+29   8        Sign-off      74,473         -44.5     -0.93     +1.0   0         0       11,774      ``r29_keep_rounds.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
-The last layout that finished, with its views and sign-off, is run 16,
-release 1.1, of commit d445e61, whose RTL has the defects that the RTL of
-later commits mends; no layout of the mended RTL has finished, so the
-mends are in no delivered view.
+The hand-off is run 16, release 1.1, of commit d445e61, the last layout
+to pass the sign-off command, whose RTL has the defects that the RTL of
+later commits mends. Run 29, a layout of the mended RTL through the whole
+sign-off run, does not pass it, so the mends are in no delivered view.
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
 is the placement that ``make ci`` produced on a clean checkout.

@@ -1,9 +1,9 @@
 .. -----------------------------------------------------------------------------
-.. r29_keep_rounds.rst: a clean build with rounds beside the trunk (trial)
+.. r29_keep_rounds.rst: a clean build with rounds beside the trunk
 .. -----------------------------------------------------------------------------
 
 ==========================================================================
-Run 29: a clean build with rounds beside the trunk (trial flow)
+Run 29: a clean build with rounds beside the trunk
 ==========================================================================
 
 Why it ran
@@ -23,19 +23,31 @@ signal nets that a route leaves beside the trunk.
 How it was made
 ===============
 
-``make route-fix THREADS=14`` ran on a clean clone of commit 5b9d842 with
-an empty build folder from 10:16 UTC on 2027-01-01. When it ended, at 14:29
-UTC, the clone was checked out at commit f323758, which changes only the
-eco-route and eco-hold stages (``flow/eco_route.tcl``,
-``flow/eco_hold.tcl``, ``flow/eco_common.tcl`` and their recipes in
-``flow/backend.mk``), and ``make eco-hold THREADS=14`` ran on the same
-folder from 14:29 UTC. Every stage up to the route-fix stage is therefore
-commit 5b9d842's flow, the same as runs 26 and 28's, and the eco-route
-stage onward is commit f323758's. That flow is a trial: the commit that
-follows it restores commit 5b9d842's eco-route and eco-hold stages, so
-that the flow at the head is the one whose sign-off figures are known.
+The build folder was made by three make commands on one clone, each
+taking the folder on from where the one before had stopped:
 
-The trial flow differs from commit 5b9d842's in three points:
+* ``make route-fix THREADS=14`` on a clean clone of commit 5b9d842 with
+  an empty build folder, from 10:16 to 14:29 UTC on 2027-01-01;
+* ``make eco-hold THREADS=14`` with the clone checked out at commit
+  f323758, from 14:29 UTC, stopped at 15:57 UTC during the eco-hold
+  stage's second route session;
+* ``make signoff THREADS=14`` with the clone checked out at commit
+  fa0ffc8, from 16:26 to 19:54 UTC. Make found the stamps of every
+  stage up to the threshold ECO equal to the stamps of that commit's
+  inputs, and ran the eco-hold stage from its start, the final stage, the
+  views, the sign-off run and the own checks.
+
+Commits 5b9d842, f323758 and fa0ffc8 give the stages up to the route-fix
+stage the same inputs, and f323758 and fa0ffc8 give the same inputs to every
+stage (``flow/eco_route.tcl``, ``flow/eco_hold.tcl``,
+``flow/eco_common.tcl`` and ``flow/backend.mk`` are equal in the two), so
+each stage of the folder is commit fa0ffc8's flow. It is not one ``make
+signoff`` on a clean checkout: a clean clone of fa0ffc8 (run 30, started
+at 16:27 UTC) reads the same status lines as run 29 at the stages that it
+reached, as given below.
+
+The flow from the eco-route stage on differs from commit 5b9d842's in three
+points:
 
 * Rounds beside the trunk. The eco-route stage routes the nets that it
   finds beside the trunk again under the default rule, as in runs 26 and
@@ -125,28 +137,157 @@ in 16 delay cells for a worst hold at FF of +0.2 ps, none refused for
 setup. Without the SE nets the stage lists 75 nets to route again (run
 28: 441).
 
-Its first route session stopped with DRT-1231, no access point on the SE
-pin of ``u_tracker.buffer[3][366]``, whose net kept its wire: the stop on
-SE pins for which the route-fix and eco-route stages route those nets
-again. The release session took the wires of that net (``net14454``) off,
-as the stage's sessions provide, and the second route session was still
-in its first pass when the run was stopped, at 15:57 UTC, so that the
-records could land within the session.
+Its route took six route sessions and three release sessions, from 16:33
+to 18:30 UTC:
+
+=======  ==========================================  ===================  =======
+Session  Passes (violations)                         End                  Minutes
+=======  ==========================================  ===================  =======
+1        \-                                          DRT-1231             11.7
+2        2,901, 247, 137, 22, 1, 1, 1, 0             34 shapes, round 1   21.5
+3        \-                                          DRT-1231             9.2
+4        3,015, 391, 222, 49, 17, 17, 0              12 shapes, round 2   23.6
+5        \-                                          DRT-1231             10.1
+6        1,427, 242, 119, 14, 0                      8 shapes, accepted   20.4
+=======  ==========================================  ===================  =======
+
+Each DRT-1231 stop named the SE pin of ``u_tracker.buffer[3][366]``, whose
+net ``net14454`` had a wire when the session began; each release session
+took that wire off, and the next session routed the net. A round beside
+the trunk writes the prepared database from the routed one, so the net had
+its wire again after each round and the stop came back: each round costs
+a session of about ten minutes that routes nothing.
+
+The first route, without the trunk nets, left 34 signal shapes within the
+trunk's spacing. Round 1 gave 20 signal nets the trunk-spacing rule, among
+them ``_000090_``, ``net9878`` and ``alloc_swap[49]``; round 2 gave 10
+others the rule, and the last route left 8 signal shapes within the
+spacing, which the stage accepts after two rounds. Its status line:
+
+.. code-block:: text
+
+   eco_hold     ... drc 0 nets_rerouted 104 near_trunk 8 keep_nets 30
+
+Final stage
+===========
+
+.. code-block:: text
+
+   final        setup_wns_ps -44.5 setup_tns_ps -931.1 hold_wns_ps 24.7 ... cells 74473 area_um2 11773.8 minutes 5.0 spef SS
+
+The worst path runs from ``u_line_cache.u_data1.u_macro/rd_out[12]``
+through ``place9878`` (BUFx6f) and the bank word pick ``_075470_``
+(AO22x1, LVT) to ``buffer_write_row[111]``. Round 1 gave ``net9878``,
+the buffer's 104 um net to the pick, the trunk-spacing rule. Timed at SS
+on the threshold ECO's extracted wires and on the final SPEF, that net's
+wire delay to the pick went from 115.0 to 152.8 ps and its slew at the
+pick's input from 344 to 457 ps. The pick itself went from 81.6 to
+95.4 ps. On the threshold ECO's database the worst path through the pick read
++2.1 ps, and the eco-hold prepare session read +0.7 ps worst over all
+paths before its route.
+
+Sign-off
+========
+
+``make signoff``'s sign-off run took 25 minutes at 14 jobs:
+
+.. code-block:: text
+
+   SIGNOFF FAIL goldfinch_lba (not signed off): 23 passed; failed: routing,
+   lvs, slack; open: electrical, rebuilt, record; not applicable: lock,
+   frozen, antenna, levels, faults
+
+The checks ran against the open items of commit fa0ffc8, which were those
+of the flow of commit 5b9d842. The three failed groups failed only on open
+items that have nothing under them any more (the LVS shorts, the routing
+shorts and short markers, and hold), and on the setup miss and the M6 and
+M7 spacing markers, whose rows had other figures:
+
+============================  ================================================
+Item                          Run 29
+============================  ================================================
+Setup at SS                   -44.5 ps, 72 of 29,909 endpoints (TNS -0.93
+                              ns), worst ``rd_out[12]`` to
+                              ``buffer_write_row[111]``; TT +151.7 ps, FF
+                              +225.2 ps; shift mode +448.0 ps at SS
+Hold                          met, worst +1.0 ps at FF in both modes
+Slew at most 0.32 ns          15 pins over at SS, 11 at TT and at FF, in
+                              both modes, worst ``_094639_/A1`` at 0.466 ns
+Clock slew                    47.2 ps (at most 60)
+Routing                       no short; 7 M6 and 2 M7 spacing markers beside
+                              ``clock_trunk_1_0_net`` and ``clock_tap_0_net``
+                              (below)
+LVS                           pass: 0 shorts, 0 of 75,433 nets open
+DRC (72 windows), IR drop,    pass; static drop 0.54% (3.4 mV), power 35.8
+power                         mW
+Rebuilt views, record         the Liberty models differ from release 1.1's
+                              ``views/``, and the figures from
+                              ``runs/signoff.csv``; the LEF and the pin
+                              order are equal
+============================  ================================================
+
+The spacing markers:
+
+.. code-block:: text
+
+   Metal Spacing/M6: clk_core_tree and clock_tap_0_net at 95.652 45.360 um
+   Metal Spacing/M6: clknet_2_1__leaf_u_tracker.g_entry[1].fields_clk_clone2 and clock_trunk_1_0_net at 208.876 45.360 um
+   Metal Spacing/M6: clock_trunk_1_0_net and net11660 at 194.196 45.360 um
+   Metal Spacing/M6: clock_trunk_1_0_net and net7163 at 170.076 11.824 um
+   Metal Spacing/M6: clock_trunk_1_0_net and net9768 at 209.716 45.552 um
+   Metal Spacing/M6: clock_trunk_1_0_net and net9861 at 160.596 12.016 um
+   Metal Spacing/M6: clock_trunk_1_0_net and u_atomic.bank_word_part[222] at 194.106 45.552 um
+   Metal Spacing/M7: clock_gates_0_5 and clock_trunk_1_0_net at 193.520 44.912 um
+   Metal Spacing/M7: clock_trunk_1_0_net and net11660 at 193.712 45.200 um
+
+Six lie between the trunk and signal nets (the stage's own count, edge to
+edge, read eight signal shapes within the spacing after its last route),
+and three between the trunk or tap nets and clock nets, which no round
+touches. The sign-off command notes that it holds nets with a non-default
+rule to the LEF's spacing, not to that rule's.
+
+Own checks
+==========
+
+The clock check failed on the insertion at SS alone:
+
+======================  ===========  ===========  ===========  ======
+Figure (func mode)      SS           TT           FF           Limit
+======================  ===========  ===========  ===========  ======
+clk_core insertion      304.5-375.4  246.7-310.3  214.3-277.4  350
+clk_core skew           70.9         63.6         63.1         80
+clk_half to clk_core    43.5         61.2         74.0         80
+clk_core to clk_half    -19.2        -29.4        -38.7        80
+clk_fab to clk_core     15.0         35.6         49.4         80
+clk_core to clk_fab     14.7         -34.7        -48.3        80
+======================  ===========  ===========  ===========  ======
+
+In shift mode the crossing pairs read at most 73.6 ps (clk_half to
+clk_core at FF). The scan shift (17,996 bits through 16
+chains, the longest of 1,016 flops, none wrong), the divider phase (856
+checks) and four-state reset (5,093 checks) simulations, the SLVT share
+(5.5%) and the utilization (64.2%) passed, each with its bad case failing
+as it should.
+
+What this run decides
+=====================
+
+* The flow of commit fa0ffc8 lays no short: LVS passes and the routing
+  check finds no short, where the flow of commit 5b9d842 laid 5 LVS shorts
+  and 6 routing shorts at the tag macro's north edge.
+* Rounds beside the trunk that give signal nets the trunk-spacing rule
+  after a route do not clear the trunk's spacing: three routes left 34, 12
+  and 8 signal shapes within it, and each round cost a session that stops
+  on DRT-1231. The rule also lengthened a critical net: the final setup at
+  SS is 44.5 ps short, 10.4 ps worse than run 26's.
+* The clock figures meet every target but the insertion at SS, which is
+  below release 1.1's.
 
 What was not run or checked
 ===========================
 
-* The eco-hold stage's route, its count of shapes beside the trunk, the
-  final stage, the views, the sign-off run and the own checks did not run:
-  no figure of run 29 is a sign-off figure, and the setup, hold and slew
-  figures above are the prepare session's, on the extracted wires of the
-  ECO's database.
-* No round beside the trunk ran in a stage: the eco-route stage needed
-  none. The round was tried in a session of its own on run 29's
-  detailed-route database with the spacing set to 0.15 um, where it gave
-  215 nets the rule, wrote the database, listed the nets and exited with
-  code 4 in 25 s; a route session after a round has not run.
-* Whether the sizes that fit keep their timing once legalized and routed
-  was not read.
-* The clock check was not run; the eco-route stage's clock choices equal
-  runs 27 and 28's.
+* ``signoff run --release`` was not run on this folder: with open items it
+  fails by its definition.
+* The views and ``runs/signoff.csv`` were not renewed from this run: it
+  does not pass sign-off, so release 1.1 stays the hand-off.
+* The compare-views step and the estimate correlation were not run.

@@ -21,20 +21,12 @@ SIGNOFF PASS from the sign-off command, also with `--release`, but the own
 clock check misses clk_core's insertion and skew at SS (see Status).
 Release 1.1's RTL has the defects that this commit's RTL mends (see Status,
 and the integration notes, section 10), one of which can hang the agent,
-and the mends are in no delivered view. No layout of this commit's RTL has
-passed sign-off: the last to reach `make signoff`, run 26, gives SIGNOFF
-OPEN, with setup, hold, slew and routing failing as open items, and its
-clock tree reads worse than release 1.1's at TT and FF. Run 27, its folder
-taken on with the median split of the late clock branch, meets every clock
-target but the insertion at SS, and misses setup at SS. Run 28, a clean
-build whose eco-hold stage gives larger drives to the cells of the paths
-that miss setup, read setup at SS above 0 before the eco-hold route but
--74.6 ps on its final layout, its eco-route and eco-hold routes left 11
-and 9 router violations, and it was stopped before the sign-off run (see Open, and
-the run table `runs/index.rst`). `make signoff` on a clean checkout of
-commit 5b9d842, whose flow this commit keeps, reads LVS shorts and
-routing markers that those routes left, and `signoff/pending` lists them
-with that run's figures; no `make signoff` has run at this commit. The layout,
+and the mends are in no delivered view. No layout of this commit's RTL
+passes sign-off. The last, run 29 (`runs/r29_keep_rounds.rst`), has every
+stage of this commit's flow: it passes LVS with no short, meets hold in
+both modes at every corner and every clock target but clk_core's insertion
+at SS, and misses setup at SS by 44.5 ps, the slew limit on 15 pins and the
+clock trunk's spacing at 9 routing markers, each an open item (see Open). The layout,
 sign-off and view figures below and the pictures are release 1.1's, from
 commit d445e61.
 
@@ -195,25 +187,28 @@ routed database, each inside the build and read by the next:
   the latest sink at the median where its own wire spreads its leaf
   buffers' inputs by more than 10 ps, and routes again the changed nets,
   the signal nets whose M6 or M7 wires lie within the clock trunk rule's
-  spacing, which take that spacing as a rule of their own
-  (`flow/eco_common.tcl`), together with the trunk nets, and the SE nets;
+  spacing together with the trunk nets, and the SE nets;
 - eco (`flow/eco.tcl`, `make eco`): threshold-flavour swaps for setup,
   hold and slew on the extracted wires, with no wire moved;
 - eco-hold (`flow/eco_hold.tcl`, `make eco-hold`): on the extracted
-  wires, a larger drive of the same function and flavour for the cells of
-  each path under 5 ps at SS and for the drivers of pins near the slew
-  limit, where the worst setup slack gets no worse, then a delay cell ahead
-  of each register or SRAM pin under 10 ps of hold at FF, kept only where
-  setup at SS keeps its guard; the new and larger cells are legalized alone
-  and routed with the SE nets again.
+  wires, a larger drive of the same function and flavour, where it fits
+  between the cell's neighbours in its row, for the cells of each path
+  under 5 ps at SS and for the drivers of pins near the slew limit, where
+  the worst setup slack gets no worse, then a delay cell ahead of each
+  register or SRAM pin under 10 ps of hold at FF, kept only where setup at
+  SS keeps its guard; the new and larger cells are legalized alone and
+  their nets routed again.
+
+In the eco-route and eco-hold stages each detailed route runs in a
+session of its own. A session that stops with DRT-1231 has the named
+pins' nets released and runs again; a session whose route leaves signal
+nets within the trunk's spacing gives them that spacing as a rule of their
+own (`flow/eco_common.tcl`), takes their wires off and runs again, for two
+such rounds at most.
 
 Release 1.1 was made with the route-fix stage (without the SE nets) and
-the threshold ECO alone. Run 26 is the one layout through every stage and
-the sign-off command; its eco-route stage split the late clock branch by two
-means. Run 27 took run 26's folder on from an eco-route stage that cuts that
-branch at the median. Run 28 is a clean build through the final stage with
-the eco-route and eco-hold stages of this commit. No ECO script or metal
-patch stands outside the build.
+the threshold ECO alone. Run 29 is the layout of this commit's flow. No
+ECO script or metal patch stands outside the build.
 
 Closed:
 
@@ -273,98 +268,59 @@ Closed:
 - The release run: `signoff run --release` on run 16's files gave SIGNOFF
   PASS (29 pass), with the record check within its bounds of
   `runs/signoff.csv` and the rebuilt views equal to `views/`.
+- On run 29, the layout of this commit's RTL: LVS with no short and no
+  open, hold in both modes at every corner (worst +1.0 ps at FF), the
+  deck's DRC on its windows, clock slew 47.2 ps, static drop 0.54%, skew
+  within clk_core at every corner and every crossing register pair within
+  80 ps, and the scan shift, divider phase, four-state reset, SLVT share
+  and utilization checks (`runs/r29_keep_rounds.rst`).
 
 Open:
 
 - A layout of this commit's RTL that passes sign-off. Until one does,
-  release 1.1, whose RTL has the defects above, stays the hand-off. The
-  figures below are each item's latest. Run 26 (`runs/r26_branch_split.rst`)
-  is one `make signoff` from a clean clone of commit cc17b0c, whose stages
-  from the eco-route stage on are commit cd0392d's, the last layout of this RTL in
-  the run table to reach the sign-off command, which gave SIGNOFF OPEN: every failed item
-  is in `signoff/pending`, and none of them is met. Run 23
-  (`runs/r23_route_fix_se_nets.rst`, with its layout and global-route
-  pictures `runs/r23_layout.png` and `runs/r23_congestion.png`) is the
-  layout before the eco-route and eco-hold stages. Run 28
-  (`runs/r28_drive_sizes.rst`) is a clean build with the eco-route and
-  eco-hold stages of this commit, stopped after its final stage, before
-  the views and the sign-off run. Run 29 (`runs/r29_keep_rounds.rst`) is
-  a clean build whose stages from the eco-route stage on are a trial flow,
-  commit f323758, which this commit does not keep, stopped during its
-  eco-hold stage's route.
-- Clock trees (own check, `clocks` row of `signoff/pending`). Release 1.1
-  (structure D) reads clk_core insertion 329.4 to 418.6 ps and skew 89.2 ps
-  at SS against 350 and 80 ps, meets both at TT and FF, and keeps every
-  crossing register pair within 67.0 ps. Run 26 (structure E, with the
-  eco-route stage's two-means split) reads 304.4 to 390.4 ps and 86.0 ps of
-  skew at SS, 83.5 ps at TT and 86.3 ps at FF, and the clk_half to clk_core
-  pairs at 97.2 ps at FF and 83.0 ps at TT: better than release 1.1 at SS,
-  worse at TT and FF and in the crossing pairs. On its detailed route, the
-  14 latest clk_core groups hung on one branch buffer whose own wire
-  spread its leaf buffers' inputs by 24.5 ps at SS. Run 27
-  (`runs/r27_median_split.rst`), with the median split of this commit,
-  reads on its final layout 304.6 to 375.0 ps and skew of 70.4, 62.9 and
-  62.3 ps at SS, TT and FF, with every crossing register pair within 73.1
-  ps at every corner in both modes: only the insertion at SS misses. Its
-  final stage reads setup at SS -33.6 ps, and its sign-off run had not
-  ended when it was recorded. The
-  insertion at SS misses 350 ps in every layout: five structures have
-  missed it (`runs/r09a_clock_trees.rst`, `runs/r10a_clock_structure.rst`,
-  `runs/r11a_clock_trunk.rst`, `runs/r14c_clock_tree.rst`,
-  `runs/r17c_clock_tree.rst`, `runs/r18_structure_e_routed.rst`). Because
-  of this miss the block is not signed off at the specification's clock
-  targets, whatever the sign-off command's verdict.
-- Setup at SS (`slack` row of `signoff/pending`): run 26 reads -34.1 ps on
-  19 endpoints (run 23: -31.7 ps), worst `u_atomic.word_select[2]` to
-  `buffer_write_row[8]` through the bank word picks, on which the threshold
-  ECO finds no faster flavour. In run 28 the eco-hold stage's larger drives
-  (18 cells, seven of them on that path) took the worst setup slack at SS
-  from -34.4 to +8.1 ps on the extracted wires before its route, but its
-  final stage read -74.6 ps (TNS -4.36 ns) on the same path, whose AO22
-  pick now takes 299.4 ps behind a buffer that the stage's slew step had
-  made a BUFx24: the sizing as it stands makes the final layout worse.
-  Run 29's trial flow tries only the sizes that fit between the cell's
-  neighbours in its row, and read +0.7 ps before its route, with that
-  buffer left a BUFx6f; the run was stopped before its final stage. The global route weighs each layer's
-  resistance for the worst 10% of the nets, whose long nets it had laid on
-  M2 and M3, and keeps more M2 to M4 tracks free over x = 150 to 185 um, y
-  = 15 to 60 um so that the detailed route converges
+  release 1.1, whose RTL has the defects above, stays the hand-off. Run 29
+  (`runs/r29_keep_rounds.rst`) is the last layout of this RTL. Its build
+  folder was made by three make commands on one clone, at commits 5b9d842,
+  f323758 and fa0ffc8, which give every stage the inputs of this commit's
+  flow; it is not one `make signoff` on a clean checkout. Its sign-off run
+  failed on the items below and on rows of the open items under which
+  nothing failed any more (the LVS and routing shorts and hold), which have
+  come out; `signoff/pending` lists each item that failed, with run 29's
+  figures.
+- Clock trees (own check, `clocks` row). Run 29 reads clk_core insertion
+  304.5 to 375.4 ps at SS against 350 ps, met at TT and FF, skew within
+  clk_core 70.9, 63.6 and 63.1 ps at SS, TT and FF, and every crossing
+  register pair within 74.0 ps at every corner in both modes. Release 1.1
+  reads 418.6 ps and 89.2 ps at SS. The insertion at SS misses 350 ps in
+  every layout: five structures have missed it (`runs/r09a_clock_trees.rst`,
+  `runs/r10a_clock_structure.rst`, `runs/r11a_clock_trunk.rst`,
+  `runs/r14c_clock_tree.rst`, `runs/r17c_clock_tree.rst`,
+  `runs/r18_structure_e_routed.rst`). Because of this miss the block is not
+  signed off at the specification's clock targets, whatever the sign-off
+  command's verdict.
+- Setup at SS (`slack` row): run 29 reads -44.5 ps on 72 endpoints (TNS
+  -0.93 ns), worst `u_line_cache.u_data1.u_macro/rd_out[12]` to
+  `buffer_write_row[111]`. The eco-hold stage's first round beside the
+  trunk gave that path's 104 um net `net9878` the trunk-spacing rule, and
+  routed again under it the net's wire delay rose from 115.0 to 152.8 ps;
+  the stage's prepare session had read +0.7 ps before its route. The
+  global route weighs each layer's resistance for the worst 10% of the
+  nets and keeps more M2 to M4 tracks free over x = 150 to 185 um, y = 15
+  to 60 um so that the detailed route converges
   (`runs/r20_resistance_aware_route.rst`,
   `runs/r21_walk_count_layout.rst`).
-- Hold (`slack` row): run 26 reads -1.3 ps at FF in both modes on 2
-  endpoints, a scan input in the request queue, after the eco-hold stage's
-  61 delay cells (run 23, without that stage: -27.9 ps on 29 endpoints).
-  The stage's hold margin is now 10 ps; run 28's stage read +0.3 ps at FF
-  before its route.
-- Slew (`electrical` row): run 26 leaves 17 pins over 0.32 ns at SS,
-  worst 0.430 ns, as run 23 did. Run 28's eco-hold stage gave three of
-  their drivers a larger drive and left 9 pins over the limit at SS before
-  its route; four drivers found no larger drive that helped. Slew was not
-  read on its final layout.
-- Routing (`routing` row): the sign-off command finds 14 M6 spacing
-  markers in run 26 between the clock trunk and tap nets, 0.16 um wide,
-  and other nets (run 23: ten), which the router counted as clean. The
-  eco-route stage now gives the signal nets that it finds within the
-  trunk's spacing that spacing as a rule of their own. In run 28 it left
-  none of them within it, but its route left 11 violations (seven shorts)
-  along the north edge of the tag macro `u_tag0`, each with the rule's net
-  `u_line_cache.u_data1.read_data[119]` or its neighbours, after 15 passes
-  and 45.5 minutes (run 27: none, in 21 minutes). Given to all 362 nets
-  that the stage routes again, the rule left 21 violations after eight
-  passes. Run 28's eco-hold route then left 9 M6 violations and 29 signal
-  shapes within the trunk's spacing, from the nets that it routed again
-  under the default rule. `make signoff` on a clean checkout of commit
-  5b9d842, whose flow this commit keeps, reads 5 LVS shorts and 6 routing
-  shorts on M6 at that north edge, 6 M6 short markers there, and 7 M7
-  spacing markers between the trunk or tap nets and signal nets such as
-  `alloc_swap[49]` (`lvs` and `routing` rows of `signoff/pending`). Run
-  29's trial flow gives the rule only to the signal nets that a route
-  leaves beside the trunk, in up to two further route sessions, and does
-  not route the SE nets again in the eco-hold stage. Its eco-route stage
-  gave no net the rule and left no router violation and no signal shape
-  within the trunk's spacing. Its eco-hold stage met DRT-1231 on an SE pin
-  in its first route session, and the run was stopped during the second,
-  before its eco-hold route could be read.
+- Slew (`electrical` row): run 29 leaves 15 pins over 0.32 ns at SS and
+  11 at TT and FF, worst 0.466 ns. The threshold ECO finds no faster
+  flavour for their drivers, and the eco-hold stage found a larger size
+  that fits and helps for one driver of six.
+- Routing (`routing` rows): run 29 has 7 M6 and 2 M7 spacing markers beside
+  the clock trunk and tap nets, 0.16 um wide, which the router counts as
+  clean: six with signal nets and three with clock nets. The eco-hold
+  stage's three routes left 34, 12 and 8 signal shapes within the trunk's
+  spacing, and its two rounds gave 30 signal nets that spacing as a rule of
+  their own; no round touches a clock net. Each round also cost a route
+  session that stopped with DRT-1231 on the SE pin of
+  `u_tracker.buffer[3][366]`, whose net had its wire again after the round.
 - The estimate before routing, fitted on runs 13 and 16 together, reads the
   worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run 16) from
   the extracted SPEF on average, and the clk_core insertion within 6.4 ps,
@@ -373,7 +329,8 @@ Open:
   (`runs/r17b_estimate.rst`). It was not run on a layout of this RTL.
 - The views in `views/` and `runs/signoff.csv` are release 1.1's, so the
   sign-off command's `rebuilt` and `record` checks fail on a layout of
-  this RTL (rows in `signoff/pending`).
+  this RTL (rows in `signoff/pending`); run 29's LEF and pin order equal
+  release 1.1's.
 
 Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) was made with setup
 and the clock tree open; `make signoff` gave SIGNOFF OPEN there and
@@ -395,7 +352,7 @@ The ASAP7 platform is read where `FLOW_HOME` points.
 | `make views` | The hand-off views from the final database, in `build/goldfinch_lba/views/`; `make update-views` copies the LEF, models and pin order into `views/` |
 | `make compare-views` | Each timing model against the final netlist and its parasitics at SS and FF |
 | `make route-fix` | The route-fix stage on the detailed route's database (`flow/route_fix.tcl`) |
-| `make eco-route` | The clock buffer sizes and the split of the late clk_core branch, and the trunk-side and SE nets routed again under the trunk's spacing on M6 and M7, on the route-fix database (`flow/eco_route.tcl`) |
+| `make eco-route` | The clock buffer sizes and the split of the late clk_core branch, and the changed, trunk-side, trunk and SE nets routed again, on the route-fix database (`flow/eco_route.tcl`) |
 | `make eco` | The threshold-flavour ECO on the eco-route database (`flow/eco.tcl`) |
 | `make eco-hold` | Larger drives on the paths that miss setup at SS and for the drivers of pins near the slew limit, and the hold delay cells, on the threshold ECO's database (`flow/eco_hold.tcl`), which the final stage reads |
 | `make model` | The Murphi models (outside CI) |
