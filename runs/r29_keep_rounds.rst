@@ -42,9 +42,14 @@ stage the same inputs, and f323758 and fa0ffc8 give the same inputs to every
 stage (``flow/eco_route.tcl``, ``flow/eco_hold.tcl``,
 ``flow/eco_common.tcl`` and ``flow/backend.mk`` are equal in the two), so
 each stage of the folder is commit fa0ffc8's flow. It is not one ``make
-signoff`` on a clean checkout: a clean clone of fa0ffc8 (run 30, started
-at 16:27 UTC) reads the same status lines as run 29 at the stages that it
-reached, as given below.
+signoff`` on a clean checkout. A clean clone of commit fa0ffc8 with an
+empty build folder, started at 16:27 UTC beside it at the lowest CPU
+priority, wrote the same synthesized netlist byte for byte and the same
+status lines as run 29 at scan, the clock tree and both global-route
+steps (``groute`` -46.9 ps, TNS -1,179.4 ps, hold -8.3 ps, 74,456 cells);
+its databases are not equal byte for byte. It was stopped at 20:35 UTC
+during its detailed route, to leave the machine's memory to another route,
+and is not listed as a run.
 
 The flow from the eco-route stage on differs from commit 5b9d842's in three
 points:
@@ -225,6 +230,17 @@ Rebuilt views, record         the Liberty models differ from release 1.1's
                               ``runs/signoff.csv``; the LEF and the pin
                               order are equal
 ============================  ================================================
+
+With the open items of the commit that follows fa0ffc8, whose rows give
+these figures and leave out those with nothing under them, ``signoff run
+signoff/goldfinch_lba.toml -D build=build/goldfinch_lba -j 8`` on the same
+folder, with an output folder of its own, read from 19:55 to 20:43 UTC:
+
+.. code-block:: text
+
+   SIGNOFF OPEN goldfinch_lba (not signed off): 24 passed; open: routing,
+   slack, electrical, rebuilt, record; not applicable: lock, frozen,
+   antenna, levels, faults
 
 The spacing markers:
 

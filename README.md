@@ -286,7 +286,9 @@ Open:
   failed on the items below and on rows of the open items under which
   nothing failed any more (the LVS and routing shorts and hold), which have
   come out; `signoff/pending` lists each item that failed, with run 29's
-  figures.
+  figures, and with these rows `signoff run` on run 29's folder reads
+  SIGNOFF OPEN (24 passed; open: routing, slack, electrical, rebuilt,
+  record).
 - Clock trees (own check, `clocks` row). Run 29 reads clk_core insertion
   304.5 to 375.4 ps at SS against 350 ps, met at TT and FF, skew within
   clk_core 70.9, 63.6 and 63.1 ps at SS, TT and FF, and every crossing
