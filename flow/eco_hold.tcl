@@ -595,6 +595,26 @@ foreach name $names {
     }
 }
 puts "eco_hold: $near signal shapes beside the trunk"
+
+# The trunk nets are routed again with the stage's nets in every case. The
+# detailed router keeps a net under a non-default rule at the rule's
+# spacing from its neighbours when it routes that net: run 29's eco-route
+# stage, which routed the trunk nets again, left no signal shape beside the
+# trunk, where its eco-hold route, which kept their wires, left 34.
+set trunk_nets 0
+foreach net [[block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq $cts(trunk_rule)} {
+        incr trunk_nets
+        if {[$net getName] ni $reroute} {
+            lappend reroute [$net getName]
+        }
+    }
+}
+if {!$trunk_nets} {
+    error "eco_hold: no net has rule $cts(trunk_rule)"
+}
+puts "eco_hold: $trunk_nets trunk nets routed again"
 foreach name $reroute {
     set wire [[[block] findNet $name] getWire]
     if {$wire ne "NULL"} {
