@@ -638,10 +638,10 @@ revision mends:
   leave, so the grant leaves for a line that the agent no longer holds.
 
 The mends are in no delivered view. No layout of the mended RTL is given.
-The last, run 29, passes LVS and hold and meets every clock target but the
-clk_core insertion at SS (375.4 ps, below release 1.1's 418.6 ps), but
-misses setup at SS by 44.5 ps, the slew limit on 15 pins and the clock
-trunk's spacing at 9 routing markers. The run table (``runs/index.rst``)
+The last, run 30, passes LVS, routing and hold and meets every clock
+target but the clk_core insertion at SS (372.7 ps, below release 1.1's
+418.6 ps), but misses setup at SS by 9.3 ps on 2 endpoints and the slew
+limit on 15 pins. The run table (``runs/index.rst``)
 and the run records give each layout's figures.
 
 Paths that start at an SRAM are timed on the SRAMs' typical-only models, so

@@ -18,7 +18,7 @@ at SS only), and its DRC count is its eco-hold route's; it was stopped
 before the views. Run 14's figures before routing rest on the fitted parasitic values,
 which read the worst paths about 23 ps less optimistic on average than the
 kit's values that runs 6 to 13 used. Runs 7 to 10, 12, 13, 15, 16, 18, 19, 23,
-26 and 29 reached the whole sign-off run: their WNS and TNS are read at SS from the
+26, 29 and 30 reached the whole sign-off run: their WNS and TNS are read at SS from the
 final SPEF, and their hold is the sign-off command's worst hold over both
 modes, output ports included.
 
@@ -54,12 +54,15 @@ Run  Entries  Stage         Cells          WNS (ps)  TNS (ns)  Hold   Overflow  
 27   8        Final         74,473         -33.6     -0.28     \-     0         0       11,773      ``r27_median_split.rst``
 28   8        Final         74,483         -74.6     -4.36     +24.6  0         9       11,775      ``r28_drive_sizes.rst``
 29   8        Sign-off      74,473         -44.5     -0.93     +1.0   0         0       11,774      ``r29_keep_rounds.rst``
+30   8        Sign-off      74,473         -9.3      -0.02     +3.7   0         0       11,774      ``r30_trunk_reroute.rst``
 ===  =======  ============  =============  ========  ========  =====  ========  ======  ==========  ===============================
 
 The hand-off is run 16, release 1.1, of commit d445e61, the last layout
 to pass the sign-off command, whose RTL has the defects that the RTL of
-later commits mends. Run 29, a layout of the mended RTL through the whole
-sign-off run, does not pass it, so the mends are in no delivered view.
+later commits mends. Runs 29 and 30, layouts of the mended RTL through
+the whole sign-off run, do not pass it, so the mends are in no delivered
+view. Run 30 takes run 29's stages up to the threshold ECO and runs the
+eco-hold stage onward with the trunk nets routed again.
 
 Area is the standard-cell area, without the 7,417.5 um2 of the macros. Run 3
 is the placement that ``make ci`` produced on a clean checkout.

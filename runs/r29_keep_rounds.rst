@@ -231,8 +231,8 @@ Rebuilt views, record         the Liberty models differ from release 1.1's
                               order are equal
 ============================  ================================================
 
-With the open items of the commit that follows fa0ffc8, whose rows give
-these figures and leave out those with nothing under them, ``signoff run
+With the open items of commit 6127058, whose rows give these figures and
+leave out those with nothing under them, ``signoff run
 signoff/goldfinch_lba.toml -D build=build/goldfinch_lba -j 8`` on the same
 folder, with an output folder of its own, read from 19:55 to 20:43 UTC:
 

@@ -22,11 +22,12 @@ clock check misses clk_core's insertion and skew at SS (see Status).
 Release 1.1's RTL has the defects that this commit's RTL mends (see Status,
 and the integration notes, section 10), one of which can hang the agent,
 and the mends are in no delivered view. No layout of this commit's RTL
-passes sign-off. The last, run 29 (`runs/r29_keep_rounds.rst`), has every
-stage of this commit's flow: it passes LVS with no short, meets hold in
-both modes at every corner and every clock target but clk_core's insertion
-at SS, and misses setup at SS by 44.5 ps, the slew limit on 15 pins and the
-clock trunk's spacing at 9 routing markers, each an open item (see Open). The layout,
+passes sign-off. The last, run 30 (`runs/r30_trunk_reroute.rst`), has every
+stage of this commit's flow: it passes LVS and routing with no short and
+no marker, meets hold in both modes at every corner and every clock target but
+clk_core's insertion at SS (372.7 ps),
+and misses setup at SS by 9.3 ps on 2 endpoints and the slew limit on 15
+pins, each an open item (see Open). The layout,
 sign-off and view figures below and the pictures are release 1.1's, from
 commit d445e61.
 
@@ -197,7 +198,7 @@ routed database, each inside the build and read by the next:
   the worst setup slack gets no worse, then a delay cell ahead of each
   register or SRAM pin under 10 ps of hold at FF, kept only where setup at
   SS keeps its guard; the new and larger cells are legalized alone and
-  their nets routed again.
+  their nets routed again together with the trunk nets.
 
 In the eco-route and eco-hold stages each detailed route runs in a
 session of its own. A session that stops with DRT-1231 has the named
@@ -207,7 +208,7 @@ own (`flow/eco_common.tcl`), takes their wires off and runs again, for two
 such rounds at most.
 
 Release 1.1 was made with the route-fix stage (without the SE nets) and
-the threshold ECO alone. Run 29 is the layout of this commit's flow. No
+the threshold ECO alone. Run 30 is the layout of this commit's flow. No
 ECO script or metal patch stands outside the build.
 
 Closed:
@@ -268,31 +269,31 @@ Closed:
 - The release run: `signoff run --release` on run 16's files gave SIGNOFF
   PASS (29 pass), with the record check within its bounds of
   `runs/signoff.csv` and the rebuilt views equal to `views/`.
-- On run 29, the layout of this commit's RTL: LVS with no short and no
-  open, hold in both modes at every corner (worst +1.0 ps at FF), the
-  deck's DRC on its windows, clock slew 47.2 ps, static drop 0.54%, skew
-  within clk_core at every corner and every crossing register pair within
-  80 ps, and the scan shift, divider phase, four-state reset, SLVT share
-  and utilization checks (`runs/r29_keep_rounds.rst`).
+- On run 30, the layout of this commit's RTL: LVS with no short and no
+  open, routing with no short and no marker, hold in both modes at every
+  corner (worst +3.7 ps at FF), the deck's DRC on its windows, clock slew
+  48.1 ps, static drop 0.54%, skew within clk_core at every corner and every crossing register pair
+  within 80 ps, and the scan shift,
+  divider phase, four-state reset, SLVT share and utilization checks
+  (`runs/r30_trunk_reroute.rst`).
 
 Open:
 
 - A layout of this commit's RTL that passes sign-off. Until one does,
-  release 1.1, whose RTL has the defects above, stays the hand-off. Run 29
-  (`runs/r29_keep_rounds.rst`) is the last layout of this RTL. Its build
-  folder was made by three make commands on one clone, at commits 5b9d842,
-  f323758 and fa0ffc8, which give every stage the inputs of this commit's
-  flow; it is not one `make signoff` on a clean checkout. Its sign-off run
-  failed on the items below and on rows of the open items under which
-  nothing failed any more (the LVS and routing shorts and hold), which have
-  come out; `signoff/pending` lists each item that failed, with run 29's
-  figures, and with these rows `signoff run` on run 29's folder reads
-  SIGNOFF OPEN (24 passed; open: routing, slack, electrical, rebuilt,
-  record).
-- Clock trees (own check, `clocks` row). Run 29 reads clk_core insertion
-  304.5 to 375.4 ps at SS against 350 ps, met at TT and FF, skew within
-  clk_core 70.9, 63.6 and 63.1 ps at SS, TT and FF, and every crossing
-  register pair within 74.0 ps at every corner in both modes. Release 1.1
+  release 1.1, whose RTL has the defects above, stays the hand-off. Run 30
+  (`runs/r30_trunk_reroute.rst`) is the last layout of this RTL. Its build
+  folder holds run 29's stages up to the threshold ECO
+  (`runs/r29_keep_rounds.rst`, made by three make commands on one clone,
+  at commits 5b9d842, f323758 and fa0ffc8), and `make signoff` ran the
+  eco-hold stage onward on a copy of it with this commit's flow; every
+  stage has the inputs of this commit's flow, but it is not one `make
+  signoff` on a clean checkout. `signoff/pending` lists each item that
+  fails, with run 30's figures.
+- Clock trees (own check, `clocks` row). Run 30 reads clk_core
+  insertion 304.7 to 372.7 ps at SS against 350 ps, met at TT (307.4 ps)
+  and FF (274.3 ps), skew within clk_core 68.0, 60.6 and 60.5 ps at SS, TT
+  and FF, and every crossing register pair within 70.8 ps at every corner
+  in both modes. Release 1.1
   reads 418.6 ps and 89.2 ps at SS. The insertion at SS misses 350 ps in
   every layout: five structures have missed it (`runs/r09a_clock_trees.rst`,
   `runs/r10a_clock_structure.rst`, `runs/r11a_clock_trunk.rst`,
@@ -300,29 +301,25 @@ Open:
   `runs/r18_structure_e_routed.rst`). Because of this miss the block is not
   signed off at the specification's clock targets, whatever the sign-off
   command's verdict.
-- Setup at SS (`slack` row): run 29 reads -44.5 ps on 72 endpoints (TNS
-  -0.93 ns), worst `u_line_cache.u_data1.u_macro/rd_out[12]` to
-  `buffer_write_row[111]`. The eco-hold stage's first round beside the
-  trunk gave that path's 104 um net `net9878` the trunk-spacing rule, and
-  routed again under it the net's wire delay rose from 115.0 to 152.8 ps;
-  the stage's prepare session had read +0.7 ps before its route. The
+- Setup at SS (`slack` row): run 30 reads -9.3 ps on 2 endpoints (TNS
+  -18.1 ps), worst `u_atomic.word_select[2]` to `buffer_write_row[119]`
+  through the bank word pick `_077079_` (AO22x1, 250.5 ps) behind
+  `place10239`, a BUFx6f for which the eco-hold stage found no larger size
+  that fits and helps. The
+  eco-hold stage's prepare session had read +0.7 ps before its route. The
   global route weighs each layer's resistance for the worst 10% of the
   nets and keeps more M2 to M4 tracks free over x = 150 to 185 um, y = 15
   to 60 um so that the detailed route converges
   (`runs/r20_resistance_aware_route.rst`,
   `runs/r21_walk_count_layout.rst`).
-- Slew (`electrical` row): run 29 leaves 15 pins over 0.32 ns at SS and
-  11 at TT and FF, worst 0.466 ns. The threshold ECO finds no faster
-  flavour for their drivers, and the eco-hold stage found a larger size
-  that fits and helps for one driver of six.
-- Routing (`routing` rows): run 29 has 7 M6 and 2 M7 spacing markers beside
-  the clock trunk and tap nets, 0.16 um wide, which the router counts as
-  clean: six with signal nets and three with clock nets. The eco-hold
-  stage's three routes left 34, 12 and 8 signal shapes within the trunk's
-  spacing, and its two rounds gave 30 signal nets that spacing as a rule of
-  their own; no round touches a clock net. Each round also cost a route
-  session that stopped with DRT-1231 on the SE pin of
-  `u_tracker.buffer[3][366]`, whose net had its wire again after the round.
+- Slew (`electrical` row): run 30 leaves 15 pins over 0.32 ns at SS, 12
+  at TT and 10 at FF, worst `_077079_/B2` at 0.446 ns. The threshold ECO
+  finds no faster flavour for their drivers, and the eco-hold stage found
+  a larger size that fits and helps for one driver of six.
+- Route sessions: the eco-hold stage's first route session, which begins
+  with the wire of `net14454`, stops with DRT-1231 on the SE pin of
+  `u_tracker.buffer[3][366]` after about ten minutes, and the release
+  session and a second route session follow (runs 29 and 30).
 - The estimate before routing, fitted on runs 13 and 16 together, reads the
   worst 1,000 endpoints at SS -5.7 ps (run 13) and -1.6 ps (run 16) from
   the extracted SPEF on average, and the clk_core insertion within 6.4 ps,
@@ -331,7 +328,7 @@ Open:
   (`runs/r17b_estimate.rst`). It was not run on a layout of this RTL.
 - The views in `views/` and `runs/signoff.csv` are release 1.1's, so the
   sign-off command's `rebuilt` and `record` checks fail on a layout of
-  this RTL (rows in `signoff/pending`); run 29's LEF and pin order equal
+  this RTL (rows in `signoff/pending`); run 30's LEF and pin order equal
   release 1.1's.
 
 Release 1.0 (run 13, from commit 10a8c48, 2026-12-26) was made with setup
